@@ -1,0 +1,172 @@
+==========================================
+Darling-OXI interface specification
+==========================================
+
+.. sectnum::
+
+Ports
+=====
+
+The following table lists the ports of ``darling_oxi``. Every stream is
+AXI4-Stream without TREADY: the inputs cannot be held, and the overlay
+leaves on a fixed schedule, so the compositor must take every beat.
+
+==================================================== ==== ===== ========== ==================================================
+Port                                                 Dir  Width Clock      Function
+==================================================== ==== ===== ========== ==================================================
+``core_clk``                                         in   1                main clock, 111 MHz
+``core_rst_n``                                       in   1     async      core reset, active low
+``pclk``                                             in   1                APB clock, 50 MHz
+``presetn``                                          in   1     async      APB reset, active low
+``s_nb_tvalid``, ``s_nb_tuser``, ``s_nb_tlast``      in   1     core_clk   narrowband beat, field start, line end
+``s_nb_tdata``                                       in   10    core_clk   narrowband pixel
+``s_wl_tvalid``, ``s_wl_tuser``, ``s_wl_tlast``      in   1     core_clk   white-light beat, field start, line end
+``s_wl_tdata``                                       in   20    core_clk   red in [19:10], green in [9:0]
+``m_ov_tvalid``, ``m_ov_tuser``, ``m_ov_tlast``      out  1     core_clk   overlay beat, field start, line end
+``m_ov_tdata``                                       out  32    core_clk   R [31:24], G [23:16], B [15:8], A [7:0]
+``apb_psel``, ``apb_penable``, ``apb_pwrite``        in   1     pclk       APB3 control
+``apb_paddr``                                        in   12    pclk       byte address
+``apb_pwdata``                                       in   32    pclk       write data
+``apb_prdata``                                       out  32    pclk       read data
+``apb_pready``, ``apb_pslverr``                      out  1     pclk       transfer end, error
+``scan_en``, ``scan_mode``                           in   1                shift enable, test mode
+``scan_in``                                          in   16               chain inputs
+``scan_out``                                         out  16               chain outputs
+==================================================== ==== ===== ========== ==================================================
+
+A beat is taken at a rising edge of ``core_clk`` at which its ``tvalid`` is
+high. ``tuser``, ``tlast`` and ``tdata`` are ignored when ``tvalid`` is low.
+
+``m_ov_tvalid`` is high for exactly the 960 beats of each overlay line and
+low otherwise. ``m_ov_tuser`` is high on pixel (0, 0) of a field and
+``m_ov_tlast`` on pixel 959 of every line. Both are low when ``m_ov_tvalid``
+is low, and ``m_ov_tdata`` is then zero.
+
+Registers
+=========
+
+The registers are reached over APB3 on ``pclk``. Addresses are byte
+addresses, every register is 32 bits wide at a word-aligned address, and
+bits not listed read 0 and ignore writes. The following table lists them.
+
+============ ============= ====== ============== =====================================================
+Address      Name          Access Reset          Contents
+============ ============= ====== ============== =====================================================
+0x000        ``STATUS``    RW1C   0x0000_0000    sticky input errors [4:0], ``RUNNING`` [8] (read-only)
+0x004        ``THRESHOLD`` RW     0x0000_0000    [13:0] alpha threshold on the best SAD
+0x400-0x7FC  ``CAL[i][j]`` RW     0x0000_0000    [6:0] calibration code, at 0x400 + 4 (16 i + j)
+0x800-0x8FC  ``MAP[k]``    RW     0x0000_0000    [23:16] red, [15:8] green, [7:0] blue, at 0x800 + 4 k
+============ ============= ====== ============== =====================================================
+
+The ``STATUS`` error bits are set by the input checks of the specification
+and cleared by writing 1. The following table lists them.
+
+==== ================= =================================================================
+Bit  Name              Set by
+==== ================= =================================================================
+0    ``LINE_LENGTH``   a line of the wrong length, or with a gap, on either stream
+1    ``LINE_GRID``     a narrowband line start off the grid
+2    ``NB_MISSING``    a grid line 0 to 539 without a narrowband line start
+3    ``WL_WINDOW``     a white-light line missing or outside its window
+4    ``SHORT_FIELD``   a field start before field cycle 924,600
+8    ``RUNNING``       reads 1 while the engine runs (read-only)
+==== ================= =================================================================
+
+A write of 1 to an error bit in the cycle in which the core sets it leaves
+the bit set. ``CAL`` is indexed by i = a >> 4 and j = b >> 4 of the
+specification. ``THRESHOLD``, ``CAL`` and ``MAP`` are cleared by the core
+reset and by nothing else.
+
+An access to an address outside this map completes in its access phase with
+``apb_pslverr`` high, changes nothing, and reads 0. Every other access
+crosses to ``core_clk`` and completes with ``apb_pready`` after the
+handshake, within 16 ``pclk`` cycles of its setup phase.
+
+APB crossing
+============
+
+The ``pclk`` half holds the address, direction and write data of an access
+in registers without a reset, which change only when a new access is taken.
+It raises a request, the ``core_clk`` half performs the access when the
+synchronized request rises and raises an acknowledge, and the ``pclk`` half
+completes the transfer when the synchronized acknowledge rises. The read
+data returns in a ``core_clk`` register without a reset, which changes only
+at a read. Request and acknowledge then fall in turn, and the ``pclk`` half
+takes no new core access until both are low.
+
+A table write that meets a pixel read of the same entry gives that pixel the
+old or the new value. Two accesses never overlap, so their order is the
+order on the bus.
+
+Resets
+======
+
+The following table gives each reset, its minimum length and what it does
+alone.
+
+============== ================== =============================================================================
+Reset          Minimum low time   Action
+============== ================== =============================================================================
+``core_rst_n`` 200 ns             the core halts: video inputs are ignored, ``m_ov_tvalid`` is low, ``STATUS``,
+                                  ``THRESHOLD``, ``CAL`` and ``MAP`` are cleared, the engine becomes idle
+``presetn``    200 ns             the APB slave and the core half of the handshake are reset; video keeps
+                                  running with its tables
+============== ================== =============================================================================
+
+200 ns is ten ``pclk`` and 22 ``core_clk`` cycles, which covers four
+``pclk`` cycles plus the synchronizer of each half in the other
+clock. Both resets may be asserted at any time, in any order, and together.
+Each is asserted asynchronously in its own domain and released
+synchronously. The copy of each reset that reaches the other domain passes
+a synchronizer on both edges, so it never cuts a cycle of that domain short.
+
+Core reset seen from the APB side
+---------------------------------
+
+A synchronized copy of ``core_rst_n`` in the ``pclk`` domain ends a pending
+core access with ``apb_pslverr`` and drops its request, and every core
+access that starts while the copy is asserted ends the same way in its
+access phase. An access reported as failed never lands later. The copy is
+released at most four ``pclk`` rising edges after ``core_rst_n`` rises, so
+an access in the first ``pclk`` cycle after the core reset ends fails with
+``apb_pslverr``, and one that starts five ``pclk`` cycles later succeeds. A
+write that had crossed before the core reset is cleared with the tables.
+
+APB reset seen from the core side
+---------------------------------
+
+While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and no
+access is taken. The core half of the handshake is reset by a synchronized
+copy of ``presetn``, so no half-finished access is replayed after the reset.
+A write whose request had crossed before the copy was asserted lands once,
+with its own address and data, because the held registers have no reset;
+otherwise it does not land. The video path and the tables are untouched. An
+access in the first ``pclk`` cycle after ``presetn`` rises is taken and
+completes normally.
+
+Video after a core reset
+------------------------
+
+The video inputs are ignored at the first four ``core_clk`` rising edges
+after ``core_rst_n`` rises, and the engine then waits for a clean field
+start, at which a narrowband and a white-light field start are both seen.
+Overlay output resumes 39,504 cycles after that start.
+
+Input contract
+==============
+
+The upstream ISP and frame store must keep the grid of the specification.
+The following table summarises it.
+
+================================== ======================================================
+Item                               Value
+================================== ======================================================
+Field                              925,000 cycles nominal, 924,600 shortest, no longest
+Line period                        1,646 cycles, re-phased at each accepted field start
+Active line                        960 consecutive beats, ``tlast`` on the 960th
+Active lines                       0 to 539, narrowband line y at field cycle 1,646 y
+White-light line y                 first beat within 64 cycles of narrowband line y
+================================== ======================================================
+
+Each violation sets a ``STATUS`` bit and forces alpha to zero for the rest
+of the field, as the specification describes.
