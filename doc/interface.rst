@@ -46,8 +46,10 @@ Registers
 =========
 
 The registers are reached over APB3 on ``pclk``. Addresses are byte
-addresses, every register is 32 bits wide at a word-aligned address, and
-bits not listed read 0 and ignore writes. The following table lists them.
+addresses, every register is 32 bits wide at a word-aligned address,
+``apb_paddr[1:0]`` are ignored, and bits not listed read 0 and ignore
+writes. ``apb_prdata`` is zero except in the last cycle of a read, when
+``apb_pready`` is high. The following table lists them.
 
 ============ ============= ====== ============== =====================================================
 Address      Name          Access Reset          Contents
@@ -59,7 +61,8 @@ Address      Name          Access Reset          Contents
 ============ ============= ====== ============== =====================================================
 
 The ``STATUS`` error bits are set by the input checks of the specification
-and cleared by writing 1. The following table lists them.
+and cleared by writing 1. ``STATUS`` lives in the core domain, so
+``presetn`` leaves it alone. The following table lists the bits.
 
 ==== ================= =================================================================
 Bit  Name              Set by
@@ -107,7 +110,7 @@ alone.
 ============== ================== =============================================================================
 Reset          Minimum low time   Action
 ============== ================== =============================================================================
-``core_rst_n`` 200 ns             the core halts: video inputs are ignored, ``m_ov_tvalid`` is low, ``STATUS``,
+``core_rst_n`` 200 ns             the core halts, video inputs are ignored, ``m_ov_tvalid`` is low, ``STATUS``,
                                   ``THRESHOLD``, ``CAL`` and ``MAP`` are cleared, the engine becomes idle
 ``presetn``    200 ns             the APB slave and the core half of the handshake are reset; video keeps
                                   running with its tables
@@ -138,9 +141,9 @@ APB reset seen from the core side
 While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and no
 access is taken. The core half of the handshake is reset by a synchronized
 copy of ``presetn``, so no half-finished access is replayed after the reset.
-A write whose request had crossed before the copy was asserted lands once,
-with its own address and data, because the held registers have no reset;
-otherwise it does not land. The video path and the tables are untouched. An
+A write that is in flight when ``presetn`` is asserted either lands once,
+with its own address and data, or does not land at all, because the held
+registers have no reset. The video path and the tables are untouched. An
 access in the first ``pclk`` cycle after ``presetn`` rises is taken and
 completes normally.
 
@@ -162,10 +165,10 @@ The following table summarises it.
 Item                               Value
 ================================== ======================================================
 Field                              925,000 cycles nominal, 924,600 shortest, no longest
-Line period                        1,646 cycles, re-phased at each accepted field start
+Line period                        1,646 cycles, re-phased at each legal field start
 Active line                        960 consecutive beats, ``tlast`` on the 960th
 Active lines                       0 to 539, narrowband line y at field cycle 1,646 y
-White-light line y                 first beat within 64 cycles of narrowband line y
+White-light line y                 first beat from -64 to +64 cycles of grid line y
 ================================== ======================================================
 
 Each violation sets a ``STATUS`` bit and forces alpha to zero for the rest

@@ -21,9 +21,8 @@ single sign-off level of the same name. It runs on ``core_clk`` at 111 MHz
 ``core_clk``. It holds eleven RM_IHPSG13_1P_1024x64_c2_bm_bist, one
 RM_IHPSG13_2P_1024x32_c2_bm_bist and about 100,000 standard cells.
 
-The ports, registers and the outcome of every conflict are given in the
-interface specification (doc/interface.rst). This document gives the
-function, the timing, the memories, the floorplan and the budgets.
+The ports, the registers and the outcome of every conflict between
+requests are given in the Darling-OXI interface specification.
 
 Video timing and latency
 ========================
@@ -38,13 +37,13 @@ field cycle 1,646 y, and its last beat carries ``s_nb_tlast``. A line period
 is therefore 1,646 cycles and 24 line periods are 39,504 cycles.
 
 The sensor runs at 120 Hz, so a nominal field lasts 925,000 cycles, which
-is 561 line periods and 1,594 cycles. The next ``s_nb_tuser`` re-phases the
-grid. The shortest field that the bands allow is 924,600 cycles, derived in
-section 3.3.
+is 561 line periods and 1,594 cycles. The next legal ``s_nb_tuser``
+re-phases the grid. The shortest field that the bands allow is 924,600
+cycles, derived under `Latency and derived bounds`_.
 
 White-light line y carries the same row of the replayed field. Its first
-beat must be sampled within 64 cycles of narrowband line y's first beat,
-before or after it. The white-light stream has its own ``s_wl_tuser`` on
+beat must be sampled at an offset of -64 to +64 cycles from cycle 0 of grid
+line y (field cycle 1,646 y), both ends included. The white-light stream has its own ``s_wl_tuser`` on
 the first beat of its row 0 and ``s_wl_tlast`` on the last beat of each
 line, and white-light rows are counted from these alone.
 
@@ -56,7 +55,7 @@ The following table lists the two timers and what each runs.
 ============== ================================== ==============================================
 Timer          Started                            Runs
 ============== ================================== ==============================================
-Input timer    at each accepted ``s_nb_tuser``    band writes, the search, the ratio path
+Input timer    at each legal ``s_nb_tuser``       band writes, the search, the ratio path
 Output timer   exactly 39,504 cycles later        the smoother's output, the colour map, egress
 ============== ================================== ==============================================
 
@@ -88,13 +87,15 @@ computed a fixed number of cycles ahead of output row y. That number covers
 the ratio pipeline, the smoother's two-pixel look-ahead, the colour map and
 the output register.
 
-Ratio row 539 is computed in line 561 and is the last work of the input
-timer for a field. Its last band read falls before field cycle 924,600, and
-the smoother then holds every row that output rows 538 and 539 need. A new
-field's first band write goes to slot 0 of each band, which no step of the
-old field reads after line 555. A field start at cycle 924,600 or later is
-therefore legal, and the engine can take fields of 924,600 to any number of
-cycles.
+Ratio row 539 is computed in line 561, which starts at field cycle 923,406,
+and is the last work of the input timer for a field. Its band reads end by
+field cycle 924,366, and the smoother then holds every row that output rows
+538 and 539 need. The earliest white-light write of the next field can come
+64 cycles before that field starts. A field start at field cycle 924,600 or
+later therefore leaves the old field's reads complete, and 924,600 is the
+shortest legal field. There is no longest field. The input timer keeps
+counting blank lines after line 561 until the next legal start, and its
+field cycle count stops at 924,600.
 
 Edge replication
 ----------------
@@ -132,7 +133,7 @@ Motion search
 
 Block (bx, by), 0 <= bx < 120, 0 <= by < 68, is the narrowband 8 x 8 block
 at x = 8bx to 8bx+7 and y = 8by to 8by+7. For a candidate offset (dx, dy)
-its SAD is the sum over the 64 pixels of |N(x, y) - G(x+dx, y+dy)|, a value
+its SAD is the sum over the 64 pixels of \|N(x, y) - G(x+dx, y+dy)\|, a value
 of at most 16,320 (14 bits).
 
 The candidates are dy = -8 to +8 and dx = -LANES/2 to LANES/2-1, in raster
@@ -191,11 +192,11 @@ Line store       2P 1024x32   1     ratio rows y-1 to y-4, one byte each, word x
 ================ ============ ===== ============================================ ============
 
 Slot s lives in SRAM s/8 at address (s mod 8) x 120 + x/8. Each band group
-runs a fixed eight-cycle access frame in which every slot has one owner, so
+runs a fixed eight-cycle access frame in which every cycle has one owner, so
 no request waits. In the green frame the writer owns one slot, the ratio
 path two and the window loader five. In the ratio frame the writer owns one
 and the ratio path two. In the narrowband frame the writer owns one, the
-ratio path two, and the block loader and the vector store share the rest.
+ratio path two, the vector store one and the block loader four.
 
 The window loader needs 120 words at the start of a block row (24 rows of
 five words) and 24 words for each later block, which its five slots give in
@@ -212,8 +213,11 @@ The bands keep every row that is still needed. Narrowband row y is last read
 at line y+22 and is overwritten at line y+24. White-light rows r-8 to r+8
 are read at line r+22, while the writer is at row r+22 or r+23. Offsets of
 block row b are written from line 8b+16 and read until line 8b+29, so two
-rows of offsets are kept. Alpha flags are read until line 8b+31 of the
-input timer, so three rows of flags are kept, in flops.
+rows of offsets are kept. Alpha flags of block row b are read until line
+8b+31 of the input timer, so at least two rows of flags are kept, in flops.
+Each flag is computed when its block's search ends, from the ``THRESHOLD``
+value of that cycle, so a write to ``THRESHOLD`` acts on the blocks searched
+after it lands.
 
 Clocks, resets and modes
 ========================
@@ -232,9 +236,10 @@ is closed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 corners. The two sign-off modes are ``func`` (``scan_mode`` and ``scan_en``
 at 0) and ``shift`` (both at 1, each clock at 50 MHz).
 
-Every register is scanned. There are 16 chains, 15 on ``core_clk`` and one
-on ``pclk``, so no chain mixes clocks, and no chain ends on a synchronizer's
-first stage. Clock gates are sg13g2_slgcp_1 behind a wrapper, with the test
+Every register is scanned. There are 16 chains, 15 on ``core_clk``
+(``scan_in[0]`` to ``scan_in[14]``) and one on ``pclk`` (``scan_in[15]``), so
+no chain mixes clocks, and no chain ends on a synchronizer's first stage.
+The scan ports have 5 ns input and output budgets in mode ``shift``. Clock gates are sg13g2_slgcp_1 behind a wrapper, with the test
 enable on ``scan_en``. Each reset has a synchronizer, and in scan mode the
 synchronized reset is replaced by the reset pin.
 
@@ -245,22 +250,37 @@ every access that meets a reset are given in the interface specification.
 Input errors
 ============
 
-The input checks set sticky status bits. The following table lists them,
-with the line L of the input timer in which each is detected.
+A line start is a valid beat that is the first beat of a field or follows a
+beat with ``tlast`` on the same stream. The input checks set sticky status
+bits while the engine runs, and none while it is idle. The following table
+lists the checks.
 
-===================== ===============================================================  ==========================================
-Status bit            Condition                                                        Detected in line L
-===================== ===============================================================  ==========================================
-``LINE_LENGTH``       a line's ``tlast`` is not on its 960th beat, or its beats are     the line of the first wrong beat or gap
-                      not consecutive (either stream)
-``LINE_GRID``         a narrowband line start that is not at cycle 0 of a grid line    the line in which it starts
-                      0 to 539
-``NB_MISSING``        no narrowband beat at cycle 0 of a grid line 0 to 539            that grid line
-``WL_WINDOW``         no white-light start for row y within 64 cycles of grid line y  line y (at its cycle 64), or the line in
-                      (0 to 539), or a white-light line start outside the window of   which the stray start is sampled
-                      its row
-``SHORT_FIELD``       ``s_nb_tuser`` before field cycle 924,600                        the line in which it is sampled
-===================== ===============================================================  ==========================================
+================= ====================================================================
+Status bit        Condition
+================= ====================================================================
+``LINE_LENGTH``   a line's ``tlast`` is not on its 960th beat, or a beat is missing
+                  inside a line, on either stream
+``LINE_GRID``     a narrowband line start that is not at cycle 0 of a grid line
+                  0 to 539
+``NB_MISSING``    no narrowband beat at cycle 0 of a grid line 0 to 539
+``WL_WINDOW``     no white-light line start for row y (1 to 539) from cycle -64 to
+                  +64 of grid line y, or a white-light line start outside that window
+``SHORT_FIELD``   a ``s_nb_tuser`` before field cycle 924,600
+================= ====================================================================
+
+Each error is charged to the line L of the input timer in which it is
+detected. The following table gives that line.
+
+================= ====================================================================
+Status bit        Detected in
+================= ====================================================================
+``LINE_LENGTH``   the line of the early ``tlast``, the missing beat, or the 961st beat
+``LINE_GRID``     the line in which the stray line start is sampled
+``NB_MISSING``    grid line y, at its cycle 0
+``WL_WINDOW``     grid line y at its cycle 65 for a missing start, else the line in
+                  which the stray start is sampled
+``SHORT_FIELD``   the line in which the early ``s_nb_tuser`` is sampled
+================= ====================================================================
 
 An error detected in input line L forces alpha to zero on every overlay row
 y >= L-23 of that field, that is on every output row that starts after line
@@ -276,16 +296,376 @@ field start.
 Field starts and engine state
 =============================
 
-A field start is legal when no field is running in the input timer, or when
-it falls at field cycle 924,600 or later. It is clean when it is legal and a
-``s_wl_tuser`` is sampled within 64 cycles of it, before or after.
+A field start is legal when the engine is idle, or when it falls at field
+cycle 924,600 or later. It is clean when it is legal and a ``s_wl_tuser``
+is sampled from 64 cycles before it to 64 cycles after it. Row 0 of the
+white-light stream is judged by this rule alone.
 
 After a core reset the engine is idle and emits nothing. The first clean
-field start makes it run. A running engine starts both timers at every legal
-field start. A legal start that is not clean sets ``WL_WINDOW`` in line 0,
-so every row of that field has alpha zero, and the next clean start restores
-it. While idle, a legal start that is not clean starts nothing.
+field start makes it run, and ``RUNNING`` in ``STATUS`` then reads 1 until the
+next core reset. A running engine starts both timers at every legal field
+start. A legal start that is not clean sets ``WL_WINDOW`` in line 0, so
+every row of that field has alpha zero, and the next clean start restores
+it. While idle, a start that is not clean starts nothing and sets no bit.
 
 The video inputs are ignored while ``core_rst_n`` is low and at the first
 four rising edges of ``core_clk`` after it rises. A beat sampled at the fifth
 edge or later is taken.
+
+Floorplan
+=========
+
+Outline and regions
+-------------------
+
+The die is a 3:2 rectangle sized in `Area and outline`_, and the core lies
+20 um inside each edge. The SRAMs stand along the die edges, so the middle
+of the core holds the search logic and no signal needs to cross an SRAM
+from north to south. The following table gives the regions.
+The SRAM regions fix the macros, and the other regions guide placement.
+Coordinates are given before the core is rounded to the row grid.
+
+============ ======================== ============= ========= ===================================================
+Region       x (um)                   y (um)        Free area Contents
+                                                    (mm2)
+============ ======================== ============= ========= ===================================================
+West pair    20 to 773                553 to 2132   0.13      NB0, NB1, NB2 and G3, with their capture flops
+East pair    2455 to 3208             20 to 1599    0.13      R0 to R3, with their capture flops
+North strip  793 to 1578              1795 to 2132  0         G0
+South strip  793 to 2372              20 to 357     0         G1 and G2
+Centre       793 to 2455              377 to 1775   2.32      window, lanes, minimum select, block, search control
+                                                              and loaders
+South-west   20 to 773                20 to 533     0.12      line store, smoother at its pins, ingress
+North-east   1598 to 3208 (2455 to    1619 to 2132  0.69      APB slave, calibration table, ratio path, alpha
+             3208 below y 1775)                               flags, colour map, egress
+============ ======================== ============= ========= ===================================================
+
+The free area of a region is its area less its SRAMs. At the estimate in
+`Area and outline`_ the centre holds 1.41 mm2 of cells in 2.32 mm2, which is
+61% and above the 56% of the whole core, because the window and the lanes
+cannot leave it. The cell utilization of each region is reported at
+placement.
+
+Only the calibrated pixel stream, from the north-east to the smoother, and
+the smoothed pixel stream, back to the colour map, cross the die between the
+south-west and the north-east.
+
+SRAM placement
+--------------
+
+Each SRAM has all its signal pins on one long edge, in Metal2, and blocks
+Metal1 to Metal4. Every SRAM has a placement halo of 20 um, and its capture
+flops are placed against the halo on the pin edge. Signals cross an SRAM
+only in the east-west direction, on Metal5. A north-south crossing would need
+TopMetal1, which carries the power grid, so it is never used.
+
+The following table gives the position and orientation of each SRAM.
+
+============ ================ ================================== =========== ==============
+SRAM         Group            Position                           Orientation Pin edge faces
+============ ================ ================================== =========== ==============
+NB0          narrowband band  west pair, west column, north      R90         east
+NB1          narrowband band  west pair, west column, south      R90         east
+NB2          narrowband band  west pair, east column, south      R270        west
+G3           green band       west pair, east column, north      R270        west
+R0           ratio band       east pair, west column, north      R90         east
+R1           ratio band       east pair, west column, south      R90         east
+R2           ratio band       east pair, east column, north      R270        west
+R3           ratio band       east pair, east column, south      R270        west
+G0           green band       north strip                        R0          south
+G1           green band       south strip, west                  MX          north
+G2           green band       south strip, east                  MX          north
+Line store   line store       south-west corner                  MX          north
+============ ================ ================================== =========== ==============
+
+In each pair the two columns face an 80 um channel, and the two macros of a
+column are 10 um apart. The 40 um of rows left in the channel between the
+halos hold the capture flops and the access frame registers of its four
+SRAMs. Its signals reach the centre over the
+inner column on Metal5, and the west channel opens at its south end to the
+ingress, the east channel at its north end to the ratio path.
+
+Window and lanes
+----------------
+
+The window lies across the middle of the centre, with its 40 columns running
+west to east and its 24 rows north to south. Even lanes sit in a row above
+it and odd lanes in a row below it, each lane centred over the eight columns
+that it reads, so each pair-register bit reaches at most eight neighbouring
+lanes. The block's row pair is driven along both rows of lanes, and the lane
+sums meet at the minimum select beside the middle of the window.
+
+Even blocks search the row offsets upward and rotate the window up, and odd
+blocks search downward and rotate it down, so every block ends in the
+rotation in which the next one starts. A block boundary is then a plain
+shift by eight columns, and no window bit is fed from further than the next
+row or the next word. On a downward block an equal SAD also replaces the
+running best, because the later candidate in search order is then the
+earlier in raster order.
+
+Pins
+----
+
+The following table gives the pin edges. Pins on the west and east edges are
+on Metal3, and pins on the north edge are on Metal2.
+
+==================================================== ====== ===========================================
+Pins                                                 Edge   Span
+==================================================== ====== ===========================================
+``s_nb_*``, ``s_wl_*``                               west   south-west region, above the line store
+``m_ov_*``                                           east   north-east region, above the east pair
+``apb_*``, clocks, resets, ``scan_*``                north  north-east region
+==================================================== ====== ===========================================
+
+Power grid
+----------
+
+The grid carries VDD and VSS at 1.2 V on Metal5 and TopMetal1. TopMetal1
+straps run north to south over the whole macro, 2.2 um wide, one of each
+net every 36 um, so that every row piece in the 40 um of rows of a pair
+channel meets a strap of each net. The standard-cell rails on Metal1 reach
+them through stacked vias at every crossing. Metal5 straps, 2.0 um wide at
+a pitch of 45.36 um, run east to west over G0, G1, G2 and the line store,
+where they cross the vertical Metal4 supply stripes, and connect to
+TopMetal1 above. Elsewhere Metal5 is left to signals, because the rails
+reach TopMetal1 directly and the centre needs the tracks.
+
+On the eight rotated SRAMs the Metal4 supply stripes run east to west,
+parallel to Metal5, so a Metal5 strap would meet them only by chance. There
+the TopMetal1 straps connect to the stripes through stacked vias on a Metal5
+pad, with at least two straps of each net over every macro. VDD connects to
+both the VDD! and the VDDARRAY! stripes. The short VDD! stripes of every
+SRAM lie only in the band along its pin edge (38 um deep on the 1P, 47 um on
+the 2P), so one VDD strap is placed over that band on each SRAM.
+
+The TopMetal1 straps are the macro's supply pins. TopMetal2 is left to the
+chip, and the macro draws no TopMetal2 shape.
+
+Budgets
+=======
+
+Area and outline
+----------------
+
+The following table gives the area estimate by unit, in synthesized and
+scan-replaced cells. It is checked against the first synthesis.
+
+======================================== ====== ======= ==========
+Unit                                     Flops  Cells   Area (mm2)
+======================================== ====== ======= ==========
+Window, staging strip, pair register      9,800  24,000  0.81
+Lanes (32)                                1,700  42,000  0.47
+Minimum select, search control, block     1,700   6,000  0.13
+Calibration table and ratio path          2,300   8,000  0.19
+Smoother, colour map, egress              2,000   6,000  0.16
+Ingress, bands, alpha flags, APB          2,100   7,000  0.17
+Clock, scan enable and reset trees                8,000  0.06
+Total                                    19,600 101,000  1.99
+======================================== ====== ======= ==========
+
+At 63.5 um2 for a scan flop (sg13g2_sdfrbpq_1) the 19,600 flops alone take
+1.24 mm2, so the total is a floor rather than a ceiling.
+
+The following table gives the SRAM areas from the macros' LEF sizes.
+
+=============== ================== ========== ===== ==========
+Macro           LEF size (um)      Area (mm2) Count Total (mm2)
+=============== ================== ========== ===== ==========
+1P 1024x64      784.48 x 336.46    0.2639     11    2.9034
+2P 1024x32      685.49 x 385.37    0.2642     1     0.2642
+All SRAMs                                     12    3.1676
+=============== ================== ========== ===== ==========
+
+Standard cells cover 56% of the core area less the SRAMs, so the core needs
+1.99 / 0.56 + 3.17 = 6.72 mm2. A 3:2 die with a 20 um margin then comes to
+3,228 x 2,152 um (6.95 mm2), whose core of 3,188 x 2,112 um (6.73 mm2) holds
+2.00 mm2 of cells at 56%. The largest 3:2 die under the 7 mm2 ceiling is
+3,240 x 2,160 um, which holds 2.03 mm2 of cells at 56%, so the cell area can
+grow by about 2% before the ceiling is reached. The outline is set again
+from the first synthesis, and the SRAM regions keep their sizes at the die
+edges while the centre and the north-east take up the change.
+
+Timing
+------
+
+All budgets are at the slow corner (1.08 V, 125 C). A register-to-register
+path on ``core_clk`` has 9.009 ns less 0.27 ns of uncertainty and 0.30 ns of
+scan-flop setup, which is 8.44 ns, or 8.04 ns of clock-to-output, logic and
+wire after the 5% late derate.
+
+The following table derives the SRAM read margins from the kit's slow-corner
+Liberty, at 0.19 ns of clock slew and 10 fF on each data output.
+
+================================= ============ ============
+Item (ns)                         1P 1024x64   2P 1024x32
+================================= ============ ============
+Clock period                      9.009        9.009
+Access time, clock to data out    7.364        7.497
+Access time with 5% OCV           7.732        7.872
+Setup uncertainty                 0.270        0.270
+Capture flop setup                0.300        0.300
+Margin                            0.707        0.567
+================================= ============ ============
+
+At the worst entry of the Liberty tables (0.60 ns slew, 64 fF) the margins
+fall to 0.48 ns and 0.34 ns. The capture flops therefore sit at the pins,
+where the load stays near 10 fF, and each SRAM's clock branch splits from its
+capture flops' branch close to the macro, so that little of the read path's
+clock is unshared.
+
+The 4:1 row-pair select loads the pair register in a stage of its own. Each
+lane then has two stages. The first holds the wire from the pair register
+to up to eight lanes, the broadcast of the block's row pair, the 16
+absolute differences and two adder levels. The second holds the two
+remaining adder levels and the 14-bit accumulator.
+
+The minimum select has three stages. The first carries the lane sums to the
+middle and makes two compare levels, the second makes the remaining levels,
+and the third compares with the running best of the block. Each level is a
+14-bit compare and a select of SAD and lane number. A result is due only
+every fourth cycle, but the select is pipelined to avoid a multicycle
+exception.
+
+A bus between regions that do not touch has a register at each end and one
+in the middle, which keeps each hop under 2 mm of wire. This covers the
+narrowband and green words from the west pair and the green words from G1
+and G2 to the ratio path, the write words from the ingress to the east pair and to G0, and
+the two pixel streams between the south-west and the north-east. These
+registers are fixed stages of the pipeline, and the fixed lead of the ratio
+path covers them, so the latency stays exact.
+
+The following table gives the port budgets in mode ``func`` and the time
+that each leaves inside the macro, after the uncertainty and, for inputs,
+the setup of the port register.
+
+======================== ================= ======== ======== ===========================================
+Ports                    External delay    Period   Inside   Path inside
+======================== ================= ======== ======== ===========================================
+``s_nb_*``, ``s_wl_*``   3.6 ns input      9.009 ns 4.84 ns  pin to the input registers at the west edge
+``m_ov_*``               4.5 ns output     9.009 ns 4.24 ns  output registers at the east edge to the pin
+``apb_*`` inputs         9 ns input        20 ns    10.43 ns pin through the APB decode
+``apb_*`` outputs        9 ns output       20 ns    10.73 ns read select and ready to the pin
+======================== ================= ======== ======== ===========================================
+
+The external delays are counted from the mean clock arrival at the port
+registers. Their minimum is 0 ns, so hold at a port register needs only the
+register's hold time and 50 ps.
+
+IR drop
+-------
+
+The static drop on each net is held to 3% of 1.2 V, which is 36 mV. The
+grid is planned for an estimated 150 mW at the typical corner, or 125 mA in
+each net. With one TopMetal1 strap of each net every 36 um, a strap carries
+1.4 mA along 2,112 um of 2.2 um width, which is 20 ohm at 0.021 ohm per
+square. Its drop is 14 mV when it is fed from one end and 3.6 mV when fed
+from both. The Metal1 rail between two straps of one net adds less than
+0.1 mV at twice the mean current density, so the rest of the 36 mV is left
+for the via stacks and the peaks in the centre.
+
+Sizing parameter
+================
+
+LANES sets the horizontal search range to -LANES/2 to LANES/2-1 and may be
+any even number from 16 to 32. For a block whose first column is x0, lane j
+holds the column offset j-LANES/2 and reads columns x0+j-LANES/2 to
+x0+j-LANES/2+7. The window spans whole band words, x0-16 to x0+23 (40
+columns) for LANES from 18 to 32 and x0-8 to x0+15 (24 columns) at 16. One
+block takes 68 cycles at any lane count,
+so the schedule does not depend on LANES. Each lane is estimated at about
+1,300 cells and 0.015 mm2.
+
+The first synthesis uses LANES = 32. LANES is then set to the even value
+whose synthesized cell count comes nearest 100,000, provided that the outline
+at 56% stays under 7 mm2 (see `Area and outline`_). If LANES is frozen at a
+value other than 32, an extra build of the testbench runs at that value
+against the model.
+
+The following table is filled at RTL freeze, with the run that made each
+figure.
+
+=============================== ================================ ================================
+Item                            Value                            Run
+=============================== ================================ ================================
+LANES                           to be recorded at RTL freeze     to be recorded at RTL freeze
+Cells at trial synthesis        to be recorded at RTL freeze     to be recorded at RTL freeze
+Cell area at trial synthesis    to be recorded at RTL freeze     to be recorded at RTL freeze
+Die at 56% utilization          to be recorded at RTL freeze     to be recorded at RTL freeze
+=============================== ================================ ================================
+
+Verification and sign-off
+=========================
+
+Reference model and testbench
+-----------------------------
+
+A bit-exact reference model of sections 2 to 7 writes the stimulus and the
+expected overlay and register values of each run. The self-checking
+top-level testbench is written from this specification apart from the RTL.
+It drives both streams and the APB, and compares every overlay beat with the
+model in data and in cycle. A beat whose alpha is forced to zero by an input
+error is compared in alpha only. Runs are selected with ``+test=NAME``, and
+the Darling-OXI design review lists them with the failing case that each
+covers.
+
+The sustained run, ``+test=workload``, streams video through the engine with
+loaded tables and gives the switching activity for the power and IR-drop
+checks. The following table gives the two figures that it prints.
+
+======================================= ========================================================== =========
+Line                                    Meaning                                                    Required
+======================================= ========================================================== =========
+``FIGURE latency_cycles N``             the latency of every overlay beat, the same for all beats  39,504
+``FIGURE overlay_beats_per_line N``     the smallest count of overlay beats in one output line     960
+                                        period
+======================================= ========================================================== =========
+
+Sign-off
+--------
+
+The sign-off level ``darling_oxi`` is configured with the locked limits of
+this specification, two modes, ``func`` and ``shift``, and two clocks,
+``core_clk`` and ``pclk``. The sign-off command (``signoff``) checks
+function, logic, timing, layout and the kit's DRC and LVS decks. CI runs the
+testbench, the flow through detailed routing, equivalence checking of the
+routed netlist against the RTL, the early check on the placed design, and
+the floorplan and scan target check. ``make signoff`` rebuilds the macro
+from a clean checkout to GDS and runs the sign-off command and the
+project's own checks. The macro is one level, so no flat timing across a
+hierarchy is needed.
+
+The following table lists the project's own checks.
+
+=========================== =======================================================================================
+Check                       Pass condition
+=========================== =======================================================================================
+Scan shift                  in mode ``shift`` on the final netlist, a pattern shifted into each of the 16 chains
+                            comes out unchanged after as many cycles as the chain has flops
+Four-state reset            in a four-state simulation of the final netlist from an unknown state, ``m_ov_tvalid``,
+                            ``m_ov_tuser``, ``m_ov_tlast``, ``apb_pready`` and ``apb_pslverr`` are known once both
+                            resets have acted
+Floorplan and scan targets  on the placed design, the die size and aspect, the starting utilization of 56%, the
+                            SRAM positions, orientations and halos, the pin edges and layers, signals on Metal1 to
+                            Metal5 with no TopMetal2 shape, and 16 chains each on one clock
+Region utilization          the cell utilization of each region is reported at placement
+Clock-tree slew             only where the constraints limit clock-path slew, the slew at every pin of the clock
+                            tree is within the limit at each corner and mode on the final layout
+``core_clk`` tree           skew and insertion delay at both corners are measured on the final layout and recorded
+SRAM read paths             the slack of every SRAM read path at the slow corner is reported separately after
+                            routing
+Latency                     the testbench fails on any overlay beat off its cycle, and the workload's latency figure
+                            is a goal of the sign-off
+=========================== =======================================================================================
+
+The following figures are recorded with the run that made each. None has
+been measured yet.
+
+=========================================================== ================================
+Figure                                                      Run
+=========================================================== ================================
+Overlay latency in cycles                                   ``+test=workload``
+Overlay beats per line                                      ``+test=workload``
+Worst net length and slack of the window-to-lane network    routed design, slow corner
+Worst slack of the SRAM read paths                          routed design, slow corner
+Power on the workload, and static IR drop of each net       sign-off
+=========================================================== ================================

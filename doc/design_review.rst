@@ -1,0 +1,224 @@
+==========================================
+Darling-OXI design review
+==========================================
+
+.. sectnum::
+
+The architecture plan of Darling-OXI was reviewed before design work by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Every finding below was shown with a
+failing case. Each fix is now part of the specification or of the interface
+specification, and the section that holds it is named in parentheses. A test
+marked planned has not yet been run.
+
+First review
+============
+
+The following table lists the findings of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - A 120 Hz field is 925,000 cycles, but the plan required 562 line
+       periods (925,052 cycles). Every field start set the short-field
+       error, alpha stayed at zero and no clean start ever came.
+     - serious
+     - The nominal field is 561 line periods and 1,594 cycles, the shortest
+       legal field is 924,600 cycles, and each legal start re-phases the
+       line grid (Field and line grid, Latency and derived bounds).
+     - ``+test=field_change``, fields of 925,000 cycles with no status bit
+       and live alpha, and ``+test=shortest_field``, fields of 924,600
+       cycles, both run outside the 40 s bench budget
+     - planned
+   * - R2
+     - Overlay rows 538 and 539 leave in lines 562 and 563, after the next
+       field start had restarted the only timer, so they were lost or left
+       52 cycles early.
+     - serious
+     - An output timer starts 39,504 cycles after each field start and runs
+       the smoother's output, the colour map and egress beside the next
+       field's input timer (Timers).
+     - ``+test=field_change``, every beat of rows 538 and 539 on its cycle
+     - planned
+   * - R3
+     - A core reset ended a table write with ``apb_pslverr``, but its
+       request stayed up and the core half performed the write into the
+       cleared table after the reset. A second access could also overwrite
+       the held data while the request was high.
+     - serious
+     - The ``pclk`` copy of the core reset ends the access with
+       ``apb_pslverr`` and drops its request, the ``pclk`` half takes no new
+       access until request and acknowledge are both low, and the core
+       reset's minimum length covers both synchronizers (interface
+       specification, Resets).
+     - A run with the core reset in each ``pclk`` cycle of a table write,
+       the entry read back cleared and the next write landing once
+     - planned
+   * - R4
+     - Green 0 with narrowband and red at 1023 saturates both indices to
+       255. The upper neighbour of cell 15 wrapped to cell 0 in the four
+       parity banks, so 88% of the result came from the opposite corner.
+     - serious
+     - Cell 15 is its own upper neighbour on both axes, in the RTL and the
+       model (Ratio and calibration).
+     - A run with pixels at indices 240 to 255 on both axes
+     - planned
+   * - R5
+     - A narrowband line that is not sent leaves the row 24 lines older in
+       its slot, so the search and the overlay used it with alpha live. A
+       missing white-light line did the same.
+     - serious
+     - Every grid line 0 to 539 needs a narrowband line start and a
+       white-light line start in its window, or ``NB_MISSING`` or
+       ``WL_WINDOW`` is set and alpha is zero for the rest of the field
+       (Input errors).
+     - ``+test=drops``, a white-light line dropped in one field and a
+       narrowband line in the next
+     - planned
+   * - R6
+     - The north-east region was 753 x 481 um (0.36 mm2) for 0.35 mm2 of
+       cells, 97% before the APB and port buffers, while the south-west
+       held only the ingress.
+     - serious
+     - The line store and the smoother move to the south-west, G0 stands
+       alone in the north strip, and the north-east region extends west
+       above the centre to 0.69 mm2 (Outline and regions).
+     - Cell utilization of each region at the first placement
+     - planned
+   * - R7
+     - Undoing 17 row rotations at each block boundary made every window
+       bit take the bit seven rows away, which put 3,456 to 4,224 wires
+       across the window's middle against 6,725 Metal2 and Metal4 tracks.
+     - serious
+     - Even blocks rotate the window up and odd blocks down, so a block
+       boundary is an eight-column shift, and an equal SAD also replaces
+       the running best on a downward block (Window and lanes).
+     - A run with equal SADs at two row and two column offsets in an even
+       and an odd block, and global-route congestion over the window at the
+       first placement
+     - planned
+   * - R8
+     - On the rotated SRAMs the Metal4 supply stripes run parallel to the
+       Metal5 straps, which meet them only by chance, so the grid and
+       macro supply checks fail.
+     - serious
+     - TopMetal1 straps reach those stripes through stacked vias on a
+       Metal5 pad, with at least two straps of each net over every macro
+       (Power grid).
+     - ``signoff run`` with ``--only macros,grid`` on the first layout with
+       the power grid
+     - planned
+   * - R9
+     - At 24 lanes a window of LANES+8 columns straddles band words and
+       needs 48 words a block, against 42 loader slots and a 24-word
+       staging strip.
+     - serious
+     - The window spans whole band words, 40 columns for LANES from 18 to
+       32, and each lane reads its columns from within it (Sizing
+       parameter).
+     - An extra testbench build at the frozen LANES, needed only if it is
+       not 32
+     - planned
+   * - R10
+     - Overlay pixel (0, y) needs ratio pixel (2, y+2) through the ratio
+       pipeline, the smoother, the colour map and the output register, so
+       ratio rows started at the line start gave at least 39,515 cycles.
+     - minor
+     - Ratio row r starts a fixed lead before line r+22 (Timers).
+     - ``+test=workload``, latency figure on every beat
+     - planned
+   * - R11
+     - The white-light line may lead by up to 64 cycles, so row 0 arrives
+       before ``s_nb_tuser``. After a reset its first beats were dropped
+       and the whole first field was flagged.
+     - minor
+     - The white-light writer counts its rows from ``s_wl_tuser`` and
+       ``s_wl_tlast``, and after a reset the engine starts at the first
+       clean field start (Field starts and engine state).
+     - ``+test=skew``, white-light lines at +64 and -64 cycles and a core
+       reset released between the two field starts
+     - planned
+   * - R12
+     - The area estimate was a floor. The flops alone are 1.24 mm2 and 32
+       lanes at least 0.47 mm2, so the die at 56% is near 6.9 mm2 of the
+       7 mm2 ceiling.
+     - minor
+     - The budget carries these areas, and LANES is bounded by the ceiling
+       as well as by the cell count (Area and outline, Sizing parameter).
+     - Area by unit at the first synthesis
+     - planned
+   * - R13
+     - The plan's SRAM read margin of 0.9 ns left out the capture flop's
+       setup.
+     - minor
+     - The margins are derived at 0.71 ns (1P) and 0.57 ns (2P), the
+       capture flops sit at the pins, and each SRAM's clock branch splits
+       from theirs close to the macro (Timing).
+     - SRAM read paths reported separately after routing, slow corner
+     - planned
+   * - R14
+     - The line store overran the north strip by 0.37 um.
+     - minor
+     - None needed, because the line store has moved to the south-west.
+       The north strip is now sized for G0 (Outline and regions).
+     - None
+     - none
+
+Second review
+=============
+
+The following table lists the findings of a second review of the fixed
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R15
+     - The search of block row b started at line 8b+15, so the window
+       loader read word 0 of white-light row 8b+15 before a line that
+       started 64 cycles late had written it.
+     - serious
+     - The search of block row b starts at line 8b+16, cycle 0 (Timers).
+     - ``+test=skew``, white-light lines at both limits, including rows
+       8b+15 late by 64 cycles
+     - planned
+   * - R16
+     - A reset of one domain cleared handshake data that the other domain
+       was about to use. ``presetn`` cleared the held address and data
+       while the core acted on the synchronized request, which wrote zero
+       to address 0, and a core reset cleared the read data just after
+       ``pclk`` had sampled the acknowledge.
+     - serious
+     - The held address, direction, write data and read data have no reset
+       and change only for a new access, and both edges of each
+       cross-domain reset copy are synchronized (interface specification,
+       APB crossing, Resets).
+     - A run with ``presetn`` around the core's acceptance of a write and
+       one with the core reset around a read
+     - planned
+   * - R17
+     - An early field start would cut an overlay line short, and the plan's
+       rules to restart at a field start and to keep every line complete
+       conflicted.
+     - serious
+     - A start before field cycle 924,600 sets ``SHORT_FIELD`` and restarts
+       neither timer, so the old field finishes with complete lines and
+       alpha zero (Input errors).
+     - ``+test=short_field``, an early field start
+     - planned
