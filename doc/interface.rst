@@ -46,9 +46,9 @@ Registers
 =========
 
 The registers are reached over APB3 on ``pclk``. Addresses are byte
-addresses, every register is 32 bits wide at a word-aligned address,
-``apb_paddr[1:0]`` are ignored, and bits not listed read 0 and ignore
-writes. ``apb_prdata`` is zero except in the last cycle of a read, when
+addresses, every register is 32 bits wide at a word-aligned address, an
+address with ``apb_paddr[1:0]`` not zero is outside the map, and bits not
+listed read 0 and ignore writes. ``apb_prdata`` is zero except in the last cycle of a read, when
 ``apb_pready`` is high. The following table lists them.
 
 ============ ============= ====== ============== =====================================================

@@ -250,8 +250,10 @@ every access that meets a reset are given in the interface specification.
 Input errors
 ============
 
-A line start is a valid beat that is the first beat of a field or follows a
-beat with ``tlast`` on the same stream. The input checks set sticky status
+A line start is a valid beat that carries ``tuser``, or follows a beat with
+``tlast`` or a cycle without a beat on the same stream. A line ends at
+``tlast``, at its 960th beat or at a gap, and a beat with ``tuser`` always
+starts a new line. White-light rows advance only at ``tlast``. The input checks set sticky status
 bits while the engine runs, and none while it is idle. The following table
 lists the checks.
 
@@ -269,7 +271,10 @@ Status bit        Condition
 ================= ====================================================================
 
 Each error is charged to the line L of the input timer in which it is
-detected. The following table gives that line.
+detected, except that an error detected in the last eight cycles of a line
+(cycles 1,638 to 1,645) is charged to the next line, because the first beat
+of the next output row is already on its way to the port. The following
+table gives the line of detection.
 
 ================= ====================================================================
 Status bit        Detected in
@@ -299,7 +304,12 @@ Field starts and engine state
 A field start is legal when the engine is idle, or when it falls at field
 cycle 924,600 or later. It is clean when it is legal and a ``s_wl_tuser``
 is sampled from 64 cycles before it to 64 cycles after it. Row 0 of the
-white-light stream is judged by this rule alone.
+white-light stream is judged by this rule alone. A ``s_wl_tuser`` sampled
+from field cycle 65 to 924,535 of a running field is flagged as
+``WL_WINDOW`` at once. One sampled later is judged only by the next field
+start, which is then not clean if it falls more than 64 cycles away.
+White-light lines outside their window are not written to the bands, so a
+stray line never overwrites a row that is still in use.
 
 After a core reset the engine is idle and emits nothing. The first clean
 field start makes it run, and ``RUNNING`` in ``STATUS`` then reads 1 until the
