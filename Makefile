@@ -1,0 +1,45 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off targets of darling_oxi
+# ============================================================================
+
+SHELL        := /bin/bash
+DESIGN       := darling_oxi
+CONFIG       := signoff/$(DESIGN).toml
+SIGNOFF_OUT  := build/signoff
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+include tests/bench.mk
+
+# ----------------------------------------------------------------------------
+# Testbench and sign-off groups
+# ----------------------------------------------------------------------------
+
+.PHONY: help test bench unit early signoff signoff-record
+
+help:
+	@echo "targets: test bench bench-quick bench-long unit synth floorplan place cts route finish early signoff views"
+
+# What CI runs, in order; see .ci/run
+test: bench unit route early floorplan-check equivalence
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+unit:
+	BUILD_DIR=build/unit_search tests/unit/run_search.sh
+
+early: $(BUILD_DIR)/place.odb
+	signoff run $(CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/early
+
+floorplan-check: $(BUILD_DIR)/place.odb
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/place.def --report $(BUILD_DIR)/reports/place_regions.rpt
+
+# The whole sign-off, from a clean build to GDS
+signoff: finish
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
+
+signoff-record: finish
+	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full

@@ -1,0 +1,64 @@
+# ============================================================================
+# flow.mk
+# Layout stages of darling_oxi, from synthesis to GDS
+# ============================================================================
+
+include tools/tools.mk
+
+DESIGN       := darling_oxi
+BUILD_DIR    ?= build/$(DESIGN)
+RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILES    := $(wildcard constraints/$(DESIGN)_*.sdc)
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl $(SDC_FILES)
+LOGS         := $(BUILD_DIR)/logs
+
+export BUILD_DIR
+
+# Runs a command into a log, and shows the log's end if it fails
+logged = mkdir -p $(LOGS) && ( $(2) ) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/synth/$(DESIGN).v: $(RTL_FILES) $(SDC_FILES) tools/darling_oxi_synth.tcl
+	$(call logged,synth,$(SYNTHESIS) $(BUILD_DIR)/synth $(RTL_FILES))
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON)
+	$(call logged,floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl $(FLOW_COMMON)
+	$(call logged,place,$(LAYOUT) flow/place.tcl)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(call logged,cts,$(LAYOUT) flow/cts.tcl)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON)
+	$(call logged,route,$(LAYOUT) flow/route.tcl)
+
+FINAL        := $(BUILD_DIR)/final/$(DESIGN)
+
+$(FINAL).def: $(BUILD_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call logged,finish,$(LAYOUT) flow/finish.tcl)
+
+$(FINAL).gds: $(FINAL).def flow/merge_gds.py
+	$(call logged,merge_gds,klayout -b -r flow/merge_gds.py -rd def_file=$(FINAL).def -rd gds=$@)
+
+.PHONY: synth floorplan place cts route finish
+synth:     $(BUILD_DIR)/synth/$(DESIGN).v
+floorplan: $(BUILD_DIR)/floorplan.odb
+place:     $(BUILD_DIR)/place.odb
+cts:       $(BUILD_DIR)/cts.odb
+route:     $(BUILD_DIR)/route.odb
+finish:    $(FINAL).gds
+
+# ----------------------------------------------------------------------------
+# Reports of the placed design
+# ----------------------------------------------------------------------------
+
+.PHONY: place-reports place-picture
+place-reports: $(BUILD_DIR)/place.odb flow/report.tcl
+	$(call logged,place_reports,REPORT_STAGE=place $(LAYOUT) flow/report.tcl)
+
+place-picture: $(BUILD_DIR)/place.odb flow/picture.tcl
+	$(call logged,place_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_PNG=$(BUILD_DIR)/reports/place.png openroad -exit flow/picture.tcl)

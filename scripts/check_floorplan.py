@@ -1,0 +1,463 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py
+# Placed layout against the floorplan and scan plan
+# ============================================================================
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+from collections import defaultdict
+
+SETTINGS = "flow/settings.tcl"
+
+# Plan of the SRAMs: group, index, region, orientation
+SRAM_PLAN = [
+    ("nb", 0, "west pair", "R90"),
+    ("nb", 1, "west pair", "R90"),
+    ("nb", 2, "west pair", "R270"),
+    ("green", 3, "west pair", "R270"),
+    ("ratio", 0, "east pair", "R90"),
+    ("ratio", 1, "east pair", "R90"),
+    ("ratio", 2, "east pair", "R270"),
+    ("ratio", 3, "east pair", "R270"),
+    ("green", 0, "north strip", "R0"),
+    ("green", 1, "south strip", "MX"),
+    ("green", 2, "south strip", "MX"),
+    ("line", 0, "south-west", "MX"),
+]
+
+# DEF names of the orientations that the plan uses
+ORIENTATION_NAMES = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN"}
+
+PIN_SIDES = [
+    (["s_nb_*", "s_wl_*"], "west"),
+    (["m_ov_*"], "east"),
+    (["apb_*", "core_clk", "pclk", "core_rst_n", "presetn", "scan_*"], "north"),
+]
+
+SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
+CHAIN_COUNT = 16
+SCAN_MASTERS = ("sg13g2_sdfrbp_", "sg13g2_sdfrbpq_")
+PLAIN_FLOPS = ("sg13g2_dfrbp", "sg13g2_sdfbbp", "sg13g2_dlh", "sg13g2_dll")
+PASS_CELLS = {"X": r"sg13g2_(buf|dlygate)", "Y": r"sg13g2_inv_"}
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def check(self, condition, text):
+        if not condition:
+            self.items.append(text)
+        return condition
+
+
+# ----------------------------------------------------------------------------
+# Reading
+# ----------------------------------------------------------------------------
+
+def read_settings(path):
+    text = open(path).read()
+    values = {}
+    for name, value in re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", text, re.M):
+        values[name] = value
+    for name, body in re.findall(r"^set\s+(\w+)\s+\{(.*?)\}", text, re.M | re.S):
+        values[name] = body.split()
+    return values
+
+
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body)
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                pins[pin] = direction.group(1) if direction else "INOUT"
+            cls = re.search(r"CLASS\s+(\w+)", body)
+            macros[name] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "pins": pins,
+                "block": cls is not None and cls.group(1) == "BLOCK",
+            }
+    return macros
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+    if not match:
+        raise SystemExit(f"DEF has no {name} section")
+    return match.group(1)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M).group(1))
+    die = [float(v) / units for v in re.search(r"^DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text, re.M).groups()]
+
+    rows = []
+    for x, y, count, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(\S+)\s+(\S+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\S+)", text, re.M):
+        rows.append((float(x) / units, float(y) / units, int(count) * float(step) / units))
+
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, x, y, orientation = match.groups()
+            components[unescape(name)] = (master, float(x) / units, float(y) / units, orientation)
+        elif entry.strip():
+            unplaced = re.match(r"\s*-\s+(\S+)", entry)
+            components[unescape(unplaced.group(1))] = (entry.split()[2], None, None, None)
+
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if not match:
+            continue
+        name = unescape(match.group(1))
+        layers = re.findall(r"LAYER\s+(\S+)", entry)
+        placed = re.search(r"(?:PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        special = "+ SPECIAL" in entry
+        direction = re.search(r"DIRECTION\s+(\w+)", entry)
+        pins[name] = {
+            "net": unescape(match.group(2)),
+            "direction": direction.group(1) if direction else "INOUT",
+            "layers": layers,
+            "at": (float(placed.group(1)) / units, float(placed.group(2)) / units) if placed else None,
+            "special": special,
+        }
+
+    nets = {}
+    net_layers = set()
+    for entry in section(text, "NETS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if not match:
+            continue
+        terms = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0][match.end():])]
+        nets[unescape(match.group(1))] = terms
+        net_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
+
+    special_layers = set()
+    for entry in section(text, "SPECIALNETS").split(";"):
+        special_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
+
+    return {"die": die, "rows": rows, "components": components, "pins": pins,
+            "nets": nets, "net_layers": net_layers, "special_layers": special_layers}
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+def placed_box(component, macros):
+    master, x, y, orientation = component
+    width, height = macros[master]["width"], macros[master]["height"]
+    if orientation in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def inside(box, outer, slack=0.01):
+    return box[0] >= outer[0] - slack and box[1] >= outer[1] - slack and box[2] <= outer[2] + slack and box[3] <= outer[3] + slack
+
+
+def plan_regions(die, core, macros, settings):
+    band = macros[settings["band_sram"]]
+    line = macros[settings["line_sram"]]
+    long_side, short_side = band["width"], band["height"]
+    halo = float(settings["macro_halo"])
+    channel = float(settings["macro_channel"])
+    gap = float(settings["macro_stack_gap"])
+    lx, ly, ux, uy = core
+    pair_width = 2 * short_side + channel
+    pair_height = 2 * long_side + gap
+    strip_west = lx + pair_width + halo
+    centre = (strip_west, ly + short_side + halo, ux - pair_width - halo, uy - short_side - halo)
+    north_east_west = strip_west + long_side + halo
+    return {
+        "west pair": [(lx, uy - pair_height, lx + pair_width, uy)],
+        "east pair": [(ux - pair_width, ly, ux, ly + pair_height)],
+        "north strip": [(strip_west, uy - short_side, strip_west + long_side, uy)],
+        "south strip": [(strip_west, ly, strip_west + 2 * long_side + gap, ly + short_side)],
+        "centre": [centre],
+        "south-west": [(lx, ly, lx + pair_width, uy - pair_height - halo)],
+        "north-east": [(north_east_west, centre[3], ux, uy),
+                       (ux - pair_width, ly + pair_height + halo, ux, centre[3])],
+    }, {"line_top": ly + line["height"], "west_pair_bottom": uy - pair_height,
+        "east_pair_top": ly + pair_height, "north_west": north_east_west}
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def check_macros(design, macros, settings, regions, failures):
+    found = {}
+    for group in ("nb", "green", "ratio", "line"):
+        pattern = settings[f"{group}_pattern"]
+        names = sorted((name for name, component in design["components"].items()
+                        if macros.get(component[0], {}).get("block") and fnmatch.fnmatchcase(name, pattern)),
+                       key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+        for index, name in enumerate(names):
+            found[(group, index)] = name
+
+    halo = float(settings["macro_halo"])
+    boxes = {}
+    for group, index, region, orientation in SRAM_PLAN:
+        name = found.get((group, index))
+        if not failures.check(name is not None, f"SRAM {group}{index} not found"):
+            continue
+        component = design["components"][name]
+        failures.check(component[1] is not None, f"{name} is not placed")
+        if component[1] is None:
+            continue
+        box = placed_box(component, macros)
+        boxes[name] = box
+        failures.check(component[3] == ORIENTATION_NAMES[orientation],
+                       f"{name} is {component[3]}, the plan wants {ORIENTATION_NAMES[orientation]} ({orientation})")
+        failures.check(any(inside(box, area) for area in regions[region]),
+                       f"{name} at {box[0]:.1f} {box[1]:.1f} lies outside the {region}")
+    extra = [name for name, component in design["components"].items()
+             if macros.get(component[0], {}).get("block") and name not in found.values()]
+    failures.check(not extra, f"SRAMs outside the plan: {extra}")
+
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            failures.check(overlap(boxes[first], boxes[second]) == 0.0, f"{first} overlaps {second}")
+
+    keep_outs = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+    intruders = []
+    for name, component in design["components"].items():
+        if component[1] is None or macros[component[0]]["block"]:
+            continue
+        box = placed_box(component, macros)
+        if any(overlap(box, keep_out) > 1e-6 for keep_out in keep_outs):
+            intruders.append(name)
+    failures.check(not intruders, f"{len(intruders)} cells inside SRAM keep-outs, such as {intruders[:3]}")
+    return boxes
+
+
+def check_pins(design, bounds, failures):
+    die = design["die"]
+    ranges = {
+        "west": (0, bounds["line_top"], 0, bounds["west_pair_bottom"]),
+        "east": (die[2], bounds["east_pair_top"], die[2], die[3]),
+        "north": (bounds["north_west"], die[3], die[2], die[3]),
+    }
+    for patterns, side in PIN_SIDES:
+        names = [name for name in design["pins"] if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+        failures.check(names, f"no pins match {patterns}")
+        x0, y0, x1, y1 = ranges[side]
+        for name in names:
+            at = design["pins"][name]["at"]
+            if not failures.check(at is not None, f"pin {name} is not placed"):
+                continue
+            on_side = (x0 - 0.5 <= at[0] <= x1 + 0.5) and (y0 - 0.5 <= at[1] <= y1 + 0.5)
+            failures.check(on_side, f"pin {name} at {at[0]:.1f} {at[1]:.1f} is off its {side} range")
+    for name, pin in design["pins"].items():
+        allowed = {"TopMetal1"} if pin["special"] else SIGNAL_LAYERS
+        failures.check(set(pin["layers"]) <= allowed, f"pin {name} on {sorted(set(pin['layers']) - allowed)}")
+
+
+def check_layers(design, failures):
+    signal = design["net_layers"] - SIGNAL_LAYERS
+    failures.check(not signal, f"signal wires on {sorted(signal)}")
+    supply = design["special_layers"] - SUPPLY_LAYERS
+    failures.check(not supply, f"supply wires on {sorted(supply)}")
+
+
+def regions_of(design, macros, regions):
+    rows = defaultdict(float)
+    cells = defaultdict(float)
+    site_height = min(m["height"] for m in macros.values() if not m["block"])
+    for x, y, length in design["rows"]:
+        row = (x, y, x + length, y + site_height)
+        for name, areas in regions.items():
+            rows[name] += sum(overlap(row, area) for area in areas)
+    outside = 0.0
+    for name, component in design["components"].items():
+        master = macros[component[0]]
+        if master["block"] or component[1] is None or component[0].startswith("sg13g2_fill"):
+            continue
+        box = placed_box(component, macros)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        area = master["width"] * master["height"]
+        for region, areas in regions.items():
+            if any(a[0] <= centre[0] < a[2] and a[1] <= centre[1] < a[3] for a in areas):
+                cells[region] += area
+                break
+        else:
+            outside += area
+    return rows, cells, outside
+
+
+def check_scan(design, macros, settings, failures):
+    components = design["components"]
+    nets = design["nets"]
+    net_of = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN" and design["pins"][pin]["direction"] == "INPUT":
+                return inst, pin
+            if inst != "PIN" and macros[components[inst][0]]["pins"].get(pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def clock_of(net, seen=0):
+        found = driver(net)
+        if found is None or seen > 64:
+            return None
+        inst, pin = found
+        if inst == "PIN":
+            return pin
+        master = components[inst][0]
+        for upstream in ("CLK", "A"):
+            if upstream in macros[master]["pins"] and (inst, upstream) in net_of:
+                return clock_of(net_of[(inst, upstream)], seen + 1)
+        return None
+
+    def next_flops(net, seen=0):
+        found = []
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                found.append(("PIN", pin))
+                continue
+            master = components[inst][0]
+            if master.startswith(SCAN_MASTERS) and pin == "SCD":
+                found.append((inst, pin))
+            elif pin == "A" and seen < 16:
+                for output, pattern in PASS_CELLS.items():
+                    if re.match(pattern, master):
+                        found.extend(next_flops(net_of.get((inst, output), ""), seen + 1))
+        return found
+
+    scan_flops = {name for name, c in components.items() if c[0].startswith(SCAN_MASTERS)}
+    plain = [name for name, c in components.items() if c[0].startswith(PLAIN_FLOPS) and not c[0].startswith(SCAN_MASTERS)]
+    failures.check(not plain, f"{len(plain)} registers are not scan flops, such as {plain[:3]}")
+
+    first_stage = settings["sync_first_stage"]
+    apb_chain = int(settings["apb_chain"])
+    chained = set()
+    chains = []
+    for chain in range(CHAIN_COUNT):
+        port = f"scan_in[{chain}]"
+        if not failures.check(port in design["pins"], f"no port {port}"):
+            continue
+        net = design["pins"][port]["net"]
+        flops = []
+        while True:
+            sinks = [s for s in next_flops(net) if s != ("PIN", port)]
+            flop_sinks = [s for s in sinks if s[0] != "PIN"]
+            if len(flop_sinks) != 1:
+                ends = [s[1] for s in sinks if s[0] == "PIN"]
+                if not flop_sinks and f"scan_out[{chain}]" in ends:
+                    break
+                failures.check(False, f"chain {chain} breaks after {len(flops)} flops at net {net}")
+                break
+            inst = flop_sinks[0][0]
+            if not failures.check(inst not in chained, f"{inst} lies on two chains"):
+                break
+            chained.add(inst)
+            flops.append(inst)
+            net = net_of.get((inst, "Q"))
+            if net is None:
+                failures.check(False, f"{inst} has no Q net")
+                break
+        clocks = {clock_of(net_of.get((inst, "CLK"), "")) for inst in flops}
+        wanted = "pclk" if chain == apb_chain else "core_clk"
+        failures.check(clocks == {wanted}, f"chain {chain} is clocked by {sorted(map(str, clocks))}, the plan wants {wanted}")
+        if flops:
+            failures.check(not fnmatch.fnmatchcase(flops[-1], first_stage),
+                           f"chain {chain} ends on the synchronizer stage {flops[-1]}")
+        chains.append((chain, wanted, len(flops)))
+    missing = scan_flops - chained
+    failures.check(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
+    return chains
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan plan")
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", default=SETTINGS)
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+    sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
+    macros = read_lef([os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
+                       os.path.join(sram_dir, "lef", settings["band_sram"] + ".lef"),
+                       os.path.join(sram_dir, "lef", settings["line_sram"] + ".lef")])
+    design = read_def(args.def_file)
+    failures = Failures()
+
+    die = design["die"]
+    failures.check(abs((die[2] - die[0]) / (die[3] - die[1]) - 1.5) < 0.01, f"die is not 3:2 ({die[2]:.1f} x {die[3]:.1f})")
+    failures.check((die[2] - die[0]) * (die[3] - die[1]) <= float(settings["die_area_ceiling"]), "die over 7 mm2")
+
+    xs = [r[0] for r in design["rows"]] + [r[0] + r[2] for r in design["rows"]]
+    ys = [r[1] for r in design["rows"]]
+    site_height = 3.78
+    core = (min(xs), min(ys), max(xs), max(ys) + site_height)
+    regions, bounds = plan_regions(die, core, macros, settings)
+
+    unplaced = [name for name, c in design["components"].items() if c[1] is None]
+    failures.check(not unplaced, f"{len(unplaced)} cells not placed")
+
+    check_macros(design, macros, settings, regions, failures)
+    check_pins(design, bounds, failures)
+    check_layers(design, failures)
+    chains = check_scan(design, macros, settings, failures)
+
+    rows, cells, outside = regions_of(design, macros, regions)
+    density = float(settings["place_density"])
+    lines = [f"{'region':<14} {'rows um2':>12} {'cells um2':>12} {'utilization':>12}"]
+    for name in regions:
+        utilization = cells[name] / rows[name] if rows[name] else 0.0
+        lines.append(f"{name:<14} {rows[name]:>12.0f} {cells[name]:>12.0f} {100 * utilization:>11.1f}%")
+        failures.check(utilization <= density, f"{name} is {100 * utilization:.1f}% full, over the placement density of {100 * density:.0f}%")
+    lines.append(f"{'elsewhere':<14} {'':>12} {outside:>12.0f}")
+    total_rows = sum(r[2] for r in design["rows"]) * site_height
+    total_cells = sum(cells.values()) + outside
+    lines.append(f"{'core':<14} {total_rows:>12.0f} {total_cells:>12.0f} {100 * total_cells / total_rows:>11.1f}%")
+    lines.append("")
+    lines.append(f"{'chain':<6} {'clock':<9} {'flops':>6}")
+    for chain, clock, count in chains:
+        lines.append(f"{chain:<6} {clock:<9} {count:>6}")
+    lines.append("")
+    lines.extend(f"FAIL {text}" for text in failures.items)
+    lines.append("FAIL" if failures.items else "PASS")
+    text = "\n".join(lines)
+    print(text)
+    if args.report:
+        with open(args.report, "w") as report:
+            report.write(text + "\n")
+    return 1 if failures.items else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
