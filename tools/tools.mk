@@ -1,12 +1,18 @@
 # ============================================================================
 # tools.mk
-# Command lines of the synthesis and layout tools
+# Command lines of synthesis, layout, simulation and equivalence
 # ============================================================================
 
-TOOL_THREADS ?= 8
+TOOL_THREADS   ?= 8
 
 # Synthesis: the script takes the output folder, then the RTL files
-SYNTHESIS    = gatesyn --run-record $(BUILD_DIR)/logs/synth.json tools/darling_oxi_synth.tcl
+SYNTHESIS      = gatesyn --run-record $(BUILD_DIR)/logs/synth.json tools/darling_oxi_synth.tcl
 
 # Layout: each stage is one Tcl script of the router
-LAYOUT       = laypnr -threads $(TOOL_THREADS) -no_splash -exit
+LAYOUT         = laypnr -threads $(TOOL_THREADS) -no_splash -exit
+
+# Four-state simulation of a file list and a top, with the cells' timing off.
+# Exits non-zero on $error or a failed assertion.
+FOUR_STATE_SIM = poppy sim -nospecify --seed 1 --top $(2) -f $(1)
+
+include tools/equivalence.mk
