@@ -12,6 +12,8 @@ SIGNOFF_OUT  := build/signoff
 
 include flow/flow.mk
 include tests/bench.mk
+include tests/scan/scan.mk
+include tests/reset/reset.mk
 
 # ----------------------------------------------------------------------------
 # Testbench and sign-off groups
@@ -20,10 +22,10 @@ include tests/bench.mk
 .PHONY: help test bench unit early signoff signoff-record
 
 help:
-	@echo "targets: test bench bench-quick bench-long unit synth floorplan place cts route finish early signoff views"
+	@echo "targets: test bench bench-quick bench-long unit synth floorplan place cts route finish early signoff views scan-check reset-check equivalence"
 
 # What CI runs, in order; see .ci/run
-test: bench unit route early floorplan-check equivalence
+test: bench unit finish early floorplan-check equivalence
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench

@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_scan.py
+# Runs the scan shift testbench with the stitched chain lengths
+# ============================================================================
+
+import argparse
+import re
+import subprocess
+import sys
+
+CHAINS = 16
+APB_CHAIN = 15
+
+REPORT_LINE = re.compile(r"^chain\s+(\d+)\s+(core_clk|pclk)\s+(\d+) flops\s+first\s+\S+\s+last\s+\S+\s*$")
+SCAN_CELL = re.compile(r"^\s*sg13g2_sdf\w+\s")
+
+
+def fail(message):
+    print(f"scan check: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Chain report of the placement stage
+# ----------------------------------------------------------------------------
+
+def read_report(path):
+    lengths = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the chain report: {error}")
+
+    for line in lines:
+        if not line.strip():
+            continue
+        match = REPORT_LINE.match(line)
+        if not match:
+            fail(f"unparsed line in {path}: {line}")
+        chain, clock, length = int(match[1]), match[2], int(match[3])
+        if chain in lengths:
+            fail(f"chain {chain} is reported twice")
+        if clock != ("pclk" if chain == APB_CHAIN else "core_clk"):
+            fail(f"chain {chain} is reported on {clock}")
+        lengths[chain] = length
+
+    if sorted(lengths) != list(range(CHAINS)):
+        fail(f"the report lists chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
+    return lengths
+
+
+def count_scan_flops(path):
+    try:
+        with open(path) as netlist:
+            return sum(1 for line in netlist if SCAN_CELL.match(line))
+    except OSError as error:
+        fail(f"cannot read the netlist: {error}")
+
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=600)
+    args = parser.parse_args()
+
+    lengths = read_report(args.report)
+
+    # A report from another placement run would give the wrong expectation
+    flops = count_scan_flops(args.netlist)
+    if sum(lengths.values()) != flops:
+        fail(f"the report chains {sum(lengths.values())} flops, the netlist holds {flops} scan flops")
+
+    # Random start state, so that only the shifted marker can match
+    command = [args.binary, "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
+    command += [f"+length_{chain}={length}" for chain, length in sorted(lengths.items())]
+    try:
+        run = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"the testbench did not run: {error}")
+
+    output = run.stdout + run.stderr
+    with open(args.log, "w") as log:
+        log.write(output)
+    print("\n".join(line for line in output.splitlines() if line.startswith("chain")))
+
+    if run.returncode != 0 or "SCAN CHECK PASS" not in output:
+        fail(f"failed with exit code {run.returncode}, see {args.log}")
+    print(f"scan check: {CHAINS} chains, {flops} flops, every marker after exactly its chain length")
+
+
+if __name__ == "__main__":
+    main()
