@@ -52,10 +52,11 @@ set func_sdc     constraints/darling_oxi_func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline 3:2 wide. The floorplan stage reports the die at which the cells
-# fill 56% of the core less the SRAMs.
-set die_width          3180.0
-set die_height         2120.0
+# Outline 3:2 wide, from the synthesis at LANES = 24, where the scanned cells
+# fill 56% of the core less the SRAMs. The floorplan stage reports that die
+# again for every netlist.
+set die_width          3222.0
+set die_height         2148.0
 set core_margin        20.0
 set target_utilization 0.56
 set die_area_ceiling   7.0e6

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module darling_oxi #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_bench.py
+# Runs the testbench binary over its listed runs
+# ============================================================================
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LONG_RUNS = ["+test=field_change", "+test=shortest_field", "+test=unclean_start",
+             "+test=long_field"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--logs", required=True)
+    parser.add_argument("--period", default="9.009")
+    parser.add_argument("--long", action="store_true", help="the full-field runs")
+    parser.add_argument("--only", nargs="*", help="run names")
+    args = parser.parse_args()
+
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        runs = LONG_RUNS if args.long else json.load(handle)["bench"]["plusargs"]
+    os.makedirs(args.logs, exist_ok=True)
+
+    failed = 0
+    ran = 0
+    total = 0.0
+    for plusargs in runs:
+        name = ",".join(arg.lstrip("+") for arg in plusargs.split())
+        if args.only and not any(n in name for n in args.only):
+            continue
+        ran += 1
+        command = [os.path.abspath(args.binary)] + plusargs.split() + [f"+period_ns={args.period}"]
+        began = time.time()
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        seconds = time.time() - began
+        total += seconds
+        output = result.stdout + result.stderr
+        with open(os.path.join(args.logs, name + ".log"), "w") as log:
+            log.write(output)
+        verdict = [line for line in result.stdout.splitlines() if line.startswith("BENCH ")]
+        passed = result.returncode == 0 and verdict == ["BENCH PASS"]
+        failed += not passed
+        figures = [line for line in result.stdout.splitlines() if line.startswith("FIGURE ")]
+        print(f"{name:60s} {seconds:7.1f} s  {verdict[-1] if verdict else 'no verdict'}")
+        for line in figures:
+            print("    " + line)
+    print(f"total {total:.1f} s")
+    print(f"{ran - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
