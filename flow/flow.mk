@@ -62,3 +62,9 @@ place-reports: $(BUILD_DIR)/place.odb flow/report.tcl
 
 place-picture: $(BUILD_DIR)/place.odb flow/picture.tcl
 	$(call logged,place_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_PNG=$(BUILD_DIR)/reports/place.png openroad -exit flow/picture.tcl)
+
+# Layout picture of the final DEF, kept small for the README
+.PHONY: picture
+picture: $(FINAL).def flow/picture.tcl
+	$(call logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(BUILD_DIR)/reports/final.png openroad -exit flow/picture.tcl)
+	convert $(BUILD_DIR)/reports/final.png -resize 600x -colors 64 runs/darling_oxi.png

@@ -10,9 +10,5 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only; the rails and straps would cover them
-set hidden {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-    lappend hidden -display_option [list Layers/$layer false]
-}
-save_image -width 800 {*}$hidden $::env(PICTURE_PNG)
+# TopMetal1 straps would cover the rest
+save_image -width 900 -display_option {Layers/TopMetal1 false} $::env(PICTURE_PNG)
