@@ -83,3 +83,47 @@ reason = "scan flops are swapped in and stitched by location after placement"
 synth = "build/darling_oxi/synth/darling_oxi.v"
 def   = "build/darling_oxi/final/darling_oxi.def"
 gds   = "build/darling_oxi/final/darling_oxi.gds"
+
+# APB inputs without a register behind them
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has write bits 31 to 24; the widest, MAP, holds 24 bits"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.acknowledge_q", "u_apb.request_q"]
+reason = "request and acknowledge of the four-phase APB handshake"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "core reset pin into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["u_apb_reset.first_stage", "u_apb_reset.second_stage"]
+reason = "APB reset pin into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_apb_reset.second_stage", "u_core_reset.second_stage"]
+reason = "each domain's synchronized reset passes a two-stage synchronizer on both edges into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.held_write_q", "u_apb.held_data_q", "u_apb.held_address_q"]
+to     = ["u_apb.core_write_q", "u_apb.core_data_q", "u_apb.core_address_q"]
+reason = "held in pclk registers from before the request rises until the acknowledge falls; the core copies them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.read_data_q"]
+to     = ["u_apb.apb_prdata"]
+reason = "written by the core before the acknowledge rises and unchanged until the next access; the pclk side reads it when the synchronized acknowledge rises"
