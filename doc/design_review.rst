@@ -9,8 +9,8 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Every finding below was shown with a
 failing case. Each fix is now part of the specification or of the interface
-specification, and the section that holds it is named in parentheses. A test
-marked planned has not yet been run.
+specification, and the section that holds it is named in parentheses. The state
+names the commit or run at which the test or run last passed.
 
 First review
 ============
@@ -38,7 +38,7 @@ The following table lists the findings of the first review.
      - ``+test=field_change``, fields of 925,000 cycles with no status bit
        and live alpha, and ``+test=shortest_field``, fields of 924,600
        cycles, both run outside the 40 s bench budget
-     - planned
+     - passed, ``make bench-long``, commit 67c885a
    * - R2
      - Overlay rows 538 and 539 leave in lines 562 and 563, after the next
        field start had restarted the only timer, so they were lost or left
@@ -48,7 +48,7 @@ The following table lists the findings of the first review.
        the smoother's output, the colour map and egress beside the next
        field's input timer (Timers).
      - ``+test=field_change``, every beat of rows 538 and 539 on its cycle
-     - planned
+     - passed, ``make bench-long``, commit 67c885a
    * - R3
      - A core reset ended a table write with ``apb_pslverr``, but its
        request stayed up and the core half performed the write into the
@@ -60,9 +60,10 @@ The following table lists the findings of the first review.
        access until request and acknowledge are both low, and the core
        reset's minimum length covers both synchronizers (interface
        specification, Resets).
-     - A run with the core reset in each ``pclk`` cycle of a table write,
-       the entry read back cleared and the next write landing once
-     - planned
+     - ``+test=apb``, the core reset in each of 12 ``pclk`` cycles of a
+       table write, the entry read back cleared and the next write
+       landing once
+     - passed, ``+test=apb``, commit 67c885a
    * - R4
      - Green 0 with narrowband and red at 1023 saturates both indices to
        255. The upper neighbour of cell 15 wrapped to cell 0 in the four
@@ -70,8 +71,9 @@ The following table lists the findings of the first review.
      - serious
      - Cell 15 is its own upper neighbour on both axes, in the RTL and the
        model (Ratio and calibration).
-     - A run with pixels at indices 240 to 255 on both axes
-     - planned
+     - ``+test=workload``, whose scene puts pixels at indices 240 to 255
+       on both axes, checked by the case generator
+     - passed, ``+test=workload``, commit 67c885a
    * - R5
      - A narrowband line that is not sent leaves the row 24 lines older in
        its slot, so the search and the overlay used it with alpha live. A
@@ -83,7 +85,7 @@ The following table lists the findings of the first review.
        (Input errors).
      - ``+test=drops``, a white-light line dropped in one field and a
        narrowband line in the next
-     - planned
+     - passed, ``+test=drops``, commit 67c885a
    * - R6
      - The north-east region was 753 x 481 um (0.36 mm2) for 0.35 mm2 of
        cells, 97% before the APB and port buffers, while the south-west
@@ -93,7 +95,7 @@ The following table lists the findings of the first review.
        alone in the north strip, and the north-east region extends west
        above the centre to 0.69 mm2 (Outline and regions).
      - Cell utilization of each region at the first placement
-     - planned
+     - done, run r02: centre 66.8%, north-east 66.9%, south-west 62.7%
    * - R7
      - Undoing 17 row rotations at each block boundary made every window
        bit take the bit seven rows away, which put 3,456 to 4,224 wires
@@ -102,10 +104,10 @@ The following table lists the findings of the first review.
      - Even blocks rotate the window up and odd blocks down, so a block
        boundary is an eight-column shift, and an equal SAD also replaces
        the running best on a downward block (Window and lanes).
-     - A run with equal SADs at two row and two column offsets in an even
-       and an odd block, and global-route congestion over the window at the
-       first placement
-     - planned
+     - ``+test=workload``, whose scene has equal SADs at two row and two
+       column offsets in even and odd blocks, checked by the case
+       generator, and global-route congestion over the window
+     - passed, ``+test=workload``, commit 67c885a; congestion in run r01
    * - R8
      - On the rotated SRAMs the Metal4 supply stripes run parallel to the
        Metal5 straps, which meet them only by chance, so the grid and
@@ -116,7 +118,7 @@ The following table lists the findings of the first review.
        (Power grid).
      - ``signoff run`` with ``--only macros,grid`` on the first layout with
        the power grid
-     - planned
+     - passed on run r01; to be repeated on the sign-off run
    * - R9
      - At 24 lanes a window of LANES+8 columns straddles band words and
        needs 48 words a block, against 42 loader slots and a 24-word
@@ -125,9 +127,9 @@ The following table lists the findings of the first review.
      - The window spans whole band words, 40 columns for LANES from 18 to
        32, and each lane reads its columns from within it (Sizing
        parameter).
-     - An extra testbench build at the frozen LANES, needed only if it is
-       not 32
-     - planned
+     - The testbench at the frozen lane count, 24, and the unit testbench
+       of the search at 16, 24 and 32 lanes
+     - passed, the testbench runs at the frozen 24 lanes, commit 67c885a
    * - R10
      - Overlay pixel (0, y) needs ratio pixel (2, y+2) through the ratio
        pipeline, the smoother, the colour map and the output register, so
@@ -135,7 +137,7 @@ The following table lists the findings of the first review.
      - minor
      - Ratio row r starts a fixed lead before line r+22 (Timers).
      - ``+test=workload``, latency figure on every beat
-     - planned
+     - passed, 39,504 cycles, ``+test=workload``, commit 67c885a
    * - R11
      - The white-light line may lead by up to 64 cycles, so row 0 arrives
        before ``s_nb_tuser``. After a reset its first beats were dropped
@@ -146,7 +148,7 @@ The following table lists the findings of the first review.
        clean field start (Field starts and engine state).
      - ``+test=skew``, white-light lines at +64 and -64 cycles and a core
        reset released between the two field starts
-     - planned
+     - passed, ``+test=skew``, commit 67c885a
    * - R12
      - The area estimate was a floor. The flops alone are 1.24 mm2 and 32
        lanes at least 0.47 mm2, so the die at 56% is near 6.9 mm2 of the
@@ -155,7 +157,7 @@ The following table lists the findings of the first review.
      - The budget carries these areas, and LANES is bounded by the ceiling
        as well as by the cell count (Area and outline, Sizing parameter).
      - Area by unit at the first synthesis
-     - planned
+     - done, run r02 record
    * - R13
      - The plan's SRAM read margin of 0.9 ns left out the capture flop's
        setup.
@@ -164,7 +166,7 @@ The following table lists the findings of the first review.
        capture flops sit at the pins, and each SRAM's clock branch splits
        from theirs close to the macro (Timing).
      - SRAM read paths reported separately after routing, slow corner
-     - planned
+     - open: reported at placement in run r01 (+0.46 to +0.61 ns), not yet after routing
    * - R14
      - The line store overran the north strip by 0.37 um.
      - minor
@@ -197,7 +199,7 @@ plan.
      - The search of block row b starts at line 8b+16, cycle 0 (Timers).
      - ``+test=skew``, white-light lines at both limits, including rows
        8b+15 late by 64 cycles
-     - planned
+     - passed, ``+test=skew``, commit 67c885a
    * - R16
      - A reset of one domain cleared handshake data that the other domain
        was about to use. ``presetn`` cleared the held address and data
@@ -209,9 +211,9 @@ plan.
        and change only for a new access, and both edges of each
        cross-domain reset copy are synchronized (interface specification,
        APB crossing, Resets).
-     - A run with ``presetn`` around the core's acceptance of a write and
-       one with the core reset around a read
-     - planned
+     - ``+test=apb``, ``presetn`` around the core's acceptance of a write
+       and the core reset around a read
+     - passed, ``+test=apb``, commit 67c885a
    * - R17
      - An early field start would cut an overlay line short, and the plan's
        rules to restart at a field start and to keep every line complete
@@ -221,4 +223,4 @@ plan.
        neither timer, so the old field finishes with complete lines and
        alpha zero (Input errors).
      - ``+test=short_field``, an early field start
-     - planned
+     - passed, ``+test=short_field``, commit 67c885a

@@ -596,6 +596,7 @@ module darling_oxi_tb;
     bit          error;
     int          waited;
     bit          completed;
+    int          reset_edges;
 
     assert_edge  = int'(control_word2[index]);
     release_edge = int'(control_word3[index]);
@@ -606,9 +607,14 @@ module darling_oxi_tb;
       presetn = 1'b0;
     end
     apb_reset_low = 1'b1;
+    // A reset that is low from power-up has no falling edge, so a flop of
+    // arbitrary start value may only clear at the first clock edge. The
+    // outputs are judged from the second edge on.
+    reset_edges = 0;
     while (apb_edge < release_edge) begin
       @(posedge pclk);
-      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+      reset_edges++;
+      if ((assert_edge >= 0 || reset_edges > 1) && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
         fail($sformatf("APB outputs pready %b pslverr %b during the APB reset",
                        apb_pready, apb_pslverr));
     end

@@ -1,0 +1,40 @@
+==========================================
+Darling-OXI layout runs
+==========================================
+
+.. sectnum::
+
+Run table
+=========
+
+Each run below took the full design from synthesis through detailed routing
+on eight threads. The following table gives the figures of the flow's own
+reports. Slack is at the slow corner for setup and the fast corner for
+hold, with 5% OCV and the uncertainties of the specification. Cell area is
+the scanned standard-cell area from the floorplan stage's outline report.
+
+===== ======= ===== =============== ========== ========= ====== ========== ======== ==========
+Run   Commit  LANES Die (um)        Stage      Setup WNS TNS    Hold WNS   Overflow DRC
+===== ======= ===== =============== ========== ========= ====== ========== ======== ==========
+r01   3334c50 32    3,180 x 2,120   routed     +1.15 ns  0      +0.10 ns   9 tracks 0
+r02   7981574 24    3,222 x 2,148   routed     +1.05 ns  0      +0.10 ns   9 tracks 0
+===== ======= ===== =============== ========== ========= ====== ========== ======== ==========
+
+The overflow column is what global routing left after the incremental
+repair, which detailed routing cleared. The DRC column counts the router's
+own markers after detailed routing.
+
+The following table gives the area figures of the same runs.
+
+===== ============ ==================== ========================= =============
+Run   Cells        Cell area, scanned   Utilization less SRAMs    Die area
+===== ============ ==================== ========================= =============
+r01   116,528      2.230 mm2            66.6%                     6.742 mm2
+r02   99,688       1.982 mm2            56.3%                     6.921 mm2
+===== ============ ==================== ========================= =============
+
+Records
+=======
+
+Each run that decided something has a record of its own in this folder:
+"Run r01, first full-size layout" and "Run r02, lane count and outline".

@@ -1,0 +1,71 @@
+# Darling-OXI
+
+Darling-OXI is the oxygen-saturation imaging engine of a frame-sequential
+endoscope camera processor. It matches each 8 x 8 block of the live
+narrowband (473 nm) field against the replayed white-light green channel by
+a full SAD search, reads the white-light pixels at the best offset, maps the
+two log ratios through a calibration table, and sends a smoothed RGBA
+overlay out one pixel per cycle, exactly 24 line periods after the pixel
+came in. It is hardened as one flat IHP SG13G2 macro, `darling_oxi`, at
+111 MHz, with 24 SAD lanes, about 100,000 standard cells and twelve SRAMs.
+
+![Routed layout of run r02](runs/darling_oxi.png)
+
+The design is **not signed off**. The figures below come from the runs and
+commits named beside them, and every open item stands in `signoff/pending`.
+
+## Status
+
+The following table gives each target of the specification against the
+measured result.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Main clock | 111 MHz (9.009 ns), setup at the slow corner, 5% OCV, 270 ps | setup WNS +1.05 ns, TNS 0 (flow's own timing) | run r02, commit 7981574 |
+| Hold | slow and fast corners, 50 ps | hold WNS +0.10 ns at the fast corner (flow's own timing) | run r02, commit 7981574 |
+| Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run | testbench `workload`, commit 67c885a |
+| Overlay throughput | 960 beats in every line | 960 | testbench `workload`, commit 67c885a |
+| Die | 3:2, under 7 mm2 | 3,222 x 2,148 um, 6.921 mm2 | run r02, commit 7981574 |
+| Starting utilization | 56% of the core less the SRAMs | 56.3% | run r02, commit 7981574 |
+| Size | about 100,000 cells | 99,688 cells, 1.707 mm2 synthesized, 1.982 mm2 scanned | run r02, commit 7981574 |
+| Lane count | 16 to 32 | 24 (search range -12 to +11 columns) | trial syntheses of run r02 |
+| Router violations | none | 0 | run r02, commit 7981574 |
+| Scan | 16 chains, no clock mixed | 15 on core_clk (1,251 to 1,260 flops), 1 on pclk (78) | run r02, floorplan check |
+| Static IR drop | 3% per rail | not yet measured on this layout | |
+| DRC and LVS | clean | not yet run on this layout | |
+
+The design is flat, so the sign-off command's timing of the top is the flat
+timing.
+
+## Use
+
+The test command is `make test`, which `.ci/run` calls. It runs the sign-off
+command's lock, design, bench and mutant checks, the unit testbench of the
+search, the flow at full size through the GDS, the constraints check on the
+placed design, the floorplan and scan target check, and equivalence of the
+synthesized and final netlists with the RTL. `make bench-long` runs the
+full-field testbench runs (field change, shortest field, unclean start,
+long field), which take about two minutes and stay outside the 40 s budget
+of the sign-off bench. `make signoff` rebuilds the layout and runs the whole
+sign-off. `make scan-check` and `make reset-check` run the scan shift and
+four-state reset simulations.
+
+The repository needs the installed `signoff` command, which is the
+project's sign-off, the tools listed in `tools/README.rst`, OpenROAD,
+KLayout, Verilator and Python 3 with NumPy, and the IHP SG13G2 kit in
+`$PDK_ROOT`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `tests/` | testbench, generated cases and their generator, unit, scan and reset tests |
+| `model/` | bit-exact reference model |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | layout stages from floorplan to GDS |
+| `scripts/` | floorplan, scan and target checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table, run records and the layout picture |
+| `tools/` | tool-specific scripts and command lines |
