@@ -139,7 +139,7 @@ of at most 16,320 (14 bits).
 The candidates are dy = -8 to +8 and dx = -LANES/2 to LANES/2-1, in raster
 order (dy first, then dx). The block's best offset is the candidate with the
 smallest SAD, and a tie goes to the earlier candidate in that order. With
-LANES = 32 there are 544 candidates. The best SAD is kept with the offset.
+LANES = 24 there are 408 candidates (544 at 32). The best SAD is kept with the offset.
 
 Ratio and calibration
 ---------------------
@@ -588,20 +588,26 @@ so the schedule does not depend on LANES. Each lane is estimated at about
 The first synthesis uses LANES = 32. LANES is then set to the even value
 whose synthesized cell count comes nearest 100,000, provided that the outline
 at 56% stays under 7 mm2 (see `Area and outline`_). If LANES is frozen at a
-value other than 32, an extra build of the testbench runs at that value
-against the model.
+value other than 32, the testbench runs at that value against the model.
 
-The following table is filled at RTL freeze, with the run that made each
-figure.
+The RTL is frozen at LANES = 24, which gives a search range of -12 to +11
+columns and 408 candidates a block. Trial syntheses gave 95,298 cells at 22
+lanes, 99,700 at 24, 103,409 at 26 and 116,528 at 32, so 24 comes nearest
+100,000 cells. The following table gives the frozen figures, each with the
+run that made it.
 
 =============================== ================================ ================================
 Item                            Value                            Run
 =============================== ================================ ================================
-LANES                           to be recorded at RTL freeze     to be recorded at RTL freeze
-Cells at trial synthesis        to be recorded at RTL freeze     to be recorded at RTL freeze
-Cell area at trial synthesis    to be recorded at RTL freeze     to be recorded at RTL freeze
-Die at 56% utilization          to be recorded at RTL freeze     to be recorded at RTL freeze
+LANES                           24                               run r02, commit 7981574
+Cells at trial synthesis        99,688                           run r02, commit 7981574
+Cell area at trial synthesis    1.707 mm2                        run r02, commit 7981574
+Cell area after scan insertion  1.982 mm2                        run r02, commit 7981574
+Die at 56% utilization          3,222 x 2,148 um, 6.921 mm2      run r02, commit 7981574
 =============================== ================================ ================================
+
+From the freeze on, a change of the RTL needs a reason from a report, a
+review finding or a failing test.
 
 Verification and sign-off
 =========================

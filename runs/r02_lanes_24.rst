@@ -60,6 +60,29 @@ flops each on core_clk (1,251 on the last) and 78 on pclk. The constraints
 check of the sign-off command on the placed DEF passed (SIGNOFF PARTIAL,
 lock, constrained, exceptions and sdc).
 
+Area by unit
+============
+
+The following table gives the synthesis of run r02 by unit, against the
+architecture plan's estimate at 32 lanes, from the flow's unit report.
+Scanned area is the area after the scan swap.
+
+============================================ ======== ======== ============= ==========
+Unit                                         Cells    Flops    Scanned area  Plan
+============================================ ======== ======== ============= ==========
+Window, staging strip, pair register         34,329   8,944    0.790 mm2     0.81 mm2
+Lanes (24)                                   37,512   1,296    0.454 mm2     0.47 (32)
+Block, minimum select, control, fan-out      5,519    1,476    0.130 mm2     0.13 mm2
+Calibration table and ratio path             9,240    2,856    0.248 mm2     0.19 mm2
+Colour map, smoother, egress                 8,032    2,278    0.199 mm2     0.16 mm2
+Ingress, bands, APB, crossings and the rest  5,056    2,119    0.161 mm2     0.17 mm2
+Total                                        99,688   18,969   1.982 mm2     1.99 mm2
+============================================ ======== ======== ============= ==========
+
+The tables in flops (calibration 1,820 flops, colour map 1,939) take more
+than the plan allowed, and the window needs 3.8 cells a bit for its
+rotation in both directions and its shift.
+
 Before and after
 ================
 
