@@ -19,16 +19,23 @@ include tests/reset/reset.mk
 # Testbench and sign-off groups
 # ----------------------------------------------------------------------------
 
-.PHONY: help test bench unit early signoff signoff-record
+.PHONY: help test bench unit early floorplan-check layout-check equivalence-ci signoff signoff-record
 
 help:
 	@echo "targets: test bench bench-quick bench-long unit synth floorplan place cts route finish early signoff views scan-check reset-check equivalence"
 
-# What CI runs, in order; see .ci/run
-test: bench unit finish early floorplan-check equivalence
+# What CI runs; see .ci/run. The sign-off checks of the RTL run beside the
+# flow, and equivalence waits for the final netlist.
+test: bench unit early floorplan-check layout-check equivalence-ci
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
+
+equivalence-ci: $(FINAL).def
+	$(MAKE) equivalence
+
+layout-check: $(FINAL).def
+	python3 scripts/check_layout.py $(BUILD_DIR)/reports
 
 unit:
 	BUILD_DIR=build/unit_search tests/unit/run_search.sh

@@ -13,6 +13,7 @@ FLOW_COMMON  := flow/settings.tcl flow/common.tcl $(SDC_FILES)
 LOGS         := $(BUILD_DIR)/logs
 
 export BUILD_DIR
+export FLOW_THREADS = $(TOOL_THREADS)
 
 # Runs a command into a log, and shows the log's end if it fails
 logged = mkdir -p $(LOGS) && ( $(2) ) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
@@ -38,18 +39,32 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON)
 
 FINAL        := $(BUILD_DIR)/final/$(DESIGN)
 
-$(FINAL).def: $(BUILD_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON)
-	$(call logged,finish,$(LAYOUT) flow/finish.tcl)
+# Sign-off's parasitics of the routed layout drive the hold repair
+ROUTED       := $(BUILD_DIR)/routed/$(DESIGN)
+ROUTED_RC    := $(BUILD_DIR)/signoff_routed
+
+$(ROUTED).def: $(BUILD_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call logged,finish_routed,FINISH_STAGE=route FINISH_DIR=routed $(LAYOUT) flow/finish.tcl)
+
+$(ROUTED_RC)/parasitics/slow_1p08V_125C.spef: $(ROUTED).def
+	$(call logged,parasitics_routed,signoff run signoff/$(DESIGN).toml --only parasitics -D layout=routed --out $(ROUTED_RC))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(FLOW_COMMON)
+	$(call logged,eco,ECO_SPEF_DIR=$(ROUTED_RC)/parasitics $(LAYOUT) flow/eco.tcl)
+
+$(FINAL).def: $(BUILD_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call logged,finish,FINISH_STAGE=eco FINISH_DIR=final $(LAYOUT) flow/finish.tcl)
 
 $(FINAL).gds: $(FINAL).def flow/merge_gds.py
 	$(call logged,merge_gds,klayout -b -r flow/merge_gds.py -rd def_file=$(FINAL).def -rd gds=$@)
 
-.PHONY: synth floorplan place cts route finish
+.PHONY: synth floorplan place cts route eco finish
 synth:     $(BUILD_DIR)/synth/$(DESIGN).v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place:     $(BUILD_DIR)/place.odb
 cts:       $(BUILD_DIR)/cts.odb
 route:     $(BUILD_DIR)/route.odb
+eco:       $(BUILD_DIR)/eco.odb
 finish:    $(FINAL).gds
 
 # ----------------------------------------------------------------------------

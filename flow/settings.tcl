@@ -11,7 +11,7 @@ set design_name  darling_oxi
 set build_dir    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/darling_oxi"}]
 set netlist      [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/darling_oxi.v"}]
 set report_dir   $build_dir/reports
-set thread_count 8
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -155,6 +155,17 @@ set antenna_margin     30
 set route_iterations   64
 set routed_hold_margin 0.1
 set fill_cells         {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ----------------------------------------------------------------------------
+# Hold repair on the routed layout
+# ----------------------------------------------------------------------------
+
+# Sign-off's parasitics by flow corner, and the hold margin kept against them
+set eco_spef_corners {
+    slow               slow_1p08V_125C
+    fast               fast_1p32V_m40C
+}
+set eco_hold_margin    0.01
 
 # ----------------------------------------------------------------------------
 # Reports

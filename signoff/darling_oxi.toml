@@ -78,11 +78,14 @@ hold   = { scan_en = 0, scan_mode = 0 }
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
-# Build products
+# Build products; layout = "routed" names the layout before the hold repair
+[vars]
+layout = "final"
+
 [files]
 synth = "build/darling_oxi/synth/darling_oxi.v"
-def   = "build/darling_oxi/final/darling_oxi.def"
-gds   = "build/darling_oxi/final/darling_oxi.gds"
+def   = "build/darling_oxi/$layout/darling_oxi.def"
+gds   = "build/darling_oxi/$layout/darling_oxi.gds"
 
 # APB inputs without a register behind them
 [[allow]]
@@ -127,3 +130,8 @@ scheme = "qualified"
 from   = ["u_apb.read_data_q"]
 to     = ["u_apb.apb_prdata"]
 reason = "written by the core before the acknowledge rises and unchanged until the next access; the pclk side reads it when the synchronized acknowledge rises"
+
+# Registers that synthesis re-encodes
+[[retimed]]
+registers = ["u_search.u_control.*"]
+reason    = "synthesis simplifies the loader's column and word registers from their reachable values, which a register-by-register comparison cannot follow; the sequential equivalence of the synthesized and final netlists with the RTL is proved by the project's equivalence check"

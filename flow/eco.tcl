@@ -1,0 +1,78 @@
+# ============================================================================
+# eco.tcl
+# Hold repair on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+read_stage route
+read_constraints
+set_routing_resources
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Sign-off parasitics
+# ----------------------------------------------------------------------------
+
+# The flow's own extraction reads hold about 0.1 ns better than sign-off at
+# the fast corner, so the repair works on sign-off's parasitics of this very
+# layout, one file for each corner.
+set spef_dir $::env(ECO_SPEF_DIR)
+dict for {corner name} $eco_spef_corners {
+    read_spef -corner $corner $spef_dir/$name.spef
+}
+
+report_to eco_before {
+    report_worst_slack -min -digits 4
+    report_tns -min
+    report_worst_slack -max -digits 4
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin -hold_missed_only
+detailed_placement
+
+# Nets of new or moved cells lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets rerouted"
+
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+report_to eco_after {
+    report_worst_slack -min -digits 4
+    report_tns -min
+    report_worst_slack -max -digits 4
+}
+
+save_stage eco
