@@ -75,6 +75,11 @@ finish:    $(FINAL).gds
 place-reports: $(BUILD_DIR)/place.odb flow/report.tcl
 	$(call logged,place_reports,REPORT_STAGE=place $(LAYOUT) flow/report.tcl)
 
+# The same reports on the final layout, with its extracted parasitics
+.PHONY: final-reports
+final-reports: $(FINAL).def flow/report.tcl
+	$(call logged,final_reports,REPORT_STAGE=eco $(LAYOUT) flow/report.tcl)
+
 place-picture: $(BUILD_DIR)/place.odb flow/picture.tcl
 	$(call logged,place_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_PNG=$(BUILD_DIR)/reports/place.png openroad -exit flow/picture.tcl)
 

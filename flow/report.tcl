@@ -9,7 +9,9 @@ set stage $::env(REPORT_STAGE)
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_stage $stage
 read_constraints
-if {$stage eq "route"} {
+if {$stage eq "eco"} {
+    read_spef $build_dir/final/$design_name.spef
+} elseif {$stage eq "route"} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
