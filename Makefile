@@ -46,9 +46,17 @@ early: $(BUILD_DIR)/place.odb
 floorplan-check: $(BUILD_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/place.def --report $(BUILD_DIR)/reports/place_regions.rpt
 
-# The whole sign-off, from a clean build to GDS
+# The whole sign-off, from a clean build to GDS, then the project's own
+# checks of what the sign-off command does not cover
 signoff: finish
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) own-checks
 
 signoff-record: finish
 	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full
+	$(MAKE) own-checks
+
+.PHONY: own-checks
+own-checks: $(FINAL).def
+	$(MAKE) scan-check reset-check layout-check final-reports
+	python3 scripts/check_targets.py --reports $(BUILD_DIR)/reports

@@ -1,0 +1,54 @@
+==========================================
+Run r03, hold repair on the routed layout
+==========================================
+
+.. sectnum::
+
+Cause
+=====
+
+The sign-off run of run r02 failed one item of slack. Hold at the fast
+corner missed by 0.3 ps on a register-to-register path of the ratio path,
+in both modes:
+
+::
+
+   fail hold/func/fast_1p32V_m40C: -0.000289 ns (at least 0),
+     u_ratio.green_b_q[17]$_DFF_P_/Q to u_ratio.block_green_b_q[17]$_DFF_P_/D
+
+The flow's own extraction read the same layout's hold at +0.10 ns, because
+its routed hold repair ran on its own parasitics, which sign-off reads as
+less capacitance and so less delay at the fast corner. 28 endpoints were
+under 10 ps by sign-off's parasitics, all short paths between neighbouring
+flops of the ratio path, some of them scan paths.
+
+Fix
+===
+
+A scripted stage now repairs hold on the routed database. The routed layout
+is finished once, sign-off extracts its parasitics, and the stage reads
+them for the slow and fast corners, pads only the ends under 10 ps, and
+reroutes the nets of new or moved cells. The first trial with a 50 ps
+margin and padding of every end inserted 4,498 buffers. Padding only the
+ends under the margin inserted 25, which this run keeps.
+
+Result
+======
+
+The layout of commit 911c823 took 25 hold buffers and 50 rerouted nets,
+with no router markers. The following lines are from the stage's reports
+before and after, on sign-off's parasitics.
+
+::
+
+   before   worst slack min -0.0003   worst slack max 1.0375
+   after    worst slack min  0.0111   worst slack max 1.0375
+
+The window-to-lane network and the SRAM read paths were reported on the
+final layout with its extracted parasitics at the slow corner. The window
+drives 508 networks. The longest has 3,083 um of wire (pair register bit
+``pair_upper[72]``, eight lanes) at +1.451 ns of slack, and the least slack
+is +1.227 ns (``pair_lower[136]``, 1,068 um). The SRAM read paths have
++1.054 ns (green band SRAM 3) to +1.428 ns of slack, and the line store
++1.255 ns. Congestion over the window uses 42%, 40%, 39% and 30% of the
+Metal2 to Metal5 tracks on average, with the worst bin at 68% on Metal4.
