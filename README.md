@@ -11,35 +11,45 @@ came in. It is hardened as one flat IHP SG13G2 macro, `darling_oxi`, at
 
 ![Routed layout of run r02](runs/darling_oxi.png)
 
-The design is **not signed off**. The figures below come from the runs and
-commits named beside them, and every open item stands in `signoff/pending`.
+The design is **not signed off yet**: the whole sign-off run on the layout
+of run r03 passed every check that has finished, and its DRC is still open.
+Every figure below names the run and commit that made it, and every open
+item stands in `signoff/pending`.
 
 ## Status
 
 The following table gives each target of the specification against the
-measured result.
+measured result. Sign-off figures are from the whole sign-off run on the
+layout of run r03 (commit 911c823); the flow's figures are its own
+extraction.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 111 MHz (9.009 ns), setup at the slow corner, 5% OCV, 270 ps | setup WNS +1.05 ns, TNS 0 (flow's own timing) | run r02, commit 7981574 |
-| Hold | slow and fast corners, 50 ps | hold WNS +0.10 ns at the fast corner (flow's own timing) | run r02, commit 7981574 |
-| Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run | testbench `workload`, commit 67c885a |
-| Overlay throughput | 960 beats in every line | 960 | testbench `workload`, commit 67c885a |
-| Die | 3:2, under 7 mm2 | 3,222 x 2,148 um, 6.921 mm2 | run r02, commit 7981574 |
+| Main clock | 111 MHz (9.009 ns), setup at the slow corner, 5% OCV, 270 ps | setup WNS +1.038 ns (func), +2.545 ns (shift) | sign-off, run r03 |
+| Hold | slow and fast corners, 50 ps | +0.009 ns at the fast corner, +0.239 ns at the slow corner | sign-off, run r03 |
+| Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run | sign-off bench, run r03 |
+| Overlay throughput | 960 beats in every line | 960 | sign-off bench, run r03 |
+| Die | 3:2, under 7 mm2 | 3,222 x 2,148 um, 6.921 mm2 | run r03, commit 911c823 |
 | Starting utilization | 56% of the core less the SRAMs | 56.3% | run r02, commit 7981574 |
 | Size | about 100,000 cells | 99,688 cells, 1.707 mm2 synthesized, 1.982 mm2 scanned | run r02, commit 7981574 |
-| Lane count | 16 to 32 | 24 (search range -12 to +11 columns) | trial syntheses of run r02 |
-| Router violations | none | 0 | run r02, commit 7981574 |
-| Scan | 16 chains, no clock mixed | 15 on core_clk (1,251 to 1,260 flops), 1 on pclk (78) | run r02, floorplan check |
-| Static IR drop | 3% per rail | not yet measured on this layout | |
-| DRC and LVS | clean | not yet run on this layout | |
+| Lane count | 16 to 32 | 24 (search range -12 to +11 columns), frozen | run r02 |
+| Window-to-lane network | worst net length and slack | 3,083 um at +1.451 ns; least slack +1.227 ns | run r03, final layout, slow corner |
+| SRAM read paths | positive slack | +1.054 to +1.428 ns | run r03, final layout, slow corner |
+| Static IR drop | 3% per rail | passed | sign-off, run r03 |
+| Placement, grid, macros, routing, antenna, LVS | clean | passed | sign-off, run r03 |
+| DRC | clean, no waiver | running | sign-off, run r03 |
+| Scan | 16 chains, no clock mixed | 15 on core_clk (1,251 to 1,260 flops), 1 on pclk (78), every chain shifts | scan check, run r03 |
+| Equivalence | netlists equal to the RTL | synthesized and final netlists proved | equivalence check, run r03 |
 
 The design is flat, so the sign-off command's timing of the top is the flat
-timing.
+timing. The core_clk tree spreads from 0.53 to 2.22 ns of insertion delay
+(tree stage report of run r03), because the gated and SRAM branches are
+balanced coarsely; the routed setup skew is 1.44 ns and timing closes with
+it.
 
 ## Use
 
-The test command is `make test`, which `.ci/run` calls. It runs the sign-off
+The test command is `make -j3 test`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks, the unit testbench of the
 search, the flow at full size through the GDS, the constraints check on the
 placed design, the floorplan and scan target check, and equivalence of the
