@@ -22,7 +22,7 @@ include tests/reset/reset.mk
 .PHONY: help test bench unit early floorplan-check layout-check equivalence-ci signoff signoff-record
 
 help:
-	@echo "targets: test bench bench-quick bench-long unit synth floorplan place cts route finish early signoff views scan-check reset-check equivalence"
+	@echo "targets: test bench bench-quick bench-long unit synth floorplan place cts route eco finish views picture early signoff signoff-record own-checks scan-check reset-check layout-check equivalence"
 
 # What CI runs; see .ci/run. The sign-off checks of the RTL run beside the
 # flow, and equivalence waits for the final netlist.

@@ -129,7 +129,7 @@ LEF          the abstract, with size, pins, supply straps and obstructions on Me
 Liberty      timing models at the slow corner (1.08 V, 125 C) and the fast corner
              (1.32 V, -40 C for the cells and -55 C for the SRAMs, as the kit supplies)
 Netlist      the final netlist after routing, with scan
-SPEF         parasitics extracted from the final layout, at maximum and minimum RC
+SPEF         parasitics extracted from the final layout with the kit's nominal rules
 SDC          the constraints by mode, ``func`` and ``shift``
 ============ ==========================================================================
 

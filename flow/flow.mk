@@ -88,3 +88,21 @@ place-picture: $(BUILD_DIR)/place.odb flow/picture.tcl
 picture: $(FINAL).def flow/picture.tcl
 	$(call logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(BUILD_DIR)/reports/final.png openroad -exit flow/picture.tcl)
 	convert $(BUILD_DIR)/reports/final.png -resize 600x -colors 64 runs/darling_oxi.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS        := $(BUILD_DIR)/views
+
+$(VIEWS)/$(DESIGN)_slow.lib: $(FINAL).def flow/views.tcl
+	$(call logged,views_slow,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN)_fast.lib: $(FINAL).def flow/views.tcl
+	$(call logged,views_fast,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+
+# GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC
+.PHONY: views
+views: $(FINAL).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+	cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(VIEWS)/
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_common.sdc $(VIEWS)/
