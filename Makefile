@@ -24,9 +24,10 @@ include tests/reset/reset.mk
 help:
 	@echo "targets: test bench bench-quick bench-long unit synth floorplan place cts route eco finish views picture early signoff signoff-record own-checks scan-check reset-check layout-check equivalence"
 
-# What CI runs; see .ci/run. The sign-off checks of the RTL run beside the
-# flow, and equivalence waits for the final netlist.
-test: bench unit early floorplan-check layout-check equivalence-ci
+# What CI runs; see .ci/run. The sign-off checks of the RTL and the
+# full-field testbench runs go beside the flow, and equivalence waits for
+# the final netlist.
+test: bench bench-long unit early floorplan-check layout-check equivalence-ci
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench

@@ -53,12 +53,13 @@ The test command is `make -j3 test`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks, the unit testbench of the
 search, the flow at full size through the GDS, the constraints check on the
 placed design, the floorplan and scan target check, and equivalence of the
-synthesized and final netlists with the RTL. `make bench-long` runs the
-full-field testbench runs (field change, shortest field, unclean start,
-long field), which take about two minutes and stay outside the 40 s budget
-of the sign-off bench. `make signoff` rebuilds the layout and runs the whole
-sign-off. `make scan-check` and `make reset-check` run the scan shift and
-four-state reset simulations.
+synthesized and final netlists with the RTL. The full-field testbench runs (field change, shortest field,
+unclean start, long field) take about two minutes and stay outside the 40 s
+budget of the sign-off bench, so they run in CI as `make bench-long`. `make signoff` rebuilds the layout, runs the whole
+sign-off and then the project's own checks (scan shift, four-state reset,
+layout and target reports). `make views` writes the hand-off views (GDS,
+LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC) to
+`build/darling_oxi/views`.
 
 The repository needs the installed `signoff` command, which is the
 project's sign-off, the tools listed in `tools/README.rst`, OpenROAD,
