@@ -9,19 +9,19 @@ overlay out one pixel per cycle, exactly 24 line periods after the pixel
 came in. It is hardened as one flat IHP SG13G2 macro, `darling_oxi`, at
 111 MHz, with 24 SAD lanes, about 100,000 standard cells and twelve SRAMs.
 
-![Routed layout of run r02](runs/darling_oxi.png)
+![Routed layout of run r03](runs/darling_oxi.png)
 
-The design is **not signed off yet**: the whole sign-off run on the layout
-of run r03 passed every check that has finished, and its DRC is still open.
-Every figure below names the run and commit that made it, and every open
-item stands in `signoff/pending`.
+The whole sign-off run on the layout of run r03 passed every check but one
+(`record`, which compares the main figures with `runs/signoff.csv` and
+fails while that file has no row); a run with `--record` is what writes it.
+Every figure below names the run that made it, and every open item stands
+in `signoff/pending`.
 
 ## Status
 
 The following table gives each target of the specification against the
 measured result. Sign-off figures are from the whole sign-off run on the
-layout of run r03 (commit 911c823); the flow's figures are its own
-extraction.
+layout of run r03 (commit 911c823, configuration of commit 0812a70).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -29,23 +29,28 @@ extraction.
 | Hold | slow and fast corners, 50 ps | +0.009 ns at the fast corner, +0.239 ns at the slow corner | sign-off, run r03 |
 | Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run | sign-off bench, run r03 |
 | Overlay throughput | 960 beats in every line | 960 | sign-off bench, run r03 |
-| Die | 3:2, under 7 mm2 | 3,222 x 2,148 um, 6.921 mm2 | run r03, commit 911c823 |
+| Die | 3:2, under 7 mm2 | 3,222 x 2,148 um, 6.921 mm2 | sign-off, run r03 |
 | Starting utilization | 56% of the core less the SRAMs | 56.3% | run r02, commit 7981574 |
 | Size | about 100,000 cells | 99,688 cells, 1.707 mm2 synthesized, 1.982 mm2 scanned | run r02, commit 7981574 |
 | Lane count | 16 to 32 | 24 (search range -12 to +11 columns), frozen | run r02 |
 | Window-to-lane network | worst net length and slack | 3,083 um at +1.451 ns; least slack +1.227 ns | run r03, final layout, slow corner |
 | SRAM read paths | positive slack | +1.054 to +1.428 ns | run r03, final layout, slow corner |
-| Static IR drop | 3% per rail | passed | sign-off, run r03 |
-| Placement, grid, macros, routing, antenna, LVS | clean | passed | sign-off, run r03 |
-| DRC | clean, no waiver | running | sign-off, run r03 |
+| Static IR drop | 3% per rail | 0.05% (0.62 mV), fed at every TopMetal1 strap pin | sign-off, run r03 |
+| Power | planned for 150 mW | 62.4 mW at the typical corner, workload run | sign-off, run r03 |
+| DRC, LVS | clean, no waiver | 0 DRC markers, LVS clean | sign-off, run r03 |
+| Placement, grid, macros, routing, antenna | clean | passed, 0 router violations | sign-off, run r03 |
+| Layers | signals Metal1 to Metal5, TopMetal2 free | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off, run r03 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 97.9% branches; 93% and 90% caught | sign-off, run r03 |
 | Scan | 16 chains, no clock mixed | 15 on core_clk (1,251 to 1,260 flops), 1 on pclk (78), every chain shifts | scan check, run r03 |
 | Equivalence | netlists equal to the RTL | synthesized and final netlists proved | equivalence check, run r03 |
 
 The design is flat, so the sign-off command's timing of the top is the flat
-timing. The core_clk tree spreads from 0.53 to 2.22 ns of insertion delay
-(tree stage report of run r03), because the gated and SRAM branches are
-balanced coarsely; the routed setup skew is 1.44 ns and timing closes with
-it.
+timing. The core_clk tree's insertion delay is 1.99 ns at the slow corner
+with 0.48 ns of skew by the sign-off command; the tree stage reports a
+spread of 0.53 to 2.22 ns, because gated and SRAM branches are balanced
+coarsely. The static IR drop is the macro's own: it is fed at every
+TopMetal1 strap pin, where the chip's TopMetal2 grid joins it, so the
+chip's own drop comes on top.
 
 ## Use
 
@@ -55,7 +60,8 @@ search, the flow at full size through the GDS, the constraints check on the
 placed design, the floorplan and scan target check, and equivalence of the
 synthesized and final netlists with the RTL. The full-field testbench runs (field change, shortest field,
 unclean start, long field) take about two minutes and stay outside the 40 s
-budget of the sign-off bench, so they run in CI as `make bench-long`. `make signoff` rebuilds the layout, runs the whole
+budget of the sign-off bench, so they run in CI as `make bench-long`.
+`make signoff` rebuilds the layout, runs the whole
 sign-off and then the project's own checks (scan shift, four-state reset,
 layout and target reports). `make views` writes the hand-off views (GDS,
 LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC) to
