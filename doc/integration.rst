@@ -136,14 +136,19 @@ SDC          the constraints by mode, ``func`` and ``shift``
 Status
 ======
 
-The design has not been signed off yet. Until it is, every view is
-preliminary. The following table gives the state of the main items.
+The macro has not been signed off yet. The following table gives the state
+of the main items, from the whole sign-off run on the layout of run r03.
 
-=============================================== ===============================
+=============================================== ==========================================
 Item                                            State
-=============================================== ===============================
-Sign-off of ``darling_oxi``                     not yet run
-Lane count frozen                               not yet frozen
-Overlay latency measured in the workload run    not yet measured
-Power and static IR drop                        not yet measured
-=============================================== ===============================
+=============================================== ==========================================
+Sign-off of ``darling_oxi``                     every check passed except the figure
+                                                record, which a run with ``--record``
+                                                writes
+Lane count frozen                               24
+Overlay latency measured in the workload run    39,504 cycles on every beat
+Setup and hold                                  +1.038 ns setup at the slow corner,
+                                                +0.009 ns hold at the fast corner
+Power and static IR drop                        62.4 mW at the typical corner, 0.05%
+                                                drop fed at every TopMetal1 strap pin
+=============================================== ==========================================

@@ -52,3 +52,29 @@ is +1.227 ns (``pair_lower[136]``, 1,068 um). The SRAM read paths have
 +1.054 ns (green band SRAM 3) to +1.428 ns of slack, and the line store
 +1.255 ns. Congestion over the window uses 42%, 40%, 39% and 30% of the
 Metal2 to Metal5 tracks on average, with the worst bin at 68% on Metal4.
+
+Sign-off
+========
+
+The whole sign-off run on this layout passed 29 checks, among them slack in
+both modes at all three corners, DRC (0 markers, 3,588 s), LVS, IR drop,
+power, routing, equivalence, crossings, coverage and mutants. It failed only
+``record``, because ``runs/signoff.csv`` had no row yet. The following
+figures are from its report.
+
+=================================== ==================
+Figure                              Value
+=================================== ==================
+setup_slack_ns (func, slow)         1.0376
+hold_slack_ns (fast)                0.0091
+clock_latency_ns                    1.99
+clock_skew_ns                       0.48
+power_mw                            62.4
+ir_drop_pct                         0.05
+die_area_um2                        6,920,856
+cell_area_um2                       2,127,362
+router_violations, drc_violations   0, 0
+=================================== ==================
+
+A parallel run with ``--record`` was stopped by the machine running out of
+memory while both runs held their layouts, and was started again alone.
