@@ -118,7 +118,7 @@ The following table lists the findings of the first review.
        (Power grid).
      - ``signoff run`` with ``--only macros,grid`` on the first layout with
        the power grid
-     - passed on run r01; to be repeated on the sign-off run
+     - passed, sign-off run on run r03
    * - R9
      - At 24 lanes a window of LANES+8 columns straddles band words and
        needs 48 words a block, against 42 loader slots and a 24-word
@@ -166,7 +166,7 @@ The following table lists the findings of the first review.
        capture flops sit at the pins, and each SRAM's clock branch splits
        from theirs close to the macro (Timing).
      - SRAM read paths reported separately after routing, slow corner
-     - open: reported at placement in run r01 (+0.46 to +0.61 ns), not yet after routing
+     - done, run r03: +1.054 to +1.428 ns on the final layout at the slow corner
    * - R14
      - The line store overran the north strip by 0.37 um.
      - minor
