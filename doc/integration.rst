@@ -136,15 +136,13 @@ SDC          the constraints by mode, ``func`` and ``shift``
 Status
 ======
 
-The macro has not been signed off yet. The following table gives the state
-of the main items, from the whole sign-off run on the layout of run r03.
+The macro is signed off on the layout of run r03. The following table
+gives the state of the main items, from its whole sign-off run.
 
 =============================================== ==========================================
 Item                                            State
 =============================================== ==========================================
-Sign-off of ``darling_oxi``                     every check passed except the figure
-                                                record, which a run with ``--record``
-                                                writes
+Sign-off of ``darling_oxi``                     SIGNOFF PASS, run with ``--record``
 Lane count frozen                               24
 Overlay latency measured in the workload run    39,504 cycles on every beat
 Setup and hold                                  +1.038 ns setup at the slow corner,

@@ -77,4 +77,46 @@ router_violations, drc_violations   0, 0
 =================================== ==================
 
 A parallel run with ``--record`` was stopped by the machine running out of
-memory while both runs held their layouts, and was started again alone.
+memory while both runs held their layouts, and was started again alone. It
+wrote the figures to ``runs/signoff.csv`` and gave SIGNOFF PASS, with every
+other check passed again.
+
+The check lines of the run with ``--record`` follow.
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  bench        10 of 10 items passed, 21 s
+   PASS  coverage     3 of 3 items passed, 24 s
+   PASS  placement    3 of 3 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  antenna      1 of 1 items passed, 143 s
+   PASS  grid         7 of 7 items passed, 143 s
+   PASS  macros       11 of 11 items passed, 212 s
+   PASS  crossings    8 of 8 items passed, 229 s
+   PASS  equiv        6 of 6 items passed, 252 s
+   PASS  parasitics   3 of 3 items passed, 266 s
+   PASS  electrical   19 of 19 items passed, 267 s
+   PASS  corners      12 of 12 items passed, 273 s
+   PASS  slack        39 of 39 items passed, 275 s
+   PASS  mutants      2 of 2 items passed, 317 s
+   PASS  gatesim      12 of 12 items passed, 372 s
+   PASS  constrained  19 of 19 items passed, 487 s
+   PASS  clocks       16 of 16 items passed, 487 s
+   PASS  exceptions   3 of 3 items passed, 487 s
+   PASS  sdc          21 of 21 items passed, 487 s
+   PASS  power        4 of 4 items passed, 576 s
+   PASS  routing      6 of 6 items passed, 834 s
+   PASS  ir           2 of 2 items passed, 992 s
+   PASS  rtl          7 of 7 items passed, 1108 s
+   PASS  lvs          11 of 11 items passed, 1238 s
+   PASS  drc          3 of 3 items passed, 3582 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS darling_oxi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

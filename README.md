@@ -11,11 +11,10 @@ came in. It is hardened as one flat IHP SG13G2 macro, `darling_oxi`, at
 
 ![Routed layout of run r03](runs/darling_oxi.png)
 
-The whole sign-off run on the layout of run r03 passed every check but one
-(`record`, which compares the main figures with `runs/signoff.csv` and
-fails while that file has no row); a run with `--record` is what writes it.
-Every figure below names the run that made it, and every open item stands
-in `signoff/pending`.
+The macro is signed off: the whole sign-off run with `--record` on the
+layout of run r03 gave SIGNOFF PASS, and the project's own checks (scan
+shift, four-state reset, layout and targets) passed after it. Every figure
+below names the run that made it.
 
 ## Status
 
