@@ -59,5 +59,5 @@ signoff-record: finish
 
 .PHONY: own-checks
 own-checks: $(FINAL).def
-	$(MAKE) scan-check reset-check layout-check final-reports
+	$(MAKE) scan-check reset-check layout-check final-reports clock-reports
 	python3 scripts/check_targets.py --reports $(BUILD_DIR)/reports

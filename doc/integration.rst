@@ -129,7 +129,8 @@ LEF          the abstract, with size, pins, supply straps and obstructions on Me
 Liberty      timing models at the slow corner (1.08 V, 125 C) and the fast corner
              (1.32 V, -40 C for the cells and -55 C for the SRAMs, as the kit supplies)
 Netlist      the final netlist after routing, with scan
-SPEF         parasitics extracted from the final layout with the kit's nominal rules
+SPEF         the sign-off command's parasitics of the final layout, one file for each corner,
+             all three from the kit's nominal extraction rules
 SDC          the constraints by mode, ``func`` and ``shift``
 ============ ==========================================================================
 

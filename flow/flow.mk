@@ -55,6 +55,14 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(ROUTED_RC)/parasitics/slow_1p08V_
 $(FINAL).def: $(BUILD_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON)
 	$(call logged,finish,FINISH_STAGE=eco FINISH_DIR=final $(LAYOUT) flow/finish.tcl)
 
+# Sign-off's parasitics of the final layout, one file a corner, for the
+# reports and the hand-off views
+FINAL_RC     := $(BUILD_DIR)/signoff_final
+FINAL_SPEF   := $(FINAL_RC)/parasitics/slow_1p08V_125C.spef
+
+$(FINAL_SPEF): $(FINAL).def
+	$(call logged,parasitics_final,signoff run signoff/$(DESIGN).toml --only parasitics -D layout=final --out $(FINAL_RC))
+
 $(FINAL).gds: $(FINAL).def flow/merge_gds.py
 	$(call logged,merge_gds,klayout -b -r flow/merge_gds.py -rd def_file=$(FINAL).def -rd gds=$@)
 
@@ -77,8 +85,14 @@ place-reports: $(BUILD_DIR)/place.odb flow/report.tcl
 
 # The same reports on the final layout, with its extracted parasitics
 .PHONY: final-reports
-final-reports: $(FINAL).def flow/report.tcl
-	$(call logged,final_reports,REPORT_STAGE=eco $(LAYOUT) flow/report.tcl)
+final-reports: $(FINAL_SPEF) flow/report.tcl
+	$(call logged,final_reports,REPORT_STAGE=eco REPORT_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/report.tcl)
+
+# Clock tree latency of the final layout, one session a corner
+.PHONY: clock-reports
+clock-reports: $(FINAL_SPEF) flow/clock_report.tcl
+	$(call logged,clock_slow,CLOCK_CORNER=slow CLOCK_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/clock_report.tcl)
+	$(call logged,clock_fast,CLOCK_CORNER=fast CLOCK_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/clock_report.tcl)
 
 place-picture: $(BUILD_DIR)/place.odb flow/picture.tcl
 	$(call logged,place_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_PNG=$(BUILD_DIR)/reports/place.png openroad -exit flow/picture.tcl)
@@ -95,14 +109,17 @@ picture: $(FINAL).def flow/picture.tcl
 
 VIEWS        := $(BUILD_DIR)/views
 
-$(VIEWS)/$(DESIGN)_slow.lib: $(FINAL).def flow/views.tcl
-	$(call logged,views_slow,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+$(VIEWS)/$(DESIGN)_slow.lib: $(FINAL_SPEF) flow/views.tcl
+	$(call logged,views_slow,VIEW_CORNER=slow VIEW_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/views.tcl)
 
-$(VIEWS)/$(DESIGN)_fast.lib: $(FINAL).def flow/views.tcl
-	$(call logged,views_fast,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+$(VIEWS)/$(DESIGN)_fast.lib: $(FINAL_SPEF) flow/views.tcl
+	$(call logged,views_fast,VIEW_CORNER=fast VIEW_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/views.tcl)
 
 # GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC
 .PHONY: views
 views: $(FINAL).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
-	cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(VIEWS)/
+	cp $(FINAL).gds $(FINAL).v $(VIEWS)/
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    cp $(FINAL_RC)/parasitics/$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; \
+	done
 	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_common.sdc $(VIEWS)/

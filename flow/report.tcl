@@ -10,7 +10,9 @@ if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_stage $stage
 read_constraints
 if {$stage eq "eco"} {
-    read_spef $build_dir/final/$design_name.spef
+    dict for {corner name} $eco_spef_corners {
+        read_spef -corner $corner $::env(REPORT_SPEF_DIR)/$name.spef
+    }
 } elseif {$stage eq "route"} {
     estimate_parasitics -global_routing
 } else {

@@ -20,7 +20,7 @@ foreach lib [dict get $corner_libs $corner] {
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 read_sdc $func_sdc
-read_spef $build_dir/final/$design_name.spef
+read_spef $::env(VIEW_SPEF_DIR)/[dict get $eco_spef_corners $corner].spef
 
 write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name}_$corner.lib
 

@@ -45,13 +45,46 @@ before and after, on sign-off's parasitics.
    after    worst slack min  0.0111   worst slack max 1.0375
 
 The window-to-lane network and the SRAM read paths were reported on the
-final layout with its extracted parasitics at the slow corner. The window
-drives 508 networks. The longest has 3,083 um of wire (pair register bit
-``pair_upper[72]``, eight lanes) at +1.451 ns of slack, and the least slack
-is +1.227 ns (``pair_lower[136]``, 1,068 um). The SRAM read paths have
-+1.054 ns (green band SRAM 3) to +1.428 ns of slack, and the line store
-+1.255 ns. Congestion over the window uses 42%, 40%, 39% and 30% of the
+final layout at the slow corner, first with the flow's own extraction and
+then with sign-off's parasitics, one file a corner (section "Reports on
+sign-off's parasitics"). The window drives 508 networks. The longest has
+3,083 um of wire (pair register bit ``pair_upper[72]``, eight lanes) at
++1.282 ns of slack, and the least slack is +1.135 ns (``pair_upper[212]``).
+The SRAM read paths have +1.037 ns (green band SRAM 3) to +1.437 ns of
+slack, and the line store +1.273 ns. Congestion over the window uses 42%, 40%, 39% and 30% of the
 Metal2 to Metal5 tracks on average, with the worst bin at 68% on Metal4.
+
+Reports on sign-off's parasitics
+================================
+
+The flow's final reports first read the flow's own extraction, one file for
+both corners, and gave +0.10 ns of hold where sign-off read +0.009 ns. They
+now read sign-off's parasitics of the final layout, one file a corner, and
+agree with sign-off. The following table gives the figures of the same
+layout both ways, at the slow corner for setup and the fast corner for hold.
+
+================================== ================= ===================
+Figure                             Flow extraction   Sign-off parasitics
+================================== ================= ===================
+Setup WNS                          +1.05 ns          +1.04 ns
+Hold WNS                           +0.10 ns          +0.01 ns
+Longest window network, slack      +1.451 ns         +1.282 ns
+Least window network slack         +1.227 ns         +1.135 ns
+SRAM read paths, least slack       +1.054 ns         +1.037 ns
+================================== ================= ===================
+
+The clock tree's latency was read the same way, one corner a session and
+without OCV, where it was first taken from the tree stage's estimate
+(0.53 to 2.22 ns over every sink, SRAMs and clock gates included). The
+following table gives the latency at each kind of ``core_clk`` sink.
+
+=========== ======= ================== ==================
+Sinks       Count   Slow corner (ns)   Fast corner (ns)
+=========== ======= ================== ==================
+Registers   18,891  1.854 to 2.334     0.791 to 1.066
+Clock gates 444     0.755 to 1.760     0.340 to 0.842
+SRAMs       13      1.383 to 1.572     0.653 to 0.756
+=========== ======= ================== ==================
 
 Sign-off
 ========

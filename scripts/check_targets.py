@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_targets.py
-# Clock tree and utilization figures of the layout reports
+# Clock tree and utilization figures of the final layout
 # ============================================================================
 
 import argparse
@@ -34,21 +34,27 @@ def find(pattern, text, what):
 # ----------------------------------------------------------------------------
 
 def clock_figures(folder, clock):
-    summary = read(folder, "final_summary.rpt")
-    skew = find(rf"^Clock {clock}\n(?:(?!^Clock ).)*?^\s*(-?[\d.]+) setup skew", summary,
-                f"{clock} setup skew in final_summary.rpt")
-
-    # Latency of the tree as built, before routing and extraction
-    tree = read(folder, "cts_tree.rpt")
-    latency = find(rf"^Clock {clock}\nrise -> rise\n(?:(?!^Clock ).)*?^\s*([\d.]+)\s+([\d.]+) latency\n\s*([\d.]+) skew",
-                   tree, f"{clock} rise latency in cts_tree.rpt")
-
-    return [
-        (f"{clock} setup skew, routed", float(skew[1]), "ns", "final_summary.rpt"),
-        (f"{clock} insertion delay, shortest", float(latency[1]), "ns", "cts_tree.rpt"),
-        (f"{clock} insertion delay, longest", float(latency[2]), "ns", "cts_tree.rpt"),
-        (f"{clock} latency spread", float(latency[3]), "ns", "cts_tree.rpt"),
-    ]
+    figures = []
+    for corner in ("slow", "fast"):
+        name = f"final_clock_tree_{corner}.rpt"
+        text = read(folder, name)
+        rows = {}
+        for kind in ("register", "gate", "sram"):
+            row = re.search(rf"^{clock}\s+{kind}\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)$", text, re.MULTILINE)
+            if row:
+                rows[kind] = row
+        if "register" not in rows:
+            raise MissingSection(f"no {clock} register row in {name}")
+        registers = rows["register"]
+        figures += [
+            (f"{clock} insertion delay, {corner}, least", float(registers[2]), "ns", name),
+            (f"{clock} insertion delay, {corner}, most", float(registers[3]), "ns", name),
+            (f"{clock} latency spread of registers, {corner}", float(registers[4]), "ns", name),
+        ]
+        if "sram" in rows:
+            lead = float(registers[2]) - float(rows["sram"][3])
+            figures.append((f"{clock} SRAM clock lead, {corner}", lead, "ns", name))
+    return figures
 
 
 def utilization_figures(folder):

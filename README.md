@@ -32,8 +32,8 @@ layout of run r03 (commit 911c823, configuration of commit 0812a70).
 | Starting utilization | 56% of the core less the SRAMs | 56.3% | run r02, commit 7981574 |
 | Size | about 100,000 cells | 99,688 cells, 1.707 mm2 synthesized, 1.982 mm2 scanned | run r02, commit 7981574 |
 | Lane count | 16 to 32 | 24 (search range -12 to +11 columns), frozen | run r02 |
-| Window-to-lane network | worst net length and slack | 3,083 um at +1.451 ns; least slack +1.227 ns | run r03, final layout, slow corner |
-| SRAM read paths | positive slack | +1.054 to +1.428 ns | run r03, final layout, slow corner |
+| Window-to-lane network | worst net length and slack | 3,083 um at +1.282 ns; least slack +1.135 ns | run r03, final layout, slow corner, sign-off parasitics |
+| SRAM read paths | positive slack | +1.037 to +1.437 ns | run r03, final layout, slow corner, sign-off parasitics |
 | Static IR drop | 3% per rail | 0.05% (0.62 mV), fed at every TopMetal1 strap pin | sign-off, run r03 |
 | Power | planned for 150 mW | 62.4 mW at the typical corner, workload run | sign-off, run r03 |
 | DRC, LVS | clean, no waiver | 0 DRC markers, LVS clean | sign-off, run r03 |
@@ -44,10 +44,12 @@ layout of run r03 (commit 911c823, configuration of commit 0812a70).
 | Equivalence | netlists equal to the RTL | synthesized and final netlists proved | equivalence check, run r03 |
 
 The design is flat, so the sign-off command's timing of the top is the flat
-timing. The core_clk tree's insertion delay is 1.99 ns at the slow corner
-with 0.48 ns of skew by the sign-off command; the tree stage reports a
-spread of 0.53 to 2.22 ns, because gated and SRAM branches are balanced
-coarsely. The static IR drop is the macro's own: it is fed at every
+timing. The core_clk tree's insertion delay to its registers is 1.85 to
+2.33 ns at the slow corner and 0.79 to 1.07 ns at the fast corner, without
+OCV, on sign-off's parasitics of the final layout of run r03. The SRAMs are
+clocked 0.28 ns (slow) and 0.04 ns (fast) ahead of the earliest register,
+which the read paths use. The sign-off command reads 0.48 ns of skew.
+The static IR drop is the macro's own: it is fed at every
 TopMetal1 strap pin, where the chip's TopMetal2 grid joins it, so the
 chip's own drop comes on top.
 
