@@ -21,9 +21,11 @@ r02   7981574 24    3,222 x 2,148   routed     +1.05 ns  0      +0.10 ns   9 tra
 r03   911c823 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns   9 tracks 0
 ===== ======= ===== =============== ========== ========= ====== ========== ======== ==========
 
-The overflow column is what global routing left after the incremental
-repair, which detailed routing cleared. The DRC column counts the router's
-own markers after detailed routing.
+The overflow column counts the tracks by which global routing exceeded the
+adjusted capacity of its gcell edges (the capacity less each layer's
+reserve). Every such edge still had free tracks, so no edge was over its
+physical capacity, and detailed routing finished without a marker. The DRC
+column counts the router's own markers after detailed routing.
 
 The following table gives the area figures of the same runs.
 
