@@ -68,7 +68,8 @@
       "+test=drops",
       "+test=short_field",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=apb"
+      "+test=apb",
+      "+test=stray_start"
     ]
   },
   "spec": "doc/spec.rst",

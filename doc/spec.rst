@@ -636,6 +636,35 @@ Line                                    Meaning                                 
                                         period
 ======================================= ========================================================== =========
 
+Mutants
+-------
+
+The sign-off command draws single-bit mutants of the RTL and requires the
+short runs to catch 26 of 30 drawn over all modules and 14 of 20 drawn in
+control logic. The run ``+test=stray_start`` was added for two mutants
+that the other short runs missed. It places a stray white-light start 32
+cycles before a grid line, which is charged to the line before, and gives
+two block rows that share an alpha flag bank different flags from column 64
+on. The following table lists the mutants of the draw that no short run
+catches, with the reason.
+
+=============================================== ==============================================================
+Mutant                                          Reason
+=============================================== ==============================================================
+``read_b_q`` of the narrowband band loses its   No output can differ within the input contract. The register
+reset                                           loads its zero input at the first edge inside a reset, and the
+                                                one extra capture that it can allow is never loaded, because
+                                                the loader takes captures only under ``read_c_q`` and the
+                                                ratio path only the capture of its own read. It differs only
+                                                with ``scan_mode`` high and a reset shorter than one clock.
+``start_q`` inverted as the condition of the    It shows only when a field start arrives while the last rows
+output timer's parity update                    of the previous field are leaving, which needs a field of at
+                                                least 924,600 cycles. The long run ``unclean_start`` fails
+                                                with the mutant applied by hand (row 539 loses its alpha),
+                                                but the long runs are outside the 40 s budget of the mutant
+                                                check.
+=============================================== ==============================================================
+
 Sign-off
 --------
 
@@ -673,8 +702,8 @@ Latency                     the testbench fails on any overlay beat off its cycl
                             is a goal of the sign-off
 =========================== =======================================================================================
 
-The following figures are recorded with the run that made each. None has
-been measured yet.
+The following figures are recorded in the run records, each with the run
+that made it.
 
 =========================================================== ================================
 Figure                                                      Run

@@ -305,6 +305,24 @@ def run_resets():
     return run
 
 
+def run_stray_start():
+    # A stray s_wl_tuser 32 cycles before grid line 72 is charged to line
+    # 71, so alpha ends from row 48 rather than 49. Block rows 2 and 5 share
+    # a flag bank, and seed 108 gives their blocks from column 64 on flags
+    # that differ in 26 columns.
+    run = Run("stray_start")
+    run.initial(40, 15)
+    run.program(60)
+    start = 200
+    stray = 72
+    run.field(start, 108, stray + 1, skew=lambda k: -32 if k == stray else 48,
+              wl_change={stray: {"first": True}})
+    run.threshold_field = (108, 48)
+    run.digest_rows = lambda y: y < stray - 24
+    run.finish(output_end(start, stray - 24))
+    return run
+
+
 def run_apb():
     run = Run("apb")
     run.initial(40, 15)
@@ -387,7 +405,8 @@ def run_unclean_start():
     return run
 
 
-SHORT_RUNS = [run_workload, run_skew, run_drops, run_short_field, run_resets, run_apb]
+SHORT_RUNS = [run_workload, run_skew, run_drops, run_short_field, run_resets, run_apb,
+              run_stray_start]
 LONG_RUNS = [run_field_change, run_shortest_field, run_unclean_start, run_long_field]
 
 # ----------------------------------------------------------------------------
