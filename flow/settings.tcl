@@ -160,12 +160,14 @@ set fill_cells         {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # Hold repair on the routed layout
 # ----------------------------------------------------------------------------
 
-# Sign-off's parasitics by flow corner, and the hold margin kept against them
+# Sign-off's parasitics by flow corner, and the hold margin kept against them.
+# A margin of 0.01 ns left 9 ps at the fast corner; 0.04 ns keeps about
+# 40 ps beyond the uncertainty for a few hundred buffers.
 set eco_spef_corners {
     slow               slow_1p08V_125C
     fast               fast_1p32V_m40C
 }
-set eco_hold_margin    0.01
+set eco_hold_margin    0.04
 
 # ----------------------------------------------------------------------------
 # Reports
