@@ -137,7 +137,7 @@ SDC          the constraints by mode, ``func`` and ``shift``
 Status
 ======
 
-The macro is signed off on the layout of run r03. The following table
+The macro is signed off on the layout of run r04. The following table
 gives the state of the main items, from its whole sign-off run.
 
 =============================================== ==========================================
@@ -147,7 +147,7 @@ Sign-off of ``darling_oxi``                     SIGNOFF PASS, run with ``--recor
 Lane count frozen                               24
 Overlay latency measured in the workload run    39,504 cycles on every beat
 Setup and hold                                  +1.038 ns setup at the slow corner,
-                                                +0.009 ns hold at the fast corner
+                                                +0.038 ns hold at the fast corner
 Power and static IR drop                        62.4 mW at the typical corner, 0.05%
                                                 drop fed at every TopMetal1 strap pin
 =============================================== ==========================================

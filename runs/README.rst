@@ -19,6 +19,7 @@ Run   Commit  LANES Die (um)        Stage      Setup WNS TNS    Hold WNS   Overf
 r01   3334c50 32    3,180 x 2,120   routed     +1.15 ns  0      +0.10 ns   9 tracks 0
 r02   7981574 24    3,222 x 2,148   routed     +1.05 ns  0      +0.10 ns   9 tracks 0
 r03   911c823 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns   9 tracks 0
+r04   705daa5 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns   9 tracks 0
 ===== ======= ===== =============== ========== ========= ====== ========== ======== ==========
 
 The overflow column counts the tracks by which global routing exceeded the
@@ -35,6 +36,7 @@ Run   Cells        Cell area, scanned   Utilization less SRAMs    Die area
 r01   116,528      2.230 mm2            66.6%                     6.742 mm2
 r02   99,688       1.982 mm2            56.3%                     6.921 mm2
 r03   99,688       1.982 mm2            56.3%                     6.921 mm2
+r04   99,688       1.982 mm2            56.3%                     6.921 mm2
 ===== ============ ==================== ========================= =============
 
 Records
@@ -42,5 +44,6 @@ Records
 
 Each run that decided something has a record of its own in this folder:
 "Run r01, first full-size layout", "Run r02, lane count and outline" and
-"Run r03, hold repair on the routed layout". By sign-off's parasitics, run
-r02 missed hold by 0.3 ps at the fast corner and run r03 meets it by 9 ps.
+"Run r03, hold repair on the routed layout" and "Run r04, hold margin of the
+routed repair". By sign-off's parasitics, run r02 missed hold by 0.3 ps at
+the fast corner, run r03 met it by 9 ps and run r04 meets it by 38 ps.

@@ -9,10 +9,10 @@ overlay out one pixel per cycle, exactly 24 line periods after the pixel
 came in. It is hardened as one flat IHP SG13G2 macro, `darling_oxi`, at
 111 MHz, with 24 SAD lanes, about 100,000 standard cells and twelve SRAMs.
 
-![Routed layout of run r03](runs/darling_oxi.png)
+![Routed layout of run r04](runs/darling_oxi.png)
 
 The macro is signed off: the whole sign-off run with `--record` on the
-layout of run r03 gave SIGNOFF PASS, and the project's own checks (scan
+layout of run r04 gave SIGNOFF PASS, and the project's own checks (scan
 shift, four-state reset, layout and targets) passed after it. Every figure
 below names the run that made it.
 
@@ -20,33 +20,33 @@ below names the run that made it.
 
 The following table gives each target of the specification against the
 measured result. Sign-off figures are from the whole sign-off run on the
-layout of run r03 (commit 911c823, configuration of commit 0812a70).
+layout of run r04 (commit 705daa5).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 111 MHz (9.009 ns), setup at the slow corner, 5% OCV, 270 ps | setup WNS +1.038 ns (func), +2.545 ns (shift) | sign-off, run r03 |
-| Hold | slow and fast corners, 50 ps | +0.009 ns at the fast corner, +0.239 ns at the slow corner | sign-off, run r03 |
-| Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run | sign-off bench, run r03 |
-| Overlay throughput | 960 beats in every line | 960 | sign-off bench, run r03 |
-| Die | 3:2, under 7 mm2 | 3,222 x 2,148 um, 6.921 mm2 | sign-off, run r03 |
+| Main clock | 111 MHz (9.009 ns), setup at the slow corner, 5% OCV, 270 ps | setup WNS +1.038 ns (func), +2.545 ns (shift) | sign-off, run r04 |
+| Hold | slow and fast corners, 50 ps | +0.038 ns at the fast corner, +0.239 ns at the slow corner | sign-off, run r04 |
+| Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run | sign-off bench, run r04 |
+| Overlay throughput | 960 beats in every line | 960 | sign-off bench, run r04 |
+| Die | 3:2, under 7 mm2 | 3,222 x 2,148 um, 6.921 mm2 | sign-off, run r04 |
 | Starting utilization | 56% of the core less the SRAMs | 56.3% | run r02, commit 7981574 |
 | Size | about 100,000 cells | 99,688 cells, 1.707 mm2 synthesized, 1.982 mm2 scanned | run r02, commit 7981574 |
 | Lane count | 16 to 32 | 24 (search range -12 to +11 columns), frozen | run r02 |
-| Window-to-lane network | worst net length and slack | 3,083 um at +1.282 ns; least slack +1.135 ns | run r03, final layout, slow corner, sign-off parasitics |
-| SRAM read paths | positive slack | +1.037 to +1.437 ns | run r03, final layout, slow corner, sign-off parasitics |
-| Static IR drop | 3% per rail | 0.05% (0.62 mV), fed at every TopMetal1 strap pin | sign-off, run r03 |
-| Power | planned for 150 mW | 62.4 mW at the typical corner, workload run | sign-off, run r03 |
-| DRC, LVS | clean, no waiver | 0 DRC markers, LVS clean | sign-off, run r03 |
-| Placement, grid, macros, routing, antenna | clean | passed, 0 router violations | sign-off, run r03 |
-| Layers | signals Metal1 to Metal5, TopMetal2 free | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off, run r03 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 97.9% branches; 93% and 90% caught | sign-off, run r03 |
-| Scan | 16 chains, no clock mixed | 15 on core_clk (1,251 to 1,260 flops), 1 on pclk (78), every chain shifts | scan check, run r03 |
-| Equivalence | netlists equal to the RTL | synthesized and final netlists proved | equivalence check, run r03 |
+| Window-to-lane network | worst net length and slack | 3,083 um at +1.282 ns; least slack +1.135 ns | run r04, final layout, slow corner, sign-off parasitics |
+| SRAM read paths | positive slack | +1.037 to +1.437 ns | run r04, final layout, slow corner, sign-off parasitics |
+| Static IR drop | 3% per rail | 0.05% (0.62 mV), fed at every TopMetal1 strap pin | sign-off, run r04 |
+| Power | planned for 150 mW | 62.4 mW at the typical corner, workload run | sign-off, run r04 |
+| DRC, LVS | clean, no waiver | 0 DRC markers, LVS clean | sign-off, run r04 |
+| Placement, grid, macros, routing, antenna | clean | passed, 0 router violations | sign-off, run r04 |
+| Layers | signals Metal1 to Metal5, TopMetal2 free | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off, run r04 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 97.9% branches; 29 of 30 and 19 of 20 caught, survivors listed in the specification | sign-off, run r04 |
+| Scan | 16 chains, no clock mixed | 15 on core_clk (1,251 to 1,260 flops), 1 on pclk (78), every chain shifts | scan check, run r04 |
+| Equivalence | netlists equal to the RTL | synthesized and final netlists proved | equivalence check, run r04 |
 
 The design is flat, so the sign-off command's timing of the top is the flat
 timing. The core_clk tree's insertion delay to its registers is 1.85 to
 2.33 ns at the slow corner and 0.79 to 1.07 ns at the fast corner, without
-OCV, on sign-off's parasitics of the final layout of run r03. The SRAMs are
+OCV, on sign-off's parasitics of the final layout of run r04. The SRAMs are
 clocked 0.28 ns (slow) and 0.04 ns (fast) ahead of the earliest register,
 which the read paths use. The sign-off command reads 0.48 ns of skew.
 The static IR drop is the macro's own: it is fed at every
