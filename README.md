@@ -53,6 +53,19 @@ The static IR drop is the macro's own: it is fed at every
 TopMetal1 strap pin, where the chip's TopMetal2 grid joins it, so the
 chip's own drop comes on top.
 
+## Limitations
+
+The following limits of the sign-off and of the project's own checks are
+known.
+
+| Item | Limit |
+|---|---|
+| Static IR drop | fed at every TopMetal1 strap pin, so the figure is the macro's own drop and the chip's grid adds to it |
+| Parasitics | the kit has nominal extraction rules only, and sign-off takes minimum and maximum RC as 0.88 and 1.12 times their capacitance |
+| Four-state reset check | on the final netlist, `scan_out` is left unchecked, because the last flop of a chain can be a data register without a reset |
+| Clock tree | gated and SRAM branches are balanced coarsely: clock gates see 0.76 to 1.76 ns of latency at the slow corner, and sign-off reads 0.48 ns of skew |
+| Mutants | two survivors, one that no output can show within the input contract and one that needs a full field, are listed with their reasons in the specification (Verification and sign-off) |
+
 ## Use
 
 The test command is `make -j3 test`, which `.ci/run` calls. It runs the sign-off
@@ -64,8 +77,9 @@ unclean start, long field) take about two minutes and stay outside the 40 s
 budget of the sign-off bench, so they run in CI as `make bench-long`.
 `make signoff` rebuilds the layout, runs the whole
 sign-off and then the project's own checks (scan shift, four-state reset,
-layout and target reports). `make views` writes the hand-off views (GDS,
-LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC) to
+layout, clock tree and target reports, the last on sign-off's parasitics of
+the final layout). `make views` writes the hand-off views (GDS,
+LEF, Liberty at the slow and fast corners, netlist, SPEF of each corner and SDC) to
 `build/darling_oxi/views`.
 
 The repository needs the installed `signoff` command, which is the
