@@ -65,6 +65,11 @@ figure = "die_area_um2"
 max    = 7000000                    # die-cost ceiling, 7 mm2
 
 [[goal]]
+figure = "die_area_um2"
+min    = 6886000                    # outline at RTL freeze (LANES 24): 3,222 x 2,148 um,
+max    = 6955000                    # 56% starting utilization, 3:2, within 0.5%
+
+[[goal]]
 figure = "bench_latency_cycles"
 min    = 39504                      # 24 line periods of 1,646 cycles, exact
 max    = 39504
