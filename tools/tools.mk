@@ -13,6 +13,7 @@ LAYOUT         = laypnr -threads $(TOOL_THREADS) -no_splash -exit
 
 # Four-state simulation of a file list and a top, with the cells' timing off.
 # Exits non-zero on $error or a failed assertion.
-FOUR_STATE_SIM = poppy sim -nospecify --seed 1 --top $(2) -f $(1)
+SIM_THREADS    ?= 2
+FOUR_STATE_SIM = poppy sim -nospecify --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(2) -f $(1)
 
 include tools/equivalence.mk
