@@ -82,14 +82,16 @@ module scan_shift_tb;
 
   int cycles = 0;
   int expected_length [CHAINS];
-  bit stimulus [CHAINS][MAX_CYCLES];
-  bit observed [CHAINS][MAX_CYCLES];
+  bit   stimulus [CHAINS][MAX_CYCLES];
+  logic observed [CHAINS][MAX_CYCLES];
 
   // Each chain gets its own pseudo-random marker, so a crossed or merged
   // chain shows up as a missing marker.
   initial begin : patterns
     logic [31:0] state;
     int          longest;
+    int          rises;
+    int          falls;
 
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -105,6 +107,16 @@ module scan_shift_tb;
         stimulus[chain][bit_index] = state[0];
         state = {1'b0, state[31:1]} ^ (state[0] ? 32'h8020_0003 : 32'h0);
       end
+
+      // Every flop must pass a rise and a fall of the marker
+      rises = 0;
+      falls = 0;
+      for (int bit_index = 1; bit_index < MARKER_BITS; bit_index++) begin
+        rises += int'(!stimulus[chain][bit_index - 1] && stimulus[chain][bit_index]);
+        falls += int'(stimulus[chain][bit_index - 1] && !stimulus[chain][bit_index]);
+      end
+      if (rises == 0 || falls == 0)
+        $fatal(1, "chain %0d: the marker has %0d rises and %0d falls", chain, rises, falls);
     end
     cycles = longest + MARKER_BITS + 4;
 
@@ -144,21 +156,33 @@ module scan_shift_tb;
   // Lengths
   // ==========================================================================
 
+  // Every flop starts unknown, and an unknown output bit never matches
   function automatic int measured_length(input int chain);
     for (int lag = 1; lag + MARKER_BITS <= cycles; lag++) begin
       bit same;
       same = 1'b1;
       for (int bit_index = 0; bit_index < MARKER_BITS && same; bit_index++)
-        same = observed[chain][lag + bit_index] == stimulus[chain][bit_index];
+        same = observed[chain][lag + bit_index] === stimulus[chain][bit_index];
       if (same)
         return lag;
     end
     return -1;
   endfunction
 
+  // From the expected length on, every output bit is the one shifted in
+  function automatic int wrong_bits(input int chain);
+    int count;
+    count = 0;
+    for (int edge_count = expected_length[chain]; edge_count <= cycles; edge_count++)
+      if (observed[chain][edge_count] !== stimulus[chain][edge_count - expected_length[chain]])
+        count++;
+    return count;
+  endfunction
+
   initial begin : result
     int    failures;
     int    length;
+    int    wrong;
     string clock;
 
     wait (cycles > 0);
@@ -167,14 +191,15 @@ module scan_shift_tb;
     failures = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       length = measured_length(chain);
+      wrong  = wrong_bits(chain);
       clock  = chain == APB_CHAIN ? "pclk    " : "core_clk";
-      if (length == expected_length[chain]) begin
-        $display("chain %2d  %s  expected %5d  measured %5d  ok", chain, clock,
-                 expected_length[chain], length);
+      if (length == expected_length[chain] && wrong == 0) begin
+        $display("chain %2d  %s  expected %5d  measured %5d  wrong bits %5d  ok", chain, clock,
+                 expected_length[chain], length, wrong);
       end else begin
         failures++;
-        $display("chain %2d  %s  expected %5d  measured %5d  FAIL", chain, clock,
-                 expected_length[chain], length);
+        $display("chain %2d  %s  expected %5d  measured %5d  wrong bits %5d  FAIL", chain, clock,
+                 expected_length[chain], length, wrong);
       end
     end
 
