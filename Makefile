@@ -39,7 +39,8 @@ layout-check: $(FINAL).def
 	python3 scripts/check_layout.py $(BUILD_DIR)/reports
 
 unit:
-	BUILD_DIR=build/unit_search tests/unit/run_search.sh
+	BUILD_DIR=build/unit_search SIMULATOR="$(call FOUR_STATE_SIM,build/unit_search/search.f,search_tb)" \
+	  tests/unit/run_search.sh
 
 early: $(BUILD_DIR)/place.odb
 	signoff run $(CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/early

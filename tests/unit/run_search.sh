@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run_search.sh
-# Builds and runs the motion search unit testbench
+# Runs the motion search unit testbench in the simulator
 # ============================================================================
 
 set -euo pipefail
@@ -9,8 +9,12 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_search}
 cells=${PDK_ROOT:?PDK_ROOT must point at the process kits}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+read -r -a simulator <<< "${SIMULATOR:?SIMULATOR must hold the simulator command of $build/search.f}"
 
+# Clock gate cell model from the kit
 sources=(
+  -v "$cells/sg13g2_udp.v"
+  -v "$cells/sg13g2_stdcell.v"
   "$root/rtl/oxi_clock_gate.sv"
   "$root/rtl/oxi_lane.sv"
   "$root/rtl/oxi_min_select.sv"
@@ -29,31 +33,26 @@ declare -A runs=(
 )
 
 mkdir -p "$build"
+for file in "${sources[@]}"; do
+  if [ "$file" != -v ] && [ ! -f "$file" ]; then
+    echo "FAIL: missing $file"
+    exit 1
+  fi
+done
+printf '%s\n' "${sources[@]}" > "$build/search.f"
 failures=0
 
+# Each run compiles the design at its lane count
 for lanes in 32 24 16; do
-  folder=$build/lanes_$lanes
-
-  # Clock gate cell model from the kit
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module search_tb -GLANES="$lanes" \
-    --Mdir "$folder" -o search_tb \
-    -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
-    "${sources[@]}" > "$folder.build.log" 2>&1 || {
-      echo "FAIL lanes $lanes: build, see $folder.build.log"
-      failures=$((failures + 1))
-      continue
-    }
-
   IFS='|' read -r -a plusargs <<< "${runs[$lanes]}"
   for arguments in "${plusargs[@]}"; do
     name="lanes_${lanes}$(echo "$arguments" | tr -d '+' | tr ' =' '_-')"
     log=$build/$name.log
+    messages=$build/$name.messages.log
     # shellcheck disable=SC2086
-    # The simulator appends its own report after the bench's last line
-    if "$folder/search_tb" $arguments > "$log" 2>&1 \
-      && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
-      && ! grep -q 'BENCH FAIL\|ERROR\|%Error' "$log"; then
+    if "${simulator[@]}" -GLANES="$lanes" $arguments > "$log" 2> "$messages" \
+      && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] \
+      && ! grep -q 'BENCH FAIL\|ERROR\|FATAL' "$log" "$messages"; then
       echo "PASS $name"
     else
       echo "FAIL $name, see $log"
