@@ -687,8 +687,8 @@ Check                       Pass condition
 Scan shift                  in mode ``shift`` on the final netlist, a pattern shifted into each of the 16 chains
                             comes out unchanged after as many cycles as the chain has flops
 Four-state reset            in a four-state simulation of the final netlist from an unknown state, ``m_ov_tvalid``,
-                            ``m_ov_tuser``, ``m_ov_tlast``, ``apb_pready`` and ``apb_pslverr`` are known once both
-                            resets have acted
+                            ``m_ov_tuser``, ``m_ov_tlast``, ``apb_pready`` and ``apb_pslverr`` are known while both
+                            resets are held, before the first clock edge, and once both resets have acted
 Floorplan and scan targets  on the placed design, the die size and aspect, the starting utilization of 56%, the
                             SRAM positions, orientations and halos, the pin edges and layers, signals on Metal1 to
                             Metal5 with no TopMetal2 shape, and 16 chains each on one clock

@@ -21,9 +21,9 @@ module reset_tb;
   // ==========================================================================
 
   logic        core_clk    = 1'b0;
-  logic        core_rst_n  = 1'b0;
+  logic        core_rst_n  = 1'bx;
   logic        pclk        = 1'b0;
-  logic        presetn     = 1'b0;
+  logic        presetn     = 1'bx;
 
   logic        s_nb_tvalid = 1'b0;
   logic        s_nb_tuser  = 1'b0;
@@ -111,6 +111,18 @@ module reset_tb;
     end
   endfunction
 
+  task automatic in_reset_sample();
+    expect_known("m_ov_tvalid", 32'(m_ov_tvalid));
+    expect_known("m_ov_tuser",  32'(m_ov_tuser));
+    expect_known("m_ov_tlast",  32'(m_ov_tlast));
+    expect_known("m_ov_tdata",  m_ov_tdata);
+    expect_known("apb_pready",  32'(apb_pready));
+    expect_known("apb_pslverr", 32'(apb_pslverr));
+    expect_known("apb_prdata",  apb_prdata);
+    if (scan_checked)
+      expect_known("scan_out", 32'(scan_out));
+  endtask
+
   always @(negedge core_clk) begin
     if (checking) begin
       core_samples++;
@@ -192,6 +204,16 @@ module reset_tb;
     if ($test$plusargs("stitched_scan"))
       scan_checked = 1'b0;
 
+    // Assert both resets by an edge, so that every asynchronous clear acts,
+    // and sample once before the first clock edge. An output register
+    // without a reset reloads from reset state at the first edge, so only
+    // this sample sees it.
+    #1;
+    core_rst_n = 1'b0;
+    presetn    = 1'b0;
+    #1;
+    in_reset_sample();
+
     // Both resets at their minimum length, released apart from any edge
     #(RESET_LENGTH);
     core_rst_n = 1'b1;
@@ -215,7 +237,7 @@ module reset_tb;
     checking = 1'b0;
 
     if (unknown == 0 && transfers == 6)
-      $display("RESET CHECK PASS: %0d core and %0d pclk samples, %0d transfers, scan_out %s",
+      $display("RESET CHECK PASS: 1 sample in reset, %0d core and %0d pclk samples after it, %0d transfers, scan_out %s",
                core_samples, apb_samples, transfers, scan_checked ? "checked" : "unchecked");
     else
       $error("RESET CHECK FAIL: %0d unknown samples, %0d of 6 transfers", unknown, transfers);
