@@ -62,7 +62,8 @@ known.
 |---|---|
 | Static IR drop | fed at every TopMetal1 strap pin, so the figure is the macro's own drop and the chip's grid adds to it |
 | Parasitics | the kit has nominal extraction rules only, and sign-off takes minimum and maximum RC as 0.88 and 1.12 times their capacitance |
-| Four-state reset check | on the final netlist, `scan_out` is left unchecked, because the last flop of a chain can be a data register without a reset |
+| Four-state reset check | on the final netlist, `scan_out` is left unchecked, because the last flop of a chain can be a data register without a reset. An inner register without a reset that loads a known value at the first clock edge inside the reset passes, because only the outputs are checked |
+| Floorplan and scan target check | it does not read the starting utilization of 56%, which the target report holds from the floorplan stage's outline report |
 | Clock tree | gated and SRAM branches are balanced coarsely: clock gates see 0.76 to 1.76 ns of latency at the slow corner, and sign-off reads 0.48 ns of skew |
 | Mutants | two survivors, one that no output can show within the input contract and one that needs a full field, are listed with their reasons in the specification (Verification and sign-off) |
 
