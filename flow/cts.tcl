@@ -36,9 +36,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 # Each SRAM clock joins the tree where its capture flops' branch leaves the
 # ungated clock: at the input of their clock gate, or at their leaf net. A
-# buffer beside the gate then drives both the gate and the SRAM, so that
-# the branch point lies at the macro and little of the read path's clock
-# is unshared.
+# buffer beside the gate drives the SRAM alone. The gate stays on the net
+# that the tree balanced, because a buffer in front of it made its 64
+# capture flops the latest sinks of core_clk by about 0.3 ns.
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -74,8 +74,12 @@ proc flops_behind {net} {
     return $flops
 }
 
-set branches [open $report_dir/cts_sram_branches.rpt w]
-puts $branches [format "%-44s %-44s %10s" SRAM "capture clock gate" "gate to pin um"]
+proc load_count {net} {
+    llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+}
+
+# Capture branch of each SRAM, grouped by the net that it taps
+set taps [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pins [lmap iterm $sram_clocks { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
@@ -88,22 +92,41 @@ foreach inst [$block getInsts] {
     }
     if {![dict size $votes]} { error "[$inst getName] has no capture flops at A_DOUT" }
     lassign [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0] net gate
+    dict lappend taps $net [list $inst $gate $clock_pins]
+}
 
-    foreach iterm $clock_pins { $iterm connect $net }
-    set loads [lmap iterm $clock_pins { string cat [$inst getName] / [[$iterm getMTerm] getName] }]
+# One buffer a tapped net. Where the net has no room left under the fanout
+# limit, the buffer taps the net one level up, and its SRAMs then lead their
+# capture flops by one more buffer delay.
+set branches [open $report_dir/cts_sram_branches.rpt w]
+puts $branches [format "%-44s %-44s %-28s %10s" SRAM "capture clock gate" "tapped net" "buffer to pin um"]
+dict for {net group} $taps {
+    if {[load_count $net] >= $cts_cluster_size} {
+        set net [[[clock_driver $net] findITerm A] getNet]
+        if {[load_count $net] >= $cts_cluster_size} { error "no room under the fanout limit on [$net getName]" }
+    }
+    lassign [lindex $group 0] first_inst gate first_pins
     if {$gate ne "NULL"} {
-        lappend loads "[$gate getName]/CLK"
         lassign [$gate getLocation] x y
     } else {
-        lassign [[lindex $clock_pins 0] getAvgXY] ok x y
+        lassign [[lindex $first_pins 0] getAvgXY] ok x y
+    }
+
+    set loads {}
+    foreach member $group {
+        lassign $member inst gate clock_pins
+        foreach iterm $clock_pins {
+            $iterm connect $net
+            lappend loads [string cat [$inst getName] / [[$iterm getMTerm] getName]]
+        }
+        lassign [[lindex $clock_pins 0] getAvgXY] ok px py
+        puts $branches [format "%-44s %-44s %-28s %10.1f" [$inst getName] \
+            [expr {$gate eq "NULL" ? "(none)" : [$gate getName]}] [$net getName] \
+            [ord::dbu_to_microns [expr {abs($px - $x) + abs($py - $y)}]]]
     }
     insert_buffer -net [$net getName] -load_pins [get_pins $loads] -buffer_cell $cts_sram_buffer \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name sram_clock -net_name sram_clock
-    lassign [[lindex $clock_pins 0] getAvgXY] ok px py
-    puts $branches [format "%-44s %-44s %10.1f" [$inst getName] \
-        [expr {$gate eq "NULL" ? "(leaf net [$net getName])" : [$gate getName]}] \
-        [ord::dbu_to_microns [expr {abs($px - $x) + abs($py - $y)}]]]
 }
 close $branches
 
