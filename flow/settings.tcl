@@ -129,8 +129,10 @@ set cts_root_buffer      sg13g2_buf_16
 set cts_cluster_size     8
 
 # Wide clusters fill the leaves to the fanout limit. At 60 um two leaves in
-# three drove one to three flops, and the tree took 9,300 buffers.
-set cts_cluster_diameter 400
+# three drove one to three flops, and the tree took 9,300 buffers. At 400 um
+# the leaf wires inside the large gated branches spread their flops' latency
+# by up to 0.2 ns, so 250 um trades 450 more buffers for a tighter tree.
+set cts_cluster_diameter 250
 set cts_max_skew         0.25
 set cts_max_slew         0.20
 set cts_sram_buffer      sg13g2_buf_4
