@@ -37,8 +37,10 @@ detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_ite
 # Hold closes narrowly at the fast corner, on scan paths between
 # neighbouring flops, and sign-off reads it about 80 ps worse than this
 # extraction does (its fast corner takes the least RC). The repair on the
-# routed wires therefore keeps 0.1 ns.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin
+# routed wires therefore keeps 0.1 ns, but only at ends that miss it: padding
+# every end that meets it narrowly put 4,450 buffers on scan paths.
+repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
+    -hold_args -hold_missed_only
 
 # Fill cells only, since the kit's decap cells break Metal1 spacing. They go
 # in after the repairs and hold nothing but rails, so the routes stay.
