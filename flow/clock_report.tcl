@@ -37,6 +37,14 @@ puts $report [format "%-10s %-10s %8s %10s %10s %10s" clock sinks count "min ns"
 
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "direction == input && is_clock"]
 
+# A sink that no clock reaches drops out of the table below, so fail on it
+foreach pin [concat [all_registers -clock_pins] $gate_pins] {
+    if {![llength [get_property $pin clocks]]} {
+        puts stderr "clock report: no clock at [get_full_name $pin]"
+        exit 1
+    }
+}
+
 foreach clock {core_clk pclk} {
     set figures [dict create]
     set pins [all_registers -clock $clock -clock_pins]
