@@ -115,11 +115,40 @@ $(VIEWS)/$(DESIGN)_slow.lib: $(FINAL_SPEF) flow/views.tcl
 $(VIEWS)/$(DESIGN)_fast.lib: $(FINAL_SPEF) flow/views.tcl
 	$(call logged,views_fast,VIEW_CORNER=fast VIEW_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/views.tcl)
 
-# GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC
+# Constraints of each mode as the timer holds them on the final layout, so
+# that the chip team needs none of sign-off's procedures
+HANDOFF      := $(BUILD_DIR)/handoff
+VIEW_MODES   := func shift
+VIEW_SDC     := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+
+$(VIEW_SDC): $(VIEWS)/$(DESIGN)_%.sdc: $(FINAL_SPEF) flow/views_sdc.tcl scripts/handoff_sdc.py $(SDC_FILES)
+	$(call logged,views_sdc_$*,VIEW_MODE=$* VIEW_WORK_DIR=$(HANDOFF) VIEW_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/views_sdc.tcl)
+	python3 scripts/handoff_sdc.py $(HANDOFF)/$(DESIGN)_$*.sdc --arrival $(HANDOFF)/$(DESIGN)_$*.arrival \
+	    --source constraints/$(DESIGN)_$*.sdc constraints/$(DESIGN)_common.sdc --mode $* --out $@
+
+# GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC. The
+# source constraints need sign-off's procedures, so copies of them and the
+# router's own SPEF left by older builds are removed from the folder.
 .PHONY: views
-views: $(FINAL).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+views: $(FINAL).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEW_SDC)
 	cp $(FINAL).gds $(FINAL).v $(VIEWS)/
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    cp $(FINAL_RC)/parasitics/$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; \
 	done
-	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_common.sdc $(VIEWS)/
+	rm -f $(VIEWS)/$(DESIGN)_common.sdc $(VIEWS)/$(DESIGN).spef
+
+# ----------------------------------------------------------------------------
+# Hand-off views read back
+# ----------------------------------------------------------------------------
+
+SIGNOFF_REPORT ?= build/signoff/full/report.json
+
+# The hand-off netlist, SDC and SPEF timed afresh, one session a mode and
+# corner, against sign-off's figures
+.PHONY: views-check
+views-check: views
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
+	    $(call logged,views_check_$${mode}_$$corner,VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(TIMER) flow/views_check.tcl) || exit 1; \
+	done; done
+	python3 scripts/check_views_timing.py $(LOGS) --views $(VIEWS) --signoff $(SIGNOFF_REPORT) \
+	    --report $(BUILD_DIR)/reports/views_timing.rpt

@@ -1,0 +1,39 @@
+# ============================================================================
+# views_sdc.tcl
+# Hand-off constraints of one mode, resolved on the final layout
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set mode      $::env(VIEW_MODE)
+set work_dir  $::env(VIEW_WORK_DIR)
+file mkdir $work_dir
+
+read_db $build_dir/final/$design_name.odb
+read_timing_views
+
+# Parasitics before the constraints, because the port budgets count from the
+# register nearest the mean clock arrival, measured at both corners at once
+dict for {corner name} $eco_spef_corners {
+    read_spef -corner $corner $::env(VIEW_SPEF_DIR)/$name.spef
+}
+
+set ::clock_tree_built 1
+source $platform_dir/setRC.tcl
+read_sdc constraints/${design_name}_$mode.sdc
+
+write_sdc -no_timestamp -digits 6 $work_dir/${design_name}_$mode.sdc
+
+# ----------------------------------------------------------------------------
+# Clock arrival behind the port budgets
+# ----------------------------------------------------------------------------
+
+set arrival [open $work_dir/${design_name}_$mode.arrival w]
+foreach clock {core_clk pclk} {
+    lassign [at_mean_arrival $clock] -> name -> reference
+    set means [lmap corner [dict keys $eco_spef_corners] {
+        format "%s %.3f ns" $corner [mean_clock_arrival $clock $corner]
+    }]
+    puts $arrival [join [list $clock [get_full_name $reference] {*}$means] \t]
+}
+close $arrival
