@@ -108,7 +108,8 @@ def main():
         "# layout and the source constraints:",
     ] + [f"#   {path}" for path in args.source] + [
         "# It needs no procedure of its own and reads in OpenSTA with the final",
-        "# netlist, the kit's Liberty and the macro's SPEF of one corner.",
+        "# netlist, the kit's Liberty and the macro's SPEF of one corner. Times are",
+        "# in ns and capacitances in pF, the units of the kit's Liberty.",
         "#",
         "# The port budgets count from the mean clock arrival at the macro's",
         "# registers. Each port delay is given against the clock pin of the register",
