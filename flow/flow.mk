@@ -144,7 +144,8 @@ views: $(FINAL).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VI
 SIGNOFF_REPORT ?= build/signoff/full/report.json
 
 # The hand-off netlist, SDC and SPEF timed afresh, one session a mode and
-# corner, against sign-off's figures
+# corner, against sign-off's figures; then the LEF and Liberty read back
+# against the floorplan and the port budgets
 .PHONY: views-check
 views-check: views
 	for mode in $(VIEW_MODES); do for corner in slow fast; do \
@@ -152,3 +153,5 @@ views-check: views
 	done; done
 	python3 scripts/check_views_timing.py $(LOGS) --views $(VIEWS) --signoff $(SIGNOFF_REPORT) \
 	    --report $(BUILD_DIR)/reports/views_timing.rpt
+	python3 scripts/check_views.py $(VIEWS) --signoff $(SIGNOFF_REPORT) \
+	    --report $(BUILD_DIR)/reports/views_readback.rpt
