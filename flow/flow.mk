@@ -83,10 +83,12 @@ finish:    $(FINAL).gds
 place-reports: $(BUILD_DIR)/place.odb flow/report.tcl
 	$(call logged,place_reports,REPORT_STAGE=place $(LAYOUT) flow/report.tcl)
 
-# The same reports on the final layout, with its extracted parasitics
+# The same reports on the final layout, with its extracted parasitics, and
+# the routed window to lane networks of the final database
 .PHONY: final-reports
-final-reports: $(FINAL_SPEF) flow/report.tcl
+final-reports: $(FINAL_SPEF) flow/report.tcl flow/window_nets.tcl flow/window_report.tcl
 	$(call logged,final_reports,REPORT_STAGE=eco REPORT_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/report.tcl)
+	$(call logged,final_window,REPORT_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/window_report.tcl)
 
 # Clock tree latency of the final layout, one session a corner
 .PHONY: clock-reports

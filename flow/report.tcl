@@ -108,55 +108,14 @@ report_to ${stage}_sram_read_paths {
 # Window to lane network
 # ----------------------------------------------------------------------------
 
-# Each pair register bit and the buffers that repair put behind it, as one
-# network: its wire is the sum of its nets' spans, its reach the farthest
-# lane pin from the register.
-proc follow_network {net} {
-    set wire 0.0
-    set lanes {}
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match $::lane_pattern [$inst getName]]} {
-            regexp "^(.*?\\.$::lane_instance)\\." [$inst getName] -> lane
-            lappend lanes $lane
-            lappend pins $iterm
-        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lassign [follow_network [$output getNet]] more_wire more_lanes more_pins
-                    set wire  [expr {$wire + $more_wire}]
-                    set lanes [concat $lanes $more_lanes]
-                    set pins  [concat $pins $more_pins]
-                }
-            }
-        }
-    }
-    set box [$net getTermBBox]
-    list [expr {$wire + [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]}] $lanes $pins
-}
-
-set window_nets {}
-foreach inst [$block getInsts] {
-    if {![string match $window_pattern [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        lassign [follow_network [$iterm getNet]] wire lanes pins
-        if {![llength $lanes]} continue
-        lassign [$iterm getAvgXY] ok x0 y0
-        set reach 0.0
-        foreach pin $pins {
-            lassign [$pin getAvgXY] ok x y
-            set reach [expr {max($reach, [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]])}]
-        }
-        set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
-        lappend window_nets [list [$inst getName] $wire $reach $slack [llength [lsort -unique $lanes]]]
-    }
-}
+source [file join [file dirname [info script]] window_nets.tcl]
+set window_nets [lmap entry [window_networks $block] {
+    lassign $entry register span routed reach slack lanes
+    list $register $span $reach $slack $lanes
+}]
 set window [open $report_dir/${stage}_window_nets.rpt w]
 puts $window "window to lane networks: [llength $window_nets]"
+puts $window "wire: sum of the half perimeters of the network's net pin boxes"
 set columns "%-52s %10s %10s %10s %6s"
 set row     "%-52s %10.1f %10.1f %10.3f %6d"
 puts $window "\nlongest wire"
