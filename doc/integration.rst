@@ -134,6 +134,115 @@ SPEF         the sign-off command's parasitics of the final layout, one file for
 SDC          the constraints by mode, ``func`` and ``shift``
 ============ ==========================================================================
 
+Hand-off views read back
+========================
+
+The figures in this section are from the views of the run r04 layout, at
+commit 705daa5, built by ``make views`` and read back by ``make
+views-check``. They hold until the layout is run again.
+
+Constraints
+-----------
+
+Each mode's SDC is written from the final layout with the clock trees
+propagated, so it holds the clocks, derates, drivers, loads, case analysis,
+port delays and exceptions as the timer resolved them, and it calls no
+procedure of its own. Each exception keeps the reason given in the source
+constraints. The port delays count from the clock pin of the register
+nearest the mean clock arrival at both the slow and the fast corner. The
+following table gives these pins, the same in both modes.
+
+========== =====================================================
+Clock      Reference pin
+========== =====================================================
+core_clk   ``u_nb_band.g_sram[1].write_q$_DFF_P_/CLK``
+pclk       ``u_apb.u_acknowledge_sync.sync_out$_DFF_PN0_/CLK``
+========== =====================================================
+
+The final netlist, the kit's standard-cell and SRAM Liberty, the SPEF of one
+corner and the hand-off SDC alone were read into a fresh OpenSTA session for
+each mode and corner. The following table compares the worst slack with
+sign-off's figures of the same layout. Every figure agrees within 0.03 ps.
+The largest difference comes from the reference pin, which sign-off picks
+anew at each corner, because the worst setup path of mode ``func`` at the
+fast corner starts at ``scan_in[1]``.
+
+====== ======= ============ ============ ============ ============
+Mode   Corner  Setup        Sign-off     Hold         Sign-off
+====== ======= ============ ============ ============ ============
+func   slow    +1.0376 ns   +1.0376 ns   +0.2387 ns   +0.2387 ns
+func   fast    +3.0428 ns   +3.0427 ns   +0.0383 ns   +0.0383 ns
+shift  slow    +2.5451 ns   +2.5451 ns   +0.2387 ns   +0.2387 ns
+shift  fast    +6.4375 ns   +6.4375 ns   +0.0383 ns   +0.0383 ns
+====== ======= ============ ============ ============ ============
+
+Forty drivers have no parasitics, and none of them has a load. They are
+the unused write bits ``apb_pwdata[31:24]`` and the idle read port
+``B_DOUT`` of the line store.
+
+LEF
+---
+
+The LEF is 3,222 x 2,148 um, as the floorplan sets. The following table
+gives its signal pins by edge and layer.
+
+=============================================== ===== ====== ======= ===================
+Ports                                           Pins  Edge   Layer   Span along the edge
+=============================================== ===== ====== ======= ===================
+``s_nb_*``, ``s_wl_*``                          36    west   Metal3  434.6 to 524.7 um
+``m_ov_*``                                      35    east   Metal3  1,630.8 to 1,935.9 um
+``apb_*``, clocks, resets, ``scan_*``           119   north  Metal2  1,597.8 to 3,219.5 um
+=============================================== ===== ====== ======= ===================
+
+Every pin lies on its planned edge and layer, and the LEF and the Liberty
+name the same 190 signal pins. VDD has 88 and VSS 89 TopMetal1 straps, each
+2.2 um wide at a pitch of 36 um and running the full height. Each of
+Metal1 to Metal5 has one obstruction over the whole macro, and so does
+TopMetal1, around the straps, so the chip reaches the straps from
+TopMetal2 only. Nothing of the LEF lies on TopMetal2.
+
+Liberty
+-------
+
+The Liberty models are of mode ``func``. The following table gives, for
+each port group, the worst setup or late clock-to-output at the slow corner
+and the worst hold or early clock-to-output at the fast corner, read at a
+clock and data transition of 0.1 ns and the budget's load. Each is in ns
+from the clock at the macro's pin, and every pin of each group has both
+arcs but the eight unused APB write bits. The margins assume that the chip clocks its registers at the macro's
+mean register arrival, against which the budgets are set, and they leave
+out the chip's own clock uncertainty. The scan budgets are those of mode
+``shift`` at 50 MHz.
+
+================== ========== ======== ========== =========== ========== ========== =========
+Ports              Budget     Late,    Late       Early,      Early      Pin cap    Pin cap
+                              slow     margin     fast        margin     slow (fF)  fast (fF)
+================== ========== ======== ========== =========== ========== ========== =========
+video inputs       3.6 ns in  -0.627   4.044      0.684       0.208      3.3-8.4    3.1-7.1
+overlay outputs    4.5 ns out 3.677    2.823      1.141       0.249      1.8-4.0    1.4-3.1
+APB inputs         9 ns in    2.349    8.256      -0.026      0.200      0.0-6.4    0.0-5.9
+APB outputs        9 ns out   1.335    10.060     0.380       0.206      2.3-3.0    1.8-2.4
+core scan inputs   5 ns in    -0.253   13.262     0.705       0.187      4.0-7.6    3.6-6.8
+core scan outputs  5 ns out   3.821    13.171     1.140       0.248      2.3-3.6    1.8-2.8
+APB scan input     5 ns in    0.414    14.191     -0.031      0.205      7.4        6.6
+APB scan output    5 ns out   1.375    14.020     0.548       0.374      2.6        2.1
+================== ========== ======== ========== =========== ========== ========== =========
+
+Those eight bits have neither a load nor an arc. The resets
+have a recovery arc only, of 0.051 ns at the slow corner, since removal is
+not checked. ``scan_mode`` and ``scan_en`` are held by case analysis in
+mode ``func`` and have no arc. Sign-off's own port slacks in mode ``func``
+are 0.06 to 0.39 ns below these margins, by the clock uncertainty and the
+derates. The following table gives the clocks' insertion delay in the
+models, against the mean register arrival from which the budgets count.
+
+========== ================= ============ ================= ============
+Clock      Insertion, slow   Mean, slow   Insertion, fast   Mean, fast
+========== ================= ============ ================= ============
+core_clk   1.276 to 2.305 ns 1.992 ns     0.636 to 1.076 ns 0.892 ns
+pclk       0.386 to 0.409 ns 0.394 ns     0.187 to 0.200 ns 0.174 ns
+========== ================= ============ ================= ============
+
 Status
 ======
 
