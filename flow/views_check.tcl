@@ -1,6 +1,6 @@
 # ============================================================================
 # views_check.tcl
-# Hand-off netlist, SDC and SPEF timed afresh at one corner
+# Hand-off views timed afresh at one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]

@@ -1,6 +1,6 @@
 # ============================================================================
 # views_sdc.tcl
-# Hand-off constraints of one mode, resolved on the final layout
+# Hand-off constraints of one mode from the final layout
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
