@@ -11,8 +11,9 @@ SYNTHESIS      = gatesyn --run-record $(BUILD_DIR)/logs/synth.json tools/darling
 # Layout: each stage is one Tcl script of the router
 LAYOUT         = laypnr -threads $(TOOL_THREADS) -no_splash -exit
 
-# Static timing of a netlist on its own, one thread a session
-TIMER          = laypnr -threads 1 -no_splash -exit
+# Static timing of a netlist on its own, one thread a session. The router's
+# timer differs from sign-off's by up to 68 ps here (see README.rst).
+TIMER          = sta -no_splash -threads 1 -exit
 
 # Four-state simulation of a file list and a top, with the cells' timing off.
 # Exits non-zero on $error or a failed assertion.
