@@ -22,7 +22,7 @@ include tests/reset/reset.mk
 .PHONY: help test bench unit early floorplan-check layout-check equivalence-ci signoff signoff-record
 
 help:
-	@echo "targets: test bench bench-quick bench-long unit synth floorplan place cts route eco finish views picture early signoff signoff-record own-checks scan-check reset-check layout-check equivalence"
+	@echo "targets: test bench bench-quick bench-long unit synth floorplan place cts route eco finish views views-check picture early signoff signoff-record own-checks scan-check reset-check layout-check equivalence"
 
 # What CI runs; see .ci/run. The sign-off checks of the RTL and the
 # full-field testbench runs go beside the flow, and equivalence waits for
