@@ -7,11 +7,10 @@ Own checks on bad inputs
 Method
 ======
 
-Darling-OXI keeps checks of its own beside the sign-off command. Five of
+Darling-OXI keeps checks of its own beside the sign-off command. Six of
 them are in this record: the floorplan and scan target check, the layout
-check, the target report, the four-state reset check and the clock tree
-report. The scan shift check is not, because its simulator is being
-changed. Each check was fed a bad input by hand, made from a copy of the
+check, the target report, the four-state reset check, the clock tree report
+and the scan shift check. Each check was fed a bad input by hand, made from a copy of the
 layout of run r04 (commit 705daa5) in a scratch folder outside the work
 tree, written here as ``$SCRATCH``. The build itself was left as it was.
 Every command was run from the work tree on at most four threads.
@@ -37,6 +36,7 @@ Target report                   ``utilization less SRAMs`` line removed      1  
 Target report                   utilization less SRAMs of 57.1%              0 (missed) 1
 Four-state reset                ``m_ov_tvalid`` register without its reset   0 (missed) 2 (make)
 Clock tree report               ``m_ov_tvalid`` register clock pin cut       0 (missed) 1
+Scan shift                      scan inputs of two chain 7 flops swapped     1          1
 =============================== ============================================ ========== ==========
 
 Floorplan and scan target check
@@ -67,7 +67,7 @@ following lines, and exited with 1.
 
 The specification lists the starting utilization of 56% under this check,
 but the check does not read it. The target report holds it from commit
-7e31540 on (see `Target report`_).
+02df427 on (see `Target report`_).
 
 Layout check
 ============
@@ -94,7 +94,7 @@ gave ``FAIL no hold slack in the summary`` and exit code 1.
 Target report
 =============
 
-Commit 7e31540 gave the target report its bars. The starting utilization
+Commit 02df427 gave the target report its bars. The starting utilization
 less SRAMs must lie from 55.9 to 56.5%, which is 56% widened by the
 rounding of the die to whole micrometres and of the core to whole rows and
 sites. The die must be 3:2 within 0.5%, as the locked outline goal of the
@@ -162,7 +162,7 @@ specification (Resets) counts in cycles of both clocks. The register loads
 the zero of ``framing_2[2]`` at the first ``core_clk`` edge inside the
 reset, so the output was known at every sample, although the same section
 wants ``m_ov_tvalid`` low while ``core_rst_n`` is low, and the reset is
-asserted asynchronously. Commit b4689ad asserts both resets by an edge at
+asserted asynchronously. Commit df095c0 asserts both resets by an edge at
 1 ns and samples every output once at 2 ns, before the first clock edge.
 Run again on the same copy, the check printed the following lines (the
 testbench's messages without the simulator's prefix), and make exited with
@@ -207,7 +207,7 @@ report exited with 0 and a clean table.
    core_clk   register      18890      1.854      2.334      0.479
 
 The register had dropped out of every clock's register list, so the table
-counted 18,890 registers in place of 18,891. Commit bdc1465 fails the
+counted 18,890 registers in place of 18,891. Commit ac3b8e1 fails the
 report on any register clock pin or clock gate input that no clock
 reaches. Run again on the same copy, it printed the following line and
 exited with 1.
@@ -220,3 +220,27 @@ On the final database of run r04 the changed report gives the same tables
 at both corners as before. A missing parasitics file for the corner also
 fails, with the reader's error that the file cannot be read and exit code
 1.
+
+Scan shift check
+================
+
+The scan shift check was run after its move to the four-state simulator
+(commit 2e3a217). The copy of the final netlist had the ``SCD`` connections
+of two flops of chain 7 swapped, ``u_search.u_window.g_row[22].pixels[111]``
+at position 400 and ``u_search.u_window.g_strip[22].word[33]`` at position
+800, so that the chain skips 400 flops.
+
+::
+
+   make scan-check SCAN_NETLIST=$SCRATCH/scan_bad/darling_oxi.v \
+       SCAN_BUILD=$SCRATCH/scan_bad
+
+The other fifteen chains printed ``ok``. Chain 7 printed the following
+line, and the check ended with the lines after it. ``run_scan.py`` exited
+with 1 and make with 2.
+
+::
+
+   chain  7  core_clk  expected  1260  measured   860  wrong bits    63  FAIL
+   FATAL: tests/scan/scan_shift_tb.sv:207: SCAN CHECK FAIL: 1 of 16 chains
+   scan check: failed with exit code 1, see $SCRATCH/scan_bad/scan.log
