@@ -389,6 +389,7 @@ def check_liberty(views, figures, failures):
             arcs_text = f"{timed}/{len(members)}"
             if kind in ("input", "output"):
                 failures.check(late and early, f"{corner}: {name} has no figure")
+                failures.check(mean[clock] is not None, f"{corner}: no mean {clock} arrival in the sign-off report")
                 if not (late and early) or budget is None or mean[clock] is None:
                     continue
                 reference, delay = budget
@@ -420,6 +421,9 @@ def check_liberty(views, figures, failures):
                         name, len(members), arcs_text, "-", "-", "-", "-", "-", "-", cap_text))
                     for pin in members:
                         insertion = {arc[0]: arc[2] for arc in pin_arcs(pins[pin], templates, 0.0)}
+                        if mean[pin] is None or None in (insertion.get("min_clock_tree_path"), insertion.get("max_clock_tree_path")):
+                            failures.check(False, f"{corner}: {pin} has no insertion delay or no mean register arrival")
+                            continue
                         lines.append(f"{'':18} {pin} insertion delay {insertion['min_clock_tree_path']:.3f} to "
                                      f"{insertion['max_clock_tree_path']:.3f} ns, mean register arrival "
                                      f"{mean[pin]:.3f} ns")
