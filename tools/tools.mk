@@ -15,6 +15,9 @@ LAYOUT         = laypnr -threads $(TOOL_THREADS) -no_splash -exit
 # timer differs from sign-off's by up to 68 ps here (see README.rst).
 TIMER          = sta -no_splash -threads 1 -exit
 
+# Two-state build of the testbench, with Verilator's options
+VERILATE       = poppy verilate
+
 # Four-state simulation of a file list and a top, with the cells' timing off.
 # Exits non-zero on $error or a failed assertion.
 SIM_THREADS    ?= 2
