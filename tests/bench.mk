@@ -39,7 +39,7 @@ cases:
 
 $(BENCH_BINARY): $(RTL_SOURCES) $(TB_SOURCES) $(KIT_MODELS)
 	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	$(VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --top-module darling_oxi_tb --timescale 1ns/1ps --build-jobs $(BENCH_JOBS) \
 	  --Mdir $(BENCH_BUILD)/obj $(RTL_SOURCES) $(TB_SOURCES) $(KIT_MODELS) \
 	  > $(BENCH_BUILD)/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/build.log; exit 1)
