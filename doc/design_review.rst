@@ -166,7 +166,7 @@ The following table lists the findings of the first review.
        capture flops sit at the pins, and each SRAM's clock branch splits
        from theirs close to the macro (Timing).
      - SRAM read paths reported separately after routing, slow corner
-     - done, runs r03 and r04: +1.037 to +1.437 ns on the final layout at the slow corner
+     - done, runs r03, r04 and r08: +0.774 to +1.234 ns on the final layout of run r08 at the slow corner
    * - R14
      - The line store overran the north strip by 0.37 um.
      - minor
