@@ -689,15 +689,21 @@ Scan shift                  in mode ``shift`` on the final netlist, a pattern sh
 Four-state reset            in a four-state simulation of the final netlist from an unknown state, ``m_ov_tvalid``,
                             ``m_ov_tuser``, ``m_ov_tlast``, ``apb_pready`` and ``apb_pslverr`` are known while both
                             resets are held, before the first clock edge, and once both resets have acted
-Floorplan and scan targets  on the placed design, the die size and aspect, the starting utilization of 56%, the
-                            SRAM positions, orientations and halos, the pin edges and layers, signals on Metal1 to
-                            Metal5 with no TopMetal2 shape, and 16 chains each on one clock
+Floorplan and scan targets  on the placed design, the die size and aspect, the SRAM positions, orientations and
+                            halos, the pin edges and layers, signals on Metal1 to Metal5 with no TopMetal2 shape,
+                            and 16 chains each on one clock
+Target report               the starting utilization less the SRAMs lies from 55.9 to 56.5% and the die is 3:2
+                            within 0.5%, by the floorplan stage's outline report; clock tree figures are printed
+                            without a bar
 Region utilization          the cell utilization of each region is reported at placement
 Clock-tree slew             only where the constraints limit clock-path slew, the slew at every pin of the clock
                             tree is within the limit at each corner and mode on the final layout
 ``core_clk`` tree           skew and insertion delay at both corners are measured on the final layout and recorded
 SRAM read paths             the slack of every SRAM read path at the slow corner is reported separately after
                             routing
+Hand-off views              the hand-off SDC of each mode, alone with the final netlist and SPEF, gives sign-off's
+                            worst setup and hold within 0.5 ps at each corner; the LEF's pins, straps and
+                            obstructions and the Liberty's arcs match the floorplan and the port budgets
 Latency                     the testbench fails on any overlay beat off its cycle, and the workload's latency figure
                             is a goal of the sign-off
 =========================== =======================================================================================
