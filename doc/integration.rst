@@ -36,7 +36,9 @@ Clocks and resets      north
 The video inputs are registered at the west edge and the overlay at the east
 edge, so the budgets suit an ISP and a frame store that abut the west edge
 and a compositor across the die. The macro's Liberty model carries the
-clock insertion delay, against which the chip's clock tree is balanced.
+clock insertion delay, against which the chip's clock tree is balanced. The
+margin that each budget leaves the chip, read from the Liberty models, is
+given in the section on the hand-off views read back.
 
 Clocks
 ======
@@ -47,6 +49,24 @@ macro, so no phase or frequency relation is needed. Both clocks must run
 while either reset is low and when it is released. Clock gating is inside
 the macro, and the chip must not stop ``core_clk`` while video is running,
 because the streams have no backpressure.
+
+The macro carries its own clock trees. The following table gives the insertion delay from the clock pin to the
+register clock pins, which the chip's tree balances against, and the pin
+load. The delays are those of the released layout (run r08) on sign-off's
+parasitics, without OCV, and the load is that of the Liberty models.
+
+========== ============== ============== ============ ============
+Clock      Insertion,     Insertion,     Pin load,    Pin load,
+           slow corner    fast corner    slow corner  fast corner
+========== ============== ============== ============ ============
+core_clk   2.015-2.262 ns 0.878-1.030 ns 47 fF        43 fF
+pclk       0.390-0.397 ns 0.169-0.176 ns 23 fF        24 fF
+========== ============== ============== ============ ============
+
+The port budgets count from the mean register arrival, which is
+2.148 ns for ``core_clk`` at the slow corner and 0.945 ns at the
+fast corner. The twelve SRAM clock pins are reached 1.57 to 1.81 ns after
+the pin at the slow corner.
 
 Resets
 ======
@@ -89,29 +109,62 @@ Scan and test
 =============
 
 The macro is fully scanned in 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by
-``pclk``. ``scan_mode`` selects test mode and ``scan_en`` selects shift. In
-functional use both must be held at 0. Shift runs at 50 MHz on both clocks.
-In test mode each reset pin drives its flops directly, bypassing the
-synchronizer, so both reset pins must be held high during shift. The clock
-gates are opened by ``scan_en`` during shift.
+``scan_out[i]``. The following table gives their lengths and clocks in the
+released layout. The chains are stitched by placement, so their order
+changes with the layout, and a tester must take it from the final netlist.
+
+========== ========== ================
+Chains     Clock      Flops per chain
+========== ========== ================
+0 to 13    core_clk   1,260
+14         core_clk   1,251
+15         pclk       78
+========== ========== ================
+
+``scan_mode`` selects test mode and ``scan_en`` selects shift. In
+functional use both must be held at 0. For shift both are driven high from
+the tester and held steady, and both clocks run at 50 MHz, with the
+``shift`` mode's 5 ns budgets at the scan ports. In test mode each reset
+pin drives its flops directly, bypassing the synchronizer, so both reset
+pins must be held high during shift. The clock gates are opened by
+``scan_en`` during shift. ``scan_en`` and ``scan_mode`` load their pins
+with about 6 fF each.
 
 The SRAMs are not in the chains, and their BIST ports are tied off inside
-the macro, so the chip has no test access to the SRAMs.
+the macro, so the chip has no test access to the SRAMs. This is a known
+limitation of the hand-off: a memory fault can only be seen through the
+video path.
 
 Power
 =====
 
 The supply nets are VDD and VSS at 1.2 V. The SRAMs' array supply is
 connected to VDD inside the macro. The macro's supply pins are its TopMetal1
-straps, which run north to south, one of each net every 36 um. The chip
-connects to them from TopMetal2, preferably along their whole length.
+straps, which run north to south over the full height of the macro. Each
+strap is 2.2 um wide. The following table gives their positions, in um
+from the macro's west edge to the strap's west side.
 
-The macro's own static IR drop is held to 3% (36 mV) per net, from its
-straps down to the cells. The drop of the chip's grid down to the straps
-adds to it and must come from the chip's own share. The grid is planned for
-an estimated 150 mW at the typical corner, and the measured power on the
-workload will be given by the sign-off.
+====== ======= ==================== =========
+Net    Straps  First and last       Pitch
+====== ======= ==================== =========
+VSS    89      27.06 and 3,195.06   36 um
+VDD    88      45.06 and 3,177.06   36 um
+====== ======= ==================== =========
+
+VDD and VSS therefore alternate every 18 um. The chip connects to them from
+TopMetal2, with lines that run east to west across the straps and a via
+array at each crossing. TopMetal2 lines wider than 5 um must keep 5 um from
+their neighbours where they run side by side for over 50 um (the kit's
+rule TM2.bR), in straps and in rings alike. The macro has nothing on
+TopMetal2, so the chip's grid is free over its whole area.
+
+The macro's static IR drop was run with every strap pin held at the ideal
+supply, so it is the macro's own share of the 3% (36 mV) per rail. On the
+released layout it is 0.04% (0.51 mV, VDD) with the power of the workload run, and the
+chip's own grid down to the straps adds to it. The measured power on
+that run is 62.6 mW at the typical corner, of which 10.5 mW is in the
+clock trees and 10.3 mW in the SRAMs, against the 150 mW that the grid
+was planned for.
 
 Hand-off views
 ==============
@@ -137,9 +190,9 @@ SDC          the constraints by mode, ``func`` and ``shift``
 Hand-off views read back
 ========================
 
-The figures in this section are from the views of the run r04 layout, at
-commit 705daa5, built by ``make views`` and read back by ``make
-views-check``. They hold until the layout is run again.
+The figures in this section are from the views of the release layout, run
+r08 at commit e5cc032, built by ``make views`` and read back by ``make
+views-check``.
 
 Constraints
 -----------
@@ -152,17 +205,17 @@ constraints. The port delays count from the clock pin of the register
 nearest the mean clock arrival at both the slow and the fast corner. The
 following table gives these pins, the same in both modes.
 
-========== =====================================================
+========== ==========================================================
 Clock      Reference pin
-========== =====================================================
-core_clk   ``u_nb_band.g_sram[1].write_q$_DFF_P_/CLK``
-pclk       ``u_apb.u_acknowledge_sync.sync_out$_DFF_PN0_/CLK``
-========== =====================================================
+========== ==========================================================
+core_clk   ``u_colour_map.g_entry[14].entry_q[1]$_DFF_PN0_/CLK``
+pclk       ``u_apb.held_data_q[7]$_DFFE_PP_/CLK``
+========== ==========================================================
 
 The final netlist, the kit's standard-cell and SRAM Liberty, the SPEF of one
 corner and the hand-off SDC alone were read into a fresh OpenSTA session for
 each mode and corner. The following table compares the worst slack with
-sign-off's figures of the same layout. Every figure agrees within 0.03 ps.
+sign-off's figures of the same layout. Every figure agrees within 0.5 ps.
 The largest difference comes from the reference pin, which sign-off picks
 anew at each corner, because the worst setup path of mode ``func`` at the
 fast corner starts at ``scan_in[1]``.
@@ -170,10 +223,10 @@ fast corner starts at ``scan_in[1]``.
 ====== ======= ============ ============ ============ ============
 Mode   Corner  Setup        Sign-off     Hold         Sign-off
 ====== ======= ============ ============ ============ ============
-func   slow    +1.0376 ns   +1.0376 ns   +0.2387 ns   +0.2387 ns
-func   fast    +3.0428 ns   +3.0427 ns   +0.0383 ns   +0.0383 ns
-shift  slow    +2.5451 ns   +2.5451 ns   +0.2387 ns   +0.2387 ns
-shift  fast    +6.4375 ns   +6.4375 ns   +0.0383 ns   +0.0383 ns
+func   slow    +0.6170 ns   +0.6170 ns   +0.2534 ns   +0.2534 ns
+func   fast    +2.9559 ns   +2.9555 ns   +0.0512 ns   +0.0512 ns
+shift  slow    +2.7508 ns   +2.7508 ns   +0.2534 ns   +0.2534 ns
+shift  fast    +6.5741 ns   +6.5741 ns   +0.0512 ns   +0.0512 ns
 ====== ======= ============ ============ ============ ============
 
 Forty drivers have no parasitics, and none of them has a load. They are
@@ -209,54 +262,59 @@ each port group, the worst setup or late clock-to-output at the slow corner
 and the worst hold or early clock-to-output at the fast corner, read at a
 clock and data transition of 0.1 ns and the budget's load. Each is in ns
 from the clock at the macro's pin, and every pin of each group has both
-arcs but the eight unused APB write bits. The margins assume that the chip clocks its registers at the macro's
-mean register arrival, against which the budgets are set, and they leave
-out the chip's own clock uncertainty. The scan budgets are those of mode
-``shift`` at 50 MHz.
+arcs but the eight unused APB write bits. The margins assume that the chip
+clocks its registers at the macro's mean register arrival, against which
+the budgets are set, and they leave out the chip's own clock uncertainty.
+The scan budgets are those of mode ``shift`` at 50 MHz.
 
 ================== ========== ======== ========== =========== ========== ========== =========
 Ports              Budget     Late,    Late       Early,      Early      Pin cap    Pin cap
                               slow     margin     fast        margin     slow (fF)  fast (fF)
 ================== ========== ======== ========== =========== ========== ========== =========
-video inputs       3.6 ns in  -0.627   4.044      0.684       0.208      3.3-8.4    3.1-7.1
-overlay outputs    4.5 ns out 3.677    2.823      1.141       0.249      1.8-4.0    1.4-3.1
-APB inputs         9 ns in    2.349    8.256      -0.026      0.200      0.0-6.4    0.0-5.9
-APB outputs        9 ns out   1.335    10.060     0.380       0.206      2.3-3.0    1.8-2.4
-core scan inputs   5 ns in    -0.253   13.262     0.705       0.187      4.0-7.6    3.6-6.8
-core scan outputs  5 ns out   3.821    13.171     1.140       0.248      2.3-3.6    1.8-2.8
-APB scan input     5 ns in    0.414    14.191     -0.031      0.205      7.4        6.6
-APB scan output    5 ns out   1.375    14.020     0.548       0.374      2.6        2.1
+video inputs       3.6 ns in  -0.882   4.144      0.766       0.179      3.3-8.5    3.1-7.2
+overlay outputs    4.5 ns out 3.839    2.818      1.152       0.207      1.8-4.1    1.4-3.3
+APB inputs         9 ns in    2.077    8.529      -0.027      0.200      0.0-5.9    0.0-5.4
+APB outputs        9 ns out   1.355    10.040     0.381       0.207      2.3-3.0    1.8-2.4
+core scan inputs   5 ns in    -0.191   13.043     0.714       0.231      4.4-7.4    3.9-6.6
+core scan outputs  5 ns out   4.036    13.112     1.183       0.238      2.3-3.0    1.8-2.4
+APB scan input     5 ns in    0.419    14.186     -0.032      0.205      7.1        6.4
+APB scan output    5 ns out   1.399    13.996     0.555       0.381      2.5        2.0
 ================== ========== ======== ========== =========== ========== ========== =========
 
-Those eight bits have neither a load nor an arc. The resets
-have a recovery arc only, of 0.051 ns at the slow corner, since removal is
-not checked. ``scan_mode`` and ``scan_en`` are held by case analysis in
-mode ``func`` and have no arc. Sign-off's own port slacks in mode ``func``
-are 0.06 to 0.39 ns below these margins, by the clock uncertainty and the
-derates. The following table gives the clocks' insertion delay in the
-models, against the mean register arrival from which the budgets count.
+Those eight bits have neither a load nor an arc. The resets have a
+recovery arc only, of 0.050 ns at the slow corner, since removal is not
+checked. ``scan_mode`` and ``scan_en`` are held by case analysis in mode
+``func`` and have no arc. The following table gives the clocks' insertion
+delay in the models, against the mean register arrival from which the
+budgets count.
 
 ========== ================= ============ ================= ============
 Clock      Insertion, slow   Mean, slow   Insertion, fast   Mean, fast
 ========== ================= ============ ================= ============
-core_clk   1.276 to 2.305 ns 1.992 ns     0.636 to 1.076 ns 0.892 ns
-pclk       0.386 to 0.409 ns 0.394 ns     0.187 to 0.200 ns 0.174 ns
+core_clk   1.473 to 2.211 ns 2.148 ns     0.682 to 1.035 ns 0.945 ns
+pclk       0.386 to 0.409 ns 0.394 ns     0.187 to 0.200 ns 0.173 ns
 ========== ================= ============ ================= ============
 
 Status
 ======
 
-The macro is signed off on the layout of run r04. The following table
-gives the state of the main items, from its whole sign-off run.
+Release 1.0 is signed off on the layout of run r08, built from a clean
+checkout. The following table gives the state of the main items, from its
+whole sign-off runs.
 
 =============================================== ==========================================
 Item                                            State
 =============================================== ==========================================
-Sign-off of ``darling_oxi``                     SIGNOFF PASS, run with ``--record``
-Lane count frozen                               24
+Sign-off of ``darling_oxi``                     SIGNOFF PASS with ``--record``, and
+                                                SIGNOFF PASS with ``--release``
+Lane count frozen                               24, at 99,688 cells and 1.707 mm2 in
+                                                trial synthesis
 Overlay latency measured in the workload run    39,504 cycles on every beat
-Setup and hold                                  +1.038 ns setup at the slow corner,
-                                                +0.038 ns hold at the fast corner
-Power and static IR drop                        62.4 mW at the typical corner, 0.05%
+Window-to-lane network                          longest routed network 3,243 um at
+                                                +0.851 ns, least slack +0.616 ns, at
+                                                the slow corner
+Setup and hold                                  +0.617 ns setup at the slow corner,
+                                                +0.051 ns hold at the fast corner
+Power and static IR drop                        62.6 mW at the typical corner, 0.04%
                                                 drop fed at every TopMetal1 strap pin
 =============================================== ==========================================

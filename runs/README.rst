@@ -20,6 +20,8 @@ r01   3334c50 32    3,180 x 2,120   routed     +1.15 ns  0      +0.10 ns   9 tra
 r02   7981574 24    3,222 x 2,148   routed     +1.05 ns  0      +0.10 ns   9 tracks 0
 r03   911c823 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns   9 tracks 0
 r04   705daa5 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns   9 tracks 0
+r07   35e438e 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns   8 tracks 0
+r08   e5cc032 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns   8 tracks 0
 ===== ======= ===== =============== ========== ========= ====== ========== ======== ==========
 
 The overflow column counts the tracks by which global routing exceeded the
@@ -37,13 +39,20 @@ r01   116,528      2.230 mm2            66.6%                     6.742 mm2
 r02   99,688       1.982 mm2            56.3%                     6.921 mm2
 r03   99,688       1.982 mm2            56.3%                     6.921 mm2
 r04   99,688       1.982 mm2            56.3%                     6.921 mm2
+r07   99,688       1.982 mm2            56.3%                     6.921 mm2
+r08   99,688       1.982 mm2            56.3%                     6.921 mm2
 ===== ============ ==================== ========================= =============
 
 Records
 =======
 
 Each run that decided something has a record of its own in this folder:
-"Run r01, first full-size layout", "Run r02, lane count and outline" and
-"Run r03, hold repair on the routed layout" and "Run r04, hold margin of the
-routed repair". By sign-off's parasitics, run r02 missed hold by 0.3 ps at
-the fast corner, run r03 met it by 9 ps and run r04 meets it by 38 ps.
+"Run r01, first full-size layout", "Run r02, lane count and outline",
+"Run r03, hold repair on the routed layout", "Run r04, hold margin of the
+routed repair", "Own checks on bad inputs" (r05), "Run r06, hand-off views
+read back", "Run r07: clock tree balance" and "Run r08: release 1.0". By
+sign-off's parasitics, run r02 missed hold by 0.3 ps at the fast corner,
+run r03 met it by 9 ps and run r04 by 38 ps. Run r07 rebuilt the clock tree
+and meets it by 51 ps. Run r08 is the release run from a clean checkout,
+whose final DEF is identical to that of run r07. Records r05 and r06 ran no
+layout stage and have no row in the tables.
