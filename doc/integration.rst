@@ -50,10 +50,11 @@ while either reset is low and when it is released. Clock gating is inside
 the macro, and the chip must not stop ``core_clk`` while video is running,
 because the streams have no backpressure.
 
-The macro carries its own clock trees. The following table gives the insertion delay from the clock pin to the
-register clock pins, which the chip's tree balances against, and the pin
-load. The delays are those of the released layout (run r08) on sign-off's
-parasitics, without OCV, and the load is that of the Liberty models.
+The macro carries its own clock trees. The following table gives the
+insertion delay from the clock pin to the register clock pins, which the
+chip's tree balances against, and the pin load. The delays are those of the
+released layout (run r08) on sign-off's parasitics, without OCV, and the
+load is that of the Liberty models.
 
 ========== ============== ============== ============ ============
 Clock      Insertion,     Insertion,     Pin load,    Pin load,
@@ -63,10 +64,10 @@ core_clk   2.015-2.262 ns 0.878-1.030 ns 47 fF        43 fF
 pclk       0.390-0.397 ns 0.169-0.176 ns 23 fF        24 fF
 ========== ============== ============== ============ ============
 
-The port budgets count from the mean register arrival, which is
-2.148 ns for ``core_clk`` at the slow corner and 0.945 ns at the
-fast corner. The twelve SRAM clock pins are reached 1.57 to 1.81 ns after
-the pin at the slow corner.
+The port budgets count from the mean register arrival, which is 2.148 ns
+for ``core_clk`` at the slow corner and 0.945 ns at the fast corner. The
+SRAM clock pins are reached 1.57 to 1.81 ns after the clock pin at the slow
+corner.
 
 Resets
 ======
@@ -160,11 +161,11 @@ TopMetal2, so the chip's grid is free over its whole area.
 
 The macro's static IR drop was run with every strap pin held at the ideal
 supply, so it is the macro's own share of the 3% (36 mV) per rail. On the
-released layout it is 0.04% (0.51 mV, VDD) with the power of the workload run, and the
-chip's own grid down to the straps adds to it. The measured power on
-that run is 62.6 mW at the typical corner, of which 10.5 mW is in the
-clock trees and 10.3 mW in the SRAMs, against the 150 mW that the grid
-was planned for.
+released layout it is 0.04% (0.51 mV, on VDD) with the power of the
+workload run, and the chip's own grid down to the straps adds to it. The
+measured power on that run is 62.6 mW at the typical corner, of which
+10.5 mW is in the clock trees and 10.3 mW in the SRAMs, against the 150 mW
+that the grid was planned for.
 
 Hand-off views
 ==============
@@ -178,13 +179,14 @@ View         Contents
 ============ ==========================================================================
 GDS          the full layout, with the SRAMs and the standard cells merged
 LEF          the abstract, with size, pins, supply straps and obstructions on Metal1 to
-             Metal5
+             TopMetal1
 Liberty      timing models at the slow corner (1.08 V, 125 C) and the fast corner
              (1.32 V, -40 C for the cells and -55 C for the SRAMs, as the kit supplies)
 Netlist      the final netlist after routing, with scan
 SPEF         the sign-off command's parasitics of the final layout, one file for each corner,
              all three from the kit's nominal extraction rules
-SDC          the constraints by mode, ``func`` and ``shift``
+SDC          the constraints by mode, ``func`` and ``shift``, as the timer resolved them on
+             the final layout, with no procedure of their own
 ============ ==========================================================================
 
 Hand-off views read back

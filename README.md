@@ -13,9 +13,10 @@ came in. It is hardened as one flat IHP SG13G2 macro, `darling_oxi`, at
 
 Release 1.0 is signed off: the whole sign-off run on the layout of run r08,
 built from a clean checkout of commit e5cc032, gave SIGNOFF PASS with
-`--record` and again with `--release`, and the project's own checks (scan
-shift, four-state reset, layout, clock tree, targets and the hand-off views
-read back) passed after it. Every figure below names the run that made it.
+`--record` and again with `--release`. The project's own checks (scan
+shift, four-state reset, layout, clock tree and targets) passed after it,
+and the hand-off views were built and read back. Every figure below names
+the run that made it.
 
 ## Status
 
@@ -56,7 +57,9 @@ register.
 
 ## Release 1.0
 
-Release 1.0 is commit e5cc032. Its figures come from run r08, which built
+Release 1.0 is built from commit e5cc032. The commits after it change
+only documents, run records, the recorded figures and checks that neither
+the layout nor the sign-off reads. Its figures come from run r08, which built
 the layout from a clean checkout with an empty build folder and ran `make
 signoff-record`, `signoff run signoff/darling_oxi.toml --release`, `make
 views` and `make views-check`. Every check passed and nothing is open, so
