@@ -88,25 +88,25 @@ the hand-off are known.
 
 ## Use
 
-The test command is `make -j3 test`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks, the unit testbench of the
-search, the flow at full size through the GDS, the constraints check on the
-placed design, the floorplan and scan target check, and equivalence of the
-synthesized and final netlists with the RTL. The full-field testbench runs (field change, shortest field,
-unclean start, long field) take about two minutes and stay outside the 40 s
-budget of the sign-off bench, so they run in CI as `make bench-long`.
-`make signoff` rebuilds the layout, runs the whole
-sign-off and then the project's own checks (scan shift, four-state reset,
-layout, clock tree and target reports, the last on sign-off's parasitics of
-the final layout). `make views` writes the hand-off views (GDS,
-LEF, Liberty at the slow and fast corners, netlist, SPEF of each corner and the
-hand-off SDC of each mode) to `build/darling_oxi/views`, and `make views-check`
-reads them back.
+The test command is `make -j3 test`, which `.ci/run` calls. It runs the
+sign-off command's lock, design, bench and mutant checks, the unit
+testbench of the search, the flow at full size through the GDS, the
+constraints check on the placed design, the floorplan and scan target
+check, and equivalence of the synthesized and final netlists with the RTL.
+The full-field testbench runs (field change, shortest field, unclean start,
+long field) take a few minutes and stay outside the 40 s budget of the
+sign-off bench, so they run in CI as `make bench-long`. `make signoff`
+rebuilds the layout, runs the whole sign-off and then the project's own
+checks (scan shift, four-state reset, layout, clock tree and target
+reports, the last on sign-off's parasitics of the final layout). `make
+views` writes the hand-off views (GDS, LEF, Liberty at the slow and fast
+corners, netlist, SPEF of each corner and the hand-off SDC of each mode) to
+`build/darling_oxi/views`, and `make views-check` reads them back.
 
 The repository needs the installed `signoff` command, which is the
 project's sign-off, the tools listed in `tools/README.rst`, OpenROAD,
-KLayout, OpenSTA, Verilator (for the sign-off command's testbench builds) and Python 3 with NumPy, and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+OpenSTA, KLayout, Verilator (which the sign-off command runs the testbench
+in), Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Contents
 
