@@ -56,6 +56,8 @@ Address      Name          Access Reset          Contents
 ============ ============= ====== ============== =====================================================
 0x000        ``STATUS``    RW1C   0x0000_0000    sticky input errors [4:0], ``RUNNING`` [8] (read-only)
 0x004        ``THRESHOLD`` RW     0x0000_0000    [13:0] alpha threshold on the best SAD
+0x008        ``MOTION``    RO     0x0000_0000    [12:0] blocks over the threshold in the last complete
+                                                 field (revision 1.1 on)
 0x400-0x7FC  ``CAL[i][j]`` RW     0x0000_0000    [6:0] calibration code, at 0x400 + 4 (16 i + j)
 0x800-0x8FC  ``MAP[k]``    RW     0x0000_0000    [23:16] red, [15:8] green, [7:0] blue, at 0x800 + 4 k
 ============ ============= ====== ============== =====================================================
@@ -77,13 +79,57 @@ Bit  Name              Set by
 
 A write of 1 to an error bit in the cycle in which the core sets it leaves
 the bit set. ``CAL`` is indexed by i = a >> 4 and j = b >> 4 of the
-specification. ``THRESHOLD``, ``CAL`` and ``MAP`` are cleared by the core
-reset and by nothing else.
+specification. ``THRESHOLD``, ``CAL``, ``MAP`` and ``MOTION`` are cleared by
+the core reset and by nothing else.
+
+``MOTION`` was added in revision 1.1. In revision 1.0, address 0x008 is
+outside the map. From revision 1.1 on it is inside the map, so a read or a
+write of it crosses to ``core_clk`` like any other core access, and a write
+completes normally and changes nothing.
 
 An access to an address outside this map completes in its access phase with
 ``apb_pslverr`` high, changes nothing, and reads 0. Every other access
 crosses to ``core_clk`` and completes with ``apb_pready`` after the
 handshake, within 16 ``pclk`` cycles of its setup phase.
+
+Motion count
+============
+
+``MOTION`` lets the host see how much of the overlay the threshold
+suppressed, so that it can warn or hide the overlay when the scope moves
+fast. It counts the blocks of a field whose best SAD exceeded ``THRESHOLD``,
+which are the blocks whose alpha the threshold forced to zero. A block whose
+alpha an input error forced to zero counts only if its best SAD also
+exceeded the threshold. A field has 8,160 blocks, so the count fits in 13
+bits and never wraps.
+
+Each block is compared with the ``THRESHOLD`` value that gates its alpha,
+the value in force when its search ends, as the specification gives it. The
+count of a field is loaded into ``MOTION`` at one rising edge of
+``core_clk``, at field cycle 916,965 of the input timer, after the search of
+the last block row has ended. ``MOTION`` then holds it until the same point
+of the next field. The following table gives the outcome where events meet.
+
+================================== ==================================================================
+Event                              Outcome
+================================== ==================================================================
+Read that meets the update         the old count if the core half samples ``MOTION`` at the update
+                                   edge or earlier, else the new count, with all 13 bits from one
+``THRESHOLD`` write in mid-field   blocks whose search ends after the write lands are compared with
+                                   the new value, earlier blocks keep the old one
+Short field start                  restarts neither timer, so the field is counted to its update
+                                   point as if the start had not come
+Legal field start                  comes at field cycle 924,600 or later, after the update, and
+                                   starts the count of the new field from zero
+Core reset                         clears ``MOTION`` and the count in progress, and ``MOTION`` reads
+                                   0 until the first field that the engine runs to its update point
+APB reset                          leaves ``MOTION`` and the count untouched
+Write to ``MOTION``                completes normally, changes nothing
+================================== ==================================================================
+
+An access to 0x008 in the first ``pclk`` cycle after the core reset ends
+fails with ``apb_pslverr`` like any core access, and one in the first
+``pclk`` cycle after ``presetn`` rises completes normally (see Resets).
 
 APB crossing
 ============

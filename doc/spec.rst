@@ -175,6 +175,21 @@ with w = 1, 4, 6, 4, 1. The colour map index is S >> 2, and the map's
 * the best SAD of block (x/8, y/8) exceeds the threshold register, or
 * an input error forced it to zero (section 6).
 
+Motion count
+------------
+
+From revision 1.1 the engine counts, for the host, the blocks of each field
+whose best SAD exceeds the threshold, and presents the count in the
+``MOTION`` register of the interface specification. A block is counted when
+its alpha flag is written, from the same comparison that sets the flag. The
+flag of block (bx, b) is written at the rising edge of field cycle
+1,646 (8b + 16) + 281 + 68 bx, that is 281 cycles after its block row's
+search starts for block 0 and every 68 cycles after. The last block, (119,
+67), is written at field cycle 916,965, and the count of the field is loaded
+into ``MOTION`` at that same edge, together with that block. This is 7,635
+cycles before the shortest legal field ends, so every field that runs to its
+end is counted whole.
+
 Memories and access frames
 ==========================
 
