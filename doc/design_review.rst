@@ -224,3 +224,112 @@ plan.
        alpha zero (Input errors).
      - ``+test=short_field``, an early field start
      - passed, ``+test=short_field``, commit 67c885a
+
+Revision 1.1 review
+===================
+
+The specification change of revision 1.1 (the ``MOTION`` register) and its
+ECO plan were reviewed before the RTL patch by working cases through them:
+the update at field changes and core resets, a read that meets the update,
+a ``THRESHOLD`` write in mid-field, the timing of the new registers into the
+APB read path, and the chains. The count's timing was probed on the 1.0 RTL,
+whose flag writes fell at field cycles 26,617 for block (0, 0) and 916,965
+for block (119, 67), as the specification gives them. The following table
+lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - M1
+     - An eight-beat gap in narrowband line 100 gave block (25, 12) a best
+       SAD of 2,275 or 2,859 depending on the data sent while
+       ``s_nb_tvalid`` was low, so with ``THRESHOLD`` at 2,500 the count
+       depended on ignored data.
+     - moderate
+     - The count of a field in which ``LINE_LENGTH``, ``LINE_GRID``,
+       ``NB_MISSING`` or ``WL_WINDOW`` is detected before the update is not
+       specified beyond 0 to 8,160. ``SHORT_FIELD`` alone keeps it exact
+       (interface specification, Motion count).
+     - ``+test=unclean_start``, range check of the unclean field, and
+       ``+test=motion``, exact count of a field with a short start
+     - see 1.1 run
+   * - M2
+     - The count's inputs lie in the centre and ``read_data_q`` in the
+       north-east, 2 mm apart, so the plan's single group beside both could
+       not exist, and joining the chain of ``arrival_q`` with all 27 flops
+       would add a scan detour of about 6 mm.
+     - moderate
+     - Two groups, the count beside ``arrival_q`` on chain 1 and ``motion_q``
+       beside ``read_data_q`` on chain 13, each after its register, and the
+       repair buffers the long nets between them (ECO plan, Placement).
+     - scan shift on the ECO layout and sign-off slack
+     - see 1.1 run
+   * - M3
+     - Hanging 27 reset and scan enable pins on the nets of ``arrival_q``
+       gave them 32 and 33 loads against the fanout limit of 8, and the
+       plan allowed the repair to resize 1.0 cells.
+     - moderate
+     - New reset and scan enable buffers of at most eight loads, a tie cell
+       for ``last_q``, and a repair that may touch only the change's cells
+       and nets (ECO plan, Placement and Routing).
+     - sign-off electrical and frozen checks
+     - see 1.1 run
+   * - M4
+     - The goals on cells added and nets rerouted had no figure, so they
+       could never fail.
+     - moderate
+     - Bounds derived in the ECO plan (Sign-off).
+     - sign-off goals
+     - see 1.1 run
+   * - M5
+     - Only the 1.0 placement wrote the chain report, so the scan check on
+       the ECO layout would stop on 18,969 chained against 18,996 scan
+       flops.
+     - moderate
+     - The patch writes the ECO's own chain report with the new lengths.
+     - scan shift on the ECO layout
+     - see 1.1 run
+   * - M6
+     - The documents did not say at which ``core_clk`` edge a read samples
+       its register, so a read whose request rose one edge before the
+       update could not be decided.
+     - minor
+     - The core half copies an access at the edge after the synchronized
+       request rises and samples one edge later, and a read that completes
+       before the update reads the old count and one that starts after it
+       the new (interface specification, APB crossing, Motion count).
+     - ``+test=motion``, twelve back-to-back reads across each update
+     - see 1.1 run
+   * - M7
+     - A ``THRESHOLD`` write that lands at edge T - 1 of a block's flag
+       edge T leaves that block on the old value, which the documents did
+       not decide.
+     - minor
+     - A write acts on a block if the register changes at field cycle
+       T - 2 or earlier (specification and interface specification, Motion
+       count).
+     - ``+test=motion``, a write between block rows, away from any flag
+       edge. The edge itself is not probed.
+     - see 1.1 run
+   * - M8
+     - The Resets table did not list ``MOTION`` among what the core reset
+       clears.
+     - minor
+     - Added (interface specification, Resets).
+     - ``+test=motion``, a core reset in line 100 of a field
+     - see 1.1 run
+   * - M9
+     - The outcome table said that a legal start comes at field cycle
+       924,600 or later, but an idle engine takes a start at any time.
+     - minor
+     - Qualified to a running engine (interface specification, Motion
+       count).
+     - document change only
+     - see 1.1 run

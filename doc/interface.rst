@@ -56,8 +56,8 @@ Address      Name          Access Reset          Contents
 ============ ============= ====== ============== =====================================================
 0x000        ``STATUS``    RW1C   0x0000_0000    sticky input errors [4:0], ``RUNNING`` [8] (read-only)
 0x004        ``THRESHOLD`` RW     0x0000_0000    [13:0] alpha threshold on the best SAD
-0x008        ``MOTION``    RO     0x0000_0000    [12:0] blocks over the threshold in the last complete
-                                                 field (revision 1.1 on)
+0x008        ``MOTION``    RO     0x0000_0000    [12:0] blocks over the threshold in the last field
+                                                 counted (revision 1.1 on)
 0x400-0x7FC  ``CAL[i][j]`` RW     0x0000_0000    [6:0] calibration code, at 0x400 + 4 (16 i + j)
 0x800-0x8FC  ``MAP[k]``    RW     0x0000_0000    [23:16] red, [15:8] green, [7:0] blue, at 0x800 + 4 k
 ============ ============= ====== ============== =====================================================
@@ -103,24 +103,40 @@ alpha an input error forced to zero counts only if its best SAD also
 exceeded the threshold. A field has 8,160 blocks, so the count fits in 13
 bits and never wraps.
 
-Each block is compared with the ``THRESHOLD`` value that gates its alpha,
-the value in force when its search ends, as the specification gives it. The
-count of a field is loaded into ``MOTION`` at one rising edge of
-``core_clk``, at field cycle 916,965 of the input timer, after the search of
-the last block row has ended. ``MOTION`` then holds it until the same point
-of the next field. The following table gives the outcome where events meet.
+Each block is compared with the ``THRESHOLD`` value that gates its alpha.
+The specification gives the edge T at which the flag of each block is
+written, and a ``THRESHOLD`` write acts on the block if the register takes
+the new value at field cycle T - 2 or earlier. The count of a field is
+loaded into ``MOTION`` at one rising edge of ``core_clk``, at field cycle
+916,965 of the input timer, after the search of the last block row has
+ended. ``MOTION`` then holds it until the same point of the next field, so
+it gives the count of the last field that reached its update point.
+
+``LINE_LENGTH``, ``LINE_GRID``, ``NB_MISSING`` and ``WL_WINDOW`` can leave
+band contents that depend on data the interface ignores (a beat missing
+from a line is still written, a stray line is not), and so best SADs that
+the inputs do not fix. The count of a field in which one of them is
+detected before its update point, an unclean start included, is therefore
+not specified beyond the range 0 to 8,160. ``SHORT_FIELD`` alone leaves the
+count exact, because the line that carries the early start is written as
+the grid line on which it falls. Every other field is counted exactly.
+
+The following table gives the outcome where events meet.
 
 ================================== ==================================================================
 Event                              Outcome
 ================================== ==================================================================
 Read that meets the update         the old count if the core half samples ``MOTION`` at the update
                                    edge or earlier, else the new count, with all 13 bits from one
+                                   count. A read that completes before the update edge returns the
+                                   old count, and one whose setup phase starts after it the new one.
 ``THRESHOLD`` write in mid-field   blocks whose search ends after the write lands are compared with
                                    the new value, earlier blocks keep the old one
 Short field start                  restarts neither timer, so the field is counted to its update
-                                   point as if the start had not come
-Legal field start                  comes at field cycle 924,600 or later, after the update, and
-                                   starts the count of the new field from zero
+                                   point over the lines that arrived
+Legal field start                  while the engine runs, comes at field cycle 924,600 or later,
+                                   after the update, and starts the count of the new field from
+                                   zero. While it is idle, the count is already zero.
 Core reset                         clears ``MOTION`` and the count in progress, and ``MOTION`` reads
                                    0 until the first field that the engine runs to its update point
 APB reset                          leaves ``MOTION`` and the count untouched
@@ -140,8 +156,10 @@ It raises a request, the ``core_clk`` half performs the access when the
 synchronized request rises and raises an acknowledge, and the ``pclk`` half
 completes the transfer when the synchronized acknowledge rises. The read
 data returns in a ``core_clk`` register without a reset, which changes only
-at a read. Request and acknowledge then fall in turn, and the ``pclk`` half
-takes no new core access until both are low.
+at a read. The ``core_clk`` half copies the access at the edge after the
+synchronized request rises, and a write lands, or a read samples its
+register, one edge later. Request and acknowledge then fall in turn, and
+the ``pclk`` half takes no new core access until both are low.
 
 A table write that meets a pixel read of the same entry gives that pixel the
 old or the new value. Two accesses never overlap, so their order is the
@@ -157,7 +175,8 @@ alone.
 Reset          Minimum low time   Action
 ============== ================== =============================================================================
 ``core_rst_n`` 200 ns             the core halts, video inputs are ignored, ``m_ov_tvalid`` is low, ``STATUS``,
-                                  ``THRESHOLD``, ``CAL`` and ``MAP`` are cleared, the engine becomes idle
+                                  ``THRESHOLD``, ``CAL``, ``MAP`` and ``MOTION`` (1.1) are cleared with the
+                                  count in progress, the engine becomes idle
 ``presetn``    200 ns             the APB slave and the core half of the handshake are reset; video keeps
                                   running with its tables
 ============== ================== =============================================================================

@@ -182,9 +182,10 @@ From revision 1.1 the engine counts, for the host, the blocks of each field
 whose best SAD exceeds the threshold, and presents the count in the
 ``MOTION`` register of the interface specification. A block is counted when
 its alpha flag is written, from the same comparison that sets the flag. The
-flag of block (bx, b) is written at the rising edge of field cycle
+flag of block (bx, b) is written at the rising edge T of field cycle
 1,646 (8b + 16) + 281 + 68 bx, that is 281 cycles after its block row's
-search starts for block 0 and every 68 cycles after. The last block, (119,
+search starts for block 0 and every 68 cycles after. The comparison is made
+at edge T - 1 with the ``THRESHOLD`` value held since edge T - 2. The last block, (119,
 67), is written at field cycle 916,965, and the count of the field is loaded
 into ``MOTION`` at that same edge, together with that block. This is 7,635
 cycles before the shortest legal field ends, so every field that runs to its
@@ -650,6 +651,16 @@ Line                                    Meaning                                 
 ``FIGURE overlay_beats_per_line N``     the smallest count of overlay beats in one output line     960
                                         period
 ======================================= ========================================================== =========
+
+From revision 1.1 the testbench also reads ``MOTION``. The short runs read
+it in mid-field and after each reset, where it must be 0, and around each
+reset's end as the interface specification gives it, and ``+test=apb``
+writes it. Every long run reads it after each field that reaches its update
+point, and the long run ``+test=motion`` streams four fields with a
+threshold that about a quarter of the blocks exceed, a ``THRESHOLD`` write
+between two block rows, an APB reset, a short start, a core reset in mid
+field, and twelve reads back to back across each update, of which each must
+return the old or the new count whole.
 
 Mutants
 -------
