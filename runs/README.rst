@@ -9,20 +9,29 @@ Run table
 
 Each run below took the full design from synthesis through detailed routing
 on eight threads. The following table gives the figures of the flow's own
-reports. Slack is at the slow corner for setup and the fast corner for
-hold, with 5% OCV and the uncertainties of the specification. Cell area is
-the scanned standard-cell area from the floorplan stage's outline report.
+reports and, for each run that sign-off timed, sign-off's slack beside them.
+Slack is at the slow corner for setup and the fast corner for hold, with 5%
+OCV and the uncertainties of the specification. The flow's own extraction
+reads setup about 0.17 ns better than sign-off, so the sign-off columns are
+the figures that count. Cell area is the scanned standard-cell area from
+the floorplan stage's outline report.
 
-===== ======= ===== =============== ========== ========= ====== ========== ======== ==========
-Run   Commit  LANES Die (um)        Stage      Setup WNS TNS    Hold WNS   Overflow DRC
-===== ======= ===== =============== ========== ========= ====== ========== ======== ==========
-r01   3334c50 32    3,180 x 2,120   routed     +1.15 ns  0      +0.10 ns   9 tracks 0
-r02   7981574 24    3,222 x 2,148   routed     +1.05 ns  0      +0.10 ns   9 tracks 0
-r03   911c823 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns   9 tracks 0
-r04   705daa5 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns   9 tracks 0
-r07   35e438e 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns   8 tracks 0
-r08   e5cc032 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns   8 tracks 0
-===== ======= ===== =============== ========== ========= ====== ========== ======== ==========
+===== ======= ===== =============== ========== ========= ====== ========= ======== ===== ============ ============
+Run   Commit  LANES Die (um)        Stage      Flow      Flow   Flow      Overflow DRC   Sign-off     Sign-off
+                                               setup WNS TNS    hold WNS                   setup        hold
+===== ======= ===== =============== ========== ========= ====== ========= ======== ===== ============ ============
+r01   3334c50 32    3,180 x 2,120   routed     +1.15 ns  0      +0.10 ns  9 tracks 0     not timed    not timed
+r02   7981574 24    3,222 x 2,148   routed     +1.05 ns  0      +0.10 ns  9 tracks 0     not recorded -0.0003 ns
+r03   911c823 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns  9 tracks 0     +1.038 ns    +0.009 ns
+r04   705daa5 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns  9 tracks 0     +1.038 ns    +0.038 ns
+r07   35e438e 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns  8 tracks 0     +0.617 ns    +0.051 ns
+r08   e5cc032 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns  8 tracks 0     +0.617 ns    +0.051 ns
+===== ======= ===== =============== ========== ========= ====== ========= ======== ===== ============ ============
+
+The sign-off figures come from the whole sign-off runs of r03, r04 and r08,
+from ``signoff run --only slack`` on r07, and from the failed slack item of
+r02's sign-off run, whose setup figure was not kept. No sign-off run
+finished on r01.
 
 The overflow column counts the tracks by which global routing exceeded the
 adjusted capacity of its gcell edges (the capacity less each layer's
