@@ -14,6 +14,7 @@ include flow/flow.mk
 include tests/bench.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
+include eco/motion/eco.mk
 
 # ----------------------------------------------------------------------------
 # Testbench and sign-off groups
@@ -26,8 +27,9 @@ help:
 
 # What CI runs; see .ci/run. The sign-off checks of the RTL and the
 # full-field testbench runs go beside the flow, and equivalence waits for
-# the final netlist.
-test: bench bench-long unit early floorplan-check layout-check equivalence-ci
+# the final netlist. Revision 1.1 adds its bench, its full-field runs, the
+# ECO on the flow's database and the ECO netlist's equivalence.
+test: bench bench-long unit early floorplan-check layout-check equivalence-ci eco-motion-ci
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
@@ -35,8 +37,10 @@ bench:
 equivalence-ci: $(FINAL).def
 	$(MAKE) equivalence
 
+LAYOUT_MARKERS ?= eco_drc.rpt
+
 layout-check: $(FINAL).def
-	python3 scripts/check_layout.py $(BUILD_DIR)/reports
+	python3 scripts/check_layout.py $(BUILD_DIR)/reports --markers $(LAYOUT_MARKERS)
 
 unit:
 	BUILD_DIR=build/unit_search SIMULATOR="$(call FOUR_STATE_SIM,build/unit_search/search.f,search_tb)" \

@@ -35,57 +35,73 @@ Top            ``motion`` from the colour map to the APB slave
 Gate-level patch
 ================
 
-No tool computes a functional patch, so it is derived in two parts and
-proved by the equivalence check against the patched RTL.
+No tool computes a functional patch, so it is derived in two parts by
+``eco/motion/derive_patch.py`` and proved by the equivalence check against
+the patched RTL.
 
 * The new registers and their fan-in cones are taken from a synthesis of the
   patched RTL with the 1.0 synthesis script. A cone is followed back to
-  registers and ports, whose nets in the 1.0 database are found by register
-  name (``u_colour_map.arrival_q``, ``u_colour_map.good_q``,
+  registers, whose nets in the 1.0 database are found by register name
+  (``u_colour_map.arrival_q``, ``u_colour_map.good_q``,
   ``u_search.u_control.vector_count``, ``u_search.u_control.block_row_q``).
   Its gates are added under new names, and the new registers become scan
-  flops as in the flow.
+  flops as in the flow, with their RTL names.
 * The APB change touches logic that synthesis has merged with the rest of
-  the map, so it is written by hand as two OR terms that add cells and
-  remove none. The address decode of the ``pclk`` half is found in the 1.0
-  netlist as the net whose function of ``apb_paddr`` equals the 1.0 map
-  test, and its loads are moved to that net ORed with ``apb_paddr`` = 0x008.
-  The D input of ``u_apb.read_data_q`` [12:0] is ORed with ``motion_q`` [i]
-  and ``core_address_q`` = 0x008. Address 0x008 reads 0 in revision 1.0, so
-  each OR leaves every other address as it was.
+  the map, so it is written by hand as OR terms that add cells and remove
+  none. The map test of the ``pclk`` half is found in the 1.0 netlist as
+  the one net whose function of ``apb_paddr`` equals the 1.0 map test
+  (``u_apb._0054_``), and its load is moved to that net ORed with
+  ``apb_paddr`` = 0x008. The D input of ``u_apb.read_data_q`` [12:0] is
+  ORed with ``motion_q`` [i] and ``core_address_q`` = 0x008. Address 0x008
+  reads 0 in revision 1.0, so each OR leaves every other address as it was.
 
-The patch removes no cell and resizes none of the 1.0 cells outside the
-repair of section 4.
+Apart from fill, the patch removes no cell of 1.0 and resizes none.
 
 Placement, clock, scan and reset
 ================================
 
-The script reads the 1.0 final database as make builds it. The new cells are
-placed in free sites beside their drivers and loads, in the colour map and
-APB slave of the north-east region, by legalizing them alone while every
-start cell is locked, so no start cell moves. The macro carries no spare
-cells, so fill cells give way where new cells land, and the gaps are filled
-again. The change therefore needs new base layers, and a metal-only change
-is not possible on this layout.
+The script reads the 1.0 final database as make builds it. The vector
+registers that feed the count lie in the centre, near (870, 850) um, and the
+read data register that takes ``MOTION`` lies in the north-east, near
+(2,680, 2,045) um, so the new logic is placed in two groups.
+``last_q``, ``field_count_q`` and their gates stand beside
+``u_colour_map.arrival_q``, and ``motion_q`` beside ``u_apb.read_data_q``.
+Each gate starts at the mean of the cells that it connects to, so the gates
+of ``motion_q``'s input split the 2 mm between the groups, and the
+repair buffers what remains long. The new cells are then legalized alone
+while every start cell is locked, so no start cell moves. The macro carries
+no spare cells, so fill cells give way where new cells land, and the gaps
+are filled again. The change therefore needs new base layers, and a
+metal-only change is not possible on this layout.
 
-Each new register is a scan flop like the others. The 27 new flops join the
-``core_clk`` chain that holds ``u_colour_map.arrival_q``, right after that
-flop, so that chain grows by 27 flops and the other chains stay as they are.
-Their ``scan_en`` and
-reset pins join the nets of ``u_colour_map.arrival_q``, whose reset is the
-core reset of the colour map. Their clock comes from the existing
-``core_clk`` tree, from the leaf nets of the colour map registers beside
-them within the fanout limit of eight, or from a new leaf buffer on the net
-that drives those leaves. Their insertion delay is reported against the 1.0
-register spread.
+Each new register is a scan flop like the others. Each group joins the
+``core_clk`` chain of the register that it stands beside, right after that
+register, so chain 1 grows from 1,260 to 1,274 flops (``arrival_q``) and
+chain 13 from 1,260 to 1,273 flops (``read_data_q`` [0]). The other chains
+stay as they are, and no chain mixes clocks or ends on a synchronizer. The
+patch writes the chain report in the flow's format, from which the scan
+shift check takes the lengths. Reset and scan enable come from the nets of
+the group's register through new buffers of at most eight loads each, so no
+1.0 net gains more than two loads, and ``last_q``, which has no reset, gets
+a tie cell. Each new flop takes its clock from the nearest ``core_clk``
+leaf of the existing tree that has room under the fanout limit of eight,
+and its insertion delay is reported against the 1.0 register spread.
 
 Routing and repair
 ==================
 
-Global routing runs incrementally, and only the nets that the patch created
-or whose pins it changed lose their wires and are routed again. Setup and
-hold are then repaired with sign-off's parasitics of the 1.0 layout, and the
-script writes the database, DEF, GDS and netlist of revision 1.1.
+Global routing runs incrementally. The repair may add buffers and size new
+cells on the nets that the patch created or changed, and nothing else,
+because every start cell, every other start net and every clock net is held
+for it. Only the nets that the patch or the repair created, or whose pins
+changed, lose their wires and are routed again.
+
+The first pass repairs on placement estimates, which miss the skew between
+the leaves that the new flops take and so the hold of their scan paths. As
+in the 1.0 flow, the routed change is therefore extracted by sign-off, and
+a second pass repairs hold on those parasitics, again on the change's own
+cells and nets alone. The script then writes the database, DEF, GDS and
+netlist of revision 1.1, and each pass fails if a start cell has moved.
 
 Sign-off
 ========
@@ -94,18 +110,21 @@ The ECO has its own sign-off configuration, ``signoff/darling_oxi_motion.toml``,
 named ``darling_oxi-motion``, which includes the locked limits unchanged. Its
 design is the patched copy's design description, its synthesis netlist the
 patched RTL's, and its ``[frozen]`` table starts from the 1.0 final layout
-and keeps the ports, pins, pin order, outline and placement. Fill cells are
-excepted from the placement check, with that reason. Its own goals bound the
-figures of the following table.
+and keeps the ports, pins, pin order, outline and placement. The placement
+check does not count fill cells, so fill needs no exception. Its own goals bound the
+figures of the following table, which the patch sets before any repair.
 
 =================== ========== ===============================================================
 Figure              Bound      Basis
 =================== ========== ===============================================================
 ``cells_moved``     0          start cells are locked
-``cells_added``     see run    logic, flops, clock and hold buffers, and fill
-``nets_rerouted``   see run    nets created or whose pins changed
+``cells_added``     250        160 cells of the patch (27 flops, 108 gates of the cones, 27 of
+                               the APB terms, buffers and a tie), up to 60 repair buffers, and
+                               fill where the gaps change
+``nets_rerouted``   320        about 200 new nets, about 70 start nets whose pins change, and
+                               up to 50 nets of repair
 =================== ========== ===============================================================
 
 The project's own checks run on the ECO layout as on 1.0: scan shift through
-every chain, the lengthened one included, four-state reset, layout, clock
+every chain, the lengthened ones included, four-state reset, layout, clock
 tree and targets.

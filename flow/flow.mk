@@ -60,8 +60,10 @@ $(FINAL).def: $(BUILD_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON)
 FINAL_RC     := $(BUILD_DIR)/signoff_final
 FINAL_SPEF   := $(FINAL_RC)/parasitics/slow_1p08V_125C.spef
 
+PARASITICS_CONFIG ?= signoff/$(DESIGN).toml
+
 $(FINAL_SPEF): $(FINAL).def
-	$(call logged,parasitics_final,signoff run signoff/$(DESIGN).toml --only parasitics -D layout=final --out $(FINAL_RC))
+	$(call logged,parasitics_final,signoff run $(PARASITICS_CONFIG) --only parasitics -D layout=final --out $(FINAL_RC))
 
 $(FINAL).gds: $(FINAL).def flow/merge_gds.py
 	$(call logged,merge_gds,klayout -b -r flow/merge_gds.py -rd def_file=$(FINAL).def -rd gds=$@)
@@ -85,9 +87,11 @@ place-reports: $(BUILD_DIR)/place.odb flow/report.tcl
 
 # The same reports on the final layout, with its extracted parasitics, and
 # the routed window to lane networks of the final database
+FINAL_STAGE ?= eco
+
 .PHONY: final-reports
 final-reports: $(FINAL_SPEF) flow/report.tcl flow/window_nets.tcl flow/window_report.tcl
-	$(call logged,final_reports,REPORT_STAGE=eco REPORT_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/report.tcl)
+	$(call logged,final_reports,REPORT_STAGE=$(FINAL_STAGE) REPORT_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/report.tcl)
 	$(call logged,final_window,REPORT_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/window_report.tcl)
 
 # Clock tree latency of the final layout, one session a corner

@@ -9,7 +9,7 @@ set stage $::env(REPORT_STAGE)
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_stage $stage
 read_constraints
-if {$stage eq "eco"} {
+if {[info exists ::env(REPORT_SPEF_DIR)]} {
     dict for {corner name} $eco_spef_corners {
         read_spef -corner $corner $::env(REPORT_SPEF_DIR)/$name.spef
     }

@@ -31,11 +31,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--markers", default="eco_drc.rpt", help="router marker report of the last routing")
     args = parser.parse_args()
 
     try:
         summary = open(os.path.join(args.reports, "final_summary.rpt")).read()
-        markers = [line for line in open(os.path.join(args.reports, "eco_drc.rpt")) if line.strip()]
+        markers = [line for line in open(os.path.join(args.reports, args.markers)) if line.strip()]
     except OSError as error:
         sys.exit(f"FAIL cannot read {error.filename}: {error.strerror}")
 
