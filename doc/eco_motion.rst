@@ -118,11 +118,12 @@ figures of the following table, which the patch sets before any repair.
 Figure              Bound      Basis
 =================== ========== ===============================================================
 ``cells_moved``     0          start cells are locked
-``cells_added``     250        160 cells of the patch (27 flops, 108 gates of the cones, 27 of
-                               the APB terms, buffers and a tie), up to 60 repair buffers, and
-                               fill where the gaps change
-``nets_rerouted``   320        about 200 new nets, about 70 start nets whose pins change, and
-                               up to 50 nets of repair
+``cells_added``     250        160 cells of the patch (27 flops, 102 gates of the cones, 27 of
+                               the APB terms, reset and scan enable buffers and a tie), and up to
+                               90 repair buffers
+``nets_rerouted``   420        about 190 new nets, about 80 start nets whose pins change, the
+                               neighbours that the router moves aside, and up to 90 nets of
+                               repair
 =================== ========== ===============================================================
 
 The project's own checks run on the ECO layout as on 1.0: scan shift through

@@ -105,7 +105,7 @@ max    = 400
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 400
+max    = 420
 
 # APB inputs without a register behind them
 [[allow]]

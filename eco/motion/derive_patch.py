@@ -25,6 +25,10 @@ COUNT_ANCHOR  = "u_colour_map.arrival_q"
 MOTION_ANCHOR = "u_apb.read_data_q[{bit}]"
 GROUP_FANOUT  = 8
 
+# The read data register has no reset, so MOTION takes the core reset from
+# the APB slave's core half beside it
+RESET_SOURCES = {COUNT_ANCHOR: "u_colour_map.arrival_q", MOTION_ANCHOR.format(bit=0): "u_apb.perform_q"}
+
 MOTION_ADDRESS = 0x008
 MOTION_BITS    = 13
 PREFIX         = "eco_motion"
@@ -320,7 +324,10 @@ def main():
     # gets a tie cell
     for group, members in groups.items():
         register = start.register(group)
-        for pin, source in (("RESET_B", start.pin(register, "RESET_B")), ("SCE", start.pin(register, "SCE"))):
+        reset_register = start.register(RESET_SOURCES[group])
+        if "PN0" not in reset_register.split("$")[1]:
+            fail(f"{reset_register} has no reset")
+        for pin, source in (("RESET_B", start.pin(reset_register, "RESET_B")), ("SCE", start.pin(register, "SCE"))):
             users = [index for index in members if pin == "SCE" or flops[index][5]]
             for first in range(0, len(users), GROUP_FANOUT):
                 net = patch.net()

@@ -11,6 +11,7 @@ MOTION_FINAL   := $(MOTION_DIR)/final/$(DESIGN)
 MOTION_LOGS    := $(MOTION_DIR)/logs
 MOTION_RTL      = $(addprefix $(MOTION_SRC)/,$(RTL_FILES))
 MOTION_SIGNOFF := $(SIGNOFF_OUT)/motion
+MOTION_RC      := $(MOTION_DIR)/signoff_final
 SLOW_LIBERTY   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # The flow's report, check and view targets, pointed at the ECO's build
@@ -140,8 +141,6 @@ eco-motion-views: eco-motion
 
 # Clock arrival of the new registers against the 1.0 register spread, on
 # sign-off's parasitics of the ECO layout
-MOTION_RC := $(MOTION_DIR)/signoff_final
-
 $(MOTION_RC)/parasitics/slow_1p08V_125C.spef: $(MOTION_FINAL).def
 	$(call motion_logged,parasitics_final,signoff run $(MOTION_CONFIG) --only parasitics -D layout=final --out $(MOTION_RC))
 
