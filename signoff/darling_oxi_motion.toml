@@ -101,7 +101,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 400
+max    = 250
 
 [[goal]]
 figure = "nets_rerouted"
