@@ -52,8 +52,12 @@ $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef: $(ROUTED).def
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(FLOW_COMMON)
 	$(call logged,eco,ECO_SPEF_DIR=$(ROUTED_RC)/parasitics $(LAYOUT) flow/eco.tcl)
 
-$(FINAL).def: $(BUILD_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON)
-	$(call logged,finish,FINISH_STAGE=eco FINISH_DIR=final $(LAYOUT) flow/finish.tcl)
+# The stage that the final layout is finished from; an ECO's build names
+# its own
+FINAL_STAGE  ?= eco
+
+$(FINAL).def: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/finish.tcl $(FLOW_COMMON)
+	$(call logged,finish,FINISH_STAGE=$(FINAL_STAGE) FINISH_DIR=final $(LAYOUT) flow/finish.tcl)
 
 # Sign-off's parasitics of the final layout, one file a corner, for the
 # reports and the hand-off views
@@ -87,8 +91,6 @@ place-reports: $(BUILD_DIR)/place.odb flow/report.tcl
 
 # The same reports on the final layout, with its extracted parasitics, and
 # the routed window to lane networks of the final database
-FINAL_STAGE ?= eco
-
 .PHONY: final-reports
 final-reports: $(FINAL_SPEF) flow/report.tcl flow/window_nets.tcl flow/window_report.tcl
 	$(call logged,final_reports,REPORT_STAGE=$(FINAL_STAGE) REPORT_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/report.tcl)

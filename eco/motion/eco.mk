@@ -4,6 +4,9 @@
 # ============================================================================
 
 MOTION_DIR     := build/eco_motion
+START_DIR      := build/$(DESIGN)
+START_FINAL    := $(START_DIR)/final/$(DESIGN)
+START_RC       := $(START_DIR)/signoff_final
 MOTION_SRC     := $(MOTION_DIR)/src
 MOTION_PATCH   := eco/motion/motion.patch
 MOTION_CONFIG  := signoff/$(DESIGN)_motion.toml
@@ -17,7 +20,11 @@ SLOW_LIBERTY   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
 # The flow's report, check and view targets, pointed at the ECO's build
 MOTION_VARS     = BUILD_DIR=$(MOTION_DIR) RTL_FILES="$(MOTION_RTL)" CONFIG=$(MOTION_CONFIG) \
                   PARASITICS_CONFIG=$(MOTION_CONFIG) FINAL_STAGE=eco_motion_hold LAYOUT_MARKERS=eco_motion_hold_drc.rpt \
-                  SIGNOFF_REPORT=$(MOTION_SIGNOFF)/full/report.json -o $(MOTION_FINAL).def
+                  SIGNOFF_REPORT=$(MOTION_SIGNOFF)/full/report.json
+
+# The flow's own targets run again on the ECO's build through MOTION_VARS,
+# and this file's rules then stay out of the way
+ifeq ($(BUILD_DIR),$(START_DIR))
 
 motion_logged = mkdir -p $(MOTION_LOGS) && ( $(2) ) > $(MOTION_LOGS)/$(1).log 2>&1 || { tail -40 $(MOTION_LOGS)/$(1).log; exit 1; }
 
@@ -56,14 +63,14 @@ eco-motion-synth: $(MOTION_DIR)/synth/$(DESIGN).v
 # ECO on the 1.0 final database
 # ----------------------------------------------------------------------------
 
-$(MOTION_DIR)/patch.tcl: $(FINAL).def $(MOTION_DIR)/synth/$(DESIGN).v eco/motion/derive_patch.py
+$(MOTION_DIR)/patch.tcl: $(START_FINAL).def $(MOTION_DIR)/synth/$(DESIGN).v eco/motion/derive_patch.py
 	mkdir -p $(MOTION_DIR)/reports
-	python3 eco/motion/derive_patch.py --start $(FINAL).v --synth $(MOTION_DIR)/synth/$(DESIGN).v \
+	python3 eco/motion/derive_patch.py --start $(START_FINAL).v --synth $(MOTION_DIR)/synth/$(DESIGN).v \
 	    --liberty $(SLOW_LIBERTY) --tcl $@ --report $(MOTION_DIR)/reports/scan_chains.rpt
 
-$(MOTION_DIR)/eco_motion.odb: $(MOTION_DIR)/patch.tcl $(FINAL_SPEF) eco/motion/eco_motion.tcl $(FLOW_COMMON)
-	$(call motion_logged,eco_motion,BUILD_DIR=$(MOTION_DIR) ECO_START_DB=$(FINAL).odb ECO_PATCH=$(MOTION_DIR)/patch.tcl \
-	    ECO_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) eco/motion/eco_motion.tcl)
+$(MOTION_DIR)/eco_motion.odb: $(MOTION_DIR)/patch.tcl $(START_RC)/parasitics/slow_1p08V_125C.spef eco/motion/eco_motion.tcl $(FLOW_COMMON)
+	$(call motion_logged,eco_motion,BUILD_DIR=$(MOTION_DIR) ECO_START_DB=$(START_FINAL).odb ECO_PATCH=$(MOTION_DIR)/patch.tcl \
+	    ECO_SPEF_DIR=$(START_RC)/parasitics $(LAYOUT) eco/motion/eco_motion.tcl)
 
 # Sign-off's parasitics of the routed change drive a second, hold-only pass
 MOTION_ROUTED := $(MOTION_DIR)/motion_routed/$(DESIGN)
@@ -86,7 +93,7 @@ $(MOTION_FINAL).def: $(MOTION_DIR)/eco_motion_hold.odb flow/finish.tcl $(FLOW_CO
 # The outline is frozen, so the target report reads the 1.0 floorplan's
 $(MOTION_FINAL).gds: $(MOTION_FINAL).def flow/merge_gds.py
 	$(call motion_logged,merge_gds,klayout -b -r flow/merge_gds.py -rd def_file=$(MOTION_FINAL).def -rd gds=$@)
-	cp $(BUILD_DIR)/reports/outline.rpt $(MOTION_DIR)/reports/outline.rpt
+	cp $(START_DIR)/reports/outline.rpt $(MOTION_DIR)/reports/outline.rpt
 
 eco-motion: $(MOTION_FINAL).gds
 
@@ -117,7 +124,7 @@ eco-motion-equivalence: $(MOTION_FINAL).def
 	    EQUIV_SYNTH=$(MOTION_DIR)/synth/$(DESIGN).v EQUIV_FINAL=$(MOTION_FINAL).v EQUIV_STAGES=$(MOTION_DIR)/synth/stages
 
 eco-motion-own-checks: $(MOTION_FINAL).gds $(MOTION_RC)/parasitics/slow_1p08V_125C.spef
-	$(MAKE) own-checks $(MOTION_VARS) -o $(MOTION_RC)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) own-checks $(MOTION_VARS)
 	$(MAKE) eco-motion-clock
 
 eco-motion-layout-check: $(MOTION_FINAL).def
@@ -148,5 +155,7 @@ $(MOTION_RC)/parasitics/slow_1p08V_125C.spef: $(MOTION_FINAL).def
 eco-motion-clock: $(MOTION_RC)/parasitics/slow_1p08V_125C.spef
 	for corner in slow fast; do \
 	    $(call motion_logged,clock_new_$$corner,BUILD_DIR=$(MOTION_DIR) CLOCK_CORNER=$$corner CLOCK_SPEF_DIR=$(MOTION_RC)/parasitics \
-	        START_CLOCK_REPORT=$(BUILD_DIR)/reports/final_clock_tree_$$corner.rpt $(LAYOUT) eco/motion/clock_new.tcl) || exit 1; \
+	        START_CLOCK_REPORT=$(START_DIR)/reports/final_clock_tree_$$corner.rpt $(LAYOUT) eco/motion/clock_new.tcl) || exit 1; \
 	done
+
+endif

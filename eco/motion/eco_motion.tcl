@@ -184,15 +184,23 @@ lock_start_cells PLACED
 # ----------------------------------------------------------------------------
 
 # Each new flop takes the nearest core_clk leaf that has room under the
-# fanout limit, so its clock comes from the tree beside it.
+# fanout limit and clocks registers alone, so its clock comes from the tree
+# beside it at the registers' latency. Leaves that also feed clock gates or
+# SRAMs are balanced half a nanosecond earlier and are left out.
 set leaves {}
 foreach net [$block getNets] {
     if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
     set driver ""
+    set registers_only 1
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$master isBlock] || ![$master isSequential] || [string match *lgcp* [$master getName]]} {
+            set registers_only 0
+        }
     }
-    if {$driver eq ""} continue
+    if {$driver eq "" || !$registers_only} continue
     lappend leaves [list $net [$driver getLocation] [expr {[llength [$net getITerms]] - 1}]]
 }
 set leaf_load [dict create]
