@@ -691,6 +691,14 @@ output timer's parity update                    of the previous field are leavin
                                                 check.
 =============================================== ==============================================================
 
+In revision 1.1 the same draw takes one mutant in the new logic,
+``last_q`` inverted, which ``+test=workload`` catches through its
+``MOTION`` read, and the same two survivors as above. The short runs never
+reach an update, so the count itself is checked by the long run
+``+test=motion``, which fails on two faults planted in the count by hand:
+the count loaded one block early, and the count in progress kept through a
+core reset.
+
 Sign-off
 --------
 
@@ -704,6 +712,15 @@ the floorplan and scan target check. ``make signoff`` rebuilds the macro
 from a clean checkout to GDS and runs the sign-off command and the
 project's own checks. The macro is one level, so no flat timing across a
 hierarchy is needed.
+
+Revision 1.1 is an ECO on the 1.0 layout, planned in the Darling-OXI
+revision 1.1 ECO plan. It is signed off under the configuration
+``darling_oxi-motion``, with the same locked limits, the patched sources'
+testbench and a frozen table on the 1.0 layout. ``make eco-motion-signoff``
+rebuilds 1.0, applies the ECO and runs the sign-off command and the
+project's own checks on the ECO layout. CI adds the 1.1 testbench and
+mutants, its long runs, the ECO stage on the flow's database, the layout
+check of the ECO and equivalence of its netlist with the patched RTL.
 
 The following table lists the project's own checks.
 
@@ -727,6 +744,8 @@ Clock-tree slew             only where the constraints limit clock-path slew, th
 ``core_clk`` tree           skew and insertion delay at both corners are measured on the final layout and recorded
 SRAM read paths             the slack of every SRAM read path at the slow corner is reported separately after
                             routing
+ECO clock (1.1)             the clock arrival of each new register of revision 1.1 is reported at both corners
+                            against the 1.0 register spread
 Hand-off views              the hand-off SDC of each mode, alone with the final netlist and SPEF, gives sign-off's
                             worst setup and hold within 0.5 ps at each corner; the LEF's pins, straps and
                             obstructions and the Liberty's arcs match the floorplan and the port budgets
