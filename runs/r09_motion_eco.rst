@@ -93,6 +93,16 @@ ECO's reports. Adding a pin to 19 leaves moved their existing registers by
 up to 3 ps, which takes the slow spread from 0.247 to 0.249 ns, 1 ps
 inside the tree stage's 0.25 ns.
 
+Checks of the ECO on bad inputs
+===============================
+
+The two checks that the ECO's scripts make were each fed a bad input once.
+The patch derivation, given the 1.0 synthesis netlist in place of the
+patched one, stops with ``synthesis gives 0 new registers, not 27``. The
+ECO stage, with the lock on the start cells taken out of its first
+legalization in a scratch copy, stops with ``27 start cells moved:
+u_apb._0350_ ...``. The equivalence check found build B's fault above.
+
 Not checked here
 ================
 

@@ -151,8 +151,10 @@ eco-motion-views: eco-motion
 $(MOTION_RC)/parasitics/slow_1p08V_125C.spef: $(MOTION_FINAL).def
 	$(call motion_logged,parasitics_final,signoff run $(MOTION_CONFIG) --only parasitics -D layout=final --out $(MOTION_RC))
 
+# The 1.0 spread comes from 1.0's own clock report, which is made first
 .PHONY: eco-motion-clock
 eco-motion-clock: $(MOTION_RC)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) clock-reports
 	for corner in slow fast; do \
 	    $(call motion_logged,clock_new_$$corner,BUILD_DIR=$(MOTION_DIR) CLOCK_CORNER=$$corner CLOCK_SPEF_DIR=$(MOTION_RC)/parasitics \
 	        START_CLOCK_REPORT=$(START_DIR)/reports/final_clock_tree_$$corner.rpt $(LAYOUT) eco/motion/clock_new.tcl) || exit 1; \
