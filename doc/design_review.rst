@@ -259,7 +259,7 @@ lists the findings.
        (interface specification, Motion count).
      - ``+test=unclean_start``, range check of the unclean field, and
        ``+test=motion``, exact count of a field with a short start
-     - see 1.1 run
+     - passed, ``make eco-motion-bench-long``, CI at commit 7640375
    * - M2
      - The count's inputs lie in the centre and ``read_data_q`` in the
        north-east, 2 mm apart, so the plan's single group beside both could
@@ -270,7 +270,7 @@ lists the findings.
        beside ``read_data_q`` on chain 13, each after its register, and the
        repair buffers the long nets between them (ECO plan, Placement).
      - scan shift on the ECO layout and sign-off slack
-     - see 1.1 run
+     - passed, scan check and sign-off, run r10
    * - M3
      - Hanging 27 reset and scan enable pins on the nets of ``arrival_q``
        gave them 32 and 33 loads against the fanout limit of 8, and the
@@ -280,14 +280,14 @@ lists the findings.
        for ``last_q``, and a repair that may touch only the change's cells
        and nets (ECO plan, Placement and Routing).
      - sign-off electrical and frozen checks
-     - see 1.1 run
+     - passed, sign-off, run r10
    * - M4
      - The goals on cells added and nets rerouted had no figure, so they
        could never fail.
      - moderate
      - Bounds derived in the ECO plan (Sign-off).
      - sign-off goals
-     - see 1.1 run
+     - passed, 194 of 250 cells and 352 of 420 nets, run r10
    * - M5
      - Only the 1.0 placement wrote the chain report, so the scan check on
        the ECO layout would stop on 18,969 chained against 18,996 scan
@@ -295,7 +295,7 @@ lists the findings.
      - moderate
      - The patch writes the ECO's own chain report with the new lengths.
      - scan shift on the ECO layout
-     - see 1.1 run
+     - passed, scan check, run r10
    * - M6
      - The documents did not say at which ``core_clk`` edge a read samples
        its register, so a read whose request rose one edge before the
@@ -306,7 +306,7 @@ lists the findings.
        before the update reads the old count and one that starts after it
        the new (interface specification, APB crossing, Motion count).
      - ``+test=motion``, twelve back-to-back reads across each update
-     - see 1.1 run
+     - passed, ``make eco-motion-bench-long``, CI at commit 7640375
    * - M7
      - A ``THRESHOLD`` write that lands at edge T - 1 of a block's flag
        edge T leaves that block on the old value, which the documents did
@@ -317,14 +317,14 @@ lists the findings.
        count).
      - ``+test=motion``, a write between block rows, away from any flag
        edge. The edge itself is not probed.
-     - see 1.1 run
+     - passed, ``make eco-motion-bench-long``, CI at commit 7640375
    * - M8
      - The Resets table did not list ``MOTION`` among what the core reset
        clears.
      - minor
      - Added (interface specification, Resets).
      - ``+test=motion``, a core reset in line 100 of a field
-     - see 1.1 run
+     - passed, ``make eco-motion-bench-long``, CI at commit 7640375
    * - M9
      - The outcome table said that a legal start comes at field cycle
        924,600 or later, but an idle engine takes a start at any time.
@@ -332,4 +332,4 @@ lists the findings.
      - Qualified to a running engine (interface specification, Motion
        count).
      - document change only
-     - see 1.1 run
+     - changed, commit b6c8d77

@@ -118,9 +118,9 @@ figures of the following table, which the patch sets before any repair.
 Figure              Bound      Basis
 =================== ========== ===============================================================
 ``cells_moved``     0          start cells are locked
-``cells_added``     250        160 cells of the patch (27 flops, 102 gates of the cones, 27 of
-                               the APB terms, reset and scan enable buffers and a tie), and up to
-                               90 repair buffers
+``cells_added``     250        160 cells of the patch (27 flops, 102 gates of the cones, 22
+                               cells of the APB terms, 8 reset and scan enable buffers and a tie),
+                               and up to 90 repair buffers
 ``nets_rerouted``   420        about 190 new nets, about 80 start nets whose pins change, the
                                neighbours that the router moves aside, and up to 90 nets of
                                repair

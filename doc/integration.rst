@@ -111,8 +111,9 @@ Scan and test
 
 The macro is fully scanned in 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. The following table gives their lengths and clocks in the
-released layout. The chains are stitched by placement, so their order
-changes with the layout, and a tester must take it from the final netlist.
+layout of release 1.0, and section Revision 1.1 gives those of 1.1. The
+chains are stitched by placement, so their order changes with the layout,
+and a tester must take it from the final netlist.
 
 ========== ========== ================
 Chains     Clock      Flops per chain
@@ -297,11 +298,80 @@ core_clk   1.473 to 2.211 ns 2.148 ns     0.682 to 1.035 ns 0.945 ns
 pclk       0.386 to 0.409 ns 0.394 ns     0.187 to 0.200 ns 0.173 ns
 ========== ================= ============ ================= ============
 
+Revision 1.1
+============
+
+Revision 1.1 adds the read-only ``MOTION`` register at 0x008, which gives
+the number of blocks of the last field counted whose best SAD exceeded
+``THRESHOLD``. Its function, update point and the outcome where it meets
+other events are given in the interface specification (Motion count). In
+revision 1.0 the address is outside the map and reads 0 with
+``apb_pslverr``, so host software must read the macro's revision from the
+chip's own records before it relies on ``MOTION``.
+
+The change was made as an ECO on the released 1.0 layout. It adds 194
+cells and moves none, and the ports, pins, pin order and outline are those
+of 1.0. The macro carries no spare cells, so the new cells take free sites
+and the change needs new base layers. A metal-only change is not possible
+on this layout. The new count registers stand in the centre beside the
+search, and ``MOTION`` beside the APB slave's read data in the north-east.
+
+The 27 new flops are scanned and join the chains of the registers they
+stand beside, so two chains are longer than in 1.0. The following table
+gives the chains of revision 1.1.
+
+========== ========== ================
+Chains     Clock      Flops per chain
+========== ========== ================
+0          core_clk   1,260
+1          core_clk   1,274
+2 to 12    core_clk   1,260
+13         core_clk   1,273
+14         core_clk   1,251
+15         pclk       78
+========== ========== ================
+
+Each new flop is clocked from an existing leaf of the ``core_clk`` tree
+that clocks registers alone, and every one arrives within the 1.0 register
+spread at both corners. The register spread is 0.249 ns at the slow corner
+and 0.153 ns at the fast corner (1.0: 0.247 and 0.153 ns), and the
+insertion delay is 2.016 to 2.265 ns slow and 0.878 to 1.032 ns fast.
+
+The views of revision 1.1 are built by ``make eco-motion-views`` into
+``build/eco_motion/views`` and read back as for 1.0. The figures below are
+from run r10. The LEF is identical to that of 1.0, so the chip's floorplan
+and grid need no change. The hand-off SDC of each mode takes its reference
+pins anew from the ECO layout (``u_calibration.g_entry[93].entry_q[6]$_DFF_PN0_/CLK``
+for ``core_clk`` and ``u_apb.held_data_q[19]$_DFFE_PP_/CLK`` for ``pclk``),
+whose mean register arrivals are 2.151 ns slow and 0.946 ns fast for
+``core_clk``. The following table compares the hand-off views' worst slack
+in a fresh OpenSTA session with sign-off's figures of the same layout.
+
+====== ======= ============ ============ ============ ============
+Mode   Corner  Setup        Sign-off     Hold         Sign-off
+====== ======= ============ ============ ============ ============
+func   slow    +0.6153 ns   +0.6153 ns   +0.2534 ns   +0.2534 ns
+func   fast    +2.9545 ns   +2.9543 ns   +0.0375 ns   +0.0375 ns
+shift  slow    +2.7205 ns   +2.7205 ns   +0.2534 ns   +0.2534 ns
+shift  fast    +6.5644 ns   +6.5644 ns   +0.0375 ns   +0.0375 ns
+====== ======= ============ ============ ============ ============
+
+The Liberty models of 1.1 keep every arc of 1.0, and their margins to the
+port budgets moved by at most 0.17 ns. The most is on the APB inputs, whose
+setup at the slow corner rose from 2.077 to 2.239 ns because the address
+now also passes the 0x008 decode, which leaves a late margin of 8.367 ns.
+The smallest margins are the early ones at the fast corner, 0.179 ns for
+the video inputs and 0.200 ns for the APB inputs, as in 1.0.
+
 Status
 ======
 
-Release 1.0 is signed off on the layout of run r08, built from a clean
-checkout. The following table gives the state of the main items, from its
+Release 1.1 is signed off on the layout of run r10, and release 1.0 on the
+layout of run r08, each built from a clean checkout. Release 1.1 gave
+SIGNOFF PASS under ``darling_oxi-motion`` with ``--record`` and with
+``--release``, at +0.615 ns setup at the slow corner, +0.037 ns hold at the
+fast corner and 62.8 mW, with the same latency and throughput as 1.0. The
+following table gives the state of the main items of release 1.0, from its
 whole sign-off runs.
 
 =============================================== ==========================================

@@ -26,12 +26,16 @@ r03   911c823 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns  9 trac
 r04   705daa5 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns  9 tracks 0     +1.038 ns    +0.038 ns
 r07   35e438e 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns  8 tracks 0     +0.617 ns    +0.051 ns
 r08   e5cc032 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns  8 tracks 0     +0.617 ns    +0.051 ns
+r09   7640375 24    3,222 x 2,148   MOTION ECO +0.78 ns  0      +0.09 ns  -        0     +0.615 ns    +0.037 ns
+r10   7640375 24    3,222 x 2,148   MOTION ECO +0.78 ns  0      +0.09 ns  -        0     +0.615 ns    +0.037 ns
 ===== ======= ===== =============== ========== ========= ====== ========= ======== ===== ============ ============
 
-The sign-off figures come from the whole sign-off runs of r03, r04 and r08,
-from ``signoff run --only slack`` on r07, and from the failed slack item of
-r02's sign-off run, whose setup figure was not kept. No sign-off run
-finished on r01.
+The sign-off figures come from the whole sign-off runs of r03, r04, r08 and
+r10, from ``signoff run --only slack`` on r07 and on the last build of r09,
+and from the failed slack item of r02's sign-off run, whose setup figure
+was not kept. No sign-off run finished on r01. Runs r09 and r10 start from
+the 1.0 database of r08 and route only the nets of the change, by
+incremental global routing, which reports no overflow figure.
 
 The overflow column counts the tracks by which global routing exceeded the
 adjusted capacity of its gcell edges (the capacity less each layer's
@@ -50,7 +54,14 @@ r03   99,688       1.982 mm2            56.3%                     6.921 mm2
 r04   99,688       1.982 mm2            56.3%                     6.921 mm2
 r07   99,688       1.982 mm2            56.3%                     6.921 mm2
 r08   99,688       1.982 mm2            56.3%                     6.921 mm2
+r09   99,876       1.982 mm2 (1.0)      56.3% (1.0)               6.921 mm2
+r10   99,876       1.982 mm2 (1.0)      56.3% (1.0)               6.921 mm2
 ===== ============ ==================== ========================= =============
+
+Runs r09 and r10 synthesize the patched RTL only to derive the patch, and
+keep the 1.0 floorplan, so their area figures other than the cell count
+are those of 1.0. The ECO adds 194 cells, 27 of them flops, to the placed
+design.
 
 Records
 =======
@@ -59,9 +70,14 @@ Each run that decided something has a record of its own in this folder:
 "Run r01, first full-size layout", "Run r02, lane count and outline",
 "Run r03, hold repair on the routed layout", "Run r04, hold margin of the
 routed repair", "Own checks on bad inputs" (r05), "Run r06, hand-off views
-read back", "Run r07: clock tree balance" and "Run r08: release 1.0". By
+read back", "Run r07: clock tree balance", "Run r08: release 1.0", "Run
+r09: the MOTION ECO" and "Run r10: release 1.1". By
 sign-off's parasitics, run r02 missed hold by 0.3 ps at the fast corner,
 run r03 met it by 9 ps and run r04 by 38 ps. Run r07 rebuilt the clock tree
 and meets it by 51 ps. Run r08 is the release run from a clean checkout,
-whose final DEF is identical to that of run r07. Records r05 and r06 ran no
-layout stage and have no row in the tables.
+whose final DEF is identical to that of run r07. Runs r09 and r10 add the
+MOTION change to that layout, and r10 is the release run of 1.1 from a
+clean checkout, whose ECO layout is identical to the last build of r09.
+Its hold margin of 37 ps is 14 ps below 1.0's, on a 1.0 scan path whose
+capture leaf took two of the new flops. Records r05 and r06 ran no layout
+stage and have no row in the tables.

@@ -14,3 +14,18 @@ darling_oxi,setup_slack_ns,0.61704
 darling_oxi,synth_cells,99688
 darling_oxi,timed_endpoints,86472
 darling_oxi,wire_length_um,7.55336e+06
+darling_oxi-motion,bench_latency_cycles,39504
+darling_oxi-motion,bench_overlay_beats_per_line,960
+darling_oxi-motion,cell_area_um2,2.12575e+06
+darling_oxi-motion,core_area_um2,6.68637e+06
+darling_oxi-motion,die_area_um2,6.92086e+06
+darling_oxi-motion,excepted_endpoints,8110
+darling_oxi-motion,exceptions,10
+darling_oxi-motion,hold_slack_ns,0.037492
+darling_oxi-motion,max_delays_ns,9
+darling_oxi-motion,period_ns,9.009
+darling_oxi-motion,power_mw,62.825
+darling_oxi-motion,setup_slack_ns,0.61527
+darling_oxi-motion,synth_cells,99876
+darling_oxi-motion,timed_endpoints,86632
+darling_oxi-motion,wire_length_um,7.62916e+06
