@@ -56,7 +56,11 @@ The run with ``--record`` ended as follows.
 The frozen check compared the ECO layout with the 1.0 final DEF and found
 0 changes of ports, pins, pin order, outline and placement. Its figures
 were 194 cells added, 0 removed, 0 resized, 0 moved and 352 nets rerouted,
-against goals of 250, 0 and 420 cells and nets. The run with ``--release``
+against goals of 250, 0 and 420 cells and nets. The change therefore
+touches the base layers under the 194 new cells and under the fill that
+gave way to them, and Metal1 to Metal5 with their vias on the rerouted
+nets. The power grid's wiring in the DEF, TopMetal1 included, is the same
+as in 1.0, and nothing lies on TopMetal2. The run with ``--release``
 took 24 minutes and compared the figures with the record just written. As
 for every release of over 10,000 cells, its DRC left the kit's extra rules
 out, which the record run ran.
