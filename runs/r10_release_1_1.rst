@@ -134,7 +134,8 @@ CI
 mutants of both configurations, the full-field runs of both revisions
 (``+test=motion`` in 147 s), the flow through GDS, the ECO stage and its
 layout check, and equivalence of the synthesized and final netlists of
-both revisions.
+both revisions. It passed again in a clean clone of commit fc0b4bf, which
+declares the release, in 19 minutes 4 s.
 
 Not checked
 ===========
