@@ -89,7 +89,7 @@ puts $outline [format "%-28s %12.0f um2" "standard cells, scanned"  $cell_area]
 puts $outline [format "%-28s %12.0f um2" "SRAMs"                    $sram_area]
 puts $outline [format "%-28s %12.1f x %.1f um" "die"                $die_width $die_height]
 puts $outline [format "%-28s %12.1f %%" "utilization less SRAMs"    [expr {100.0 * $cell_area / $free_area}]]
-puts $outline [format "%-28s %12.1f x %.1f um, %.3f mm2" "die at 56%" $sized_w $sized_h [expr {$sized_w * $sized_h / 1e6}]]
+puts $outline [format "%-28s %12.1f x %.1f um, %.3f mm2" "die at [expr {round(100 * $target_utilization)}]%" $sized_w $sized_h [expr {$sized_w * $sized_h / 1e6}]]
 close $outline
 if {$die_width * $die_height > $die_area_ceiling} {
     error "die of [expr {$die_width * $die_height / 1e6}] mm2 is over the ceiling"
@@ -136,51 +136,56 @@ set band_short  [ord::dbu_to_microns [$band_master getHeight]]
 set line_master [$db findMaster $line_sram]
 set line_short  [ord::dbu_to_microns [$line_master getHeight]]
 
-# Turned pairs: two columns of two, pins facing the channel between them
-set pair_width  [expr {2 * $band_short + $macro_channel}]
-set upper_south [expr {$core_uy - $band_long}]
-set lower_south [expr {$upper_south - $macro_stack_gap - $band_long}]
-set inner_west  [expr {$core_lx + $band_short + $macro_channel}]
+# The compact outline has a plan of its own
+if {$floorplan_plan eq "compact"} {
+    source [file join [file dirname [info script]] compact macros.tcl]
+} else {
+    # Turned pairs: two columns of two, pins facing the channel between them
+    set pair_width  [expr {2 * $band_short + $macro_channel}]
+    set upper_south [expr {$core_uy - $band_long}]
+    set lower_south [expr {$upper_south - $macro_stack_gap - $band_long}]
+    set inner_west  [expr {$core_lx + $band_short + $macro_channel}]
 
-# West pair
-place_sram [lindex $nb 0]    $core_lx     $upper_south R90
-place_sram [lindex $nb 1]    $core_lx     $lower_south R90
-place_sram [lindex $green 3] $inner_west  $upper_south R270
-place_sram [lindex $nb 2]    $inner_west  $lower_south R270
+    # West pair
+    place_sram [lindex $nb 0]    $core_lx     $upper_south R90
+    place_sram [lindex $nb 1]    $core_lx     $lower_south R90
+    place_sram [lindex $green 3] $inner_west  $upper_south R270
+    place_sram [lindex $nb 2]    $inner_west  $lower_south R270
 
-# East pair
-set east_outer [expr {$core_ux - $band_short}]
-set east_inner [expr {$core_ux - $pair_width}]
-set east_upper [expr {$core_ly + $band_long + $macro_stack_gap}]
-place_sram [lindex $ratio 0] $east_inner  $east_upper R90
-place_sram [lindex $ratio 1] $east_inner  $core_ly    R90
-place_sram [lindex $ratio 2] $east_outer  $east_upper R270
-place_sram [lindex $ratio 3] $east_outer  $core_ly    R270
+    # East pair
+    set east_outer [expr {$core_ux - $band_short}]
+    set east_inner [expr {$core_ux - $pair_width}]
+    set east_upper [expr {$core_ly + $band_long + $macro_stack_gap}]
+    place_sram [lindex $ratio 0] $east_inner  $east_upper R90
+    place_sram [lindex $ratio 1] $east_inner  $core_ly    R90
+    place_sram [lindex $ratio 2] $east_outer  $east_upper R270
+    place_sram [lindex $ratio 3] $east_outer  $core_ly    R270
 
-# North strip, pins facing south
-set strip_west [expr {$core_lx + $pair_width + $macro_halo}]
-place_sram [lindex $green 0] $strip_west [expr {$core_uy - $band_short}] R0
+    # North strip, pins facing south
+    set strip_west [expr {$core_lx + $pair_width + $macro_halo}]
+    place_sram [lindex $green 0] $strip_west [expr {$core_uy - $band_short}] R0
 
-# South strip, pins facing north
-place_sram [lindex $green 1] $strip_west $core_ly MX
-place_sram [lindex $green 2] [expr {$strip_west + $band_long + $macro_stack_gap}] $core_ly MX
+    # South strip, pins facing north
+    place_sram [lindex $green 1] $strip_west $core_ly MX
+    place_sram [lindex $green 2] [expr {$strip_west + $band_long + $macro_stack_gap}] $core_ly MX
 
-# Line store in the south-west, pins facing north
-place_sram [lindex $line 0] $core_lx $core_ly MX
+    # Line store in the south-west, pins facing north
+    place_sram [lindex $line 0] $core_lx $core_ly MX
 
-# Rows around the SRAMs. The kit's cells hold their own well ties, so no tap
-# cells are placed.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+    # Rows around the SRAMs. The kit's cells hold their own well ties, so no tap
+    # cells are placed.
+    cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The channels between the turned SRAMs would fill up with the bands' logic
-# and crowd the routes to the SRAM pins. Soft blockages keep placement out
-# of them but let legalization put the capture flops there. A density cap
-# (-max_density) acted as a full blockage, which pushed the capture flops
-# away from the pins.
-set west_channel [list [expr {$core_lx + $band_short}] $lower_south $inner_west $core_uy]
-set east_channel [list [expr {$east_inner + $band_short}] $core_ly $east_outer [expr {$east_upper + $band_long}]]
-foreach channel [list $west_channel $east_channel] {
-    create_blockage -region $channel -soft
+    # The channels between the turned SRAMs would fill up with the bands' logic
+    # and crowd the routes to the SRAM pins. Soft blockages keep placement out
+    # of them but let legalization put the capture flops there. A density cap
+    # (-max_density) acted as a full blockage, which pushed the capture flops
+    # away from the pins.
+    set west_channel [list [expr {$core_lx + $band_short}] $lower_south $inner_west $core_uy]
+    set east_channel [list [expr {$east_inner + $band_short}] $core_ly $east_outer [expr {$east_upper + $band_long}]]
+    foreach channel [list $west_channel $east_channel] {
+        create_blockage -region $channel -soft
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -195,23 +200,28 @@ proc ports_named {patterns} {
     return $names
 }
 
-# Video inputs on the west edge, between the line store and the west pair
-set video_south [expr {$core_ly + $line_short + $macro_halo}]
-set video_north [expr {$lower_south - $macro_halo}]
-set_io_pin_constraint -pin_names [ports_named {s_nb_* s_wl_*}] \
-    -region left:$video_south-$video_north
+# A derivative places its pins in the edge and order of a table
+if {$pin_table ne ""} {
+    source [file join [file dirname [info script]] compact pins.tcl]
+} else {
+    # Video inputs on the west edge, between the line store and the west pair
+    set video_south [expr {$core_ly + $line_short + $macro_halo}]
+    set video_north [expr {$lower_south - $macro_halo}]
+    set_io_pin_constraint -pin_names [ports_named {s_nb_* s_wl_*}] \
+        -region left:$video_south-$video_north
 
-# Overlay on the east edge, above the east pair
-set overlay_south [expr {$east_upper + $band_long + $macro_halo}]
-set_io_pin_constraint -pin_names [ports_named m_ov_*] \
-    -region right:$overlay_south-$die_height
+    # Overlay on the east edge, above the east pair
+    set overlay_south [expr {$east_upper + $band_long + $macro_halo}]
+    set_io_pin_constraint -pin_names [ports_named m_ov_*] \
+        -region right:$overlay_south-$die_height
 
-# APB, clocks, resets and scan on the north edge, east of the north strip
-set north_west [expr {$strip_west + $band_long + $macro_halo}]
-set_io_pin_constraint -pin_names [ports_named {apb_* core_clk pclk core_rst_n presetn scan_*}] \
-    -region top:$north_west-$die_width
+    # APB, clocks, resets and scan on the north edge, east of the north strip
+    set north_west [expr {$strip_west + $band_long + $macro_halo}]
+    set_io_pin_constraint -pin_names [ports_named {apb_* core_clk pclk core_rst_n presetn scan_*}] \
+        -region top:$north_west-$die_width
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops

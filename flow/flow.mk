@@ -9,10 +9,16 @@ DESIGN       := darling_oxi
 BUILD_DIR    ?= build/$(DESIGN)
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES    := $(wildcard constraints/$(DESIGN)_*.sdc)
-FLOW_COMMON  := flow/settings.tcl flow/common.tcl $(SDC_FILES)
+
+# A derivative layout names its settings folder under flow/ (see
+# flow/settings.tcl); the release layout names none
+FLOW_VARIANT ?=
+VARIANT_FILES = $(if $(FLOW_VARIANT),$(wildcard flow/$(FLOW_VARIANT)/*.tcl flow/$(FLOW_VARIANT)/*.tsv))
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl $(SDC_FILES) $(VARIANT_FILES)
 LOGS         := $(BUILD_DIR)/logs
 
 export BUILD_DIR
+export FLOW_VARIANT
 export FLOW_THREADS = $(TOOL_THREADS)
 
 # Runs a command into a log, and shows the log's end if it fails
@@ -47,7 +53,7 @@ $(ROUTED).def: $(BUILD_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(call logged,finish_routed,FINISH_STAGE=route FINISH_DIR=routed $(LAYOUT) flow/finish.tcl)
 
 $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef: $(ROUTED).def
-	$(call logged,parasitics_routed,signoff run signoff/$(DESIGN).toml --only parasitics -D layout=routed --out $(ROUTED_RC))
+	$(call logged,parasitics_routed,signoff run $(PARASITICS_CONFIG) --only parasitics -D layout=routed --out $(ROUTED_RC))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(FLOW_COMMON)
 	$(call logged,eco,ECO_SPEF_DIR=$(ROUTED_RC)/parasitics $(LAYOUT) flow/eco.tcl)
@@ -106,10 +112,12 @@ place-picture: $(BUILD_DIR)/place.odb flow/picture.tcl
 	$(call logged,place_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_PNG=$(BUILD_DIR)/reports/place.png openroad -exit flow/picture.tcl)
 
 # Layout picture of the final DEF, kept small for the README
+PICTURE_OUT  ?= runs/darling_oxi.png
+
 .PHONY: picture
 picture: $(FINAL).def flow/picture.tcl
 	$(call logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(BUILD_DIR)/reports/final.png openroad -exit flow/picture.tcl)
-	convert $(BUILD_DIR)/reports/final.png -resize 600x -colors 64 runs/darling_oxi.png
+	convert $(BUILD_DIR)/reports/final.png -resize 600x -colors 64 $(PICTURE_OUT)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

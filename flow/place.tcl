@@ -14,9 +14,12 @@ set block [ord::get_db_block]
 # Global placement
 # ----------------------------------------------------------------------------
 
-# Pins go where the first placement wants them, inside their edge ranges
-global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+# Pins go where the first placement wants them, inside their edge ranges,
+# unless the floorplan fixed them from a table
+if {$pin_table eq ""} {
+    global_placement -skip_io -density $place_density
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+}
 
 global_placement -timing_driven -routability_driven -density $place_density
 

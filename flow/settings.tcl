@@ -181,3 +181,17 @@ set lane_instance      u_lane
 set lane_pattern       *.$lane_instance.*
 set worst_path_count   2000
 set unit_containers    {u_search}
+
+# ----------------------------------------------------------------------------
+# Derivatives
+# ----------------------------------------------------------------------------
+
+# The release layout places its SRAMs by 1.0's plan and lets placement order
+# the pins. A derivative layout of the same RTL, such as the compact outline
+# of revision 1.2, names its folder under flow/ in FLOW_VARIANT, and that
+# folder's settings.tcl overrides the settings above.
+set floorplan_plan     release
+set pin_table          ""
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file join [file dirname [info script]] $::env(FLOW_VARIANT) settings.tcl]
+}

@@ -1,0 +1,51 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of the compact outline (revision 1.2), over those of 1.0
+# ============================================================================
+#
+# Sourced at the end of flow/settings.tcl when FLOW_VARIANT is compact. The
+# RTL is release 1.1's; only the layout differs. doc/compact.rst gives the
+# plan that these figures come from.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 3:2 wide under the 6,300,000 um2 ceiling of the compact limits
+set die_width          3072.0
+set die_height         2048.0
+set die_area_ceiling   6.3e6
+
+# The outline report's reference utilization: release 1.1's cells in this
+# core less the SRAMs
+set target_utilization 0.68
+
+# SRAM arrangement of the compact plan: 1.0's, with G2 moved from the south
+# strip to the north strip
+set floorplan_plan     compact
+
+# ----------------------------------------------------------------------------
+# Macro placement
+# ----------------------------------------------------------------------------
+
+# The line store's pins face a gap of 39 um below the west pair, which a
+# 20 um halo would leave without rows for its capture flops
+set macro_halo         10.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Release 1.1's pins, edge and order, from its final DEF
+set pin_table          flow/compact/pins_1_1.tsv
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The cells fill 76% of the free rows, so the placer raises 1.0's target of
+# 0.70 to 0.76 (GPL-0302), and timing-driven placement then to 0.81. Set
+# from the start, 0.82 and 0.76 both crowded the north-east gap further
+# (runs c04 and c05 in record r11), so the target is left at 1.0's. The
+# floorplan check holds each region to 82%.
+set region_density     0.82
