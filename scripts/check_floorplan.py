@@ -13,8 +13,8 @@ from collections import defaultdict
 
 SETTINGS = "flow/settings.tcl"
 
-# Plan of the SRAMs: group, index, region, orientation
-SRAM_PLAN = [
+# Plans of the SRAMs by floorplan_plan: group, index, region, orientation
+TURNED_PAIRS = [
     ("nb", 0, "west pair", "R90"),
     ("nb", 1, "west pair", "R90"),
     ("nb", 2, "west pair", "R270"),
@@ -23,11 +23,21 @@ SRAM_PLAN = [
     ("ratio", 1, "east pair", "R90"),
     ("ratio", 2, "east pair", "R270"),
     ("ratio", 3, "east pair", "R270"),
-    ("green", 0, "north strip", "R0"),
-    ("green", 1, "south strip", "MX"),
-    ("green", 2, "south strip", "MX"),
-    ("line", 0, "south-west", "MX"),
 ]
+SRAM_PLANS = {
+    "release": TURNED_PAIRS + [
+        ("green", 0, "north strip", "R0"),
+        ("green", 1, "south strip", "MX"),
+        ("green", 2, "south strip", "MX"),
+        ("line", 0, "south-west", "MX"),
+    ],
+    "compact": TURNED_PAIRS + [
+        ("green", 0, "north strip", "R0"),
+        ("green", 2, "north strip", "R0"),
+        ("green", 1, "south strip", "MX"),
+        ("line", 0, "south-west", "MX"),
+    ],
+}
 
 # DEF names of the orientations that the plan uses
 ORIENTATION_NAMES = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN"}
@@ -68,6 +78,36 @@ def read_settings(path):
     for name, body in re.findall(r"^set\s+(\w+)\s+\{(.*?)\}", text, re.M | re.S):
         values[name] = body.split()
     return values
+
+
+# A derivative layout's settings.tcl, under the folder that FLOW_VARIANT
+# names, is read over the release settings, as the flow sources it
+def read_plan_settings(path, variant):
+    settings = read_settings(path)
+    if variant:
+        overlay = os.path.join(os.path.dirname(path), variant, "settings.tcl")
+        if not os.path.isfile(overlay):
+            raise SystemExit(f"no settings for the variant {variant}: {overlay}")
+        settings.update(read_settings(overlay))
+    if settings.get("floorplan_plan") not in SRAM_PLANS:
+        raise SystemExit(f"floorplan_plan is {settings.get('floorplan_plan')}, not one of {', '.join(SRAM_PLANS)}")
+    return settings
+
+
+def read_pin_table(path):
+    edges = defaultdict(list)
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"cannot read the pin table {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 7 or fields[0] not in ("west", "east", "north", "south") or not fields[1].isdigit():
+            raise SystemExit(f"{path}:{number}: unparsed line {line!r}")
+        edges[fields[0]].append((int(fields[1]), fields[2]))
+    return {edge: [port for _, port in sorted(pins)] for edge, pins in edges.items()}
 
 
 def read_lef(paths):
@@ -177,6 +217,12 @@ def inside(box, outer, slack=0.01):
 
 
 def plan_regions(die, core, macros, settings):
+    if settings["floorplan_plan"] == "compact":
+        return compact_regions(die, core, macros, settings)
+    return release_regions(die, core, macros, settings)
+
+
+def release_regions(die, core, macros, settings):
     band = macros[settings["band_sram"]]
     line = macros[settings["line_sram"]]
     long_side, short_side = band["width"], band["height"]
@@ -198,8 +244,49 @@ def plan_regions(die, core, macros, settings):
         "south-west": [(lx, ly, lx + pair_width, uy - pair_height - halo)],
         "north-east": [(north_east_west, centre[3], ux, uy),
                        (ux - pair_width, ly + pair_height + halo, ux, centre[3])],
-    }, {"line_top": ly + line["height"], "west_pair_bottom": uy - pair_height,
-        "east_pair_top": ly + pair_height, "north_west": north_east_west}
+    }, {
+        "west": (die[0], ly + line["height"], die[0], uy - pair_height),
+        "east": (die[2], ly + pair_height, die[2], die[3]),
+        "north": (north_east_west, die[3], die[2], die[3]),
+    }
+
+
+# Same sizes as flow/compact/macros.tcl. G1 stands alone in the south
+# strip, so the centre also takes the ground east of it down to the core's
+# south edge.
+def compact_regions(die, core, macros, settings):
+    band = macros[settings["band_sram"]]
+    line = macros[settings["line_sram"]]
+    long_side, short_side = band["width"], band["height"]
+    halo = float(settings["macro_halo"])
+    channel = float(settings["macro_channel"])
+    gap = float(settings["macro_stack_gap"])
+    lx, ly, ux, uy = core
+    pair_width = 2 * short_side + channel
+    pair_height = 2 * long_side + gap
+    strip_west = lx + pair_width + halo
+    strip_east = strip_west + long_side + gap
+    east_top = ly + pair_height
+    centre = (strip_west, ly + short_side + halo, ux - pair_width - halo, uy - short_side - halo)
+    north_east_west = strip_east + long_side + halo
+
+    # Video pins keep 2 um off the line store and the west pair, as the
+    # floorplan's pin spans do
+    pin_clearance = 2.0
+    return {
+        "west pair": [(lx, uy - pair_height, lx + pair_width, uy)],
+        "east pair": [(ux - pair_width, ly, ux, east_top)],
+        "north strip": [(strip_west, uy - short_side, strip_east + long_side, uy)],
+        "south strip": [(strip_west, ly, strip_west + long_side, ly + short_side)],
+        "centre": [centre, (strip_west + long_side + halo, ly, centre[2], centre[1])],
+        "south-west": [(lx, ly, lx + pair_width, uy - pair_height - halo)],
+        "north-east": [(north_east_west, east_top + halo, ux, uy),
+                       (ux - pair_width, east_top + halo, north_east_west, centre[3])],
+    }, {
+        "west": (die[0], ly + line["height"] + pin_clearance, die[0], uy - pair_height - pin_clearance),
+        "east": (die[2], east_top + halo, die[2], uy),
+        "north": (north_east_west, die[3], ux, die[3]),
+    }
 
 
 # ----------------------------------------------------------------------------
@@ -207,6 +294,7 @@ def plan_regions(die, core, macros, settings):
 # ----------------------------------------------------------------------------
 
 def check_macros(design, macros, settings, regions, failures):
+    plan = SRAM_PLANS[settings["floorplan_plan"]]
     found = {}
     for group in ("nb", "green", "ratio", "line"):
         pattern = settings[f"{group}_pattern"]
@@ -218,7 +306,7 @@ def check_macros(design, macros, settings, regions, failures):
 
     halo = float(settings["macro_halo"])
     boxes = {}
-    for group, index, region, orientation in SRAM_PLAN:
+    for group, index, region, orientation in plan:
         name = found.get((group, index))
         if not failures.check(name is not None, f"SRAM {group}{index} not found"):
             continue
@@ -253,13 +341,7 @@ def check_macros(design, macros, settings, regions, failures):
     return boxes
 
 
-def check_pins(design, bounds, failures):
-    die = design["die"]
-    ranges = {
-        "west": (0, bounds["line_top"], 0, bounds["west_pair_bottom"]),
-        "east": (die[2], bounds["east_pair_top"], die[2], die[3]),
-        "north": (bounds["north_west"], die[3], die[2], die[3]),
-    }
+def check_pins(design, ranges, failures):
     for patterns, side in PIN_SIDES:
         names = [name for name in design["pins"] if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
         failures.check(names, f"no pins match {patterns}")
@@ -273,6 +355,37 @@ def check_pins(design, bounds, failures):
     for name, pin in design["pins"].items():
         allowed = {"TopMetal1"} if pin["special"] else SIGNAL_LAYERS
         failures.check(set(pin["layers"]) <= allowed, f"pin {name} on {sorted(set(pin['layers']) - allowed)}")
+
+
+def edge_of(at, die):
+    distances = {"west": at[0] - die[0], "east": die[2] - at[0], "south": at[1] - die[1], "north": die[3] - at[1]}
+    return min(distances, key=distances.get)
+
+
+# Edge and order of every pin as the pin table gives them, west and east
+# from south to north, north and south from west to east
+def check_pin_table(design, table, failures):
+    listed = set()
+    for edge, ports in table.items():
+        axis = 0 if edge in ("north", "south") else 1
+        previous = None
+        in_order = True
+        for port in ports:
+            listed.add(port)
+            pin = design["pins"].get(port)
+            if not failures.check(pin is not None and pin["at"] is not None, f"pin {port} of the pin table is not placed"):
+                continue
+            at = pin["at"]
+            if not failures.check(edge_of(at, design["die"]) == edge,
+                                  f"pin {port} at {at[0]:.1f} {at[1]:.1f} is off the {edge} edge of the pin table"):
+                continue
+            if in_order and previous is not None:
+                in_order = failures.check(at[axis] > previous[1],
+                                          f"{edge} pins out of the table's order: {previous[0]} at {previous[1]:.2f}, "
+                                          f"then {port} at {at[axis]:.2f}")
+            previous = (port, at[axis])
+    unlisted = sorted(name for name, pin in design["pins"].items() if not pin["special"] and name not in listed)
+    failures.check(not unlisted, f"{len(unlisted)} pins not in the pin table, such as {unlisted[:3]}")
 
 
 def check_layers(design, failures):
@@ -403,10 +516,15 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan plan")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=SETTINGS)
+    parser.add_argument("--variant", default=os.environ.get("FLOW_VARIANT", ""),
+                        help="derivative layout, a folder under flow/ (default: FLOW_VARIANT)")
     parser.add_argument("--report")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = read_plan_settings(args.settings, args.variant)
+    pin_table = settings.get("pin_table", "").strip('"')
+    if pin_table and not os.path.isabs(pin_table):
+        pin_table = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(args.settings)), "..", pin_table))
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
     sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
     macros = read_lef([os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
@@ -417,25 +535,29 @@ def main():
 
     die = design["die"]
     failures.check(abs((die[2] - die[0]) / (die[3] - die[1]) - 1.5) < 0.01, f"die is not 3:2 ({die[2]:.1f} x {die[3]:.1f})")
-    failures.check((die[2] - die[0]) * (die[3] - die[1]) <= float(settings["die_area_ceiling"]), "die over 7 mm2")
+    ceiling = float(settings["die_area_ceiling"])
+    failures.check((die[2] - die[0]) * (die[3] - die[1]) <= ceiling, f"die over {ceiling / 1e6:g} mm2")
 
     xs = [r[0] for r in design["rows"]] + [r[0] + r[2] for r in design["rows"]]
     ys = [r[1] for r in design["rows"]]
     site_height = 3.78
     core = (min(xs), min(ys), max(xs), max(ys) + site_height)
-    regions, bounds = plan_regions(die, core, macros, settings)
+    regions, pin_ranges = plan_regions(die, core, macros, settings)
 
     unplaced = [name for name, c in design["components"].items() if c[1] is None]
     failures.check(not unplaced, f"{len(unplaced)} cells not placed")
 
     check_macros(design, macros, settings, regions, failures)
-    check_pins(design, bounds, failures)
+    check_pins(design, pin_ranges, failures)
+    if pin_table:
+        check_pin_table(design, read_pin_table(pin_table), failures)
     check_layers(design, failures)
     chains = check_scan(design, macros, settings, failures)
 
     rows, cells, outside = regions_of(design, macros, regions)
-    density = float(settings["place_density"])
-    lines = [f"{'region':<14} {'rows um2':>12} {'cells um2':>12} {'utilization':>12}"]
+    density = float(settings.get("region_density", settings["place_density"]))
+    lines = [f"variant {args.variant}, floorplan plan {settings['floorplan_plan']}", ""] if args.variant else []
+    lines.append(f"{'region':<14} {'rows um2':>12} {'cells um2':>12} {'utilization':>12}")
     for name in regions:
         utilization = cells[name] / rows[name] if rows[name] else 0.0
         lines.append(f"{name:<14} {rows[name]:>12.0f} {cells[name]:>12.0f} {100 * utilization:>11.1f}%")

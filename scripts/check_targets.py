@@ -20,6 +20,18 @@ UTILIZATION_BAR = (55.9, 56.5)
 # 3:2 within 0.5%, as the locked outline goal of the sign-off limits
 ASPECT_BAR      = (1.5 * 0.995, 1.5 * 1.005)
 
+# The compact outline is fixed rather than sized from the netlist, so its
+# utilization bar brackets the plan's 68.3% with release 1.1's cells. The
+# die area is held to the compact limits' ceiling.
+COMPACT_UTILIZATION_BAR = (68.0, 68.6)
+COMPACT_DIE_AREA_BAR    = (None, 6.3e6)
+
+# Outline bars by FLOW_VARIANT, the release layout having none
+OUTLINE_BARS = {
+    "":        {"utilization": UTILIZATION_BAR, "aspect": ASPECT_BAR, "die area": None},
+    "compact": {"utilization": COMPACT_UTILIZATION_BAR, "aspect": ASPECT_BAR, "die area": COMPACT_DIE_AREA_BAR},
+}
+
 
 class MissingSection(Exception):
     pass
@@ -76,7 +88,7 @@ def clock_figures(folder, clock):
     return figures
 
 
-def outline_figures(folder):
+def outline_figures(folder, bars):
     summary = read(folder, "final_summary.rpt")
     area = find(r"^Design area ([\d.]+) um\^2 ([\d.]+)% utilization", summary, "design area in final_summary.rpt")
 
@@ -84,12 +96,15 @@ def outline_figures(folder):
     cells = find(r"^utilization less SRAMs\s+([\d.]+) %", outline, "utilization in outline.rpt")
     die = find(r"^die\s+([\d.]+) x ([\d.]+) um", outline, "die in outline.rpt")
 
-    return [
+    figures = [
         ("design area, routed", float(area[1]), "um2", None, "final_summary.rpt"),
         ("core utilization with SRAMs, routed", float(area[2]), "%", None, "final_summary.rpt"),
-        ("cell utilization less SRAMs, floorplan", float(cells[1]), "%", UTILIZATION_BAR, "outline.rpt"),
-        ("die width to height", float(die[1]) / float(die[2]), "", ASPECT_BAR, "outline.rpt"),
+        ("cell utilization less SRAMs, floorplan", float(cells[1]), "%", bars["utilization"], "outline.rpt"),
+        ("die width to height", float(die[1]) / float(die[2]), "", bars["aspect"], "outline.rpt"),
     ]
+    if bars["die area"]:
+        figures.append(("die area", float(die[1]) * float(die[2]), "um2", bars["die area"], "outline.rpt"))
+    return figures
 
 
 # The clock-tree slew is held only where the constraints limit it, and they
@@ -109,10 +124,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", default="build/darling_oxi/reports")
     parser.add_argument("--constraints", default=CONSTRAINTS)
+    parser.add_argument("--variant", default=os.environ.get("FLOW_VARIANT", ""),
+                        help="derivative layout, a folder under flow/ (default: FLOW_VARIANT)")
     args = parser.parse_args()
 
+    if args.variant not in OUTLINE_BARS:
+        print(f"check targets: no outline bars for the variant {args.variant}", file=sys.stderr)
+        return 1
+
     try:
-        figures = clock_figures(args.reports, "core_clk") + outline_figures(args.reports)
+        figures = clock_figures(args.reports, "core_clk") + outline_figures(args.reports, OUTLINE_BARS[args.variant])
         limited = slew_limits(args.constraints)
     except MissingSection as error:
         print(f"check targets: {error}", file=sys.stderr)
@@ -123,6 +144,9 @@ def main():
     for name, value, unit, bar, source in figures:
         if bar is None:
             text, result = "none", "-"
+        elif bar[0] is None:
+            text = f"at most {bar[1]:.0f}"
+            result = "pass" if value <= bar[1] else "FAIL"
         else:
             text = f"{bar[0]:g} to {bar[1]:g}"
             result = "pass" if bar[0] <= value <= bar[1] else "FAIL"
