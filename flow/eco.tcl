@@ -42,6 +42,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# A derivative may resize clock leaves first, from the plan that
+# flow/clock_balance.tcl wrote
+set clock_resized {}
+if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE) ne ""} {
+    source $::env(ECO_CLOCK_BALANCE)
+    puts "eco: [llength $clock_resized] clock leaves resized"
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin -hold_missed_only
 detailed_placement
 
@@ -49,7 +57,8 @@ detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [$inst getLocation]} continue
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [$inst getLocation]
+        && $name ni $clock_resized} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue

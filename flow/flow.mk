@@ -55,8 +55,15 @@ $(ROUTED).def: $(BUILD_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON)
 $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef: $(ROUTED).def
 	$(call logged,parasitics_routed,signoff run $(PARASITICS_CONFIG) --only parasitics -D layout=routed --out $(ROUTED_RC))
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(FLOW_COMMON)
-	$(call logged,eco,ECO_SPEF_DIR=$(ROUTED_RC)/parasitics $(LAYOUT) flow/eco.tcl)
+# A derivative whose settings aim the clock leaves at a spread names the
+# plan of leaf sizes in CLOCK_BALANCE; the release layout names none
+CLOCK_BALANCE ?=
+
+$(BUILD_DIR)/clock_balance.tcl: $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef flow/clock_balance.tcl $(FLOW_COMMON)
+	$(call logged,clock_balance,CLOCK_SPEF_DIR=$(ROUTED_RC)/parasitics $(LAYOUT) flow/clock_balance.tcl)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(FLOW_COMMON) $(CLOCK_BALANCE)
+	$(call logged,eco,ECO_SPEF_DIR=$(ROUTED_RC)/parasitics ECO_CLOCK_BALANCE=$(CLOCK_BALANCE) $(LAYOUT) flow/eco.tcl)
 
 # The stage that the final layout is finished from; an ECO's build names
 # its own

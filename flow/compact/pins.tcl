@@ -6,9 +6,9 @@
 # Sourced by flow/floorplan.tcl with pin_spans set by the SRAM placement.
 # An edge whose 1.1 pins fit its span keeps their positions. Any other edge
 # keeps 1.1's spacing in the span's middle where the span allows, and is
-# scaled down to the span otherwise. Positions are
-# snapped to the layer's tracks, at least two tracks apart, and the pins
-# are fixed, so that placement does not reorder them.
+# scaled down to the span otherwise. Positions are snapped to the layer's
+# tracks, at least two tracks apart, and the pins are fixed, so that
+# placement does not reorder them.
 
 set table [open $pin_table]
 set rows {}

@@ -49,3 +49,14 @@ set pin_table          flow/compact/pins_1_1.tsv
 # (runs c04 and c05 in record r11), so the target is left at 1.0's. The
 # floorplan check holds each region to 82%.
 set region_density     0.82
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The register latency spread of the routed tree moves with small changes
+# of placement: 0.269 ns at the slow corner in trial c02 of record r11,
+# through a few leaves at either end, and 0.220 ns once the east pins took
+# their 1.1 places. Before the hold repair, the ECO resizes the leaves whose
+# registers fall outside the window of this width that holds the most.
+set clock_balance_window 0.23
