@@ -7,17 +7,20 @@
 import argparse
 import fnmatch
 import json
+import math
 import os
 import re
 import sys
 from bisect import bisect_left
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import PIN_SIDES, SIGNAL_LAYERS, read_settings  # noqa: E402
+from check_floorplan import (PIN_SIDES, SIGNAL_LAYERS, check_pin_table, plan_regions,  # noqa: E402
+                             read_lef as read_macros, read_pin_table, read_plan_settings)
 
 DESIGN = "darling_oxi"
 CORNERS = (("slow", "slow_1p08V_125C"), ("fast", "fast_1p32V_m40C"))
 EDGE_TOLERANCE = 0.01
+SPAN_TOLERANCE = 0.5
 
 # Port groups of the interface: patterns, clock, direction and the mode whose
 # constraints give the budget
@@ -61,6 +64,58 @@ def group_of(pin):
         if matches(pin, patterns):
             return name
     return None
+
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+
+def read_site(path, name):
+    match = re.search(rf"^SITE\s+{re.escape(name)}\s.*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", open(path).read(), re.M | re.S)
+    if not match:
+        raise SystemExit(f"no site {name} in {path}")
+    return float(match[1]), float(match[2])
+
+
+# Core edges as the floorplan asks for them and initialize_floorplan snaps
+# them: the lower left up to the site grid, the upper right down to whole
+# sites and rows
+def plan_core(settings, site):
+    site_width, row_height = site
+    margin = float(settings["core_margin"])
+    wanted_ux = margin + math.floor((float(settings["die_width"]) - 2 * margin) / site_width) * site_width
+    wanted_uy = margin + math.floor((float(settings["die_height"]) - 2 * margin) / row_height) * row_height
+    lx = math.ceil(margin / site_width - 1e-9) * site_width
+    ly = math.ceil(margin / row_height - 1e-9) * row_height
+    ux = math.floor(wanted_ux / site_width + 1e-9) * site_width
+    uy = ly + math.floor((wanted_uy - ly) / row_height + 1e-9) * row_height
+    return tuple(round(edge, 3) for edge in (lx, ly, ux, uy))
+
+
+# Pin spans by edge from the regions that check_floorplan.py derives for
+# the plan: along y on the west and east edges, along x on the north edge
+def plan_spans(settings):
+    for variable in ("FLOW_HOME", "PDK_ROOT"):
+        if variable not in os.environ:
+            raise SystemExit(f"{variable} is not set, so the plan's pin spans cannot be derived")
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+    sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
+    site = read_site(os.path.join(platform, "lef", "sg13g2_stdcell.lef"), settings["site_name"])
+    macros = read_macros([os.path.join(sram_dir, "lef", settings[sram] + ".lef") for sram in ("band_sram", "line_sram")])
+    die = (0.0, 0.0, float(settings["die_width"]), float(settings["die_height"]))
+    _, ranges = plan_regions(die, plan_core(settings, site), macros, settings)
+    return {side: (y0, y1) if side in ("west", "east") else (x0, x1) for side, (x0, y0, x1, y1) in ranges.items()}
+
+
+# Pin table of a derivative, named relative to the repository as in
+# check_floorplan.py
+def plan_pin_table(settings_path, settings):
+    name = settings.get("pin_table", "").strip('"')
+    if not name:
+        return None, None
+    if not os.path.isabs(name):
+        name = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(settings_path)), "..", name))
+    return name, read_pin_table(name)
 
 
 # ----------------------------------------------------------------------------
@@ -119,12 +174,17 @@ def edge_of(rect, width, height):
     return "inside"
 
 
-def check_lef(lef, settings, liberty_pins, failures):
+def check_lef(lef, settings, plan, figures, liberty_pins, failures):
     lines = []
     width, height = lef["width"], lef["height"]
     die = (float(settings["die_width"]), float(settings["die_height"]))
     failures.check(lef["name"] == DESIGN, f"LEF macro is {lef['name']}, not {DESIGN}")
     failures.check((width, height) == die, f"LEF size {width} x {height} against the floorplan's {die[0]} x {die[1]}")
+
+    # Sign-off's die must match too, because the margins below take its mean
+    # clock arrivals, and those of the other outline would go unnoticed
+    signed = (figures.get("die_width_um"), figures.get("die_height_um"))
+    failures.check(signed == die, f"sign-off's die {signed[0]} x {signed[1]} against the floorplan's {die[0]} x {die[1]}")
     lines += [f"macro {lef['name']}, {width:,.2f} x {height:,.2f} um (floorplan {die[0]:,.2f} x {die[1]:,.2f})", ""]
 
     # Signal pins by edge and layer
@@ -151,6 +211,10 @@ def check_lef(lef, settings, liberty_pins, failures):
                 layers.add(rect[0])
                 along += [rect[2], rect[4]] if edge in ("west", "east") else [rect[1], rect[3]]
                 failures.check(edge == side, f"LEF pin {name} on the {edge} edge, planned {side}")
+                low, high = plan["spans"][side]
+                centre = (rect[2] + rect[4]) / 2 if side in ("west", "east") else (rect[1] + rect[3]) / 2
+                failures.check(low - SPAN_TOLERANCE <= centre <= high + SPAN_TOLERANCE,
+                               f"LEF pin {name} at {centre:,.2f} um, off the {side} span of {low:,.2f} to {high:,.2f}")
                 failures.check(rect[0] == layer_of_edge.get(side),
                                f"LEF pin {name} on {rect[0]}, the {side} edge takes {layer_of_edge.get(side)}")
         lines.append(columns.format(" ".join(patterns), len(names), side, ",".join(sorted(edges)), ",".join(sorted(layers)),
@@ -161,6 +225,27 @@ def check_lef(lef, settings, liberty_pins, failures):
         failures.check(set(signals) == liberty_pins,
                        f"LEF and Liberty pins differ: {' '.join(sorted(set(signals) ^ liberty_pins)[:8])}")
         lines.append(f"{len(signals)} signal pins, the same names as the Liberty's")
+    if plan["variant"]:
+        lines.append("planned spans: " + ", ".join(f"{side} {low:,.1f} to {high:,.1f}"
+                                                   for side, (low, high) in plan["spans"].items()) + " um")
+
+    # Edge and order of the pin table, where the plan fixes the pins
+    if plan["table"] is not None:
+        placed = {"die": (0.0, 0.0, width, height), "pins": {}}
+        for name, pin in lef["pins"].items():
+            shapes = pin["shapes"]
+            centre = (sum(shape[1] + shape[3] for shape in shapes) / (2 * len(shapes)),
+                      sum(shape[2] + shape[4] for shape in shapes) / (2 * len(shapes))) if shapes else None
+            placed["pins"][name] = {"at": centre, "special": pin["use"] in ("POWER", "GROUND")}
+        order = Failures()
+        check_pin_table(placed, plan["table"], order)
+        for text in order.items:
+            failures.check(False, f"LEF {text}")
+        lines.append(f"pin order of {os.path.relpath(plan['table_path'])}: " + ", ".join(
+            f"{edge} {len(ports)}" for edge, ports in plan["table"].items()) + " pins")
+    else:
+        failures.check(settings["floorplan_plan"] == "release",
+                       f"the {settings['floorplan_plan']} plan names no pin table, so the pin order cannot be read back")
 
     # Supply straps
     lines += ["", "Supply pins", "{:5} {:7} {:>7} {:>9} {:>9} {:>11}  {}".format(
@@ -439,13 +524,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--variant", default=os.environ.get("FLOW_VARIANT", ""),
+                        help="derivative layout, a folder under flow/ (default: FLOW_VARIANT)")
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     failures = Failures()
     try:
-        settings = read_settings(args.settings)
+        settings = read_plan_settings(args.settings, args.variant)
+        table_path, table = plan_pin_table(args.settings, settings)
+        plan = {"variant": args.variant, "spans": plan_spans(settings), "table_path": table_path, "table": table}
+    except KeyError as error:
+        sys.exit(f"FAIL the settings give no {error}, so the plan cannot be derived")
+    except (OSError, ValueError) as error:
+        sys.exit(f"FAIL cannot derive the plan: {error}")
+    except SystemExit as error:
+        sys.exit(f"FAIL {error}")
+    try:
         figures = json.load(open(args.signoff))["figures"]
         lef = read_lef(os.path.join(args.views, f"{DESIGN}.lef"))
     except (OSError, ValueError, KeyError) as error:
@@ -453,7 +549,9 @@ def main():
 
     liberty_lines, pin_names = check_liberty(args.views, figures, failures)
     lines = [f"LEF {os.path.join(args.views, DESIGN + '.lef')}", ""]
-    lines += check_lef(lef, settings, pin_names, failures)
+    if args.variant:
+        lines += [f"variant {args.variant}, floorplan plan {settings['floorplan_plan']}", ""]
+    lines += check_lef(lef, settings, plan, figures, pin_names, failures)
     lines += liberty_lines
     lines += [
         "",
