@@ -333,3 +333,123 @@ lists the findings.
        count).
      - document change only
      - changed, commit b6c8d77
+
+Revision 1.2 review
+===================
+
+The plan of revision 1.2 (Darling-OXI revision 1.2 compact outline) was
+reviewed before the release layout by working cases through it on the
+layout of trial c02 (record r11): the tracks across the pair channels and
+the two gaps, the window-to-lane network in the smaller centre, hold
+buffers in a denser centre, IR drop at the grid's pitch, capture flops
+against the halos, and the pin spans on the shorter edges. The figures
+were measured from the trial's DEF and sign-off's parasitics with scripts
+of the review, which reproduce release 1.0's clock spread (0.247 ns) and
+window report (+0.616 ns). The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - C1
+     - The floorplan check held the placed regions to 82%, but the final
+       layout of c02 filled the centre to 83.0%, the north-east to 84.6%
+       and the south-west to 81.5%, and the plan gave no reason for 82%.
+     - high
+     - The bar is a placement bar, 1% over the least density that the
+       placer finds feasible (0.8085), and the final regions are reported
+       beside it without a bar. Opening the pair channels to the placer
+       (trial c08b) crowded them and left over 6,000 router markers, so
+       the channels keep their soft blockages.
+     - floorplan check on the placed and the final layout
+     - open: final regions over 82%, listed in the README
+   * - C2
+     - The register latency spread was 0.269 ns at the slow corner, over
+       the 0.25 ns target.
+     - high
+     - With the east pins at their 1.1 places the spread fell to 0.220 ns
+       (trial c07). The hold ECO now resizes clock leaves outside a
+       0.23 ns window before the repair, and found none to resize there.
+     - clock tree report of the release layout
+     - see record r12
+   * - C3
+     - The north-east region does not meet the centre only through the
+       88 um gap, as the plan said: of 448 nets that join it to the rest,
+       254 cross the gap, 104 run down the east channel and over R0 and R1
+       on Metal5, 43 end in the channel and 30 cross G2. In the gap Metal3
+       carried 136 nets against 104 adjusted tracks, and global routing
+       exceeded the adjusted capacity by 46 tracks (1.0: 8).
+     - moderate
+     - Plan corrected with these counts. Moving G2 over the east pair
+       (c03) or a placement target of 0.82 (c04) made it worse. No edge
+       is over its physical capacity, and detailed routing ends without a
+       marker.
+     - global route congestion report, sign-off routing check
+     - open: overflow over the adjusted capacity, listed in the README
+   * - C4
+     - The line store's read-data flops lay up to 437 um from its pins
+       (1.0: 43 um), 7 of 32 behind repair buffers, 10 of 32 read-data
+       nets carried 10 fF or more of wire, and the read slack fell from
+       0.972 to 0.801 ns. The gap below the west pair holds four rows,
+       not five.
+     - moderate
+     - Regions that held the read-data flops of the upright SRAMs at their
+       pin edges (trial c08a) raised the overflow to 159 tracks in the
+       gap and at the north-east, so they were not kept. The reads meet
+       setup, and the rule of the specification (Memories and access
+       frames) that read data is registered at the pins is not held by
+       this layout.
+     - sign-off slack
+     - open: listed in the README
+   * - C5
+     - Only 65 of the 512 read-data flops of the turned SRAMs lay in their
+       channels, in 1.0 as in c02. Their nets ran 120 to 445 um (median),
+       and 44 carried 10 fF or more. The worst read slack was 0.742 ns on
+       NB2 (1.0: 0.939 ns).
+     - moderate
+     - As C4: the channels keep their soft blockages, and trial c08b with
+       capture regions in open channels failed routing.
+     - sign-off slack
+     - open: listed in the README, true of 1.0 too
+   * - C6
+     - Hold buffers rose from 935 to 1,693, and the free share of the
+       rows around a hold buffer fell from 25.9% to 14.6% (median), with
+       no count in the plan.
+     - moderate
+     - The counts are recorded by run. The routed and ECO repairs still
+       placed their buffers without moving a cell.
+     - sign-off hold at the fast corner
+     - see record r12
+   * - C7
+     - The plan's tables came from a trial built before the last pin
+       change, whose east pins sat 35.7 um above 1.1's.
+     - moderate
+     - Every figure of the plan names the run that made it, and the pin
+       table is that of the release layout.
+     - pin table check, record r12
+     - changed, commit of record r12
+   * - C8
+     - Slips in the plan: four rows in the gap, not five; the network's
+       0.18 um per um2 divided by rows, not by the centre's box; the south
+       edge without G2 is 2,310 um; the south-west holds less than the
+       ingress alone.
+     - minor
+     - Corrected in the plan.
+     - document change only
+     - changed, commit of record r12
+
+The review found nothing wrong in the pair channels (at most 84 nets
+along the west channel against 166 tracks a layer), the window-to-lane
+network (longest routed net 1,851 um against 3,243 um in 1.0, least slack
++0.724 ns against +0.616 ns), the grid (every Metal1 rail piece meets a
+TopMetal1 via stack of its own net, including the four gap rows and the
+channel rows) or the pins (all 190 on their 1.1 edge in 1.1's order, at
+least two tracks apart, no pin-access message). It did not check sign-off
+IR drop, DRC, LVS, antennas or power on the compact layout, which the
+release run covers.
