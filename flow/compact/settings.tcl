@@ -45,9 +45,9 @@ set pin_table          flow/compact/pins_1_1.tsv
 
 # The cells fill 76% of the free rows, so the placer raises 1.0's target of
 # 0.70 to 0.76 (GPL-0302), and timing-driven placement then to 0.81. Set
-# from the start, 0.82 and 0.76 both crowded the north-east gap further
-# (runs c04 and c05 in record r11), so the target is left at 1.0's. The
-# floorplan check holds each region to 82%.
+# from the start, 0.82 crowded the north-east gap further and 0.76 gave
+# the same layout (runs c04 and c05 in record r11), so the target is left
+# at 1.0's. The floorplan check holds each placed region to 82%.
 set region_density     0.82
 
 # ----------------------------------------------------------------------------
