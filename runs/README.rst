@@ -16,22 +16,26 @@ reads setup about 0.17 ns better than sign-off, so the sign-off columns are
 the figures that count. Cell area is the scanned standard-cell area from
 the floorplan stage's outline report.
 
-===== ======= ===== =============== ========== ========= ====== ========= ======== ===== ============ ============
-Run   Commit  LANES Die (um)        Stage      Flow      Flow   Flow      Overflow DRC   Sign-off     Sign-off
-                                               setup WNS TNS    hold WNS                   setup        hold
-===== ======= ===== =============== ========== ========= ====== ========= ======== ===== ============ ============
-r01   3334c50 32    3,180 x 2,120   routed     +1.15 ns  0      +0.10 ns  9 tracks 0     not timed    not timed
-r02   7981574 24    3,222 x 2,148   routed     +1.05 ns  0      +0.10 ns  9 tracks 0     not recorded -0.0003 ns
-r03   911c823 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns  9 tracks 0     +1.038 ns    +0.009 ns
-r04   705daa5 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns  9 tracks 0     +1.038 ns    +0.038 ns
-r07   35e438e 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns  8 tracks 0     +0.617 ns    +0.051 ns
-r08   e5cc032 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns  8 tracks 0     +0.617 ns    +0.051 ns
-r09   7640375 24    3,222 x 2,148   MOTION ECO +0.78 ns  0      +0.09 ns  -        0     +0.615 ns    +0.037 ns
-r10   7640375 24    3,222 x 2,148   MOTION ECO +0.78 ns  0      +0.09 ns  -        0     +0.615 ns    +0.037 ns
-===== ======= ===== =============== ========== ========= ====== ========= ======== ===== ============ ============
+===== ======= ===== =============== ========== ========= ====== ========= ========= ===== ============ ============
+Run   Commit  LANES Die (um)        Stage      Flow      Flow   Flow      Overflow  DRC   Sign-off     Sign-off
+                                               setup WNS TNS    hold WNS                    setup        hold
+===== ======= ===== =============== ========== ========= ====== ========= ========= ===== ============ ============
+r01   3334c50 32    3,180 x 2,120   routed     +1.15 ns  0      +0.10 ns  9 tracks  0     not timed    not timed
+r02   7981574 24    3,222 x 2,148   routed     +1.05 ns  0      +0.10 ns  9 tracks  0     not recorded -0.0003 ns
+r03   911c823 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns  9 tracks  0     +1.038 ns    +0.009 ns
+r04   705daa5 24    3,222 x 2,148   hold ECO   +1.05 ns  0      +0.10 ns  9 tracks  0     +1.038 ns    +0.038 ns
+r07   35e438e 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns  8 tracks  0     +0.617 ns    +0.051 ns
+r08   e5cc032 24    3,222 x 2,148   hold ECO   +0.79 ns  0      +0.10 ns  8 tracks  0     +0.617 ns    +0.051 ns
+r09   7640375 24    3,222 x 2,148   MOTION ECO +0.78 ns  0      +0.09 ns  -         0     +0.615 ns    +0.037 ns
+r10   7640375 24    3,222 x 2,148   MOTION ECO +0.78 ns  0      +0.09 ns  -         0     +0.615 ns    +0.037 ns
+r11   fd5b87f 24    3,072 x 2,048   hold ECO   +0.79 ns  0      +0.10 ns  36 tracks 0     +0.691 ns    +0.042 ns
+r12   7df558c 24    3,072 x 2,048   hold ECO   +0.81 ns  0      +0.10 ns  77 tracks 0     +0.743 ns    +0.046 ns
+===== ======= ===== =============== ========== ========= ====== ========= ========= ===== ============ ============
 
-The sign-off figures come from the whole sign-off runs of r03, r04, r08 and
-r10, from ``signoff run --only slack`` on r07 and on the last build of r09,
+The sign-off figures come from the whole sign-off runs of r03, r04, r08,
+r10 and r12, from ``signoff run --only slack`` on r07, on the last build of
+r09 and on trial c02 of r11 (the work tree on commit fd5b87f with the
+compact scripts that landed after it),
 and from the failed slack item of r02's sign-off run, whose setup figure
 was not kept. No sign-off run finished on r01. Runs r09 and r10 start from
 the 1.0 database of r08 and route only the nets of the change, by
@@ -56,6 +60,8 @@ r07   99,688       1.982 mm2            56.3%                     6.921 mm2
 r08   99,688       1.982 mm2            56.3%                     6.921 mm2
 r09   99,876       1.982 mm2 (1.0)      56.3% (1.0)               6.921 mm2
 r10   99,876       1.982 mm2 (1.0)      56.3% (1.0)               6.921 mm2
+r11   99,876       1.985 mm2            68.3%                     6.291 mm2
+r12   99,876       1.985 mm2            68.3%                     6.291 mm2
 ===== ============ ==================== ========================= =============
 
 Runs r09 and r10 synthesize the patched RTL only to derive the patch, and
@@ -71,7 +77,8 @@ Each run that decided something has a record of its own in this folder:
 "Run r03, hold repair on the routed layout", "Run r04, hold margin of the
 routed repair", "Own checks on bad inputs" (r05), "Run r06, hand-off views
 read back", "Run r07: clock tree balance", "Run r08: release 1.0", "Run
-r09: the MOTION ECO" and "Run r10: release 1.1". By
+r09: the MOTION ECO", "Run r10: release 1.1", "Run r11: compact outline
+trials" and "Run r12: release 1.2". By
 sign-off's parasitics, run r02 missed hold by 0.3 ps at the fast corner,
 run r03 met it by 9 ps and run r04 by 38 ps. Run r07 rebuilt the clock tree
 and meets it by 51 ps. Run r08 is the release run from a clean checkout,
@@ -81,3 +88,10 @@ clean checkout, whose ECO layout is identical to the last build of r09.
 Its hold margin of 37 ps is 14 ps below 1.0's, on a 1.0 scan path whose
 capture leaf took two of the new flops. Records r05 and r06 ran no layout
 stage and have no row in the tables.
+
+Runs r11 and r12 lay out release 1.1's RTL in the compact outline of
+revision 1.2. Their overflow is that of the first global route, and the
+trials of r11 are in its own table. Run r12 is the release run of 1.2 from
+a clean checkout, whose final DEF is identical to trial c07 of r11, and it
+rebuilt 1.0 and 1.1 with their final DEFs identical to those of r08 and
+r10.

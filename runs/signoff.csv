@@ -29,3 +29,18 @@ darling_oxi-motion,setup_slack_ns,0.61527
 darling_oxi-motion,synth_cells,99876
 darling_oxi-motion,timed_endpoints,86632
 darling_oxi-motion,wire_length_um,7.62916e+06
+darling_oxi_compact,bench_latency_cycles,39504
+darling_oxi_compact,bench_overlay_beats_per_line,960
+darling_oxi_compact,cell_area_um2,2.12788e+06
+darling_oxi_compact,core_area_um2,6.07271e+06
+darling_oxi_compact,die_area_um2,6.29146e+06
+darling_oxi_compact,excepted_endpoints,8110
+darling_oxi_compact,exceptions,10
+darling_oxi_compact,hold_slack_ns,0.045926
+darling_oxi_compact,max_delays_ns,9
+darling_oxi_compact,period_ns,9.009
+darling_oxi_compact,power_mw,62.5009
+darling_oxi_compact,setup_slack_ns,0.743198
+darling_oxi_compact,synth_cells,99876
+darling_oxi_compact,timed_endpoints,86632
+darling_oxi_compact,wire_length_um,7.13798e+06
