@@ -377,7 +377,8 @@ window report (+0.616 ns). The following table lists the findings.
        (trial c07). The hold ECO now resizes clock leaves outside a
        0.23 ns window before the repair, and found none to resize there.
      - clock tree report of the release layout
-     - see record r12
+     - passed, 0.220 ns at the slow corner and 0.169 ns at the fast
+       corner, run r12
    * - C3
      - The north-east region does not meet the centre only through the
        88 um gap, as the plan said: of 448 nets that join it to the rest,
@@ -425,15 +426,15 @@ window report (+0.616 ns). The following table lists the findings.
      - The counts are recorded by run. The routed and ECO repairs still
        placed their buffers without moving a cell.
      - sign-off hold at the fast corner
-     - see record r12
+     - passed, 890 hold buffers (1.0: 935) and +0.046 ns, run r12
    * - C7
      - The plan's tables came from a trial built before the last pin
        change, whose east pins sat 35.7 um above 1.1's.
      - moderate
      - Every figure of the plan names the run that made it, and the pin
        table is that of the release layout.
-     - pin table check, record r12
-     - changed, commit of record r12
+     - pin table check, CI; plan figures against run r12
+     - changed, commit 0ba6b79
    * - C8
      - Slips in the plan: four rows in the gap, not five; the network's
        0.18 um per um2 divided by rows, not by the centre's box; the south
@@ -442,7 +443,7 @@ window report (+0.616 ns). The following table lists the findings.
      - minor
      - Corrected in the plan.
      - document change only
-     - changed, commit of record r12
+     - changed, commit 0ba6b79
 
 The review found nothing wrong in the pair channels (at most 84 nets
 along the west channel against 166 tracks a layer), the window-to-lane

@@ -13,7 +13,8 @@ oxygen saturation, one pixel per ``core_clk`` cycle. It contains twelve
 SRAMs and its own clock trees, and it runs from one 1.2 V supply. Signals
 use Metal1 to Metal5, the power grid uses Metal5 and TopMetal1, and
 TopMetal2 is free for the chip. The outline and the pin places are set in
-the specification (Floorplan) and are given exactly by the LEF.
+the specification (Floorplan) and are given exactly by the LEF. Section
+Revision 1.2 gives the smaller outline of release 1.2.
 
 Ports and budgets
 =================
@@ -363,11 +364,80 @@ now also passes the 0x008 decode, which leaves a late margin of 8.367 ns.
 The smallest margins are the early ones at the fast corner, 0.179 ns for
 the video inputs and 0.200 ns for the APB inputs, as in 1.0.
 
+Revision 1.2
+============
+
+Revision 1.2 is release 1.1's RTL, unchanged in function and timing at
+the ports, laid out again in a smaller outline. The LEF is 3,072 x
+2,048 um (6,291,456 um2) in place of 3,222 x 2,148 um, and the SRAMs are
+arranged as in 1.1 except that G2 stands in the north strip beside G0
+(Darling-OXI revision 1.2 compact outline). The chip's floorplan must make
+room for the new outline, and the macro's views replace those of 1.1.
+
+Every pin keeps its 1.1 edge, layer and order along the edge, and the
+names, directions and budgets are those of 1.1. The overlay pins on the
+east edge keep their 1.1 distances from the south edge. The video pins
+move into the 39 um gap between the line store and the west pair, and the
+north pins are scaled into the span east of the north strip. The following
+table gives the spans of run r12, in um from the south edge for the west
+and east edges and from the west edge for the north edge.
+
+=============================================== ===== ====== ======= ===================== ===================== ============
+Ports                                           Pins  Edge   Layer   Span in 1.1           Span in 1.2           Least pitch
+=============================================== ===== ====== ======= ===================== ===================== ============
+``s_nb_*``, ``s_wl_*``                          36    west   Metal3  434.7 to 524.6        410.3 to 444.8        0.84 um
+``m_ov_*``                                      35    east   Metal3  1,630.9 to 1,935.8    1,630.9 to 1,935.8    0.84 um
+``apb_*``, clocks, resets, ``scan_*``           119   north  Metal2  1,597.9 to 3,219.4    2,372.2 to 3,051.4    0.96 um
+=============================================== ===== ====== ======= ===================== ===================== ============
+
+The supply pins are 84 TopMetal1 straps of each net, 2.2 um wide at a
+pitch of 36 um and running the full height, with the first VSS strap at
+27.06 um and the first VDD strap at 45.06 um from the west edge, as in
+1.1, and the last at 3,015.06 um and 3,033.06 um. The chip's TopMetal2
+grid joins them as before, and nothing of the macro lies on TopMetal2.
+Power is 62.5 mW at the typical corner on the workload run, and the
+macro's own static drop is 0.06% (0.74 mV).
+
+The following table gives the clock figures of release 1.2 from the views
+of run r12. The register latency spread is 0.220 ns at the slow corner and
+0.169 ns at the fast corner. The clock pins load the chip's tree more than
+in 1.1 (47 fF and 23 fF at the slow corner), and the mean register arrival
+of ``core_clk``, from which the port budgets count, is 0.13 ns later at the
+slow corner (1.1: 2.151 ns).
+
+========== ================ ================ ============ ============ =====================
+Clock      Insertion,       Insertion,       Pin load,    Pin load,    Mean register arrival
+           slow corner      fast corner      slow corner  fast corner  slow / fast
+========== ================ ================ ============ ============ =====================
+core_clk   2.167-2.387 ns   0.980-1.149 ns   66 fF        58 fF        2.280 / 1.060 ns
+pclk       0.454-0.465 ns   0.191-0.199 ns   44 fF        41 fF        0.459 / 0.196 ns
+========== ================ ================ ============ ============ =====================
+
+The chains are 14 of 1,262 flops and one of 1,250 on ``core_clk``, and
+78 flops on ``pclk``, in place of 1.1's 1,251 to 1,274. Scan control and
+the chains' ports are those of 1.1.
+
+The views are built by ``make compact-views`` into ``build/compact/views``
+and read back as for 1.0. The hand-off SDC of each mode agrees with
+sign-off within 0.102 ps at every mode and corner, and takes its reference
+pins anew from the compact layout
+(``u_search.u_window.g_row[1].pixels[195]$_DFF_P_/CLK`` for ``core_clk``
+and ``u_apb.held_address_q[7]$_DFFE_PP_/CLK`` for ``pclk``). The Liberty
+models keep every arc of 1.1. The smallest margins are again the early ones
+at the fast corner, now 0.196 ns on the APB outputs, 0.211 ns on the APB
+inputs and 0.221 ns on the video inputs (1.1: 0.207, 0.200 and 0.179 ns),
+and the smallest late margin is 2.752 ns on the overlay outputs at the slow
+corner (1.1: 2.816 ns).
+
 Status
 ======
 
-Release 1.1 is signed off on the layout of run r10, and release 1.0 on the
-layout of run r08, each built from a clean checkout. Release 1.1 gave
+Release 1.2 is signed off on the layout of run r12, release 1.1 on the
+layout of run r10 and release 1.0 on the layout of run r08, each built
+from a clean checkout. Release 1.2 gave SIGNOFF PASS under
+``darling_oxi_compact`` with ``--record`` and with ``--release``, at
++0.743 ns setup at the slow corner, +0.046 ns hold at the fast corner and
+62.5 mW, with the latency and throughput of 1.1. Release 1.1 gave
 SIGNOFF PASS under ``darling_oxi-motion`` with ``--record`` and with
 ``--release``, at +0.615 ns setup at the slow corner, +0.037 ns hold at the
 fast corner and 62.8 mW, with the same latency and throughput as 1.0. The

@@ -7,55 +7,94 @@ a full SAD search, reads the white-light pixels at the best offset, maps the
 two log ratios through a calibration table, and sends a smoothed RGBA
 overlay out one pixel per cycle, exactly 24 line periods after the pixel
 came in. Revision 1.1 adds the `MOTION` register, which counts the blocks of
-each field that the motion threshold suppressed. It is hardened as one flat
+each field that the motion threshold suppressed, and revision 1.2 lays the
+same RTL out in a 9% smaller die. It is hardened as one flat
 IHP SG13G2 macro, `darling_oxi`, at 111 MHz, with 24 SAD lanes, about
 100,000 standard cells and twelve SRAMs.
 
-![Routed layout of release 1.1, run r10](runs/darling_oxi.png)
+![Routed layout of release 1.2, run r12](runs/darling_oxi_compact.png)
 
-Release 1.1 is signed off: run r10 built it from a clean checkout of commit
-7640375 with an empty build folder. It rebuilt release 1.0, whose final DEF
-is byte for byte that of run r08, applied the `MOTION` change as an ECO on
-that layout, and gave SIGNOFF PASS on the ECO's configuration with
-`--record` and again with `--release`. The project's own checks (scan
-shift through every chain, four-state reset, layout, clock tree and
-targets) passed on the ECO layout, and its hand-off views were built and
-read back. Release 1.0 stays as it was built and can be rebuilt alone.
-Every figure below names the run that made it.
+Release 1.2 is signed off: run r12 built it from a clean checkout of commit
+7df558c with an empty build folder. It is a new layout of release 1.1's
+RTL, unchanged in function, in a die of 3,072 x 2,048 um (6.29 mm2, under
+the 6.3 mm2 of its limits) against 3,222 x 2,148 um (6.92 mm2) for 1.0 and
+1.1. The run rebuilt releases 1.0 and 1.1, whose final DEFs are byte for
+byte those of runs r08 and r10, laid out the compact outline from synthesis
+to GDS, and gave SIGNOFF PASS on its configuration `darling_oxi_compact`
+with `--record` and again with `--release`. The project's own checks
+(floorplan and scan targets, scan shift through every chain, four-state
+reset, layout, clock tree and outline targets) passed on the compact layout,
+and its hand-off views were built and read back. Releases 1.0 and 1.1 stay
+as they were built and can be rebuilt alone. Every figure below names the
+run that made it.
 
 ## Status
 
 The following table gives each target of the specification against the
-measured result of release 1.1. Sign-off figures are from the whole
-sign-off run r10 of the configuration `darling_oxi-motion` (commit
-7640375), and the layout figures from the project's reports of the same
-layout. Release 1.0's figures are in its section below.
+measured result of release 1.2. Sign-off figures are from the whole
+sign-off run r12 of the configuration `darling_oxi_compact` (commit
+7df558c), and the layout figures from the project's reports of the same
+layout. The sections below give the figures of releases 1.1 and 1.0.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 111 MHz (9.009 ns), setup at the slow corner, 5% OCV, 270 ps | setup WNS +0.615 ns (func), +2.720 ns (shift) | sign-off, run r10 |
-| Hold | slow and fast corners, 50 ps | +0.037 ns at the fast corner, +0.253 ns at the slow corner | sign-off, run r10 |
-| Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run | sign-off bench, run r10 |
-| Overlay throughput | 960 beats in every line | 960 | sign-off bench, run r10 |
-| `MOTION` register | count of the blocks over the threshold, read after every field | every long run reads it after each field against the model, `+test=motion` across four fields with a mid-field threshold write, resets and reads across each update | `make eco-motion-bench-long`, CI at commit 7640375 |
-| ECO | cells added 250 at most, none moved, 420 nets rerouted at most; ports, pins, pin order, outline and placement frozen | 194 added, 0 moved, 0 resized, 352 nets rerouted, 0 frozen changes | sign-off, run r10 |
-| Die | 3:2, under 7 mm2, 6.886 to 6.955 mm2 at RTL freeze | 3,222 x 2,148 um, 6.921 mm2 | sign-off, run r10 |
-| Starting utilization | 56% of the core less the SRAMs | 56.3% (the 1.0 floorplan), held by the target report from 55.9 to 56.5% | floorplan stage, run r08 |
-| Size | about 100,000 cells | 99,876 cells synthesized from the patched RTL (1.0: 99,688) | sign-off, run r10 |
-| Clock tree | register spread within the tree stage's 0.25 ns | 0.249 ns slow, 0.153 ns fast, every new register inside the 1.0 spread | clock tree reports, run r10, sign-off parasitics without OCV |
-| Static IR drop | 3% per rail | 0.04% (0.51 mV), fed at every TopMetal1 strap pin | sign-off, run r10 |
-| Power | planned for 150 mW | 62.8 mW at the typical corner, workload run | sign-off, run r10 |
-| DRC, LVS | clean, no waiver | 0 DRC markers (density not checked), LVS clean | sign-off, run r10 |
-| Placement, grid, macros, routing, antenna | clean | passed, 0 router violations | sign-off, run r10 |
-| Layers | signals Metal1 to Metal5, TopMetal2 free | LEF identical to 1.0, nothing on TopMetal2 | views read back, run r10 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.5% lines, 97.7% branches; 29 of 30 and 19 of 20 caught, survivors listed in the specification | sign-off, run r10 |
-| Scan | 16 chains, no clock mixed | 15 on core_clk (1,251 to 1,274 flops), 1 on pclk (78), every chain shifts | scan check, run r10 |
-| Equivalence | netlists equal to the RTL | synthesized and ECO netlists proved equal to the patched RTL, the ECO netlist in functional mode; sign-off's own equivalence and RTL checks pass | equivalence check, run r09 and CI at commit 7640375; sign-off, run r10 |
+| Main clock | 111 MHz (9.009 ns), setup at the slow corner, 5% OCV, 270 ps | setup WNS +0.743 ns (func), +2.999 ns (shift) | sign-off, run r12 |
+| Hold | slow and fast corners, 50 ps | +0.046 ns at the fast corner, +0.190 ns at the slow corner | sign-off, run r12 |
+| Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run | sign-off bench, run r12 |
+| Overlay throughput | 960 beats in every line | 960 | sign-off bench, run r12 |
+| Function | release 1.1's, cycle for cycle | release 1.1's sources; final netlist proved equal to them | sign-off equiv and rtl, run r12; equivalence check, CI at commit 7df558c |
+| Die | 3:2, at most 6,300,000 um2 | 3,072 x 2,048 um, 6,291,456 um2 | sign-off goals, run r12 |
+| Starting utilization | from 1.1's 99,876 cells in the compact outline | 68.3% of the core less the SRAMs, held by the target report from 68.0 to 68.6% | floorplan stage, run r12 |
+| Pins | 1.1's edges and order | all 190 on their 1.1 edge in 1.1's order; east pins at 1.1's positions | sign-off frozen (pin order against 1.1's final DEF) and floorplan check, run r12 |
+| Size | about 100,000 cells | 99,876 cells synthesized, 116,836 placed | sign-off, run r12 |
+| Clock tree | register spread within 0.25 ns | 0.220 ns slow, 0.169 ns fast | clock tree reports, run r12, sign-off parasitics without OCV |
+| Window-to-lane network | routed, timed at the slow corner | longest routed network 1,867 um at +1.278 ns, least slack +0.742 ns | final window report, run r12 |
+| Static IR drop | 3% per rail | 0.06% (0.74 mV), fed at every TopMetal1 strap pin | sign-off, run r12 |
+| Power | planned for 150 mW | 62.5 mW at the typical corner, workload run | sign-off, run r12 |
+| DRC, LVS | clean, no waiver | 0 DRC markers (density not checked), LVS clean | sign-off, run r12 |
+| Placement, grid, macros, routing, antenna | clean | passed, 0 router violations | sign-off, run r12 |
+| Layers | signals Metal1 to Metal5, TopMetal2 free | nothing on TopMetal2 | views read back, run r12 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.5% lines, 97.7% branches; 29 of 30 and 19 of 20 caught, survivors listed in the specification | sign-off, run r12 |
+| Scan | 16 chains, no clock mixed | 15 on core_clk (1,250 to 1,262 flops), 1 on pclk (78), every chain shifts | scan check, run r12 |
 
 The design is flat, so the sign-off command's timing of the top is the flat
 timing. The static IR drop is the macro's own: it is fed at every TopMetal1
 strap pin, where the chip's TopMetal2 grid joins it, so the chip's own drop
 comes on top.
+
+## Release 1.2
+
+Release 1.2 is built from commit 7df558c, and the commits after it change
+only documents, run records, the recorded figures and one comment in
+`flow/compact/settings.tcl`. It lays out release
+1.1's RTL in the compact outline planned in `doc/compact.rst`, with the
+flow of 1.0 and the settings of `flow/compact`: G2 moved from the south
+strip to the north strip beside G0, SRAM halos of 10 um in place of 20 um,
+and the pins placed in 1.1's edge and order from a table of 1.1's final DEF
+(`flow/compact/pins_1_1.tsv`, written by `make compact-pin-table`). The
+plan was reviewed before the release layout, and its findings are in the
+design review (Revision 1.2 review). The trials that sized it are in record
+r11. Its figures come from run r12, which ran `make compact-signoff-record`,
+`signoff run signoff/darling_oxi_compact.toml --release` and `make
+compact-views` in a clean checkout. Every check passed and nothing is
+pending, so there is no `signoff/pending` file. The hand-off is rebuilt
+with `make compact-signoff` and then `make compact-views`, which writes the
+views to `build/compact/views`. The integration notes
+(`doc/integration.rst`) give the outline, the pin positions and what
+changes for the chip against 1.1.
+
+The following table gives the main figures against release 1.1.
+
+| Figure | Release 1.1 (r10) | Release 1.2 (r12) |
+|---|---|---|
+| Die area | 6,920,856 um2 | 6,291,456 um2 |
+| Utilization less SRAMs at floorplan | 56.3% | 68.3% |
+| Rows filled, final (centre) | 66.9% (68.8%) | 78.1% (82.7%) |
+| Global route over adjusted capacity | 8 tracks (1.0, r08) | 77 tracks, 57 in the north-east gap |
+| Setup, hold by sign-off | +0.615 ns, +0.037 ns | +0.743 ns, +0.046 ns |
+| Window network, longest net | 3,243 um at +0.849 ns | 1,867 um at +1.278 ns |
+| Hold buffers | 935 | 890 |
+| Power, IR drop | 62.8 mW, 0.04% | 62.5 mW, 0.06% |
 
 ## Release 1.1
 
@@ -77,7 +116,11 @@ so there is no `signoff/pending` file. The
 hand-off is rebuilt with `make eco-motion-signoff` and then `make
 eco-motion-views`, which writes the views to `build/eco_motion/views`. The
 integration notes (`doc/integration.rst`) give the register, the chains and
-the views of 1.1.
+the views of 1.1. Its main figures are setup +0.615 ns at the slow corner,
+hold +0.037 ns at the fast corner, power 62.8 mW, static IR drop 0.04%,
+register spread 0.249 ns at the slow corner and 0.153 ns at the fast
+corner, 98.5% line and 97.7% branch coverage, and 29 of 30 and 19 of 20
+mutants caught.
 
 ## Release 1.0
 
@@ -105,8 +148,12 @@ the hand-off are known.
 | Parasitics | the kit has nominal extraction rules only, and sign-off takes minimum and maximum RC as 0.88 and 1.12 times their capacitance |
 | Four-state reset check | on the final netlist, `scan_out` is left unchecked, because the last flop of a chain can be a data register without a reset. An inner register without a reset that loads a known value at the first clock edge inside the reset passes, because only the outputs are checked |
 | Flow's own extraction | it reads setup about 0.17 ns better than sign-off's parasitics; the run table gives both |
-| Clock tree | the 0.25 ns spread is met by 1 ps at the slow corner in 1.1 (3 ps in 1.0). The balanced tree took back skew that the window network had used, and setup fell from +1.038 to +0.617 ns in run r07 |
-| Hold margin | 37 ps at the fast corner in 1.1, 14 ps less than in 1.0, on a 1.0 scan path whose capture leaf took two new flops (run r10) |
+| Clock tree | the 0.25 ns spread is met by 1 ps at the slow corner in 1.1 (3 ps in 1.0) and by 30 ps in 1.2. The balanced tree took back skew that the window network had used, and setup fell from +1.038 to +0.617 ns in run r07. In 1.2 the spread moved from 0.269 to 0.220 ns with a small change of placement (record r11); the hold ECO's clock leaf step guards it, but has acted only on a trial layout, not on the release |
+| Hold margin | 37 ps at the fast corner in 1.1, 14 ps less than in 1.0, on a 1.0 scan path whose capture leaf took two new flops (run r10); 46 ps in 1.2 |
+| Density of 1.2 | the final rows are 78.1% full and the centre 82.7%, the north-east 84.1% and the south-west 80.6%, over the 82% that the floorplan check holds placed regions to. The check passes on the placed layout (80.3% at most) and reports the final one (design review, C1) |
+| Global routing of 1.2 | 77 tracks over the adjusted capacity on 66 gcell edges (1.0: 8), 57 of them in the 88 um gap between the north strip and the east pair. Every edge keeps free tracks, and detailed routing ends without a marker (design review, C3) |
+| SRAM read-data flops | the placer does not keep them at the SRAM pins, as the specification (Memories and access frames) plans: in 1.2 the line store's lie up to 437 um away, and few of the turned SRAMs' lie in their channels, in 1.0 and 1.1 too. Every read path meets setup at sign-off with at least 0.74 ns (design review, C4 and C5) |
+| Pins of 1.2 | the 36 video pins lie in the 39 um gap between the line store and the west pair at a pitch of 0.84 um at least, and the north pins are scaled into 679 um; their positions are in the integration notes |
 | `MOTION` count | the count of a field with an input error other than `SHORT_FIELD` is not specified beyond 0 to 8,160. The short runs never reach an update, so the count is checked only by the long runs, which are outside the sign-off bench's 40 s. The exact update edge and the exact edge at which a `THRESHOLD` write takes effect are bracketed by reads, not probed |
 | ECO | the macro has no spare cells, so a later change cannot be metal-only. Equivalence of the ECO netlist is proved in functional mode, and its scan paths rest on the scan shift check |
 | Hand-off timing read back | it runs in OpenSTA, since the router's timer read 68 ps apart from sign-off on the same views (tools/README.rst) |
@@ -126,7 +173,15 @@ final netlists of both revisions with their RTL. `make signoff` rebuilds
 the 1.0 layout, runs the whole sign-off and then the project's own checks,
 and `make views` and `make views-check` write and read back its hand-off
 views. `make eco-motion-signoff`, `make eco-motion-views` and the other
-`eco-motion` targets in `eco/motion/eco.mk` do the same for release 1.1.
+`eco-motion` targets in `eco/motion/eco.mk` do the same for release 1.1, and
+`make compact-signoff`, `make compact-views` and the other `compact`
+targets in `flow/compact/compact.mk` for release 1.2. CI also builds the
+compact layout through detailed routing with its early sign-off checks,
+floorplan check, layout check, equivalence of its final netlist with its
+RTL, and the pin table against 1.1's final DEF (21 minutes 40 seconds at
+commit 7df558c). The compact configuration's bench runs in CI without
+coverage and mutants, because its sources and testbench are release 1.1's,
+whose coverage and mutant runs in the same CI stand for them.
 
 The repository needs the installed `signoff` command, which is the
 project's sign-off, the tools listed in `tools/README.rst`, OpenROAD,
@@ -142,9 +197,9 @@ in), Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `model/` | bit-exact reference model |
 | `eco/motion/` | the patch, scripts and make targets of the revision 1.1 ECO |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | layout stages from floorplan to GDS |
+| `flow/` | layout stages from floorplan to GDS; `flow/compact/` holds the settings, SRAM and pin placement and make targets of revision 1.2 |
 | `scripts/` | floorplan, scan and target checks |
-| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
-| `doc/` | specification, interface, design review, ECO plan, integration notes |
-| `runs/` | run table, run records and the layout picture |
+| `signoff/` | sign-off configurations of the three revisions and their locked limits |
+| `doc/` | specification, interface, design review, ECO plan, compact outline plan, integration notes |
+| `runs/` | run table, run records and the layout pictures of 1.1 and 1.2 |
 | `tools/` | tool-specific scripts and command lines |
