@@ -66,9 +66,9 @@ comes on top.
 
 Release 1.2 is built from commit 7df558c, and the commits after it change
 only documents, run records, the recorded figures and one comment in
-`flow/compact/settings.tcl`. It lays out release
-1.1's RTL in the compact outline planned in `doc/compact.rst`, with the
-flow of 1.0 and the settings of `flow/compact`: G2 moved from the south
+`flow/compact/settings.tcl`. It lays out release 1.1's RTL in the compact
+outline planned in `doc/compact.rst`, with the flow of 1.0 and the
+settings of `flow/compact`: G2 moved from the south
 strip to the north strip beside G0, SRAM halos of 10 um in place of 20 um,
 and the pins placed in 1.1's edge and order from a table of 1.1's final DEF
 (`flow/compact/pins_1_1.tsv`, written by `make compact-pin-table`). The
@@ -77,7 +77,10 @@ design review (Revision 1.2 review). The trials that sized it are in record
 r11. Its figures come from run r12, which ran `make compact-signoff-record`,
 `signoff run signoff/darling_oxi_compact.toml --release` and `make
 compact-views` in a clean checkout. Every check passed and nothing is
-pending, so there is no `signoff/pending` file. The hand-off is rebuilt
+pending, so there is no `signoff/pending` file. The review's findings that
+stay open (density over the placed-region bar, global routing over the
+adjusted capacity, read-data flops away from the SRAM pins) are listed
+under Limitations. The hand-off is rebuilt
 with `make compact-signoff` and then `make compact-views`, which writes the
 views to `build/compact/views`. The integration notes
 (`doc/integration.rst`) give the outline, the pin positions and what
