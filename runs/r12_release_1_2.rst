@@ -158,7 +158,9 @@ CI
 ==
 
 ``.ci/run`` passed in a fresh clone of commit 7df558c with an empty HOME
-in 21 minutes 40 seconds, while the record run's sign-off ran beside it.
+in 21 minutes 40 seconds, while the record run's sign-off ran beside it,
+and again at commit 15f6a0b, which adds only documents and a comment, in
+20 minutes 19 seconds on an idle machine.
 It now builds the compact layout through detailed routing with its early
 sign-off checks, floorplan check, layout check, equivalence of its final
 netlist and the pin table against 1.1's final DEF. The compact

@@ -181,8 +181,8 @@ views. `make eco-motion-signoff`, `make eco-motion-views` and the other
 targets in `flow/compact/compact.mk` for release 1.2. CI also builds the
 compact layout through detailed routing with its early sign-off checks,
 floorplan check, layout check, equivalence of its final netlist with its
-RTL, and the pin table against 1.1's final DEF (21 minutes 40 seconds at
-commit 7df558c). The compact configuration's bench runs in CI without
+RTL, and the pin table against 1.1's final DEF (20 minutes 19 seconds at
+commit 15f6a0b). The compact configuration's bench runs in CI without
 coverage and mutants, because its sources and testbench are release 1.1's,
 whose coverage and mutant runs in the same CI stand for them.
 
