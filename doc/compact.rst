@@ -114,7 +114,7 @@ Core         2,724,556    2,064,294    75.8%     2,127,881    78.1%
 
 The centre rises from 66.8% in 1.0 to 80.3% after placement, because the
 window and the lanes cannot leave it. The placer finds 0.8085 the least
-feasible density (cell area over free area, GPL-1004), so the floorplan
+feasible density (cell area over free area, in its log), so the floorplan
 check holds each placed region to 82%. The clock tree and the repairs then
 add 3 to 4 points, and the final regions stand over that bar, which the
 floorplan check reports without failing the layout. The pair channels stay

@@ -19,8 +19,8 @@ scripts that commits f5af7a8 to 85d97c6 then landed. Trial c07 is the
 layout of those commits, which run r12 rebuilt from a clean checkout.
 
 The following table gives the trials. Overflow counts the gcell edges and
-the tracks by which the first global route exceeded the adjusted capacity
-(GRT-9010). Every such edge still had free tracks. Release 1.0 read 8 edges
+the tracks by which the first global route exceeded the adjusted capacity,
+as the router's log gives them. Every such edge still had free tracks. Release 1.0 read 8 edges
 and 8 tracks.
 
 ===== ================================================== ============ ============== ========== ========
