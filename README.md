@@ -101,8 +101,11 @@ The following table gives the main figures against release 1.1.
 
 ## Release 1.1
 
-Release 1.1 is built from commit 7640375, and the commits after it change
-only documents, run records and the recorded figures. It adds the read-only
+Release 1.1 is built from commit 7640375. The commits after it change
+documents, run records and recorded figures, and for revision 1.2 the flow
+scripts, in ways that leave the 1.0 and 1.1 layouts as they were: run r12
+rebuilt both from commit 7df558c with final DEFs byte for byte those of
+runs r08 and r10. It adds the read-only
 `MOTION` register at 0x008 (interface specification, Motion count) as an
 ECO on the released 1.0 layout, planned in `doc/eco_motion.rst`. The 1.0
 RTL and scripts are unchanged, and the change is the patch
@@ -127,7 +130,8 @@ mutants caught.
 
 ## Release 1.0
 
-Release 1.0 is built from commit e5cc032 and was signed off on run r08. It
+Release 1.0 is built from commit e5cc032 and was signed off on run r08.
+Run r12 rebuilt it from commit 7df558c with the same final DEF. It
 is rebuilt with `make signoff` and then `make views`, which writes GDS,
 LEF, Liberty at the slow and fast corners, the final netlist, SPEF of each
 corner and the SDC of each mode to `build/darling_oxi/views`. A clean
