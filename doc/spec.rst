@@ -345,7 +345,10 @@ Outline and regions
 -------------------
 
 The die is a 3:2 rectangle sized in `Area and outline`_, and the core lies
-20 um inside each edge. The SRAMs stand along the die edges, so the middle
+20 um inside each edge. This section gives the floorplan of releases 1.0
+and 1.1. Release 1.2 lays the same RTL out in a die of 3,072 x 2,048 um
+with G2 in the north strip and 10 um halos, as its own plan gives
+(Darling-OXI revision 1.2 compact outline, SRAM arrangement). The SRAMs stand along the die edges, so the middle
 of the core holds the search logic and no signal needs to cross an SRAM
 from north to south. The following table gives the regions.
 The SRAM regions fix the macros, and the other regions guide placement.
