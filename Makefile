@@ -16,6 +16,7 @@ include tests/scan/scan.mk
 include tests/reset/reset.mk
 include eco/motion/eco.mk
 include flow/compact/compact.mk
+include grade/grade.mk
 
 # ----------------------------------------------------------------------------
 # Testbench and sign-off groups
@@ -27,14 +28,17 @@ help:
 	@echo "targets: test bench bench-quick bench-long unit synth floorplan place cts route eco finish views views-check picture early signoff signoff-record own-checks scan-check reset-check layout-check equivalence"
 	@echo "revision 1.1: eco-motion eco-motion-signoff eco-motion-signoff-record eco-motion-views eco-motion-ci"
 	@echo "revision 1.2: compact compact-signoff compact-signoff-record compact-views compact-picture compact-ci compact-pin-table"
+	@echo "125 MHz grade: cases cases-check bench-grade grade-bench grade-bench-long grade-ci grade-timing"
 
 # What CI runs; see .ci/run. The sign-off checks of the RTL and the
 # full-field testbench runs go beside the flow, and equivalence waits for
 # the final netlist. Revision 1.1 adds its bench, its full-field runs, the
 # ECO on the flow's database and the ECO netlist's equivalence. Revision 1.2
 # adds the compact layout through detailed routing with its checks and
-# equivalence.
-test: bench bench-long unit early floorplan-check layout-check equivalence-ci eco-motion-ci compact-ci
+# equivalence. The bench runs again at the 125 MHz grade's period on both
+# releases' sources, and the committed case sets are made again.
+test: bench bench-long unit early floorplan-check layout-check equivalence-ci eco-motion-ci compact-ci \
+      grade-ci cases-check
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench

@@ -95,6 +95,7 @@ module darling_oxi_tb;
   logic [31:0] expected    [EXPECTED_WORDS];
   logic [31:0] table_words [TABLE_WORDS];
   logic [31:0] scene_words [ZONES];
+  logic [31:0] case_period [1];
 
   function automatic void fail(input string message);
     errors++;
@@ -166,14 +167,26 @@ module darling_oxi_tb;
   int          segment_data  [4096];
 
   initial begin : load
+    string root;
     string folder;
     int    word;
     int    kind;
     int    stream;
+    real   run_period_ns;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
-    folder = {"tests/cases/", test_name, "/"};
+    if (!$value$plusargs("cases=%s", root))
+      root = "tests/cases/";
+    if (root.len() > 0 && root[root.len() - 1] != "/")
+      root = {root, "/"};
+    folder = {root, test_name, "/"};
+
+    // A case set places its APB programme for one core period
+    if (!$value$plusargs("period_ns=%f", run_period_ns))
+      run_period_ns = 9.009;
+    case_period[0] = 32'hFFFF_FFFF;
+    $readmemh({root, "period.hex"}, case_period);
     foreach (stimulus[i])
       stimulus[i] = 32'hFFFF_FFFF;
     foreach (expected[i])
@@ -236,6 +249,15 @@ module darling_oxi_tb;
         $display("BENCH FAIL case files for '%s' are missing or unreadable", test_name);
         $finish;
       end
+    else if (case_period[0] === 32'hFFFF_FFFF || $isunknown(case_period[0])) begin
+      $display("BENCH FAIL case set %s states no core period", root);
+      $finish;
+    end
+    else if (int'(case_period[0]) != int'(run_period_ns * 1000.0)) begin
+      $display("BENCH FAIL case set %s is made for a core period of %0d ps, and this run's is %0d ps",
+               root, case_period[0], int'(run_period_ns * 1000.0));
+      $finish;
+    end
     if (test_name == "apb")
       run_end = 32'hFFFF_FFFF;
     loaded = 1'b1;
@@ -429,6 +451,10 @@ module darling_oxi_tb;
   // APB master
   // ==========================================================================
 
+  // Access phase lengths of the accesses that completed without an error,
+  // which the handshake's synchronizers set
+  int access_phases [21] = '{default: 0};
+
   task automatic apb_access(input bit aligned, input bit write, input logic [11:0] address,
                             input logic [31:0] write_data, output logic [31:0] read_data,
                             output bit error, output int waited, output bit completed);
@@ -462,6 +488,8 @@ module darling_oxi_tb;
     end
     read_data   = apb_prdata;
     error       = apb_pslverr === 1'b1;
+    if (completed && !error)
+      access_phases[waited]++;
     apb_psel    <= 1'b0;
     apb_penable <= 1'b0;
     apb_pwrite  <= 1'b0;
@@ -931,6 +959,10 @@ module darling_oxi_tb;
     if (test_name != "apb" && beats_checked == 0 && segment_count > 0)
       fail("no overlay beat was checked");
     $display("%0d overlay beats checked, %0d mismatches", beats_checked, errors);
+    foreach (access_phases[i])
+      if (access_phases[i] > 0)
+        $display("%0d APB accesses completed with an access phase of %0d pclk cycles",
+                 access_phases[i], i);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -6,6 +6,11 @@
 BENCH_BUILD ?= build/bench
 BENCH_JOBS  ?= 2
 PERIOD_NS   ?= 9.009
+BENCH_CASES ?= tests/cases
+
+# The speed grade's core_clk period and its case set
+GRADE_PERIOD_NS := 8.0
+GRADE_CASES     := tests/cases_8ns
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -24,7 +29,7 @@ KIT_MODELS  := tb/kit_cell_models.sv \
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vdarling_oxi_tb
 
-.PHONY: cases cases-long bench-build bench-quick bench-long
+.PHONY: cases cases-check bench-build bench-quick bench-long bench-grade
 
 # ----------------------------------------------------------------------------
 # Cases from the reference model
@@ -32,6 +37,20 @@ BENCH_BINARY := $(BENCH_BUILD)/obj/Vdarling_oxi_tb
 
 cases:
 	python3 tests/gen_cases.py --long
+	python3 tests/gen_cases.py --long --period $(GRADE_PERIOD_NS)
+
+# Both committed sets against the generator, run in a copy
+CASES_CHECK := build/cases_check
+
+cases-check:
+	rm -rf $(CASES_CHECK)
+	mkdir -p $(CASES_CHECK)/tests
+	cp -r model $(CASES_CHECK)/
+	cp tests/gen_cases.py $(CASES_CHECK)/tests/
+	cd $(CASES_CHECK) && python3 tests/gen_cases.py --long > gen.log
+	cd $(CASES_CHECK) && python3 tests/gen_cases.py --long --period $(GRADE_PERIOD_NS) > gen_grade.log
+	diff -r tests/cases $(CASES_CHECK)/tests/cases
+	diff -r $(GRADE_CASES) $(CASES_CHECK)/$(GRADE_CASES)
 
 # ----------------------------------------------------------------------------
 # Simulator build
@@ -52,8 +71,15 @@ bench-build: $(BENCH_BINARY)
 
 bench-quick: $(BENCH_BINARY)
 	python3 tests/run_bench.py --binary $(BENCH_BINARY) --logs $(BENCH_BUILD)/logs \
-	  --period $(PERIOD_NS)
+	  --period $(PERIOD_NS) --cases $(BENCH_CASES)
 
 bench-long: $(BENCH_BINARY)
 	python3 tests/run_bench.py --binary $(BENCH_BINARY) --logs $(BENCH_BUILD)/logs \
-	  --period $(PERIOD_NS) --long
+	  --period $(PERIOD_NS) --cases $(BENCH_CASES) --long
+
+# Every run at the speed grade's period, full-field runs included
+bench-grade: $(BENCH_BINARY)
+	python3 tests/run_bench.py --binary $(BENCH_BINARY) --logs $(BENCH_BUILD)/logs_grade \
+	  --period $(GRADE_PERIOD_NS) --cases $(GRADE_CASES)
+	python3 tests/run_bench.py --binary $(BENCH_BINARY) --logs $(BENCH_BUILD)/logs_grade \
+	  --period $(GRADE_PERIOD_NS) --cases $(GRADE_CASES) --long

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--binary", required=True)
     parser.add_argument("--logs", required=True)
     parser.add_argument("--period", default="9.009")
+    parser.add_argument("--cases", help="case set folder, if not tests/cases")
     parser.add_argument("--long", action="store_true", help="the full-field runs")
     parser.add_argument("--only", nargs="*", help="run names")
     args = parser.parse_args()
@@ -37,7 +38,8 @@ def main():
         if args.only and not any(n in name for n in args.only):
             continue
         ran += 1
-        command = [os.path.abspath(args.binary)] + plusargs.split() + [f"+period_ns={args.period}"]
+        cases = [f"+cases={args.cases}"] if args.cases else []
+        command = [os.path.abspath(args.binary)] + plusargs.split() + cases + [f"+period_ns={args.period}"]
         began = time.time()
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
         seconds = time.time() - began

@@ -277,7 +277,7 @@ index 710de23..45b3d89 100644
    // Output stages
    // --------------------------------------------------------------------------
 diff --git a/tb/darling_oxi_tb.sv b/tb/darling_oxi_tb.sv
-index 4431571..da3420a 100644
+index 4f43588..912882e 100644
 --- a/tb/darling_oxi_tb.sv
 +++ b/tb/darling_oxi_tb.sv
 @@ -86,6 +86,7 @@ module darling_oxi_tb;
@@ -288,7 +288,7 @@ index 4431571..da3420a 100644
    bit          apb_reset_low  = 1'b0;
    realtime     apb_released_at = 0.0;
    int          errors         = 0;
-@@ -153,6 +154,7 @@ module darling_oxi_tb;
+@@ -154,6 +155,7 @@ module darling_oxi_tb;
    int          control_flags [256];
    logic [31:0] control_word2 [256];
    logic [31:0] control_word3 [256];
@@ -296,28 +296,7 @@ index 4431571..da3420a 100644
  
    int unsigned run_end      = 0;
    int unsigned check_start  = 0;
-@@ -166,6 +168,7 @@ module darling_oxi_tb;
-   int          segment_data  [4096];
- 
-   initial begin : load
-+    string root;
-     string folder;
-     int    word;
-     int    kind;
-@@ -173,7 +176,11 @@ module darling_oxi_tb;
- 
-     if (!$value$plusargs("test=%s", test_name))
-       test_name = "";
--    folder = {"tests/cases/", test_name, "/"};
-+    if (!$value$plusargs("cases=%s", root))
-+      root = "tests/cases/";
-+    if (root.len() > 0 && root[root.len() - 1] != "/")
-+      root = {root, "/"};
-+    folder = {root, test_name, "/"};
-     foreach (stimulus[i])
-       stimulus[i] = 32'hFFFF_FFFF;
-     foreach (expected[i])
-@@ -207,6 +214,7 @@ module darling_oxi_tb;
+@@ -220,6 +222,7 @@ module darling_oxi_tb;
          control_flags[control_count] = int'(stimulus[word + 1][27:24]);
          control_word2[control_count] = stimulus[word + 2];
          control_word3[control_count] = stimulus[word + 3];
@@ -325,9 +304,9 @@ index 4431571..da3420a 100644
          control_count++;
          if (kind == KIND_END) begin
            run_end     = stimulus[word];
-@@ -429,6 +437,10 @@ module darling_oxi_tb;
-   // APB master
-   // ==========================================================================
+@@ -455,6 +458,10 @@ module darling_oxi_tb;
+   // which the handshake's synchronizers set
+   int access_phases [21] = '{default: 0};
  
 +  // Core cycle counts at the setup edge and at the last edge of an access
 +  int unsigned access_setup_cycle = 0;
@@ -336,7 +315,7 @@ index 4431571..da3420a 100644
    task automatic apb_access(input bit aligned, input bit write, input logic [11:0] address,
                              input logic [31:0] write_data, output logic [31:0] read_data,
                              output bit error, output int waited, output bit completed);
-@@ -443,6 +455,7 @@ module darling_oxi_tb;
+@@ -469,6 +476,7 @@ module darling_oxi_tb;
      apb_paddr   <= address;
      apb_pwdata  <= write_data;
      @(posedge pclk);
@@ -344,15 +323,15 @@ index 4431571..da3420a 100644
      apb_penable <= 1'b1;
  
      // Master and slave share presetn, so the master drops the transfer too
-@@ -460,6 +473,7 @@ module darling_oxi_tb;
+@@ -486,6 +494,7 @@ module darling_oxi_tb;
        if (waited >= 20)
          break;
      end
 +    access_end_cycle = cycle;
      read_data   = apb_prdata;
      error       = apb_pslverr === 1'b1;
-     apb_psel    <= 1'b0;
-@@ -523,6 +537,7 @@ module darling_oxi_tb;
+     if (completed && !error)
+@@ -551,6 +560,7 @@ module darling_oxi_tb;
  
    task automatic program_tables();
      apb_write(ADDRESS_THRESHOLD, table_words[320]);
@@ -360,7 +339,7 @@ index 4431571..da3420a 100644
      for (int i = 0; i < 256; i++)
        apb_write(cal_address(i), table_words[i]);
      for (int k = 0; k < 64; k++)
-@@ -541,9 +556,83 @@ module darling_oxi_tb;
+@@ -569,9 +579,83 @@ module darling_oxi_tb;
    endtask
  
    function automatic logic [31:0] threshold_now();
@@ -445,7 +424,7 @@ index 4431571..da3420a 100644
    // Core reset: asserted 2 ns after edge A - 1, released at edge R - 1
    task automatic core_reset_sequence(input int index);
      int unsigned release_cycle;
-@@ -554,6 +643,7 @@ module darling_oxi_tb;
+@@ -582,6 +666,7 @@ module darling_oxi_tb;
      int unsigned first_edge;
      realtime     asserted_at;
      bit          both;
@@ -453,7 +432,7 @@ index 4431571..da3420a 100644
  
      release_cycle = control_word3[index];
      if (control_cycle[index] != 0) begin
-@@ -569,22 +659,23 @@ module darling_oxi_tb;
+@@ -597,22 +682,23 @@ module darling_oxi_tb;
      // The first access fails, one five pclk cycles later succeeds. With
      // both resets the APB reset's rule also applies, so either outcome is
      // taken, but a completed read must return the cleared register.
@@ -484,7 +463,7 @@ index 4431571..da3420a 100644
      end
    endtask
  
-@@ -623,7 +714,7 @@ module darling_oxi_tb;
+@@ -651,7 +737,7 @@ module darling_oxi_tb;
      apb_released_at = $realtime;
  
      // An access in the first cycle is taken, and the tables are intact
@@ -493,7 +472,7 @@ index 4431571..da3420a 100644
        apb_access(1'b1, 1'b0, ADDRESS_THRESHOLD, '0, data, error, waited, completed);
        if (!completed || error || waited > 15 || data !== threshold_now())
          fail($sformatf("access right after the APB reset: completed %b PSLVERR %b data %h",
-@@ -666,6 +757,18 @@ module darling_oxi_tb;
+@@ -694,6 +780,18 @@ module darling_oxi_tb;
            wait_cycle(control_cycle[i]);
            check_status(index);
          end
@@ -512,7 +491,7 @@ index 4431571..da3420a 100644
          KIND_END: begin
            if (test_name == "apb") begin
              wait_cycle(control_cycle[i]);
-@@ -695,7 +798,7 @@ module darling_oxi_tb;
+@@ -723,7 +821,7 @@ module darling_oxi_tb;
      bit          error;
      int          waited;
      bit          completed;
@@ -521,7 +500,7 @@ index 4431571..da3420a 100644
  
      apb_expect(ADDRESS_STATUS, 32'd0);
      apb_write(ADDRESS_THRESHOLD, 32'hFFFF_FFFF);
-@@ -718,6 +821,12 @@ module darling_oxi_tb;
+@@ -746,6 +844,12 @@ module darling_oxi_tb;
          fail($sformatf("read outside the map at %h: completed %b PSLVERR %b data %h",
                         outside[i], completed, error, data));
      end
@@ -534,7 +513,7 @@ index 4431571..da3420a 100644
      apb_expect(ADDRESS_THRESHOLD, MASK_THRESHOLD);
      apb_expect(cal_address(37), MASK_CAL);
      apb_expect(map_address(41), MASK_MAP);
-@@ -898,7 +1007,7 @@ module darling_oxi_tb;
+@@ -926,7 +1030,7 @@ module darling_oxi_tb;
          fail("APB outputs are not low during the APB reset in scan mode");
      end
      presetn <= 1'b1;
@@ -585,10 +564,10 @@ index 8cfe39a..ced599a 100644
    localparam int SEGMENT_COLOUR  = 1;
    localparam int SEGMENT_DIGEST  = 2;
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 7b32f4b..20cb2b3 100644
+index f6f51c5..d0738e0 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -30,11 +30,18 @@ KIND_CORE_RESET = 3
+@@ -34,11 +34,18 @@ KIND_CORE_RESET = 3
  KIND_APB_RESET  = 4
  KIND_PROGRAM    = 5
  KIND_STATUS     = 6
@@ -610,18 +589,30 @@ index 7b32f4b..20cb2b3 100644
  
  SEGMENT_COLOUR = 1
  SEGMENT_DIGEST = 2
-@@ -49,6 +56,10 @@ APB_PERIOD_PS      = 20000
- # Longest table load: 321 writes and 4 reads of at most 17 pclk cycles each
- PROGRAM_CYCLES = (325 * 17 * APB_PERIOD_PS) // CORE_PERIOD_PS + 100
+@@ -51,16 +58,21 @@ APB_PERIOD_PS      = 20000
  
-+# One access of at most 17 pclk cycles and the idle cycle after it
-+ACCESS_CYCLES = (18 * APB_PERIOD_PS) // CORE_PERIOD_PS + 1
-+SWEEP_READS   = 12
+ 
+ def set_core_period(period_ns):
+-    global CORE_PERIOD_PS, CORE_FIRST_EDGE_PS, PROGRAM_CYCLES
++    global CORE_PERIOD_PS, CORE_FIRST_EDGE_PS, PROGRAM_CYCLES, ACCESS_CYCLES
+     CORE_PERIOD_PS     = round(period_ns * 1000)
+     CORE_FIRST_EDGE_PS = (CORE_PERIOD_PS + 1) // 2
+ 
+     # Longest table load: 321 writes and 4 reads of at most 17 pclk cycles each
+     PROGRAM_CYCLES = (325 * 17 * APB_PERIOD_PS) // CORE_PERIOD_PS + 100
+ 
++    # One access of at most 17 pclk cycles and the idle cycle after it
++    ACCESS_CYCLES = (18 * APB_PERIOD_PS) // CORE_PERIOD_PS + 1
++
+ 
+ set_core_period(REFERENCE_PERIOD_NS)
+ 
++SWEEP_READS = 12
 +
  T, F, P, D, S = (model.ZONE_TEXTURE, model.ZONE_FLAT, model.ZONE_PERIODIC,
                   model.ZONE_DARK, model.ZONE_SWEEP)
  ZONES = [T, S, P, P, S, F, F, T, D, D, D, S, P, T, S,
-@@ -82,6 +93,8 @@ class Run:
+@@ -94,6 +106,8 @@ class Run:
          self.figures = False
          self.digest_rows = None
          self.threshold_field = None
@@ -630,7 +621,7 @@ index 7b32f4b..20cb2b3 100644
  
      def initial(self, core_release, apb_release_edge, probe=False):
          """Both resets are asserted before the first edge of either clock."""
-@@ -99,10 +112,10 @@ class Run:
+@@ -111,10 +125,10 @@ class Run:
              kept.append(line)
          self.lines = kept
  
@@ -644,7 +635,7 @@ index 7b32f4b..20cb2b3 100644
  
      def apb_reset(self, assert_edge, release_edge, probe=False):
          after = (apb_edge_ps(assert_edge) - CORE_FIRST_EDGE_PS) // CORE_PERIOD_PS - 2
-@@ -120,6 +133,25 @@ class Run:
+@@ -132,6 +146,25 @@ class Run:
      def status(self, cycle, clear=0):
          self.controls.append([cycle, KIND_STATUS, 0, clear, None])
  
@@ -670,7 +661,7 @@ index 7b32f4b..20cb2b3 100644
      def field(self, start, seed, lines, skew=0, drop_nb=(), drop_wl=(),
                nb_first=True, wl_first=True, nb_change=None, wl_change=None):
          nb_change = nb_change or {}
-@@ -139,7 +171,8 @@ class Run:
+@@ -151,7 +184,8 @@ class Run:
                  self.lines.append(line)
  
      def finish(self, end):
@@ -680,7 +671,7 @@ index 7b32f4b..20cb2b3 100644
          self.lines = [line for line in self.lines if line.start < self.end]
  
  # ----------------------------------------------------------------------------
-@@ -170,6 +203,18 @@ def pick_threshold(result, block_rows):
+@@ -182,6 +216,18 @@ def pick_threshold(result, block_rows):
              return int(value)
      return int(middle[0])
  
@@ -699,7 +690,7 @@ index 7b32f4b..20cb2b3 100644
  # ----------------------------------------------------------------------------
  # Scenarios
  # ----------------------------------------------------------------------------
-@@ -192,6 +237,7 @@ def run_workload():
+@@ -204,6 +250,7 @@ def run_workload():
      run.field(start, 11, 80, skew=-64)
      run.threshold_field = (11, 48)
      run.status(start + LINE_CYCLES * 12 + 800)
@@ -707,7 +698,7 @@ index 7b32f4b..20cb2b3 100644
      run.status(start + LINE_CYCLES * 70 + 800)
      run.finish(output_end(start, 47))
      return run
-@@ -236,6 +282,7 @@ def run_drops():
+@@ -248,6 +295,7 @@ def run_drops():
      run.field(first, 31, 40, skew=31, drop_wl={24})
      run.threshold_field = (31, 4)
      run.status(first + LINE_CYCLES * 25 + 800)
@@ -715,7 +706,7 @@ index 7b32f4b..20cb2b3 100644
  
      # Core reset in the middle of overlay row 3, with a start at the first edge
      cut = first + LATENCY + LINE_CYCLES * 3 + 500
-@@ -243,6 +290,7 @@ def run_drops():
+@@ -255,6 +303,7 @@ def run_drops():
      run.truncate(cut)
      run.core_reset(cut, release, probe=True)
      run.status(release + 300)
@@ -723,7 +714,7 @@ index 7b32f4b..20cb2b3 100644
      run.field(release, 32, 2)
      second = release + 2 * LINE_CYCLES + 77
      run.program(second - 1000)
-@@ -270,6 +318,7 @@ def run_short_field():
+@@ -282,6 +331,7 @@ def run_short_field():
              line.seed, line.row = 41, line.row + early
      run.threshold_field = (41, 6)
      run.status(start + LINE_CYCLES * (early + 1) + 800, clear=model.SHORT_FIELD)
@@ -731,7 +722,7 @@ index 7b32f4b..20cb2b3 100644
      run.status(start + LINE_CYCLES * (early + 3) + 800)
      run.finish(output_end(start, 5))
      return run
-@@ -281,19 +330,21 @@ def run_resets():
+@@ -293,19 +343,21 @@ def run_resets():
      run.initial(23, 10, probe=True)
      run.field(23, 51, 4)
  
@@ -757,7 +748,7 @@ index 7b32f4b..20cb2b3 100644
      run.status(start + LATENCY + LINE_CYCLES * 2 + 1000)
  
      # Both resets together during overlay row 3
-@@ -341,9 +392,13 @@ def run_field_change():
+@@ -353,9 +405,13 @@ def run_field_change():
      run.field(second, 62, HEIGHT, skew=64)
      run.field(third, 63, 30, skew=alternating_skew)
      run.threshold_field = (61, 8)
@@ -771,7 +762,7 @@ index 7b32f4b..20cb2b3 100644
      run.digest_rows = lambda y: 8 <= y < HEIGHT - 4
      run.finish(output_end(third, 3))
      return run
-@@ -361,8 +416,11 @@ def run_shortest_field():
+@@ -373,8 +429,11 @@ def run_shortest_field():
      run.field(second, 72, HEIGHT, skew=-64)
      run.field(third, 73, 30, drop_wl=set(range(30)))
      run.threshold_field = (71, 8)
@@ -783,7 +774,7 @@ index 7b32f4b..20cb2b3 100644
      run.digest_rows = lambda y: 8 <= y < HEIGHT - 4
      run.finish(output_end(second, 539) + 10)
      return run
-@@ -378,8 +436,10 @@ def run_long_field():
+@@ -390,8 +449,10 @@ def run_long_field():
      run.field(first, 91, HEIGHT)
      run.field(second, 92, 30, skew=-64)
      run.threshold_field = (91, 8)
@@ -794,7 +785,7 @@ index 7b32f4b..20cb2b3 100644
      run.digest_rows = lambda y: 8 <= y < HEIGHT - 4
      run.finish(output_end(second, 3))
      return run
-@@ -397,7 +457,12 @@ def run_unclean_start():
+@@ -409,7 +470,12 @@ def run_unclean_start():
      run.field(second, 82, HEIGHT, skew=65)
      run.field(third, 83, 30, skew=-64)
      run.threshold_field = (81, 8)
@@ -807,7 +798,7 @@ index 7b32f4b..20cb2b3 100644
      run.status(third + LINE_CYCLES * 3, clear=model.WL_WINDOW)
      run.status(third + LINE_CYCLES * 5)
      run.digest_rows = lambda y: 8 <= y < HEIGHT - 4
-@@ -405,9 +470,62 @@ def run_unclean_start():
+@@ -417,9 +483,62 @@ def run_unclean_start():
      return run
  
  
@@ -871,7 +862,7 @@ index 7b32f4b..20cb2b3 100644
  
  # ----------------------------------------------------------------------------
  # Model evaluation and checks on the cases themselves
-@@ -427,20 +545,38 @@ def field_result(scene, seed, tables):
+@@ -439,20 +558,38 @@ def field_result(scene, seed, tables):
  def evaluate(run, scene):
      rng = run_random(run.name)
      codes, colours, junk_codes, junk_colours = make_tables(rng)
@@ -912,7 +903,7 @@ index 7b32f4b..20cb2b3 100644
  
      # A detection may fall anywhere in its line, so a read must not share
      # a line with one that could change what it returns
-@@ -463,6 +599,81 @@ def evaluate(run, scene):
+@@ -475,6 +612,81 @@ def evaluate(run, scene):
      return engine, results, segments, tables
  
  
@@ -994,7 +985,7 @@ index 7b32f4b..20cb2b3 100644
  def needed_rows(forced):
      """Last input row that the overlay rows before forced depend on."""
      rows = [max(8 * ((y + 2) // 8) + 15, y + 10) for y in range(forced)]
-@@ -475,7 +686,10 @@ def check_content(run, engine):
+@@ -487,7 +699,10 @@ def check_content(run, engine):
      for field in engine.fields:
          if not field.clean:
              continue
@@ -1006,7 +997,7 @@ index 7b32f4b..20cb2b3 100644
              grid = field.start + LINE_CYCLES * y
              if grid >= run.end:
                  break
-@@ -501,6 +715,10 @@ def check_spacing(run):
+@@ -513,6 +728,10 @@ def check_spacing(run):
              busy_until = control[4] + 200
          elif kind == KIND_APB_RESET:
              busy_until = core_edge_after_ps(apb_edge_ps(control[4])) + 200
@@ -1017,7 +1008,7 @@ index 7b32f4b..20cb2b3 100644
          else:
              busy_until = cycle + 200
  
-@@ -584,8 +802,9 @@ def line_record(line):
+@@ -596,8 +815,9 @@ def line_record(line):
  
  
  def control_record(control):
@@ -1029,7 +1020,16 @@ index 7b32f4b..20cb2b3 100644
  
  
  def write_words(path, rows, note):
-@@ -658,6 +877,11 @@ def main():
+@@ -656,7 +876,7 @@ def schedule(run):
+ 
+ 
+ KIND_NAMES = {KIND_CORE_RESET: "core reset", KIND_APB_RESET: "APB reset", KIND_PROGRAM: "table load",
+-              KIND_STATUS: "STATUS read"}
++              KIND_STATUS: "STATUS read", KIND_MOTION: "MOTION read", KIND_THRESHOLD: "THRESHOLD write"}
+ 
+ 
+ def moved_records(builder, period_ns):
+@@ -729,6 +949,11 @@ def main():
              check_workload_coverage(counts)
          write_run(run, engine, segments)
          print(f"{run.name}: {len(segments)} rows, {run.end} cycles")
@@ -1040,9 +1040,9 @@ index 7b32f4b..20cb2b3 100644
 +                for cycle, value in updates))
          if counts:
              print("  " + ", ".join(f"{key} {value}" for key, value in counts.items()))
- 
+         if moved:
 diff --git a/tests/run_bench.py b/tests/run_bench.py
-index f5957f1..db4241f 100644
+index 4905923..3b75b24 100644
 --- a/tests/run_bench.py
 +++ b/tests/run_bench.py
 @@ -13,7 +13,7 @@ import time
