@@ -665,6 +665,48 @@ between two block rows, an APB reset, a short start, a core reset in mid
 field, and twelve reads back to back across each update, of which each must
 return the old or the new count whole.
 
+Case sets and the core period
+-----------------------------
+
+The reference model runs in core cycles, but the APB programme is timed in
+``pclk`` cycles, so a case set is made for one ``core_clk`` period. The
+generator ``tests/gen_cases.py`` writes the set in ``tests/cases`` at the
+specified 9.009 ns, and with ``--period 8.0`` the set in ``tests/cases_8ns``
+for the 125 MHz speed grade. Each set holds ``period.hex``, its period in
+ps, and the testbench stops with ``BENCH FAIL`` when ``+period_ns`` differs
+from it. A run reads the set named by ``+cases=FOLDER``, and
+``tests/cases`` without it.
+
+Video lines, core resets and register accesses are placed in core cycles
+and fall on the same cycle at either period, so their expected output is
+the same. An APB reset is placed on ``pclk`` edges, so at 8.0 ns the APB
+resets of ``+test=skew`` and ``+test=resets`` fall on other edges, at most
+two core cycles from where they fall at 9.009 ns, with the same expected
+output. In revision 1.1
+the last field of ``+test=motion`` starts a table load after a core reset,
+and the load's length in core cycles follows the period, so at 8.0 ns that
+field and its reads come 1,547 cycles later. The generator prints every
+record that differs from the 9.009 ns set, and ``make cases-check`` makes
+both sets again and compares them with the committed ones.
+
+Each run prints how many APB accesses completed with each length of access
+phase, which the handshake's synchronizers set. The following table gives
+the counts of the sustained run at the two periods. At 8.0 ns the relative
+phase of the two clocks repeats every 40 ns (five core cycles, two ``pclk``
+cycles), while at 9.009 ns it drifts through every value, so at 8.0 ns
+nearly every access meets the same phase and takes 6 cycles. Around its
+resets, ``+test=resets`` has one access of 8 cycles at 8.0 ns, against at
+most 7 at 9.009 ns, well within the testbench's limit of 15.
+
+========================= ========= ===================== =====================
+Sources                   Period    Access phase 5 cycles Access phase 6 cycles
+========================= ========= ===================== =====================
+Release 1.0               9.009 ns  102                   225
+Release 1.0               8.0 ns    3                     324
+Release 1.1               9.009 ns  103                   225
+Release 1.1               8.0 ns    4                     324
+========================= ========= ===================== =====================
+
 Mutants
 -------
 

@@ -12,7 +12,7 @@ MOTION_GRADE_CASES := $(MOTION_SRC)/$(GRADE_CASES)
 
 ifeq ($(BUILD_DIR),$(START_DIR))
 
-.PHONY: grade-cases grade-bench grade-bench-long grade-ci grade-sdc grade-timing grade-timing-1.1 grade-timing-1.2
+.PHONY: grade-cases grade-bench grade-bench-ci grade-bench-long grade-ci grade-sdc grade-timing grade-timing-1.1 grade-timing-1.2
 
 # ----------------------------------------------------------------------------
 # Testbench at the grade's period
@@ -40,8 +40,14 @@ grade-bench-long: $(MOTION_BENCH) $(MOTION_GRADE_CASES)/period.hex
 	python3 $(MOTION_SRC)/tests/run_bench.py --binary $(MOTION_BENCH) --logs $(CURDIR)/$(MOTION_DIR)/bench/logs_grade \
 	  --period $(GRADE_PERIOD_NS) --cases $(GRADE_CASES) --long
 
-# What CI runs at the grade's period, beside the runs at the specified one
-grade-ci: grade-bench grade-bench-long bench-grade
+# What CI runs at the grade's period, beside the runs at the specified one.
+# CI leaves the grade's coverage and mutant checks to grade-bench, because
+# its 30 minutes leave no room for them beside those at the specified
+# period on the same RTL.
+grade-bench-ci: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out $(GRADE_SIGNOFF)/bench
+
+grade-ci: grade-bench-ci grade-bench-long bench-grade
 
 # ----------------------------------------------------------------------------
 # Released layouts timed at the grade's period

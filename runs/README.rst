@@ -78,7 +78,8 @@ Each run that decided something has a record of its own in this folder:
 routed repair", "Own checks on bad inputs" (r05), "Run r06, hand-off views
 read back", "Run r07: clock tree balance", "Run r08: release 1.0", "Run
 r09: the MOTION ECO", "Run r10: release 1.1", "Run r11: compact outline
-trials" and "Run r12: release 1.2". By
+trials", "Run r12: release 1.2" and "Run r13: testbench and timing at
+8.0 ns". By
 sign-off's parasitics, run r02 missed hold by 0.3 ps at the fast corner,
 run r03 met it by 9 ps and run r04 by 38 ps. Run r07 rebuilt the clock tree
 and meets it by 51 ps. Run r08 is the release run from a clean checkout,
@@ -86,8 +87,9 @@ whose final DEF is identical to that of run r07. Runs r09 and r10 add the
 MOTION change to that layout, and r10 is the release run of 1.1 from a
 clean checkout, whose ECO layout is identical to the last build of r09.
 Its hold margin of 37 ps is 14 ps below 1.0's, on a 1.0 scan path whose
-capture leaf took two of the new flops. Records r05 and r06 ran no layout
-stage and have no row in the tables.
+capture leaf took two of the new flops. Records r05, r06 and r13 ran no layout
+stage and have no row in the tables. Run r13 timed the final layouts of
+r10 and r12 at the 125 MHz grade's period of 8.0 ns.
 
 Runs r11 and r12 lay out release 1.1's RTL in the compact outline of
 revision 1.2. Their overflow is that of the first global route, and the

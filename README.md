@@ -25,8 +25,10 @@ with `--record` and again with `--release`. The project's own checks
 (floorplan and scan targets, scan shift through every chain, four-state
 reset, layout, clock tree and outline targets) passed on the compact layout,
 and its hand-off views were built and read back. Releases 1.0 and 1.1 stay
-as they were built and can be rebuilt alone. Every figure below names the
-run that made it.
+as they were built and can be rebuilt alone. The testbench now runs at
+either core period, the specified 9.009 ns or the 8.0 ns of a planned
+125 MHz speed grade, and run r13 timed the released layouts at 8.0 ns
+(section 125 MHz grade). Every figure below names the run that made it.
 
 ## Status
 
@@ -99,6 +101,44 @@ The following table gives the main figures against release 1.1.
 | Hold buffers | 935 | 890 |
 | Power, IR drop | 62.8 mW, 0.04% | 62.5 mW, 0.06% |
 
+## 125 MHz grade
+
+A faster grade, `core_clk` at 125 MHz (8.0 ns) with every other target
+unchanged, is planned but not laid out, and no release is declared for it.
+The testbench's case sets are made for one core period, because the APB
+programme is timed in `pclk` cycles: `tests/cases` at 9.009 ns and
+`tests/cases_8ns` at 8.0 ns, each stating its period, which the testbench
+checks against `+period_ns` (specification, Case sets and the core
+period). `make bench-grade` runs every run of 1.0's sources at 8.0 ns,
+`make grade-bench-long` 1.1's full-field runs, and `make grade-bench` the
+sign-off command's bench checks on the grade's design description, which is
+1.1's with `core_clk` at 8.0 ns (`signoff/darling_oxi_125.toml`): every run
+passed, with 98.5% line and 97.7% branch coverage and 29 of 30 and 19 of
+20 mutants caught (run r13).
+
+`make grade-timing` times the final layouts of 1.1 and 1.2 at 8.0 ns with
+sign-off's parasitics and the functional constraints with the period alone
+changed, and sorts the endpoints by path class. The following table gives
+the main figures of run r13, whose record `runs/r13_grade_125.rst` gives
+each class, the worst SRAM read in parts and what would close each miss.
+
+| Figure at 8.0 ns | Release 1.1 (r10 layout) | Release 1.2 (r12 layout) |
+|---|---|---|
+| Setup WNS, TNS at the slow corner | -0.394 ns, -36.9 ns | -0.266 ns, -40.9 ns |
+| Failing endpoints | 465 | 499 |
+| Worst class | window-to-lane network, -0.394 ns | window-to-lane network, -0.266 ns |
+| Worst SRAM read | G3, -0.233 ns | NB0, -0.237 ns |
+| Hold at the fast corner | +0.037 ns, as released | +0.046 ns, as released |
+
+Every miss ends in a lane's first stage, an SRAM's capture flop, the
+calibration table or, in 1.1, the APB read register. The reads close by
+clocking the SRAMs up to 0.4 ns earlier, for which their inputs have
+3.46 ns of setup and the reads 2.28 ns of hold, and the lanes by a later
+clock at their first stage, which has 3.6 ns of setup beyond it and
+0.47 ns of hold. Run r13 names 1.2's outline for the grade, because its
+shorter window network leaves the binding class 0.13 ns better, with 1.1's
+outline as the fallback if 1.2's density leaves no room for sizing.
+
 ## Release 1.1
 
 Release 1.1 is built from commit 7640375. The commits after it change
@@ -165,6 +205,7 @@ the hand-off are known.
 | ECO | the macro has no spare cells, so a later change cannot be metal-only. Equivalence of the ECO netlist is proved in functional mode, and its scan paths rest on the scan shift check |
 | Hand-off timing read back | it runs in OpenSTA, since the router's timer read 68 ps apart from sign-off on the same views (tools/README.rst) |
 | SRAM test | the SRAMs' BIST ports are tied off, so the chip has no test access to the memories |
+| 125 MHz grade | not laid out; the fixes named by run r13 are judged from slack figures and were not built. At 8.0 ns the relative phase of `core_clk` and `pclk` repeats every 40 ns, so the bench meets fewer phases of the APB crossing than at 9.009 ns. The crossing bound in the constraints stays 9.0 ns, one period of the specified clock |
 | Mutants | two survivors, one that no output can show within the input contract and one that needs a full field, are listed with their reasons in the specification (Verification and sign-off) |
 
 ## Use
@@ -185,10 +226,14 @@ views. `make eco-motion-signoff`, `make eco-motion-views` and the other
 targets in `flow/compact/compact.mk` for release 1.2. CI also builds the
 compact layout through detailed routing with its early sign-off checks,
 floorplan check, layout check, equivalence of its final netlist with its
-RTL, and the pin table against 1.1's final DEF (20 minutes 19 seconds at
-commit 15f6a0b). The compact configuration's bench runs in CI without
-coverage and mutants, because its sources and testbench are release 1.1's,
-whose coverage and mutant runs in the same CI stand for them.
+RTL, and the pin table against 1.1's final DEF. The compact
+configuration's bench runs in CI without coverage and mutants, because its
+sources and testbench are release 1.1's, whose coverage and mutant runs in
+the same CI stand for them. CI also runs every run at the 125 MHz grade's
+8.0 ns on both releases' sources (`make grade-ci`), with the sign-off
+command's bench checks on the grade's description but not its coverage and
+mutants, which run r13 ran, and makes both case sets again against the
+committed ones (`make cases-check`).
 
 The repository needs the installed `signoff` command, which is the
 project's sign-off, the tools listed in `tools/README.rst`, OpenROAD,
@@ -200,13 +245,14 @@ in), Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file |
-| `tb/`, `tests/` | testbench, generated cases and their generator, unit, scan and reset tests |
+| `tb/`, `tests/` | testbench, generated case sets at 9.009 and 8.0 ns and their generator, unit, scan and reset tests |
 | `model/` | bit-exact reference model |
 | `eco/motion/` | the patch, scripts and make targets of the revision 1.1 ECO |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout stages from floorplan to GDS; `flow/compact/` holds the settings, SRAM and pin placement and make targets of revision 1.2 |
 | `scripts/` | floorplan, scan and target checks |
-| `signoff/` | sign-off configurations of the three revisions and their locked limits |
+| `grade/` | make targets of the 125 MHz grade's bench and the timing study of the released layouts at 8.0 ns |
+| `signoff/` | sign-off configurations of the three revisions and of the 125 MHz grade's bench and timing, and the locked limits |
 | `doc/` | specification, interface, design review, ECO plan, compact outline plan, integration notes |
 | `runs/` | run table, run records and the layout pictures of 1.1 and 1.2 |
 | `tools/` | tool-specific scripts and command lines |
