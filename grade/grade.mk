@@ -38,7 +38,7 @@ grade-bench: $(GRADE_DESIGN)
 # Release 1.1's full-field runs at the grade's period
 grade-bench-long: $(MOTION_BENCH) $(MOTION_GRADE_CASES)/period.hex
 	python3 $(MOTION_SRC)/tests/run_bench.py --binary $(MOTION_BENCH) --logs $(CURDIR)/$(MOTION_DIR)/bench/logs_grade \
-	  --period $(GRADE_PERIOD_NS) --cases $(GRADE_CASES) --long
+	  --period $(GRADE_PERIOD_NS) --cases $(GRADE_CASES) --long --jobs $(LONG_JOBS)
 
 # What CI runs at the grade's period, beside the runs at the specified one.
 # CI leaves the grade's coverage and mutant checks to grade-bench, because

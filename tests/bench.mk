@@ -8,6 +8,9 @@ BENCH_JOBS  ?= 2
 PERIOD_NS   ?= 9.009
 BENCH_CASES ?= tests/cases
 
+# Full-field runs at once, each one simulator process
+LONG_JOBS   ?= 3
+
 # The speed grade's core_clk period and its case set
 GRADE_PERIOD_NS := 8.0
 GRADE_CASES     := tests/cases_8ns
@@ -75,11 +78,11 @@ bench-quick: $(BENCH_BINARY)
 
 bench-long: $(BENCH_BINARY)
 	python3 tests/run_bench.py --binary $(BENCH_BINARY) --logs $(BENCH_BUILD)/logs \
-	  --period $(PERIOD_NS) --cases $(BENCH_CASES) --long
+	  --period $(PERIOD_NS) --cases $(BENCH_CASES) --long --jobs $(LONG_JOBS)
 
 # Every run at the speed grade's period, full-field runs included
 bench-grade: $(BENCH_BINARY)
 	python3 tests/run_bench.py --binary $(BENCH_BINARY) --logs $(BENCH_BUILD)/logs_grade \
 	  --period $(GRADE_PERIOD_NS) --cases $(GRADE_CASES)
 	python3 tests/run_bench.py --binary $(BENCH_BINARY) --logs $(BENCH_BUILD)/logs_grade \
-	  --period $(GRADE_PERIOD_NS) --cases $(GRADE_CASES) --long
+	  --period $(GRADE_PERIOD_NS) --cases $(GRADE_CASES) --long --jobs $(LONG_JOBS)

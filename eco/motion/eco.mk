@@ -117,7 +117,7 @@ $(MOTION_BENCH): $(MOTION_SRC)/design.json $(KIT_MODELS)
 
 eco-motion-bench-long: $(MOTION_BENCH)
 	python3 $(MOTION_SRC)/tests/run_bench.py --binary $(MOTION_BENCH) --logs $(CURDIR)/$(MOTION_DIR)/bench/logs \
-	  --period $(PERIOD_NS) --long
+	  --period $(PERIOD_NS) --long --jobs $(LONG_JOBS)
 
 eco-motion-equivalence: $(MOTION_FINAL).def
 	$(MAKE) equivalence EQUIV_BUILD=$(MOTION_DIR)/equivalence EQUIV_RTL="$(MOTION_RTL)" \

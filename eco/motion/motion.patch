@@ -1042,10 +1042,10 @@ index f6f51c5..d0738e0 100644
              print("  " + ", ".join(f"{key} {value}" for key, value in counts.items()))
          if moved:
 diff --git a/tests/run_bench.py b/tests/run_bench.py
-index 4905923..3b75b24 100644
+index e3444ac..3921802 100644
 --- a/tests/run_bench.py
 +++ b/tests/run_bench.py
-@@ -13,7 +13,7 @@ import time
+@@ -14,7 +14,7 @@ import time
  
  ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
  LONG_RUNS = ["+test=field_change", "+test=shortest_field", "+test=unclean_start",
