@@ -233,7 +233,8 @@ the same CI stand for them. CI also runs every run at the 125 MHz grade's
 8.0 ns on both releases' sources (`make grade-ci`), with the sign-off
 command's bench checks on the grade's description but not its coverage and
 mutants, which run r13 ran, and makes both case sets again against the
-committed ones (`make cases-check`).
+committed ones (`make cases-check`). It passed in 21 minutes 41 seconds at
+commit 28c2533 in a clean clone with an empty HOME (run r13).
 
 The repository needs the installed `signoff` command, which is the
 project's sign-off, the tools listed in `tools/README.rst`, OpenROAD,
