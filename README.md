@@ -131,8 +131,9 @@ each class, the worst SRAM read in parts and what would close each miss.
 | Hold at the fast corner | +0.037 ns, as released | +0.046 ns, as released |
 
 Every miss ends in a lane's first stage, an SRAM's capture flop, the
-calibration table or, in 1.1, the APB read register. The reads close by
-clocking the SRAMs up to 0.4 ns earlier, for which their inputs have
+calibration table or, in 1.1, the APB read register. By these figures,
+not yet by a layout, the reads would close by clocking the SRAMs up to
+0.4 ns earlier, for which their inputs have
 3.46 ns of setup and the reads 2.28 ns of hold, and the lanes by a later
 clock at their first stage, which has 3.6 ns of setup beyond it and
 0.47 ns of hold. Run r13 names 1.2's outline for the grade, because its
