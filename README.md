@@ -235,7 +235,15 @@ the same CI stand for them. CI also runs every run at the 125 MHz grade's
 command's bench checks on the grade's description but not its coverage and
 mutants, which run r13 ran, and makes both case sets again against the
 committed ones (`make cases-check`). It passed in 21 minutes 41 seconds at
-commit 28c2533 in a clean clone with an empty HOME (run r13).
+commit 28c2533 in a clean clone with an empty HOME, and in 21 minutes
+55 seconds at commit b7b8d98 (run r13).
+
+A full `make test` writes about 10.4 GB into `build/` (commit b7b8d98);
+`.ci/run` prints the free space before it starts and warns below 12 GB.
+CI of commit cd03552 stopped after 17 minutes with "No space left on
+device" while writing the ECO's routed database, with 8 GB free on a
+disk that build folders of earlier runs had taken; with them removed, the
+clean clone of b7b8d98 passed (run r13).
 
 The repository needs the installed `signoff` command, which is the
 project's sign-off, the tools listed in `tools/README.rst`, OpenROAD,
