@@ -3,7 +3,7 @@
 # Testbench and timing at the 125 MHz speed grade
 # ============================================================================
 
-include = "signoff/darling_oxi.limits.toml"
+include = "signoff/darling_oxi_125.limits.toml"
 name    = "darling_oxi_125"
 design  = "build/grade_125/design.json"
 
