@@ -62,7 +62,10 @@ link_design darling_oxi
 # Clock gates stay as written, one that is always enabled too
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-read_sdc -read_dir /opt/signoff constraints/darling_oxi_func.sdc
+# The functional constraints of the layout: the released ones unless
+# SYNTH_SDC names a grade's
+set synth_sdc [expr {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne "" ? $::env(SYNTH_SDC) : "constraints/darling_oxi_func.sdc"}]
+read_sdc -read_dir /opt/signoff $synth_sdc
 
 # ----------------------------------------------------------------------------
 # Synthesis
