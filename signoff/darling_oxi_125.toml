@@ -1,6 +1,6 @@
 # ============================================================================
 # darling_oxi_125.toml
-# Testbench and timing at the 125 MHz speed grade
+# Sign-off of the 125 MHz speed grade (revision 1.3)
 # ============================================================================
 
 include = "signoff/darling_oxi_125.limits.toml"
@@ -17,7 +17,7 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["build/grade_125/constraints/darling_oxi_func.sdc"]
+sdc  = ["constraints/grade_125/darling_oxi_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -79,15 +79,24 @@ hold   = { scan_en = 0, scan_mode = 0 }
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
-# Build products of the layout under study: build = "build/eco_motion" for
-# release 1.1, "build/compact" for release 1.2
+# Build products of the grade's layout of release 1.1's sources; layout =
+# "routed" names the layout before the hold repair. The timing study of the
+# released layouts sets build = "build/eco_motion" (release 1.1) or
+# "build/compact" (release 1.2).
 [vars]
-build = "build/compact"
+build  = "build/grade_125/layout"
+layout = "final"
 
 [files]
 synth = "$build/synth/darling_oxi.v"
-def   = "$build/final/darling_oxi.def"
-gds   = "$build/final/darling_oxi.gds"
+def   = "$build/$layout/darling_oxi.def"
+gds   = "$build/$layout/darling_oxi.gds"
+
+# Release 1.2's ports stay on their edges in their order
+[frozen]
+start  = "build/compact/final/darling_oxi.def"
+keep   = ["ports", "pin_order"]
+reason = "revision 1.3 is a new layout of release 1.1's RTL at 125 MHz in release 1.2's outline: the ports and the edge and order of the pins stay those of 1.2, while the cells and their wiring change"
 
 # APB inputs without a register behind them
 [[allow]]
