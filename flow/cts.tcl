@@ -136,6 +136,12 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
+# A derivative's clock plan moves groups of sinks off the balanced tree
+if {$sram_clock_lead > 0 || $delayed_clock_pattern ne ""} {
+    source [file join [file dirname [info script]] clock_plan.tcl]
+    detailed_placement
+}
+
 report_to cts_tree {
     report_clock_skew
     report_clock_latency

@@ -17,8 +17,12 @@ VARIANT_FILES = $(if $(FLOW_VARIANT),$(wildcard flow/$(FLOW_VARIANT)/*.tcl flow/
 FLOW_COMMON  := flow/settings.tcl flow/common.tcl $(SDC_FILES) $(VARIANT_FILES)
 LOGS         := $(BUILD_DIR)/logs
 
+# A speed grade synthesizes against its own functional constraints
+SYNTH_SDC    ?=
+
 export BUILD_DIR
 export FLOW_VARIANT
+export SYNTH_SDC
 export FLOW_THREADS = $(TOOL_THREADS)
 
 # Runs a command into a log, and shows the log's end if it fails

@@ -21,7 +21,17 @@ if {$pin_table eq ""} {
     place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 }
 
+# A derivative may hold the read-data flops at their SRAM's pins
+if {$capture_at_pins} {
+    source [file join [file dirname [info script]] capture_place.tcl]
+    set capture_held [capture_flops_to_pins]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+
+if {$capture_at_pins} {
+    capture_flops_release $capture_held
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -120,6 +120,10 @@ set sync_first_stage   *first_stage*
 set place_density      0.70
 set setup_margin       0.0
 
+# A derivative may hold the read-data flops at their SRAM's pins during
+# global placement (flow/capture_place.tcl); the release layout does not
+set capture_at_pins    0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -136,6 +140,12 @@ set cts_cluster_diameter 250
 set cts_max_skew         0.25
 set cts_max_slew         0.20
 set cts_sram_buffer      sg13g2_buf_4
+
+# Clock offsets of a derivative's clock plan (flow/clock_plan.tcl): none in
+# the release layout
+set sram_clock_lead       0.0
+set delayed_clock_pattern ""
+set delayed_clock_buffer  sg13g2_buf_1
 
 # Hold into the SRAMs needs a margin at the fast corner
 set hold_margin          0.1

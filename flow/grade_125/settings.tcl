@@ -1,0 +1,63 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of the 125 MHz speed grade (revision 1.3), over those of 1.0
+# ============================================================================
+#
+# Sourced at the end of flow/settings.tcl when FLOW_VARIANT is grade_125.
+# The RTL is release 1.1's and the outline, SRAM plan and pins are those of
+# release 1.2, so the settings of the compact outline stand here first;
+# doc/grade_125.rst gives the plan that the grade's own figures come from.
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set func_sdc           constraints/grade_125/darling_oxi_func.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros and pins: release 1.2's
+# ----------------------------------------------------------------------------
+
+set die_width          3072.0
+set die_height         2048.0
+set die_area_ceiling   6.3e6
+set target_utilization 0.68
+set floorplan_plan     compact
+set macro_halo         10.0
+set pin_table          flow/compact/pins_1_1.tsv
+set region_density     0.82
+set clock_balance_window 0.23
+
+# ----------------------------------------------------------------------------
+# Clock groups
+# ----------------------------------------------------------------------------
+
+# Groups of clock sinks for the clock check, each a name and a selector,
+# tried in order until one matches: sram (SRAM clock pins), gate (clock
+# gates), port (registers on a path from or to a port with a budget on the
+# same clock), pattern:GLOB (registers whose name matches) and register
+# (any other register). flow/grade_125/clock_targets.tsv holds each group's
+# window.
+set clock_groups {
+    {sram     sram}
+    {gate     gate}
+    {port     port}
+    {register register}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Read-data flops at their SRAM's pins (design review C4, C5)
+set capture_at_pins    1
+
+# ----------------------------------------------------------------------------
+# Clock plan
+# ----------------------------------------------------------------------------
+
+# Each SRAM's clock leads its read-data flops; the lanes' first stage is
+# clocked one buffer later than the rest
+set sram_clock_lead       0.6
+set delayed_clock_pattern *.u_lane.partial*
+set delayed_clock_buffer  sg13g2_buf_1
