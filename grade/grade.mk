@@ -1,18 +1,32 @@
 # ============================================================================
 # grade.mk
-# Testbench and timing study at the 125 MHz speed grade
+# Testbench, timing study and layout of the 125 MHz speed grade
 # ============================================================================
 
 GRADE_DIR      := build/grade_125
 GRADE_CONFIG   := signoff/$(DESIGN)_125.toml
 GRADE_SIGNOFF  := $(SIGNOFF_OUT)/grade_125
 GRADE_DESIGN   := $(GRADE_DIR)/design.json
-GRADE_SDC      := $(GRADE_DIR)/constraints/$(DESIGN)_func.sdc
+GRADE_SDC      := constraints/grade_125/$(DESIGN)_func.sdc
+GRADE_SDC_FILES := constraints/grade_125/$(DESIGN)_func.sdc constraints/grade_125/$(DESIGN)_common.sdc \
+                   constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_common.sdc
+GRADE_LAYOUT   := $(GRADE_DIR)/layout
+GRADE_FINAL    := $(GRADE_LAYOUT)/final/$(DESIGN)
+
+# The flow's own targets, run again on the grade's build with its settings.
+# The variant's floorplan sources the compact outline's SRAM plan and pins.
+GRADE_VARS      = BUILD_DIR=$(GRADE_LAYOUT) FLOW_VARIANT=grade_125 RTL_FILES="$(MOTION_RTL)" \
+                  SDC_FILES="$(GRADE_SDC_FILES)" SYNTH_SDC=$(GRADE_SDC) \
+                  VARIANT_FILES="$(wildcard flow/grade_125/*.tcl) $(wildcard flow/compact/*.tcl flow/compact/*.tsv)" \
+                  CONFIG=$(GRADE_CONFIG) PARASITICS_CONFIG=$(GRADE_CONFIG) PARASITICS_BUILD_VAR=build \
+                  SIGNOFF_OUT=$(GRADE_SIGNOFF) \
+                  SIGNOFF_REPORT=$(GRADE_SIGNOFF)/full/report.json
 MOTION_GRADE_CASES := $(MOTION_SRC)/$(GRADE_CASES)
 
 ifeq ($(BUILD_DIR),$(START_DIR))
 
-.PHONY: grade-cases grade-bench grade-bench-ci grade-bench-long grade-ci grade-sdc grade-timing grade-timing-1.1 grade-timing-1.2
+.PHONY: grade-cases grade-bench grade-bench-ci grade-bench-long grade-ci grade-sdc grade-timing grade-timing-1.1 grade-timing-1.2 \
+        grade-place grade grade-picture
 
 # ----------------------------------------------------------------------------
 # Testbench at the grade's period
@@ -53,17 +67,16 @@ grade-ci: grade-bench-ci grade-bench-long bench-grade
 # Released layouts timed at the grade's period
 # ----------------------------------------------------------------------------
 
-# The functional constraints with the core_clk period alone changed, beside
-# an unchanged copy of the file that they source
-$(GRADE_SDC): constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc
-	mkdir -p $(@D)
-	cp constraints/$(DESIGN)_common.sdc $(@D)/
-	sed 's/^set core_clk_period 9\.009$$/set core_clk_period $(GRADE_PERIOD_NS)/' $< > $@
-	diff $< $@ > $(GRADE_DIR)/constraints/period.diff || true
-	test "$$(grep -c '^[<>]' $(GRADE_DIR)/constraints/period.diff)" = 2
-	cmp constraints/$(DESIGN)_common.sdc $(@D)/$(DESIGN)_common.sdc
-
-grade-sdc: $(GRADE_SDC)
+# The grade's functional constraints against the released ones: outside
+# comments, only the period and the crossing bound may differ
+grade-sdc: $(GRADE_SDC_FILES)
+	mkdir -p $(GRADE_DIR)/constraints
+	diff constraints/$(DESIGN)_func.sdc $(GRADE_SDC) > $(GRADE_DIR)/constraints/released.diff; test $$? = 1
+	diff constraints/$(DESIGN)_common.sdc constraints/grade_125/$(DESIGN)_common.sdc >> $(GRADE_DIR)/constraints/released.diff; test $$? = 1
+	grep '^[<>] *[^# ]' $(GRADE_DIR)/constraints/released.diff > $(GRADE_DIR)/constraints/released_lines.diff
+	cat $(GRADE_DIR)/constraints/released_lines.diff
+	printf '%s\n' '< set core_clk_period 9.009' '> set core_clk_period 8.0' '< set crossing_bound 9.0' '> set crossing_bound 8.0' | \
+	    cmp - $(GRADE_DIR)/constraints/released_lines.diff
 
 # Sign-off extracts each final layout and times it at the grade's period,
 # and the study then reads sign-off's layout and parasitics one corner a
@@ -110,5 +123,45 @@ grade-timing-1.1: $(GRADE_STUDY_1.1)
 grade-timing-1.2: $(GRADE_STUDY_1.2)
 
 grade-timing: grade-timing-1.1 grade-timing-1.2
+
+# ----------------------------------------------------------------------------
+# The grade's layout
+# ----------------------------------------------------------------------------
+
+# Release 1.1's patched sources first, then every stage from synthesis at
+# the grade's period. The placed stage is a target of its own for the
+# early checks, and the rest waits for it.
+grade-place: eco-motion-src
+	$(MAKE) place $(GRADE_VARS)
+
+grade: grade-place
+	$(MAKE) finish $(GRADE_VARS)
+
+grade-picture: grade
+	$(MAKE) picture $(GRADE_VARS) PICTURE_OUT=runs/darling_oxi_125.png
+
+# ----------------------------------------------------------------------------
+# Clock check of the grade's layout
+# ----------------------------------------------------------------------------
+
+# Insertion delay of each sink by group and slew of each clock tree pin, on
+# sign-off's parasitics of the final layout, one session a mode and corner,
+# then against the grade's targets. Tables of an earlier run are removed
+# first, so that a session that writes none fails the check.
+GRADE_RC            := $(GRADE_LAYOUT)/signoff_final/parasitics
+GRADE_CLOCK_MODES   := func shift
+GRADE_CLOCK_CORNERS := slow fast
+GRADE_CLOCK          = mkdir -p $(GRADE_LAYOUT)/logs && BUILD_DIR=$(GRADE_LAYOUT) FLOW_VARIANT=grade_125 \
+                       CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF_DIR=$(GRADE_RC) \
+                       $(LAYOUT) flow/clock_groups.tcl > $(GRADE_LAYOUT)/logs/clock_groups_$(1)_$(2).log 2>&1 \
+                       || { tail -20 $(GRADE_LAYOUT)/logs/clock_groups_$(1)_$(2).log; exit 1; }
+
+.PHONY: grade-clock-check
+grade-clock-check: grade
+	$(MAKE) $(GRADE_RC)/slow_1p08V_125C.spef $(GRADE_VARS)
+	rm -f $(GRADE_LAYOUT)/reports/clock_sinks_*.tsv $(GRADE_LAYOUT)/reports/clock_slews_*.tsv
+	$(foreach mode,$(GRADE_CLOCK_MODES),$(foreach corner,$(GRADE_CLOCK_CORNERS),$(call GRADE_CLOCK,$(mode),$(corner)) &&)) true
+	python3 scripts/check_clock_groups.py $(GRADE_LAYOUT)/reports --targets flow/grade_125/clock_targets.tsv \
+	    --modes $(GRADE_CLOCK_MODES) --corners $(GRADE_CLOCK_CORNERS) --report $(GRADE_LAYOUT)/reports/clock_groups.rpt
 
 endif
