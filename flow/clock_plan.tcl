@@ -42,15 +42,13 @@ proc plan_mean {values} {
 # SRAM clock lead
 # ----------------------------------------------------------------------------
 
-# The read-data flops of an SRAM: the registers whose D its outputs drive
+# The read-data flops of an SRAM: the registers that its outputs reach,
+# through repair buffers (flops_behind of flow/cts.tcl)
 proc plan_read_flops {sram} {
     set flops {}
     foreach output [$sram getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach load [[$output getNet] getITerms] {
-            if {[$load isOutputSignal] || [[$load getMTerm] getName] ne "D"} continue
-            lappend flops [$load getInst]
-        }
+        lappend flops {*}[flops_behind [$output getNet]]
     }
     lsort -unique $flops
 }

@@ -57,7 +57,7 @@ $(ROUTED).def: $(BUILD_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(call logged,finish_routed,FINISH_STAGE=route FINISH_DIR=routed $(LAYOUT) flow/finish.tcl)
 
 $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef: $(ROUTED).def
-	$(call logged,parasitics_routed,signoff run $(PARASITICS_CONFIG) --only parasitics -D layout=routed --out $(ROUTED_RC))
+	$(call logged,parasitics_routed,signoff run $(PARASITICS_CONFIG) --only parasitics -D layout=routed $(PARASITICS_VARS) --out $(ROUTED_RC))
 
 # A derivative whose settings aim the clock leaves at a spread names the
 # plan of leaf sizes in CLOCK_BALANCE; the release layout names none
@@ -83,8 +83,13 @@ FINAL_SPEF   := $(FINAL_RC)/parasitics/slow_1p08V_125C.spef
 
 PARASITICS_CONFIG ?= signoff/$(DESIGN).toml
 
+# A configuration whose build folder is a variable of its own reads the
+# layout of the build at hand, such as a trial's
+PARASITICS_BUILD_VAR ?=
+PARASITICS_VARS   = $(if $(PARASITICS_BUILD_VAR),-D $(PARASITICS_BUILD_VAR)=$(BUILD_DIR))
+
 $(FINAL_SPEF): $(FINAL).def
-	$(call logged,parasitics_final,signoff run $(PARASITICS_CONFIG) --only parasitics -D layout=final --out $(FINAL_RC))
+	$(call logged,parasitics_final,signoff run $(PARASITICS_CONFIG) --only parasitics -D layout=final $(PARASITICS_VARS) --out $(FINAL_RC))
 
 $(FINAL).gds: $(FINAL).def flow/merge_gds.py
 	$(call logged,merge_gds,klayout -b -r flow/merge_gds.py -rd def_file=$(FINAL).def -rd gds=$@)

@@ -29,6 +29,22 @@ if {$capture_at_pins} {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# A derivative may gather a unit to one side of a passage between SRAMs,
+# and placement then goes on from there
+if {$unit_fence_pattern ne ""} {
+    source [file join [file dirname [info script]] unit_fence.tcl]
+    set gathered [unit_gather $unit_fence_pattern west]
+    if {$unit_fence_east_pattern ne ""} {
+        incr gathered [unit_gather $unit_fence_east_pattern east]
+    }
+    if {$unit_fence_gap_density > 0} {
+        unit_fence_gap_cap $unit_fence_gap_density
+    }
+    if {$gathered} {
+        global_placement -incremental -timing_driven -routability_driven -density $place_density
+    }
+}
+
 if {$capture_at_pins} {
     capture_flops_release $capture_held
 }

@@ -124,6 +124,13 @@ set setup_margin       0.0
 # global placement (flow/capture_place.tcl); the release layout does not
 set capture_at_pins    0
 
+# A derivative may keep a unit west of a group of SRAMs during placement
+# (flow/unit_fence.tcl); the release layout does not
+set unit_fence_pattern ""
+set unit_fence_west_of ""
+set unit_fence_east_pattern ""
+set unit_fence_gap_density 0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

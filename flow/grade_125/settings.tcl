@@ -61,3 +61,11 @@ set capture_at_pins    1
 set sram_clock_lead       0.6
 set delayed_clock_pattern *.u_lane.partial*
 set delayed_clock_buffer  sg13g2_buf_1
+
+# The calibration table is gathered into the north-east gap and the colour
+# map out of it. Left free, placement split the calibration table across
+# the 88 um passage between G2 and the east pair, and 334 of its own nets
+# then crossed that passage, which overflowed in global routing.
+set unit_fence_pattern      *u_colour_map.*
+set unit_fence_west_of      *u_ratio_band.*
+set unit_fence_east_pattern *u_calibration.*
