@@ -11,6 +11,7 @@ SIGNOFF_OUT  := build/signoff
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include tests/topmetal2/topmetal2.mk
 include tests/bench.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
