@@ -35,8 +35,10 @@ report_to eco_before {
 # ----------------------------------------------------------------------------
 
 set placed_before [dict create]
+set master_before [dict create]
 foreach inst [$block getInsts] {
     dict set placed_before [$inst getName] [$inst getLocation]
+    dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
 remove_fillers
@@ -50,6 +52,12 @@ if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE) ne ""} {
     puts "eco: [llength $clock_resized] clock leaves resized"
 }
 
+# A derivative may repair setup on sign-off's parasitics first, where the
+# flow's own extraction read the routed layout better than sign-off does
+if {$eco_setup_repair} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin -hold_missed_only
 detailed_placement
 
@@ -58,7 +66,8 @@ set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [$inst getLocation]
-        && $name ni $clock_resized} continue
+        && $name ni $clock_resized
+        && !($eco_setup_repair && [dict get $master_before $name] ne [[$inst getMaster] getName])} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue

@@ -188,6 +188,11 @@ set eco_spef_corners {
 }
 set eco_hold_margin    0.04
 
+# A derivative may repair setup on sign-off's parasitics before the hold
+# repair, keeping this margin; the release layout does not
+set eco_setup_repair   0
+set eco_setup_margin   0.0
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -30,6 +30,8 @@ COMPACT_DIE_AREA_BAR    = (None, 6.3e6)
 OUTLINE_BARS = {
     "":        {"utilization": UTILIZATION_BAR, "aspect": ASPECT_BAR, "die area": None},
     "compact": {"utilization": COMPACT_UTILIZATION_BAR, "aspect": ASPECT_BAR, "die area": COMPACT_DIE_AREA_BAR},
+    # The 125 MHz grade takes the compact outline with the same RTL
+    "grade_125": {"utilization": COMPACT_UTILIZATION_BAR, "aspect": ASPECT_BAR, "die area": COMPACT_DIE_AREA_BAR},
 }
 
 

@@ -69,3 +69,14 @@ set delayed_clock_buffer  sg13g2_buf_1
 set unit_fence_pattern      *u_colour_map.*
 set unit_fence_west_of      *u_ratio_band.*
 set unit_fence_east_pattern *u_calibration.*
+
+# ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+
+# Sign-off's parasitics read long nets slower than the flow's extraction: on
+# the first layout the APB read register missed by 0.27 ns there, through a
+# NAND4 of drive 1 on 135 fF, where the flow read the routed layout met by
+# 0.24 ns. The ECO repairs setup on sign-off's parasitics before hold.
+set eco_setup_repair   1
+set eco_setup_margin   0.05
