@@ -1,0 +1,277 @@
+==========================================
+Darling-OXI 125 MHz speed grade plan
+==========================================
+
+.. sectnum::
+
+Derivative
+==========
+
+Revision 1.3 is the 125 MHz speed grade: release 1.1's RTL with
+``core_clk`` at 8.0 ns, in release 1.2's outline (3,072 x 2,048 um) with
+1.2's SRAM positions, orientations and pins, so that either grade fits the
+chip's slot. Every other target of the specification stands: 5% OCV,
+270 ps setup and 50 ps hold uncertainty, hold at the fast and slow corners,
+the port delays in ns, ``pclk`` at 50 MHz, scan shift at 50 MHz, IR drop 3%
+per rail, signals on Metal1 to Metal5 and nothing on TopMetal2. The
+grade's limits are the specification's with ``core_clk`` at 8.0 ns, the die
+at most 6,300,000 um2, and the latency of exactly 39,504 cycles and 960
+beats per line.
+
+The layout runs the flow of release 1.0 from synthesis to GDS with the
+settings of ``flow/grade_125``, which override the release settings where
+this plan changes them; releases 1.0, 1.1 and 1.2 keep their settings, so
+their final DEFs stay those of runs r08, r10 and r12. The figures below
+name the run that made them: the trials of record r14 and the study of the
+released layouts at 8.0 ns, record r13.
+
+Where the released layouts stand at 8.0 ns
+==========================================
+
+Record r13 timed releases 1.1 and 1.2 at 8.0 ns on sign-off's layouts and
+parasitics. Release 1.2 misses setup by 0.266 ns on 499 endpoints, all in
+four classes: the lanes' first stage (from the window register, -0.266 ns,
+and from the block register, -0.203 ns), nine of the twelve SRAM reads
+(-0.237 ns at worst, NB0), and the ratio and calibration units
+(-0.080 ns). Hold does not depend on the period. The reads fail by their
+budget, which the next section works out; the lanes fail because the flow
+repaired them against 9.009 ns and stopped at +0.7 ns, with the launching
+registers clocked 0.2 to 0.3 ns after the lanes.
+
+Budget of an SRAM read at 8.0 ns
+================================
+
+A read runs from the SRAM's clock pin through its access arc to a
+read-data flop. At the slow corner, with the late derate on the SRAM's arc,
+the access time of the twelve SRAMs lies from 7.680 to 7.740 ns for the
+single-port macros and is 7.825 ns for the line store's dual-port macro
+(study of trial g03, record r14; the Liberty's arcs without derate are
+7.31 to 7.45 ns). The following table sets the read's budget.
+
+=========================================== ============= =============
+Part (ns)                                   1P SRAM       Line store
+=========================================== ============= =============
+Access time with late derate                7.680-7.740   7.825
+Setup time of the read-data flop            0.36-0.38     0.36-0.38
+Setup uncertainty                           0.270         0.270
+Wire to a flop at the pins                  0.000-0.001   0.000
+Sum                                         8.31-8.39     8.46-8.48
+Short of 8.0 ns                             0.31-0.39     0.46-0.48
+=========================================== ============= =============
+
+No read meets 8.0 ns with its flop on the same clock edge as the SRAM. The
+capture flop must be clocked after the SRAM by the shortfall, less the
+clock reconvergence credit of the path that the two share. With a nominal
+lead L of the flop's clock over the SRAM's at the slow corner, the derates
+take 5% of each branch away: the early capture arrival is 0.95 of its
+nominal and the late SRAM arrival 1.05 of its nominal, and the credit gives
+back 10% of the shared latency. With the SRAM's clock at about 1.6 ns, the
+flop's at about 2.2 ns and about 1.4 ns shared, the read's effective lead
+is about L - 0.05 ns. The lead that each SRAM needs is therefore 0.36 to
+0.44 ns for a single-port SRAM and 0.51 to 0.53 ns for the line store.
+
+The plan takes a nominal lead of 0.6 ns at every SRAM, measured at
+placement after the tree, which leaves 0.07 ns over the line store's need
+and 0.16 ns or more over the others'. Trial g03 gave every read +0.189 ns
+or more at sign-off's slow corner (R3 and R2 least, the line store
++0.294 ns), with the leads that ``cts_sram_lead.rpt`` lists (0.60 to
+0.72 ns from wires at placement).
+
+Read-data flops at the pins (design review C4, C5)
+--------------------------------------------------
+
+The budget leaves nothing for wire between the SRAM and its flop, where
+release 1.2 spent up to 0.32 ns (NB0: its capture gate sat 874 um from the
+SRAM in trial g01). Before global placement the flow puts each register
+whose D an SRAM output drives just outside the SRAM's halo, in front of its
+pin, in two staggered rows, and holds it there while the rest is placed;
+legalization then settles it into the rows of the channel or gap that the
+pins face. In g03 the wire and buffers of every read came to at most
+0.001 ns. The capture gate follows its flops, and so does the SRAM clock
+buffer, which stands beside the gate.
+
+The price is in the channels between the turned SRAMs: the 128 read-data
+flops of R0 and R2 now sit in the 80 um east channel, and global routing
+at the routing stage exceeded the adjusted capacity there by 59 tracks in
+g03, where 1.2's report showed none.
+
+Clock plan
+==========
+
+The tree is built as in release 1.2 (clusters of at most eight sinks within
+250 um, at most 0.25 ns of skew asked of the builder, SRAM clock pins off
+the net while it builds), and three groups of sinks are then moved off the
+balanced tree on purpose. The scripts find each group by query, not by
+name lists: the SRAM clock pins by their macro, the read-data flops by the
+loads of the SRAM outputs through repair buffers, and the lanes' first
+stage by the instance pattern ``*.u_lane.partial*``.
+
+Targets
+-------
+
+The following table gives each group's target of insertion delay at the
+slow and the fast corner, nominal without OCV, on sign-off's parasitics of
+the final layout. The project's clock check (``make grade-clock-check``)
+holds every sink of each group to its window, and each group to its
+spread, in both modes; the windows are committed in
+``flow/grade_125/clock_targets.tsv``. Trial g03 measured the figures in the
+last two columns.
+
+================== ================ ================ ================ ================
+Group              Target slow (ns) Target fast (ns) g03 slow (ns)    g03 fast (ns)
+================== ================ ================ ================ ================
+Registers          2.10-2.55, 0.30  0.90-1.20, 0.20  2.187-2.453      0.951-1.099
+Read-data flops    2.15-2.50, 0.30  0.90-1.20, 0.20  inside registers inside registers
+Port registers     2.15-2.50, 0.25  0.95-1.15, 0.15  2.246-2.417      1.003-1.087
+Lanes' first stage 2.30-2.75, 0.30  1.00-1.25, 0.20  2.380-2.594      1.044-1.145
+SRAM clock pins    1.45-1.75, 0.30  0.65-0.90, 0.20  1.597-1.720      0.729-0.792
+Clock gates        1.00-2.30, 1.10  0.45-1.10, 0.60  1.177-2.138      0.527-0.986
+``pclk`` registers 0.35-0.55, 0.10  0.15-0.25, 0.05  0.411-0.417      0.179-0.184
+================== ================ ================ ================ ================
+
+Each window is given with the largest spread allowed inside it. The SRAM
+window ends 0.40 ns before the read window begins, so no SRAM can lead its
+flops by less than 0.40 ns nominal without failing the check; the read's
+own slack at sign-off holds the rest of the budget above. The register
+window holds the balanced tree, whose spread was 0.266 ns in g03 against
+0.220 ns in release 1.2: the plan allows 0.30 ns, which every class's
+slack below already counts. Clock gates sit at every depth of the tree and
+are held only to its span. The clock-tree slew check reads every pin of
+both trees, buffers, gates and sinks, at each corner and mode, and holds it
+to 0.45 ns at the slow corner and 0.30 ns at the fast corner, below the
+0.64 ns entry of the cells' delay tables; the worst in g03 was 0.387 ns,
+at the input of a window branch buffer. Sign-off holds the clock pins of
+the registers to 150 ps at the typical corner besides.
+
+How the tree is built to the targets
+------------------------------------
+
+SRAM clock pins. As in 1.2 each SRAM's clock pins join the tree where its
+read-data flops' branch leaves the ungated clock, through a buffer beside
+their clock gate. With wires estimated from placement, the flow then
+compares the SRAM's late arrival with that of its earliest read-data flop
+and, while the lead is under 0.6 ns, moves the buffer's input one level up
+the tree, past nets that have no room under the fanout limit of eight.
+In g03 six of the eight buffers moved one level, one moved two and one
+kept its first net (``cts_sram_lead.rpt``).
+
+Lanes' first stage. Each leaf net that reaches a lane's first-stage
+registers gets one buffer of drive 2 in front of them (155 buffers before
+960 registers in g03), which clocks them about 0.15 ns after the rest at
+the slow corner. A buffer of drive 1 was tried first, and sign-off found
+291 of these clock pins over 150 ps of slew at the typical corner.
+
+Port registers. They stay on the balanced tree, as in 1.2. Sign-off holds
+them within 300 ps of the mean clock arrival at each corner; their spread
+was 0.172 ns at the slow corner in g03 (1.2: 0.185 ns).
+
+What each offset costs
+----------------------
+
+A later clock at an endpoint takes setup slack from the paths that leave it
+and hold slack from the paths that reach it; an earlier clock at a start
+takes setup from the paths that reach it and hold from the paths that
+leave it. The following table gives the figures of g03 at sign-off, setup
+at the slow corner and hold at the fast corner, in mode ``func``; mode
+``shift`` runs at 20 ns, so its setup is never near, and its hold was the
+same +0.047 ns at the fast corner.
+
+=============================== ============================== ==============================
+Offset                          Setup it costs (g03)           Hold it costs (g03)
+=============================== ============================== ==============================
+SRAM clocks 0.6 ns early        SRAM inputs: +3.464 ns left    reads: +2.211 ns left
+Lanes' first stage later        lanes' second stage and the    paths into the lanes: window
+                                minimum select: +0.361 ns left network +0.097 ns, SAD trees
+                                                               +0.080 ns, with hold buffers
+=============================== ============================== ==============================
+
+Scan shift. The chains run through the moved flops. A scan path into a
+lane's first stage loses the delay of its buffer in hold, which the hold
+repair pays for with buffers where a path falls under the margin; a scan
+path out of one gains it. The SRAMs are in no chain. Shift mode's hold at
+the fast corner was +0.047 ns in g03, the same endpoint as in ``func``.
+
+Clock gates. No clock gate moves. The lanes' delay buffers stand after each
+lane's clock gate, on its leaf nets, so the gate's enable is timed against
+the balanced tree as before (clock gate class +0.698 ns in g03). The
+SRAMs' clock pins take no gate: an SRAM's enable is a data input, timed
+among the SRAM inputs.
+
+Skew at the port registers. The port budgets count from the mean arrival
+of the registers (``at_mean_arrival``), which leaves out macros and clock
+gates, so the early SRAM clocks do not move the budgets; the 960 later
+lane registers raise the mean by about 0.01 ns.
+
+Window-to-lane network, SAD trees and calibration table
+=======================================================
+
+Synthesis runs against the grade's constraints, and placement, the tree and
+the routed repairs all time at 8.0 ns, so the lanes are sized for the
+grade's period where 1.2's flow stopped at +0.7 ns against 9.009 ns. With
+the later clock at the first stage, g03 gave the window-to-lane network
++0.392 ns and the SAD trees +0.361 ns at sign-off. The calibration table
+and ratio passed with +0.767 ns.
+
+Room in the centre. At placement the centre is 79.2% full in g03 (1.2:
+80.3%) and the north-east gap 78.3% (1.2: 80.6%), under the 82%
+placed-region bar of the floorplan check; the final regions are reported
+beside it (design review C1). The sizing at 8.0 ns took no room that 1.2
+did not: after routing, g03 holds 116,550 cells of 2,128,761 um2 against
+1.2's 116,836 cells of 2,127,881 um2.
+
+The passage to the north-east gap. The gap east of G2 meets the centre
+only through 88 um between G2's south edge and R0's top. Left free
+(trial g02), placement put 41% of the calibration table in the gap and the
+rest west of the passage, and 334 of the 425 nets across the passage were
+the table's own: global routing at the tree stage exceeded the adjusted
+capacity by 242 tracks, 223 of them in the passage. The flow now mirrors,
+after the first global placement, the calibration cells west of the
+passage into the gap and the colour map's cells in the gap out of it, and
+placement goes on from there (g03): 142 tracks over, 26 at the passage,
+89 at the gap's north end, where the table and the APB block sit under the
+APB pins. Gathering the table west instead (g04) gave 370 tracks, and a
+density cap of 70% over the gap (g05) overflowed further. No edge is over
+its physical capacity, and detailed routing ends without a marker.
+
+Crossing bound
+==============
+
+The grade's constraints bound each crossing between ``core_clk`` and
+``pclk``, and the wire from the reset pins, by one 8.0 ns period. The core
+copies the held words at the second ``core_clk`` edge after the request's
+first synchronizer stage takes the request, so more than one ``core_clk``
+period after they were launched; the ``pclk`` side reads the read word more
+than one 20 ns period after the core wrote it. The shorter period bounds
+both directions. In g03 the crossings kept +6.267 ns against it and the
+reset pins +7.579 ns. ``make grade-sdc`` shows the grade's constraints
+against the released ones: outside comments only the period and the bound
+differ.
+
+Changes against release 1.2's flow
+==================================
+
+=================== ==========================================================
+Stage               Change
+=================== ==========================================================
+Synthesis           against the grade's functional constraints (``SYNTH_SDC``)
+Floorplan           none: 1.2's outline, SRAM plan, halos, channels and pins
+Placement           read-data flops held at their SRAM pins during global
+                    placement; calibration table gathered into the north-east
+                    gap and the colour map out of it, then incremental
+                    placement
+Clock tree          SRAM clocks moved up the tree to lead their read flops by
+                    0.6 ns; one buffer of drive 2 before the lanes' first stage
+Routing             none
+Routed ECO          setup repair on sign-off's parasitics (0.05 ns margin)
+                    before the hold repair, resized cells' nets rerouted;
+                    1.2's clock leaf resizing is not used, since it would pull
+                    the moved groups back into one window
+Finish, GDS         none
+Checks              clock check by group and clock-tree slew, TopMetal2
+                    spacing, the grade's target bars, equivalence, scan shift
+                    and four-state reset on the grade's netlists
+=================== ==========================================================
+
+Sign-off runs under ``signoff/darling_oxi_125.toml``, with the grade's
+locked limits and a frozen table holding the ports and the pin order of
+release 1.2's final DEF.
