@@ -26,7 +26,8 @@ MOTION_GRADE_CASES := $(MOTION_SRC)/$(GRADE_CASES)
 ifeq ($(BUILD_DIR),$(START_DIR))
 
 .PHONY: grade-cases grade-bench grade-bench-ci grade-bench-long grade-ci grade-sdc grade-timing grade-timing-1.1 grade-timing-1.2 \
-        grade-place grade grade-picture
+        grade-place grade grade-picture grade-early grade-floorplan-check grade-layout-check grade-equivalence \
+        grade-topmetal2-check grade-layout-ci grade-signoff grade-signoff-record grade-own-checks grade-views
 
 # ----------------------------------------------------------------------------
 # Testbench at the grade's period
@@ -139,6 +140,55 @@ grade: grade-place
 
 grade-picture: grade
 	$(MAKE) picture $(GRADE_VARS) PICTURE_OUT=runs/darling_oxi_125.png
+
+# ----------------------------------------------------------------------------
+# Checks of the grade's layout
+# ----------------------------------------------------------------------------
+
+grade-early: grade-place $(GRADE_DESIGN)
+	$(MAKE) early $(GRADE_VARS)
+
+grade-floorplan-check: grade-place
+	python3 scripts/check_floorplan.py $(GRADE_LAYOUT)/place.def --variant grade_125 \
+	    --report $(GRADE_LAYOUT)/reports/place_regions.rpt
+
+grade-layout-check: grade
+	$(MAKE) layout-check $(GRADE_VARS)
+
+grade-equivalence: grade
+	$(MAKE) equivalence EQUIV_BUILD=$(GRADE_LAYOUT)/equivalence EQUIV_RTL="$(MOTION_RTL)" \
+	    EQUIV_SYNTH=$(GRADE_LAYOUT)/synth/$(DESIGN).v EQUIV_FINAL=$(GRADE_FINAL).v EQUIV_STAGES=$(GRADE_LAYOUT)/synth/stages
+
+grade-topmetal2-check: grade
+	$(MAKE) topmetal2-check $(GRADE_VARS)
+
+# What CI runs of the grade's layout, beside its bench at both periods
+grade-layout-ci: grade-early grade-floorplan-check grade-layout-check grade-equivalence
+
+# ----------------------------------------------------------------------------
+# Sign-off and views
+# ----------------------------------------------------------------------------
+
+# The whole sign-off reads release 1.2's final DEF for the pin order, so
+# 1.2 is built too
+grade-signoff: grade compact $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF)/full
+	$(MAKE) grade-own-checks
+
+grade-signoff-record: grade compact $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --record --out $(GRADE_SIGNOFF)/full
+	$(MAKE) grade-own-checks
+
+# The flow's own checks on the grade's layout: scan shift, four-state
+# reset, layout and clock reports with the target bars; then the floorplan
+# and scan check, the clock check by group, TopMetal2 spacing and the
+# equivalence of both netlists with the RTL
+grade-own-checks: grade grade-floorplan-check
+	$(MAKE) own-checks $(GRADE_VARS)
+	$(MAKE) grade-clock-check grade-topmetal2-check grade-equivalence
+
+grade-views: grade
+	$(MAKE) views views-check $(GRADE_VARS)
 
 # ----------------------------------------------------------------------------
 # Clock check of the grade's layout

@@ -39,10 +39,13 @@ set clock_balance_window 0.23
 # (any other register). flow/grade_125/clock_targets.tsv holds each group's
 # window.
 set clock_groups {
-    {sram     sram}
-    {gate     gate}
-    {port     port}
-    {register register}
+    {sram       sram}
+    {gate       gate}
+    {port       port}
+    {lane_first pattern:*.u_lane.partial*}
+    {read       pattern:*.captured_q*}
+    {read       pattern:u_smooth.stored_q*}
+    {register   register}
 }
 
 # ----------------------------------------------------------------------------
@@ -57,10 +60,12 @@ set capture_at_pins    1
 # ----------------------------------------------------------------------------
 
 # Each SRAM's clock leads its read-data flops; the lanes' first stage is
-# clocked one buffer later than the rest
+# clocked one buffer later than the rest. A buffer of drive 1 in front of
+# eight flops left 291 of their clock pins over sign-off's 150 ps of slew
+# at the typical corner (up to 223 ps), so the buffer has drive 2.
 set sram_clock_lead       0.6
 set delayed_clock_pattern *.u_lane.partial*
-set delayed_clock_buffer  sg13g2_buf_1
+set delayed_clock_buffer  sg13g2_buf_2
 
 # The calibration table is gathered into the north-east gap and the colour
 # map out of it. Left free, placement split the calibration table across
