@@ -29,7 +29,7 @@ help:
 	@echo "targets: test bench bench-quick bench-long unit synth floorplan place cts route eco finish views views-check picture early signoff signoff-record own-checks scan-check reset-check layout-check equivalence"
 	@echo "revision 1.1: eco-motion eco-motion-signoff eco-motion-signoff-record eco-motion-views eco-motion-ci"
 	@echo "revision 1.2: compact compact-signoff compact-signoff-record compact-views compact-picture compact-ci compact-pin-table"
-	@echo "125 MHz grade: cases cases-check bench-grade grade-bench grade-bench-long grade-ci grade-timing"
+	@echo "125 MHz grade (revision 1.3): cases cases-check bench-grade grade-bench grade-bench-long grade-ci grade-timing grade-sdc grade grade-signoff grade-signoff-record grade-own-checks grade-clock-check grade-views grade-picture grade-layout-ci"
 
 # What CI runs; see .ci/run. The sign-off checks of the RTL and the
 # full-field testbench runs go beside the flow, and equivalence waits for
@@ -37,9 +37,13 @@ help:
 # ECO on the flow's database and the ECO netlist's equivalence. Revision 1.2
 # adds the compact layout through detailed routing with its checks and
 # equivalence. The bench runs again at the 125 MHz grade's period on both
-# releases' sources, and the committed case sets are made again.
+# releases' sources, and the committed case sets are made again. The 125 MHz
+# grade adds its layout through detailed routing with the early checks of
+# its placed design, its floorplan and scan check, its layout check and the
+# equivalence of its netlists, and the check of its constraints against the
+# released ones.
 test: bench bench-long unit early floorplan-check layout-check equivalence-ci eco-motion-ci compact-ci \
-      grade-ci cases-check
+      grade-ci cases-check grade-layout-ci grade-sdc
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
