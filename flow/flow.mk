@@ -153,10 +153,15 @@ HANDOFF      := $(BUILD_DIR)/handoff
 VIEW_MODES   := func shift
 VIEW_SDC     := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
+# The source constraints of each mode, whose exception reasons the hand-off
+# SDC keeps; a speed grade names its own functional ones
+VIEW_SOURCE_func  ?= constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc
+VIEW_SOURCE_shift ?= constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_common.sdc
+
 $(VIEW_SDC): $(VIEWS)/$(DESIGN)_%.sdc: $(FINAL_SPEF) flow/views_sdc.tcl scripts/handoff_sdc.py $(SDC_FILES)
 	$(call logged,views_sdc_$*,VIEW_MODE=$* VIEW_WORK_DIR=$(HANDOFF) VIEW_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/views_sdc.tcl)
 	python3 scripts/handoff_sdc.py $(HANDOFF)/$(DESIGN)_$*.sdc --arrival $(HANDOFF)/$(DESIGN)_$*.arrival \
-	    --source constraints/$(DESIGN)_$*.sdc constraints/$(DESIGN)_common.sdc --mode $* --out $@
+	    --source $(VIEW_SOURCE_$*) --mode $* --out $@
 
 # GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC. The
 # source constraints need sign-off's procedures, so copies of them and the

@@ -20,7 +20,9 @@ dict for {corner name} $eco_spef_corners {
 
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
-read_sdc constraints/${design_name}_$mode.sdc
+# The functional mode's constraints are those of the settings, a grade's
+# own where a derivative names them
+read_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/${design_name}_$mode.sdc"}]
 
 write_sdc -no_timestamp -digits 6 $work_dir/${design_name}_$mode.sdc
 

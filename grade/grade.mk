@@ -20,6 +20,7 @@ GRADE_VARS      = BUILD_DIR=$(GRADE_LAYOUT) FLOW_VARIANT=grade_125 RTL_FILES="$(
                   VARIANT_FILES="$(wildcard flow/grade_125/*.tcl) $(wildcard flow/compact/*.tcl flow/compact/*.tsv)" \
                   CONFIG=$(GRADE_CONFIG) PARASITICS_CONFIG=$(GRADE_CONFIG) PARASITICS_BUILD_VAR=build \
                   SIGNOFF_OUT=$(GRADE_SIGNOFF) \
+                  VIEW_SOURCE_func="constraints/grade_125/$(DESIGN)_func.sdc constraints/grade_125/$(DESIGN)_common.sdc" \
                   SIGNOFF_REPORT=$(GRADE_SIGNOFF)/full/report.json
 MOTION_GRADE_CASES := $(MOTION_SRC)/$(GRADE_CASES)
 
