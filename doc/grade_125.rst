@@ -52,11 +52,11 @@ single-port macros and is 7.825 ns for the line store's dual-port macro
 Part (ns)                                   1P SRAM       Line store
 =========================================== ============= =============
 Access time with late derate                7.680-7.740   7.825
-Setup time of the read-data flop            0.36-0.38     0.36-0.38
+Setup time of the read-data flop            0.306-0.324   0.306
 Setup uncertainty                           0.270         0.270
 Wire to a flop at the pins                  0.000-0.001   0.000
-Sum                                         8.31-8.39     8.46-8.48
-Short of 8.0 ns                             0.31-0.39     0.46-0.48
+Sum                                         8.26-8.33     8.40
+Short of 8.0 ns                             0.26-0.33     0.40
 =========================================== ============= =============
 
 No read meets 8.0 ns with its flop on the same clock edge as the SRAM. The
@@ -65,17 +65,24 @@ clock reconvergence credit of the path that the two share. With a nominal
 lead L of the flop's clock over the SRAM's at the slow corner, the derates
 take 5% of each branch away: the early capture arrival is 0.95 of its
 nominal and the late SRAM arrival 1.05 of its nominal, and the credit gives
-back 10% of the shared latency. With the SRAM's clock at about 1.6 ns, the
-flop's at about 2.2 ns and about 1.4 ns shared, the read's effective lead
-is about L - 0.05 ns. The lead that each SRAM needs is therefore 0.36 to
-0.44 ns for a single-port SRAM and 0.51 to 0.53 ns for the line store.
+back 10% of the shared latency. For R3 in trial g03 the flop's clock was
+at 2.270 ns nominal (2.156 ns early with derate), the SRAM's at 1.690 ns
+(1.775 ns late), and 1.29 ns of the path was shared (0.129 ns of credit),
+so a nominal lead of 0.580 ns gave an effective lead of 0.510 ns: about
+L - 0.07 ns, a term that falls as the SRAM's clock moves up the tree and
+shares less. The nominal lead that each SRAM needs is therefore about
+0.33 to 0.40 ns for a single-port SRAM and 0.47 ns for the line store; the
+read's slack at sign-off reproduces from these parts (R3: +0.189 ns).
 
 The plan takes a nominal lead of 0.6 ns at every SRAM, measured at
-placement after the tree, which leaves 0.07 ns over the line store's need
-and 0.16 ns or more over the others'. Trial g03 gave every read +0.189 ns
-or more at sign-off's slow corner (R3 and R2 least, the line store
-+0.294 ns), with the leads that ``cts_sram_lead.rpt`` lists (0.60 to
-0.72 ns from wires at placement).
+placement after the tree, which leaves about 0.13 ns over the line store's
+need and 0.2 ns or more over the others'. Trial g03 gave every read
++0.189 ns or more at sign-off's slow corner (R3 and R2 least, the line
+store +0.294 ns). On sign-off's parasitics the leads came out 0.579 ns
+(R2, R3) to 0.756 ns (line store), against 0.60 to 0.72 ns from wires at
+placement (``cts_sram_lead.rpt``). The clock check holds each SRAM's lead
+over its own earliest read-data flop to at least 0.47 ns at the slow
+corner, the line store's need.
 
 Read-data flops at the pins (design review C4, C5)
 --------------------------------------------------
@@ -87,8 +94,7 @@ whose D an SRAM output drives just outside the SRAM's halo, in front of its
 pin, in two staggered rows, and holds it there while the rest is placed;
 legalization then settles it into the rows of the channel or gap that the
 pins face. In g03 the wire and buffers of every read came to at most
-0.001 ns. The capture gate follows its flops, and so does the SRAM clock
-buffer, which stands beside the gate.
+0.001 ns. The capture gate follows its flops.
 
 The price is in the channels between the turned SRAMs: the 128 read-data
 flops of R0 and R2 now sit in the 80 um east channel, and global routing
@@ -147,23 +153,35 @@ How the tree is built to the targets
 ------------------------------------
 
 SRAM clock pins. As in 1.2 each SRAM's clock pins join the tree where its
-read-data flops' branch leaves the ungated clock, through a buffer beside
-their clock gate. With wires estimated from placement, the flow then
-compares the SRAM's late arrival with that of its earliest read-data flop
-and, while the lead is under 0.6 ns, moves the buffer's input one level up
-the tree, past nets that have no room under the fanout limit of eight.
-In g03 six of the eight buffers moved one level, one moved two and one
-kept its first net (``cts_sram_lead.rpt``).
+read-data flops' branch leaves the ungated clock, through a buffer of
+drive 4. The tree stage gives SRAMs whose read flops share a branch one
+buffer: in g03 one buffer drove R1, R2 and R3 over 853 um of wire, with
+0.27 ns of slew at their clock pins at the slow corner and 157 to 173 ps
+at the typical corner, and those reads were the worst (design review G4).
+Each SRAM now gets a buffer of its own at its clock pins, driven from the
+shared buffer's input net. With wires estimated from placement, the flow
+then compares each SRAM's late arrival with that of its earliest read-data
+flop and, while the lead is under 0.6 ns, moves the buffer's input one
+level up the tree, past nets that have no room under the fanout limit of
+eight (``cts_sram_lead.rpt``).
 
 Lanes' first stage. Each leaf net that reaches a lane's first-stage
-registers gets one buffer of drive 2 in front of them (155 buffers before
-960 registers in g03), which clocks them about 0.15 ns after the rest at
-the slow corner. A buffer of drive 1 was tried first, and sign-off found
-291 of these clock pins over 150 ps of slew at the typical corner.
+registers gets one buffer in front of them (155 buffers before 960
+registers). Trial g03 used drive 1: its buffers took 0.138 to 0.340 ns at
+the slow corner with derate (median 0.232 ns), the lanes' mean arrival was
+0.136 ns after the registers' mean, and sign-off found 291 of these clock
+pins over 150 ps of slew at the typical corner (up to 223 ps). The release
+layout uses drive 2, whose buffers take 0.137 to 0.235 ns (median
+0.176 ns) on g03's wires, with 0.188 ns of slew at the slow corner. The
+clock check holds the lanes' mean arrival at least 0.05 ns after the mean
+of the window and block registers that launch into them.
 
 Port registers. They stay on the balanced tree, as in 1.2. Sign-off holds
-them within 300 ps of the mean clock arrival at each corner; their spread
-was 0.172 ns at the slow corner in g03 (1.2: 0.185 ns).
+them, with macros in the design, within the larger of 3% of the period and
+500 ps of the mean clock arrival at each corner: 0.5 ns in ``func`` and
+0.6 ns in ``shift``. In g03 the worst lay 0.090 ns from the mean at the
+slow corner; the group's spread was 0.172 ns (1.2: 0.185 ns), inside the
+check's 0.25 ns.
 
 What each offset costs
 ----------------------
@@ -171,25 +189,28 @@ What each offset costs
 A later clock at an endpoint takes setup slack from the paths that leave it
 and hold slack from the paths that reach it; an earlier clock at a start
 takes setup from the paths that reach it and hold from the paths that
-leave it. The following table gives the figures of g03 at sign-off, setup
-at the slow corner and hold at the fast corner, in mode ``func``; mode
-``shift`` runs at 20 ns, so its setup is never near, and its hold was the
-same +0.047 ns at the fast corner.
+leave it. The following table gives the figures of g03 (lanes' buffers of
+drive 1) at sign-off's parasitics, setup at the slow corner and hold at the
+fast corner, functional paths (D) and scan paths (SCD) apart. Mode
+``shift`` runs at 20 ns, so its setup is never near.
 
-=============================== ============================== ==============================
-Offset                          Setup it costs (g03)           Hold it costs (g03)
-=============================== ============================== ==============================
-SRAM clocks 0.6 ns early        SRAM inputs: +3.464 ns left    reads: +2.211 ns left
-Lanes' first stage later        lanes' second stage and the    paths into the lanes: window
-                                minimum select: +0.361 ns left network +0.097 ns, SAD trees
-                                                               +0.080 ns, with hold buffers
-=============================== ============================== ==============================
+=============================== ================================== ==================================
+Offset                          Setup it costs (g03)               Hold it costs (g03)
+=============================== ================================== ==================================
+SRAM clocks 0.6 ns early        SRAM inputs: +3.464 ns left        reads: +2.211 ns left; SRAM
+                                                                   inputs gain (+0.070 ns)
+Lanes' first stage later        first to second stage: +0.745 ns   into the first stage: from the
+                                left; window and block paths into  window +0.330 ns, from the block
+                                the first stage gain (+0.392 and   +0.354 ns (D); scan into it
+                                +0.361 ns)                         +0.096 ns, out of it +0.102 ns
+=============================== ================================== ==================================
 
 Scan shift. The chains run through the moved flops. A scan path into a
 lane's first stage loses the delay of its buffer in hold, which the hold
 repair pays for with buffers where a path falls under the margin; a scan
 path out of one gains it. The SRAMs are in no chain. Shift mode's hold at
-the fast corner was +0.047 ns in g03, the same endpoint as in ``func``.
+the fast corner was +0.047 ns in g03, the same endpoint as in ``func``, a
+scan input port, not a moved flop.
 
 Clock gates. No clock gate moves. The lanes' delay buffers stand after each
 lane's clock gate, on its leaf nets, so the gate's enable is timed against
@@ -214,8 +235,11 @@ and ratio passed with +0.767 ns.
 
 Room in the centre. At placement the centre is 79.2% full in g03 (1.2:
 80.3%) and the north-east gap 78.3% (1.2: 80.6%), under the 82%
-placed-region bar of the floorplan check; the final regions are reported
-beside it (design review C1). The sizing at 8.0 ns took no room that 1.2
+placed-region bar of the floorplan check. The bar is a placement bar
+(design review C1); after routing, the regions of g03 were 81.7% (centre),
+82.4% (north-east) and 79.6% (south-west), against 82.7%, 84.1% and 80.6%
+in release 1.2, so the north-east gap ends 0.4 points over the bar, as 1.2's
+regions did. The sizing at 8.0 ns took no room that 1.2
 did not: after routing, g03 holds 116,550 cells of 2,128,761 um2 against
 1.2's 116,836 cells of 2,127,881 um2.
 
@@ -230,8 +254,12 @@ passage into the gap and the colour map's cells in the gap out of it, and
 placement goes on from there (g03): 142 tracks over, 26 at the passage,
 89 at the gap's north end, where the table and the APB block sit under the
 APB pins. Gathering the table west instead (g04) gave 370 tracks, and a
-density cap of 70% over the gap (g05) overflowed further. No edge is over
-its physical capacity, and detailed routing ends without a marker.
+density cap of 70% over the gap (g05) overflowed further. After the
+routing stage's repairs the global route of g03 exceeded the adjusted
+capacity by 253 tracks, against 90 in release 1.2: 65 at the passage (1.2:
+59), 101 in the north-east gap (1.2: none) and 63 in the east channel (1.2:
+none), where the read-data flops of R0 and R2 now sit. No edge is over its
+physical capacity, and detailed routing ends without a marker.
 
 Crossing bound
 ==============
