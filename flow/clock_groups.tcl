@@ -1,10 +1,17 @@
 # ============================================================================
 # clock_groups.tcl
-# Clock arrival of every sink by group, and slew of every clock tree pin, of
-# the final layout, one mode and corner
+# Clock arrival of every sink by group, slew of every clock tree pin, and
+# each SRAM's lead over its read-data flops, of the final layout, one mode
+# and corner
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+
+# Groups of another settings file, sourced over the variant's, so that a
+# change to the groups can be tried before the settings carry it
+if {[info exists ::env(CLOCK_GROUPS_FILE)] && $::env(CLOCK_GROUPS_FILE) ne ""} {
+    source $::env(CLOCK_GROUPS_FILE)
+}
 
 proc fail {message} {
     puts stderr "clock groups: $message"
@@ -16,29 +23,43 @@ proc fail {message} {
 # gates and the scan paths
 set corner $::env(CLOCK_CORNER)
 set mode   $::env(CLOCK_MODE)
-if {![dict exists $::corner_libs $corner]} { fail "no corner $corner" }
+
+# The typical corner, besides the flow's two: sign-off holds the registers'
+# clock pins to its slew bar there, and writes its parasitics with the
+# others. The flow itself builds and repairs at slow and fast only, so the
+# typical views stay out of corner_libs and eco_spef_corners.
+set check_libs [dict merge $::corner_libs [dict create \
+    typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+              $sram_dir/lib/${band_sram}_typ_1p20V_25C.lib \
+              $sram_dir/lib/${line_sram}_typ_1p20V_25C.lib]]]
+set check_spefs [dict merge $eco_spef_corners [dict create typ typ_1p20V_25C]]
+
+if {![dict exists $check_libs $corner] || ![dict exists $check_spefs $corner]} { fail "no corner $corner" }
 set mode_sdcs [dict create func $func_sdc shift constraints/${design_name}_shift.sdc]
 if {![dict exists $mode_sdcs $mode]} { fail "no mode $mode" }
-set ::corner_libs [dict create $corner [dict get $::corner_libs $corner]]
+set ::corner_libs [dict create $corner [dict get $check_libs $corner]]
 
 if {[info exists ::env(CLOCK_REPORT_DIR)]} {
     set report_dir $::env(CLOCK_REPORT_DIR)
     file mkdir $report_dir
 }
 
-# The groups come from the variant's settings, in the order they are tried
+# The groups come from the variant's settings, in the order they are tried.
+# A name may stand in several entries, whose selectors then add up to one
+# group; the same entry twice is a slip.
 if {![info exists clock_groups]} {
     fail "no clock_groups in the settings; the variant's settings.tcl lists the groups and their selectors"
 }
-set group_names {}
+set group_entries {}
 foreach entry $clock_groups {
     if {[llength $entry] != 2} { fail "clock_groups entry {$entry} is not a name and a selector" }
     lassign $entry name selector
-    if {$name in $group_names || ![regexp {^[A-Za-z0-9_.-]+$} $name]} { fail "bad or repeated group name $name" }
+    if {![regexp {^[A-Za-z0-9_.-]+$} $name]} { fail "bad group name $name" }
     if {$selector ni {sram gate port register} && ![string match pattern:?* $selector]} {
         fail "group $name has an unknown selector $selector"
     }
-    lappend group_names $name
+    if {[list $name $selector] in $group_entries} { fail "clock_groups repeats the entry {$name $selector}" }
+    lappend group_entries [list $name $selector]
 }
 
 set ::clock_tree_built 1
@@ -46,7 +67,7 @@ read_db $build_dir/final/$design_name.odb
 read_timing_views
 source $platform_dir/setRC.tcl
 read_sdc [dict get $mode_sdcs $mode]
-read_spef $::env(CLOCK_SPEF_DIR)/[dict get $eco_spef_corners $corner].spef
+read_spef $::env(CLOCK_SPEF_DIR)/[dict get $check_spefs $corner].spef
 
 # Nominal arrivals: the tree itself, without OCV
 set_timing_derate -early 1.0
@@ -188,9 +209,10 @@ if {!$budget_ports} { fail "no port has a clocked budget" }
 # Groups
 # ----------------------------------------------------------------------------
 
-# The first selector that a sink matches names its group. The pattern and
-# register selectors take registers only, so that SRAMs and clock gates
-# fall to their own groups.
+# The first selector that a sink matches names its group, so a group named
+# twice takes the sinks of either selector. The pattern and register
+# selectors take registers only, so that SRAMs and clock gates fall to their
+# own groups.
 proc group_of {clock pin} {
     set cell      [get_cells -of_objects $pin]
     set cell_name [get_full_name $cell]
@@ -296,5 +318,106 @@ foreach clock $clocks {
 }
 close $table
 
+# ----------------------------------------------------------------------------
+# SRAM lead over the read-data flops
+# ----------------------------------------------------------------------------
+
+# Sink clock pins of each instance by its name in the database, as
+# {clock pin name} pairs, and the timer's name of the instance
+set clock_pins_of [dict create]
+set timer_name_of [dict create]
+dict for {clock pins} $sinks {
+    dict for {name pin} $pins {
+        set cell [get_cells -of_objects $pin]
+        set db_name [[sta::sta_to_db_inst $cell] getName]
+        dict lappend clock_pins_of $db_name [list $clock $name]
+        dict set timer_name_of $db_name [get_full_name $cell]
+    }
+}
+
+# The read-data flops behind an SRAM output's net: a load on the D pin of a
+# cell with a clock pin is one, and a buffer or an inverter is followed
+# through its output. Other loads end the walk. Each net is taken once.
+proc read_flops {net} {
+    set flops [dict create]
+    set seen [dict create]
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        set net_name [$net getName]
+        if {[dict exists $seen $net_name]} continue
+        dict set seen $net_name 1
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            set data [$inst findITerm D]
+            if {[$inst findITerm CLK] ne "NULL" && $data ne "NULL" && [$data getNet] ne "NULL"
+                    && [[$data getNet] getName] eq $net_name} {
+                dict set flops [$inst getName] 1
+            } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach pin_name {X Y} {
+                    set output [$inst findITerm $pin_name]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return [dict keys $flops]
+}
+
+# The latest late arrival of an instance's clock pins on a clock, or the
+# earliest early arrival
+proc clock_arrival {inst_name clock bound} {
+    set values {}
+    foreach entry [dict get $::clock_pins_of $inst_name] {
+        lassign $entry pin_clock name
+        if {$pin_clock ne $clock} continue
+        lassign [dict get $::arrivals $clock $name] early late
+        lappend values [expr {$bound eq "late" ? $late : $early}]
+    }
+    if {![llength $values]} { fail "[dict get $::timer_name_of $inst_name] has no clock pin on $clock" }
+    return [expr {$bound eq "late" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
+}
+
+# Each SRAM's lead: its read-data flops' earliest early arrival less its
+# clock pins' latest late arrival
+set srams [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { dict set srams [$inst getName] $inst }
+}
+if {![dict size $srams]} { fail "no SRAM in the layout" }
+
+set table [open $report_dir/clock_leads_${mode}_$corner.tsv w]
+puts $table [join {clock sram master sram_late_ns flops flop_early_ns lead_ns} \t]
+set leads {}
+foreach db_name [lsort -dictionary [dict keys $srams]] {
+    set inst [dict get $srams $db_name]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $clock_pins_of $db_name]} { fail "SRAM $db_name ($master) has no clock pin among the sinks" }
+    set name [dict get $timer_name_of $db_name]
+    set sram_clocks [lsort -unique [lmap entry [dict get $clock_pins_of $db_name] { lindex $entry 0 }]]
+    if {[llength $sram_clocks] != 1} { fail "SRAM $name ($master) has clock pins on [join $sram_clocks { and }]" }
+    set clock [lindex $sram_clocks 0]
+    set flops {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lappend flops {*}[read_flops [$output getNet]]
+    }
+    set flops [lsort -unique $flops]
+    if {![llength $flops]} { fail "SRAM $name ($master) has no read-data flop" }
+    foreach flop $flops {
+        if {![dict exists $clock_pins_of $flop]} { fail "read-data flop $flop of SRAM $name has no clock pin among the sinks" }
+    }
+    set sram_late [clock_arrival $db_name $clock late]
+    set flop_early [tcl::mathfunc::min {*}[lmap flop $flops { clock_arrival $flop $clock early }]]
+    set lead [expr {$flop_early - $sram_late}]
+    lappend leads $lead
+    puts $table [join [list $clock $name $master [format %.4f $sram_late] [llength $flops] \
+        [format %.4f $flop_early] [format %.4f $lead]] \t]
+}
+close $table
+
 set summary [lmap {key count} $counts { format "%s %d" $key $count }]
-puts "clock groups $mode $corner: $budget_ports ports with a budget; sinks [join $summary {, }]"
+puts "clock groups $mode $corner: $budget_ports ports with a budget; sinks [join $summary {, }];\
+ [dict size $srams] SRAMs, least lead [format %.3f [tcl::mathfunc::min {*}$leads]] ns"

@@ -53,8 +53,60 @@ proc plan_read_flops {sram} {
     lsort -unique $flops
 }
 
+# One buffer an SRAM. The tree stage gives the SRAMs whose read flops share
+# a branch one buffer, which then drives them all from beside the first
+# one's capture gate: in trial g03 one buffer of drive 4 drove R1, R2 and R3
+# over 853 um of wire, with 0.27 ns of slew at their clock pins at the slow
+# corner. Each SRAM gets a buffer of its own at its clock pins instead,
+# driven from the shared buffer's input net, and the shared buffer moves to
+# the first SRAM's pins.
+proc plan_sram_clock_pins {sram} {
+    lmap name {A_CLK B_CLK} {
+        set iterm [$sram findITerm $name]
+        expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? [continue] : $iterm}
+    }
+}
+
+proc plan_split_sram_buffers {} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::cts_sram_buffer]
+    set srams  [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                   [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
+    set kept  [dict create]
+    set split 0
+    foreach sram $srams {
+        set pins [plan_sram_clock_pins $sram]
+        if {![llength $pins]} { error "[$sram getName] has no clock pin on a net" }
+        set buffer [plan_driver [[lindex $pins 0] getNet]]
+        if {$buffer eq "NULL"} { error "[$sram getName] has no clock driver" }
+        lassign [[lindex $pins 0] getAvgXY] ok x y
+        if {![dict exists $kept [$buffer getName]]} {
+            # The first SRAM keeps the buffer, which moves to its pins
+            dict set kept [$buffer getName] 1
+            $buffer setLocation $x $y
+            continue
+        }
+        set name sram_clock_own$split
+        set own [odb::dbInst_create $block $master $name]
+        $own setLocation $x $y
+        $own setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        [$own findITerm A] connect [[$buffer findITerm A] getNet]
+        [$own findITerm X] connect $net
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr split
+    }
+    puts "clock plan: $split SRAMs moved from a shared clock buffer to one of their own"
+}
+
 proc plan_sram_lead {} {
     set block [ord::get_db_block]
+    plan_split_sram_buffers
+    estimate_parasitics -placement
     set report [open $::report_dir/cts_sram_lead.rpt w]
     puts $report "SRAM clock lead over the read-data flops, late arrivals at the slow corner, wires from placement"
     puts $report [format "%-40s %-16s %6s %10s %10s %10s %8s" "SRAM clock buffer" "SRAMs" levels \

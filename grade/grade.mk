@@ -195,13 +195,15 @@ grade-views: grade
 # Clock check of the grade's layout
 # ----------------------------------------------------------------------------
 
-# Insertion delay of each sink by group and slew of each clock tree pin, on
-# sign-off's parasitics of the final layout, one session a mode and corner,
-# then against the grade's targets. Tables of an earlier run are removed
-# first, so that a session that writes none fails the check.
+# Insertion delay of each sink by group, slew of each clock tree pin and
+# each SRAM's lead over its read-data flops, on sign-off's parasitics of the
+# final layout, one session a mode and corner, then against the grade's
+# targets. The typical corner is sign-off's for the sinks' slew; its
+# parasitics come with those of the slow corner. Tables of an earlier run
+# are removed first, so that a session that writes none fails the check.
 GRADE_RC            := $(GRADE_LAYOUT)/signoff_final/parasitics
 GRADE_CLOCK_MODES   := func shift
-GRADE_CLOCK_CORNERS := slow fast
+GRADE_CLOCK_CORNERS := slow typ fast
 GRADE_CLOCK          = mkdir -p $(GRADE_LAYOUT)/logs && BUILD_DIR=$(GRADE_LAYOUT) FLOW_VARIANT=grade_125 \
                        CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF_DIR=$(GRADE_RC) \
                        $(LAYOUT) flow/clock_groups.tcl > $(GRADE_LAYOUT)/logs/clock_groups_$(1)_$(2).log 2>&1 \
@@ -210,7 +212,8 @@ GRADE_CLOCK          = mkdir -p $(GRADE_LAYOUT)/logs && BUILD_DIR=$(GRADE_LAYOUT
 .PHONY: grade-clock-check
 grade-clock-check: grade
 	$(MAKE) $(GRADE_RC)/slow_1p08V_125C.spef $(GRADE_VARS)
-	rm -f $(GRADE_LAYOUT)/reports/clock_sinks_*.tsv $(GRADE_LAYOUT)/reports/clock_slews_*.tsv
+	rm -f $(GRADE_LAYOUT)/reports/clock_sinks_*.tsv $(GRADE_LAYOUT)/reports/clock_slews_*.tsv \
+	    $(GRADE_LAYOUT)/reports/clock_leads_*.tsv
 	$(foreach mode,$(GRADE_CLOCK_MODES),$(foreach corner,$(GRADE_CLOCK_CORNERS),$(call GRADE_CLOCK,$(mode),$(corner)) &&)) true
 	python3 scripts/check_clock_groups.py $(GRADE_LAYOUT)/reports --targets flow/grade_125/clock_targets.tsv \
 	    --modes $(GRADE_CLOCK_MODES) --corners $(GRADE_CLOCK_CORNERS) --report $(GRADE_LAYOUT)/reports/clock_groups.rpt

@@ -45,6 +45,8 @@ set clock_groups {
     {lane_first pattern:*.u_lane.partial*}
     {read       pattern:*.captured_q*}
     {read       pattern:u_smooth.stored_q*}
+    {launch     pattern:u_search.u_window.*}
+    {launch     pattern:u_search.u_block.*}
     {register   register}
 }
 
