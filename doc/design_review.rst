@@ -454,3 +454,140 @@ channel rows) or the pins (all 190 on their 1.1 edge in 1.1's order, at
 least two tracks apart, no pin-access message). It did not check sign-off
 IR drop, DRC, LVS, antennas or power on the compact layout, which the
 release run covers.
+
+Revision 1.3 review
+===================
+
+The plan of the 125 MHz grade (Darling-OXI 125 MHz speed grade plan) was
+reviewed before the release layout by working cases through it on the
+layout of trial g03 (record r14), with sign-off's database, parasitics and
+timing of that trial, the grade's and the shift mode's constraints, one
+corner a session: hold at the fast corner after each clock offset, scan
+shift through the moved flops, skew at the port registers, clock gate
+enables on a moved branch, density and overflow in the centre, the gap and
+the passage, and the budgets recomputed. Drive-2 figures were estimated by
+swapping the lanes' 155 delay buffers on g03's wires. The following table
+lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - G1
+     - The plan gave the lanes' figures for a buffer of drive 2, but trial
+       g03 had drive 1: its buffers took a median 0.232 ns against an
+       estimated 0.176 ns for drive 2, whose window and block paths into
+       the first stage keep +0.294 and +0.270 ns instead of +0.392 and
+       +0.361 ns.
+     - moderate
+     - The plan labels g03's lane figures as drive 1 and gives the
+       drive-2 estimates; the release record gives the release layout's.
+     - clock check and sign-off slack of the release layout
+     - RELEASE_G1
+   * - G2
+     - The table of what each offset costs named the wrong paths: +0.361 ns
+       is a block path into the first stage, which the offset helps; the
+       paths that pay are first to second stage (+0.745 ns). The hold
+       figures +0.097 and +0.080 ns were scan paths, one of them into the
+       minimum select; functional hold into the first stage is +0.330 ns
+       (window) and +0.354 ns (block).
+     - moderate
+     - Table rewritten by path, functional and scan paths apart.
+     - document change only
+     - changed, commit a18842d
+   * - G3
+     - The plan's SRAM and read windows (1.45-1.75, 2.15-2.50 ns) were not
+       those of the committed targets (1.45-1.80, 2.10-2.50 ns), which
+       guaranteed a lead of only 0.30 ns at the slow corner and none at
+       the fast corner, against the line store's need of about 0.47 ns;
+       R2 and R3 led by 0.579 ns, under the 0.6 ns set at placement. The
+       register and lane windows overlap, so nothing checked that the
+       lanes come after the registers that launch into them.
+     - moderate
+     - The clock check holds each SRAM's lead over its own earliest
+       read-data flop (0.47 ns slow, 0.15 ns fast) and the lanes' mean
+       arrival after the window and block registers' mean (0.05 ns slow,
+       0.02 ns fast); plan and targets agree.
+     - clock check, seen failing on a raised lead target and on an
+       offset group without sinks
+     - RELEASE_G3
+   * - G4
+     - One SRAM clock buffer of drive 4 drove R1, R2 and R3 over 853 um,
+       with 0.27 ns of slew at their clock pins at the slow corner and
+       157 to 173 ps at the typical corner; R2 and R3 were the worst reads
+       (+0.191 and +0.189 ns), their access 0.05 ns slower than the other
+       single-port SRAMs'.
+     - moderate
+     - Each SRAM gets a clock buffer of its own at its clock pins, driven
+       from the shared buffer's input, before the lead is set.
+     - clock check (sink slew at the typical corner, lead), sign-off slack
+     - RELEASE_G4
+   * - G5
+     - The project's slew check read the slow and fast corners only, at
+       0.45 and 0.30 ns, and passed g03 while sign-off failed 291 clock
+       pins at the typical corner (223 ps against 150 ps).
+     - moderate
+     - The check reads the typical corner too and holds every register
+       and SRAM clock pin to 150 ps there, besides every tree pin at each
+       corner.
+     - clock check, seen failing on a limit below the worst pin
+     - RELEASE_G5
+   * - G6
+     - The read budget took 0.36 to 0.38 ns of setup where the read-data
+       flops' is 0.306 to 0.324 ns, and the lead formula L - 0.05 ns where
+       R3 gives L - 0.07 ns (1.29 ns shared, not 1.4).
+     - minor
+     - Table and formula corrected; needs of about 0.33 to 0.40 ns
+       (single-port) and 0.47 ns (line store).
+     - document change only
+     - changed, commit a18842d
+   * - G7
+     - The plan gave the overflow at the tree stage only; after the
+       routing stage's repairs g03 exceeded the adjusted capacity by 253
+       tracks against 1.2's 90: 65 at the passage, 101 in the north-east
+       gap and 63 in the east channel, where 1.2 had none in the last two.
+     - minor
+     - Both stages given against 1.2. No edge is over its physical
+       capacity, and detailed routing ends without a marker.
+     - global route reports, sign-off routing check
+     - RELEASE_G7
+   * - G8
+     - The plan gave the placed region densities only; after routing,
+       g03's north-east gap was 82.4% full, over the 82% placed-region
+       bar (centre 81.7%, south-west 79.6%; 1.2: 82.7%, 84.1%, 80.6%).
+     - minor
+     - Final figures stated beside the placement bar, which applies at
+       placement (C1).
+     - floorplan check on the placed layout; final regions reported
+     - RELEASE_G8
+   * - G9
+     - The plan stated sign-off's port skew bar as 300 ps; sign-off holds
+       the port registers, with macros in the design, to 0.5 ns (func)
+       and 0.6 ns (shift) of the mean.
+     - minor
+     - Bar corrected; g03's worst port register lay 0.090 ns from the
+       mean.
+     - sign-off clocks check
+     - changed, commit a18842d
+
+The review found the following right: every read met setup in g03
+(+0.189 ns at worst) with at most 0.001 ns of wire to its flop; reads keep
++2.211 ns of hold at the fast corner and the SRAM inputs +3.464 ns of setup
+and +0.070 ns of hold; no clock gate sits behind a moved buffer, and the
+gates' enables keep +0.698 ns of setup and +0.384 ns of hold; shift mode's
+worst hold at the fast corner is the functional mode's (+0.047 ns, at a
+scan input port), scan into and out of the lanes' first stage +0.096 and
++0.102 ns, into and out of the read-data flops +0.094 and +0.112 ns; the
+crossings keep +6.267 ns and the reset pins +7.579 ns against the 8.0 ns
+bound; the tree has no inverter and every moved SRAM buffer's chain to the
+root has a fanout of at most six; the cell area is within 0.05% of 1.2's;
+the grade's constraints differ from the released ones only in the period
+and the bound. It did not measure the drive-2 release layout, which did
+not exist yet, nor shift mode at the slow corner itself (sign-off gives
++7.27 ns of setup and +0.232 ns of hold there).

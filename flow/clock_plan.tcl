@@ -7,8 +7,9 @@
 # propagated, where the settings ask for offsets. Two groups of sinks move
 # from the balanced tree:
 #   - each SRAM's clock pins lead its read-data flops by sram_clock_lead ns
-#     at the slow corner, so that the read, whose access time with derate
-#     nearly fills the period, gains the difference;
+#     at the slow corner, and arrive no later than sram_clock_latest ns, so
+#     that the read, whose access time with derate nearly fills the period,
+#     gains the difference;
 #   - the registers that delayed_clock_pattern names get one more buffer of
 #     delayed_clock_buffer in front of them, so that the paths into them gain
 #     its delay from the paths that leave them.
@@ -143,7 +144,7 @@ proc plan_sram_lead {} {
         set after $before
         set levels 0
         set input [$buffer findITerm A]
-        while {$flops_at - $after < $::sram_clock_lead} {
+        while {$flops_at - $after < $::sram_clock_lead || $after > $::sram_clock_latest} {
             # One level up the tree, past nets that have no room under the
             # fanout limit
             set up [$input getNet]

@@ -151,6 +151,7 @@ set cts_sram_buffer      sg13g2_buf_4
 # Clock offsets of a derivative's clock plan (flow/clock_plan.tcl): none in
 # the release layout
 set sram_clock_lead       0.0
+set sram_clock_latest     100.0
 set delayed_clock_pattern ""
 set delayed_clock_buffer  sg13g2_buf_1
 

@@ -66,6 +66,12 @@ set capture_at_pins    1
 # eight flops left 291 of their clock pins over sign-off's 150 ps of slew
 # at the typical corner (up to 223 ps), so the buffer has drive 2.
 set sram_clock_lead       0.6
+
+# The plan's SRAM window ends at 1.80 ns on sign-off's parasitics at the
+# slow corner. Wires from placement read the SRAMs' own clock buffers up to
+# 0.2 ns early (NB0 1.649 against 1.801 ns, R1 1.612 against 1.818 ns, in
+# the first release build), so the flow aims at 1.60 ns.
+set sram_clock_latest     1.60
 set delayed_clock_pattern *.u_lane.partial*
 set delayed_clock_buffer  sg13g2_buf_2
 
