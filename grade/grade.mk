@@ -130,10 +130,11 @@ grade-timing: grade-timing-1.1 grade-timing-1.2
 # The grade's layout
 # ----------------------------------------------------------------------------
 
-# Release 1.1's patched sources first, then every stage from synthesis at
-# the grade's period. The placed stage is a target of its own for the
-# early checks, and the rest waits for it.
-grade-place: eco-motion-src
+# Release 1.1's patched sources and the grade's design description first,
+# which sign-off's extraction of the routed layout reads, then every stage
+# from synthesis at the grade's period. The placed stage is a target of its
+# own for the early checks, and the rest waits for it.
+grade-place: eco-motion-src $(GRADE_DESIGN)
 	$(MAKE) place $(GRADE_VARS)
 
 grade: grade-place
