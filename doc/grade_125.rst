@@ -117,37 +117,44 @@ Targets
 
 The following table gives each group's target of insertion delay at the
 slow and the fast corner, nominal without OCV, on sign-off's parasitics of
-the final layout. The project's clock check (``make grade-clock-check``)
-holds every sink of each group to its window, and each group to its
-spread, in both modes; the windows are committed in
-``flow/grade_125/clock_targets.tsv``. Trial g03 measured the figures in the
-last two columns.
+the final layout, with the largest spread allowed inside each window. The
+project's clock check (``make grade-clock-check``) holds every sink of each
+group to its window and each group to its spread, in both modes; the
+targets are committed in ``flow/grade_125/clock_targets.tsv``. Trial g03
+(lanes' buffers of drive 1, SRAMs sharing buffers) measured the figures in
+the last two columns; the release layout's are in its record.
 
 ================== ================ ================ ================ ================
 Group              Target slow (ns) Target fast (ns) g03 slow (ns)    g03 fast (ns)
 ================== ================ ================ ================ ================
 Registers          2.10-2.55, 0.30  0.90-1.20, 0.20  2.187-2.453      0.951-1.099
-Read-data flops    2.15-2.50, 0.30  0.90-1.20, 0.20  inside registers inside registers
+Window and block   2.10-2.55, 0.30  0.90-1.20, 0.20  inside registers inside registers
+registers
+Read-data flops    2.10-2.50, 0.30  0.90-1.20, 0.20  2.271-2.417      1.014-1.075
 Port registers     2.15-2.50, 0.25  0.95-1.15, 0.15  2.246-2.417      1.003-1.087
 Lanes' first stage 2.30-2.75, 0.30  1.00-1.25, 0.20  2.380-2.594      1.044-1.145
-SRAM clock pins    1.45-1.75, 0.30  0.65-0.90, 0.20  1.597-1.720      0.729-0.792
+SRAM clock pins    1.45-1.80, 0.30  0.65-0.90, 0.20  1.597-1.720      0.729-0.792
 Clock gates        1.00-2.30, 1.10  0.45-1.10, 0.60  1.177-2.138      0.527-0.986
 ``pclk`` registers 0.35-0.55, 0.10  0.15-0.25, 0.05  0.411-0.417      0.179-0.184
 ================== ================ ================ ================ ================
 
-Each window is given with the largest spread allowed inside it. The SRAM
-window ends 0.40 ns before the read window begins, so no SRAM can lead its
-flops by less than 0.40 ns nominal without failing the check; the read's
-own slack at sign-off holds the rest of the budget above. The register
-window holds the balanced tree, whose spread was 0.266 ns in g03 against
-0.220 ns in release 1.2: the plan allows 0.30 ns, which every class's
-slack below already counts. Clock gates sit at every depth of the tree and
-are held only to its span. The clock-tree slew check reads every pin of
-both trees, buffers, gates and sinks, at each corner and mode, and holds it
-to 0.45 ns at the slow corner and 0.30 ns at the fast corner, below the
-0.64 ns entry of the cells' delay tables; the worst in g03 was 0.387 ns,
-at the input of a window branch buffer. Sign-off holds the clock pins of
-the registers to 150 ps at the typical corner besides.
+The windows alone do not hold the offsets, since they overlap, so the check
+holds two relations besides. Each SRAM leads its own earliest read-data
+flop by at least 0.47 ns at the slow corner, the line store's need above,
+and by 0.15 ns at the fast corner. The lanes' first stage arrives on mean
+at least 0.05 ns (slow) and 0.02 ns (fast) after the window and block
+registers that launch into it. The register window holds the balanced
+tree, whose spread was 0.266 ns in g03 against 0.220 ns in release 1.2: the
+plan allows 0.30 ns, which every class's slack below already counts. Clock
+gates sit at every depth of the tree and are held only to its span.
+
+The clock-tree slew check reads every pin of both trees, buffers, gates and
+sinks, at the slow, typical and fast corners in both modes, and holds it to
+0.45, 0.375 and 0.30 ns, below the 0.64 ns entry of the cells' delay
+tables; the worst in g03 was 0.387 ns at the slow corner, at the input of a
+window branch buffer. Every register and SRAM clock pin is held besides to
+150 ps at the typical corner, sign-off's bar for the registers, which g03's
+lanes with drive-1 buffers and its shared SRAM buffers broke.
 
 How the tree is built to the targets
 ------------------------------------

@@ -27,6 +27,7 @@ MOTION_GRADE_CASES := $(MOTION_SRC)/$(GRADE_CASES)
 ifeq ($(BUILD_DIR),$(START_DIR))
 
 .PHONY: grade-cases grade-bench grade-bench-ci grade-bench-long grade-ci grade-sdc grade-timing grade-timing-1.1 grade-timing-1.2 \
+        grade-timing-1.3 \
         grade-place grade grade-picture grade-early grade-floorplan-check grade-layout-check grade-equivalence \
         grade-topmetal2-check grade-layout-ci grade-signoff grade-signoff-record grade-own-checks grade-views
 
@@ -125,6 +126,18 @@ grade-timing-1.1: $(GRADE_STUDY_1.1)
 grade-timing-1.2: $(GRADE_STUDY_1.2)
 
 grade-timing: grade-timing-1.1 grade-timing-1.2
+
+# The same study of the grade's own final layout
+GRADE_TIMING_1.3 := $(GRADE_SIGNOFF)/timing_1.3/report.json
+GRADE_STUDY_1.3  := $(GRADE_DIR)/reports/1.3/summary_fast_1p32V_m40C.rpt
+
+$(GRADE_TIMING_1.3): $(GRADE_DESIGN) $(GRADE_FINAL).def
+	signoff run $(GRADE_CONFIG) --only timing -D build=$(GRADE_LAYOUT) --out $(@D); test $$? -le 1
+
+$(GRADE_STUDY_1.3): $(GRADE_TIMING_1.3) grade/timing.tcl
+	$(foreach corner,$(GRADE_CORNERS),$(call GRADE_STUDY,1.3,$(corner),$(GRADE_SDC),1.3) &&) true
+
+grade-timing-1.3: $(GRADE_STUDY_1.3)
 
 # ----------------------------------------------------------------------------
 # The grade's layout
