@@ -489,7 +489,9 @@ lists the findings.
      - The plan labels g03's lane figures as drive 1 and gives the
        drive-2 estimates; the release record gives the release layout's.
      - clock check and sign-off slack of the release layout
-     - RELEASE_G1
+     - passed on the release layout (drive 2): lanes 2.324-2.515 ns at the
+       slow corner, 0.091 ns after their launching registers; window
+       network +0.369 ns, SAD trees +0.342 ns, run r15
    * - G2
      - The table of what each offset costs named the wrong paths: +0.361 ns
        is a block path into the first stage, which the offset helps; the
@@ -516,7 +518,9 @@ lists the findings.
        0.02 ns fast); plan and targets agree.
      - clock check, seen failing on a raised lead target and on an
        offset group without sinks
-     - RELEASE_G3
+     - passed, least lead 0.607 ns (G2) at the slow corner and 0.248 ns at
+       the fast corner, lanes 0.091 and 0.039 ns after their launching
+       registers, run r15
    * - G4
      - One SRAM clock buffer of drive 4 drove R1, R2 and R3 over 853 um,
        with 0.27 ns of slew at their clock pins at the slow corner and
@@ -527,7 +531,8 @@ lists the findings.
      - Each SRAM gets a clock buffer of its own at its clock pins, driven
        from the shared buffer's input, before the lead is set.
      - clock check (sink slew at the typical corner, lead), sign-off slack
-     - RELEASE_G4
+     - passed, every SRAM clock pin under 150 ps at the typical corner;
+       reads of R1, R2, R3 +0.302, +0.456, +0.394 ns, run r15
    * - G5
      - The project's slew check read the slow and fast corners only, at
        0.45 and 0.30 ns, and passed g03 while sign-off failed 291 clock
@@ -537,7 +542,8 @@ lists the findings.
        and SRAM clock pin to 150 ps there, besides every tree pin at each
        corner.
      - clock check, seen failing on a limit below the worst pin
-     - RELEASE_G5
+     - passed, worst register or SRAM clock pin 0.137 ns at the typical
+       corner, run r15
    * - G6
      - The read budget took 0.36 to 0.38 ns of setup where the read-data
        flops' is 0.306 to 0.324 ns, and the lead formula L - 0.05 ns where
@@ -556,7 +562,10 @@ lists the findings.
      - Both stages given against 1.2. No edge is over its physical
        capacity, and detailed routing ends without a marker.
      - global route reports, sign-off routing check
-     - RELEASE_G7
+     - open: 149 tracks over at the first global route and 259 after the
+       routing stage's repairs (passage 97, north-east gap 99, east
+       channel 42), no edge over its physical capacity, 0 markers, run
+       r15; listed in the README
    * - G8
      - The plan gave the placed region densities only; after routing,
        g03's north-east gap was 82.4% full, over the 82% placed-region
@@ -565,7 +574,8 @@ lists the findings.
      - Final figures stated beside the placement bar, which applies at
        placement (C1).
      - floorplan check on the placed layout; final regions reported
-     - RELEASE_G8
+     - open: final centre 81.7%, north-east 82.4%, south-west 79.9%
+       (placed 79.2%, 78.3%, 77.3%), run r15; listed in the README
    * - G9
      - The plan stated sign-off's port skew bar as 300 ps; sign-off holds
        the port registers, with macros in the design, to 0.5 ns (func)

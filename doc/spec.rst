@@ -785,7 +785,16 @@ Target report               the starting utilization less the SRAMs lies from 55
                             without a bar
 Region utilization          the cell utilization of each region is reported at placement
 Clock-tree slew             only where the constraints limit clock-path slew, the slew at every pin of the clock
-                            tree is within the limit at each corner and mode on the final layout
+                            tree is within the limit at each corner and mode on the final layout; on the 125 MHz
+                            grade's layout (1.3) every tree pin is read at the slow, typical and fast corners in
+                            both modes against the grade plan's limits, and every register and SRAM clock pin is
+                            held to 150 ps at the typical corner
+Clock plan (1.3)            on the grade's final layout, every clock sink lies in its group's insertion window
+                            with the group's spread, each SRAM leads its own read-data flops and the lanes' first
+                            stage follows its launching registers by the grade plan's margins, at each corner in
+                            both modes, on sign-off's parasitics without OCV
+TopMetal2 spacing           in the final GDS, no TopMetal2 line lies closer than 5 um beside a line wider than
+                            5 um over a run of more than 50 um, with the layer and rule read from the kit
 ``core_clk`` tree           skew and insertion delay at both corners are measured on the final layout and recorded
 SRAM read paths             the slack of every SRAM read path at the slow corner is reported separately after
                             routing
