@@ -29,6 +29,21 @@ darling_oxi-motion,setup_slack_ns,0.61527
 darling_oxi-motion,synth_cells,99876
 darling_oxi-motion,timed_endpoints,86632
 darling_oxi-motion,wire_length_um,7.62916e+06
+darling_oxi_125,bench_latency_cycles,39504
+darling_oxi_125,bench_overlay_beats_per_line,960
+darling_oxi_125,cell_area_um2,2.12911e+06
+darling_oxi_125,core_area_um2,6.07271e+06
+darling_oxi_125,die_area_um2,6.29146e+06
+darling_oxi_125,excepted_endpoints,8110
+darling_oxi_125,exceptions,16
+darling_oxi_125,hold_slack_ns,0.049705
+darling_oxi_125,max_delays_ns,17
+darling_oxi_125,period_ns,8
+darling_oxi_125,power_mw,70.9489
+darling_oxi_125,setup_slack_ns,0.29609
+darling_oxi_125,synth_cells,99008
+darling_oxi_125,timed_endpoints,86632
+darling_oxi_125,wire_length_um,7.10021e+06
 darling_oxi_compact,bench_latency_cycles,39504
 darling_oxi_compact,bench_overlay_beats_per_line,960
 darling_oxi_compact,cell_area_um2,2.12788e+06
