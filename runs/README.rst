@@ -30,12 +30,17 @@ r09   7640375 24    3,222 x 2,148   MOTION ECO +0.78 ns  0      +0.09 ns  -     
 r10   7640375 24    3,222 x 2,148   MOTION ECO +0.78 ns  0      +0.09 ns  -         0     +0.615 ns    +0.037 ns
 r11   fd5b87f 24    3,072 x 2,048   hold ECO   +0.79 ns  0      +0.10 ns  36 tracks 0     +0.691 ns    +0.042 ns
 r12   7df558c 24    3,072 x 2,048   hold ECO   +0.81 ns  0      +0.10 ns  77 tracks 0     +0.743 ns    +0.046 ns
+r14   b455830 24    3,072 x 2,048   ECO        +0.22 ns  0      +0.10 ns  142       0     +0.189 ns    +0.047 ns
+                                                                          tracks
+r15   0a5bbbd 24    3,072 x 2,048   ECO        +0.28 ns  0      +0.10 ns  149       0     +0.296 ns    +0.050 ns
+                                                                          tracks
 ===== ======= ===== =============== ========== ========= ====== ========= ========= ===== ============ ============
 
 The sign-off figures come from the whole sign-off runs of r03, r04, r08,
-r10 and r12, from ``signoff run --only slack`` on r07, on the last build of
-r09 and on trial c02 of r11 (the work tree on commit fd5b87f with the
-compact scripts that landed after it),
+r10, r12 and r15, from ``signoff run --only slack`` on r07, on the last
+build of r09 and on trial c02 of r11 (the work tree on commit fd5b87f with
+the compact scripts that landed after it), from ``signoff run --only
+timing`` on trial g03 of r14,
 and from the failed slack item of r02's sign-off run, whose setup figure
 was not kept. No sign-off run finished on r01. Runs r09 and r10 start from
 the 1.0 database of r08 and route only the nets of the change, by
@@ -62,6 +67,8 @@ r09   99,876       1.982 mm2 (1.0)      56.3% (1.0)               6.921 mm2
 r10   99,876       1.982 mm2 (1.0)      56.3% (1.0)               6.921 mm2
 r11   99,876       1.985 mm2            68.3%                     6.291 mm2
 r12   99,876       1.985 mm2            68.3%                     6.291 mm2
+r14   99,008       1.984 mm2            68.3%                     6.291 mm2
+r15   99,008       1.984 mm2            68.3%                     6.291 mm2
 ===== ============ ==================== ========================= =============
 
 Runs r09 and r10 synthesize the patched RTL only to derive the patch, and
@@ -78,8 +85,8 @@ Each run that decided something has a record of its own in this folder:
 routed repair", "Own checks on bad inputs" (r05), "Run r06, hand-off views
 read back", "Run r07: clock tree balance", "Run r08: release 1.0", "Run
 r09: the MOTION ECO", "Run r10: release 1.1", "Run r11: compact outline
-trials", "Run r12: release 1.2" and "Run r13: testbench and timing at
-8.0 ns". By
+trials", "Run r12: release 1.2", "Run r13: testbench and timing at
+8.0 ns", "Run r14: 125 MHz grade trials" and "Run r15: release 1.3". By
 sign-off's parasitics, run r02 missed hold by 0.3 ps at the fast corner,
 run r03 met it by 9 ps and run r04 by 38 ps. Run r07 rebuilt the clock tree
 and meets it by 51 ps. Run r08 is the release run from a clean checkout,
@@ -90,6 +97,14 @@ Its hold margin of 37 ps is 14 ps below 1.0's, on a 1.0 scan path whose
 capture leaf took two of the new flops. Records r05, r06 and r13 ran no layout
 stage and have no row in the tables. Run r13 timed the final layouts of
 r10 and r12 at the 125 MHz grade's period of 8.0 ns.
+
+Runs r14 and r15 lay out release 1.1's RTL at the 125 MHz grade's period
+of 8.0 ns in the compact outline (revision 1.3), and their slack is against
+8.0 ns. Run r14's row is trial g03, the trial that set the grade's flow
+(its other trials are in its own table), and r15 is the release run of 1.3
+from a clean checkout, whose final DEF is that of the work tree's last
+build from the same commit. Their ECO stage repairs setup on sign-off's
+parasitics before hold.
 
 Runs r11 and r12 lay out release 1.1's RTL in the compact outline of
 revision 1.2. Their overflow is that of the first global route, and the
