@@ -4,7 +4,7 @@
 # TopMetal2 wide-line spacing (TM2.bR) measured on the flattened layout
 # ============================================================================
 #
-# SG13G2 Layout Rules, section 5.25 TopMetal2, rule TM2.bR: TopMetal2 lines
+# SG13G2 Layout Rules, section TopMetal2, rule TM2.bR: TopMetal2 lines
 # keep 5.0 um apart where at least one of them is wider than 5.0 um and they
 # run side by side for more than 50.0 um. Power straps and rings count too.
 # The layer number and the rule values are read from the kit at run time.
@@ -20,7 +20,7 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-# Statement of work values; the kit's rule table must agree with them
+# The specification's values; the kit's rule table must agree with them
 SPACE_UM = 5.0
 WIDE_UM = 5.0
 RUN_UM = 50.0
@@ -148,7 +148,7 @@ def main():
     rules, rule_path = kit_rule_values(tech)
     for key, value in RULE_KEYS.items():
         if abs(rules[key] - value) > 1e-9:
-            fail(f"kit rule {key} is {rules[key]} but the statement of work says {value}")
+            fail(f"kit rule {key} is {rules[key]} but the specification says {value}")
 
     layout = load(args.gds, [tm2[:2], ind[:2]])
     top = pick_top(layout, args.top)
