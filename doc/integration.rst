@@ -429,12 +429,74 @@ inputs and 0.221 ns on the video inputs (1.1: 0.207, 0.200 and 0.179 ns),
 and the smallest late margin is 2.752 ns on the overlay outputs at the slow
 corner (1.1: 2.816 ns).
 
+Revision 1.3
+============
+
+Revision 1.3 is the 125 MHz speed grade: release 1.1's RTL, unchanged in
+function, with ``core_clk`` at 8.0 ns, laid out anew in release 1.2's
+outline (Darling-OXI 125 MHz speed grade plan). At the boundary it is
+release 1.2's macro: the LEF is 3,072 x 2,048 um, every SRAM stands where
+it stands in 1.2, and every pin keeps 1.2's edge, layer and order, which
+sign-off's frozen check compared against 1.2's final DEF. The chip can take
+either grade in the same slot; what changes is the clock, the timing views
+and the power.
+
+The following table gives what differs from release 1.2 at the boundary,
+from run r15.
+
+=================================== ============================ ============================
+Item                                Release 1.2 (r12)            Release 1.3 (r15)
+=================================== ============================ ============================
+``core_clk`` period                 9.009 ns (111 MHz)           8.0 ns (125 MHz)
+Port budgets                        as specified, in ns          unchanged
+Crossing and reset pin bound        9.0 ns                       8.0 ns, one period of the
+                                                                 grade's clock
+``core_clk`` register insertion,    2.167-2.387 ns               2.183-2.455 ns, with the
+slow corner                                                      lanes' first stage to 2.515 ns
+Mean register arrival, slow / fast  2.280 / 1.060 ns             2.314 / 1.026 ns
+Port register skew (sign-off)       -                            0.119 ns
+``pclk`` insertion, slow corner     0.454-0.465 ns               0.411-0.417 ns
+Power, typical corner, workload     62.5 mW at 111 MHz           70.9 mW at 125 MHz
+Static IR drop                      0.06% (0.74 mV)              0.07% (0.88 mV)
+Outline, pins, supply straps        as listed under Revision     the same
+                                    1.2
+=================================== ============================ ============================
+
+Inside the macro each SRAM is clocked about 0.6 to 0.8 ns ahead of its
+read-data flops, and the lanes' first stage about 0.1 ns after the
+registers that feed it; neither group is on a path to a port, so the port
+budgets and the chip's view of the clock pins are those of a balanced
+tree. The hand-off SDC of the functional mode carries the 8.0 ns period and
+the 8.0 ns bound; the shift mode's is that of 1.2.
+
+The views are built by ``make grade-views`` into
+``build/grade_125/layout/views`` and read back as for 1.0 (run r15). The
+hand-off SDC of each mode agrees with sign-off within 0.141 ps at every
+mode and corner, and takes its reference pins anew from the grade's layout
+(``u_search.u_window.g_row[3].pixels[56]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_apb.apb_prdata[25]$_DFF_PN0_/CLK`` for ``pclk``). The LEF is 1.2's in
+size, pins, straps and obstructions: 190 signal pins on 1.2's spans
+(410.2 to 444.9 um west, 1,630.8 to 1,935.9 um east, 2,372.1 to
+3,051.5 um north), 84 TopMetal1 straps of each net, nothing on TopMetal2.
+The Liberty models keep every arc of 1.1 and 1.2. At 8.0 ns the late
+margins shrink by about the 1 ns of period: the smallest is 1.546 ns on the
+overlay outputs at the slow corner (1.2: 2.752 ns), and the video inputs
+keep 2.749 ns. The smallest margins are again the early ones at the fast
+corner: 0.174 ns on the APB scan input, 0.199 ns on the core scan inputs,
+0.204 ns on the APB inputs, 0.207 ns on the APB outputs and 0.243 ns on
+the video inputs (1.2: 0.211 ns APB inputs, 0.196 ns APB outputs, 0.221 ns
+video inputs).
+
 Status
 ======
 
-Release 1.2 is signed off on the layout of run r12, release 1.1 on the
-layout of run r10 and release 1.0 on the layout of run r08, each built
-from a clean checkout. Release 1.2 gave SIGNOFF PASS under
+Release 1.3 is signed off on the layout of run r15, release 1.2 on the
+layout of run r12, release 1.1 on the layout of run r10 and release 1.0 on
+the layout of run r08, each built from a clean checkout. Release 1.3 gave
+SIGNOFF PASS under ``darling_oxi_125`` with ``--record`` and with
+``--release``, at 8.0 ns with +0.296 ns setup at the slow corner, +0.050 ns
+hold at the fast corner and 70.9 mW, with the latency and throughput of
+1.1. Release 1.2 gave SIGNOFF PASS under
 ``darling_oxi_compact`` with ``--record`` and with ``--release``, at
 +0.743 ns setup at the slow corner, +0.046 ns hold at the fast corner and
 62.5 mW, with the latency and throughput of 1.1. Release 1.1 gave

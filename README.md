@@ -7,12 +7,112 @@ a full SAD search, reads the white-light pixels at the best offset, maps the
 two log ratios through a calibration table, and sends a smoothed RGBA
 overlay out one pixel per cycle, exactly 24 line periods after the pixel
 came in. Revision 1.1 adds the `MOTION` register, which counts the blocks of
-each field that the motion threshold suppressed, and revision 1.2 lays the
-same RTL out in a 9% smaller die. It is hardened as one flat
-IHP SG13G2 macro, `darling_oxi`, at 111 MHz, with 24 SAD lanes, about
-100,000 standard cells and twelve SRAMs.
+each field that the motion threshold suppressed, revision 1.2 lays the
+same RTL out in a 9% smaller die, and revision 1.3 is a 125 MHz speed grade
+of that RTL in 1.2's outline. It is hardened as one flat IHP SG13G2 macro,
+`darling_oxi`, at 111 MHz (releases 1.0 to 1.2) or 125 MHz (release 1.3),
+with 24 SAD lanes, about 100,000 standard cells and twelve SRAMs.
 
-![Routed layout of release 1.2, run r12](runs/darling_oxi_compact.png)
+![Routed layout of release 1.3, run r15](runs/darling_oxi_125.png)
+
+Release 1.3 is signed off: run r15 built it from a clean checkout of commit
+0a5bbbd with an empty build folder. It is release 1.1's RTL, unchanged in
+function, with `core_clk` at 8.0 ns (125 MHz) in place of 9.009 ns, laid
+out anew in release 1.2's outline (3,072 x 2,048 um) with 1.2's SRAM
+positions and pins, so that either grade fits the chip's slot; every other
+target of the specification is unchanged. The run laid the grade out from
+synthesis to GDS, built release 1.2 for the pin order that sign-off
+compares, and gave SIGNOFF PASS on the configuration `darling_oxi_125` with
+`--record` and again with `--release`. The project's own checks (floorplan
+and scan targets, scan shift through every chain, four-state reset, layout,
+the clock check by sink group with the clock-tree slew, TopMetal2 spacing
+and equivalence of both netlists with the RTL) passed on the grade's
+layout, and its hand-off views were built and read back. Releases 1.0, 1.1
+and 1.2 stay as they were built: their final DEFs, rebuilt in CI's clean
+clones, are byte for byte those of runs r08, r10 and r12. Every figure
+below names the run that made it.
+
+## Status
+
+The following table gives each target of the specification against the
+measured result of release 1.3. Sign-off figures are from the whole
+sign-off run r15 of the configuration `darling_oxi_125` (commit 0a5bbbd),
+and the layout figures from the project's reports of the same layout. The
+sections below give the figures of releases 1.2, 1.1 and 1.0.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Main clock | 125 MHz (8.0 ns) for the grade, setup at the slow corner, 5% OCV, 270 ps | setup WNS +0.296 ns (func), +2.998 ns (shift) | sign-off, run r15 |
+| Hold | slow and fast corners, 50 ps | +0.050 ns at the fast corner, +0.244 ns at the slow corner | sign-off, run r15 |
+| APB clock, scan shift | `pclk` 50 MHz, shift 50 MHz | met in both modes at every corner | sign-off, run r15 |
+| Port budgets | in ns, as specified | unchanged from 1.2's constraints; crossings bounded by one 8.0 ns period | sign-off sdc and constrained checks, run r15 |
+| Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run at 8.0 ns | sign-off bench, run r15 |
+| Overlay throughput | 960 beats in every line | 960 | sign-off bench, run r15 |
+| Function | release 1.1's, cycle for cycle | release 1.1's sources; synthesized and final netlists proved equal to them | sign-off equiv and rtl, run r15; equivalence check, run r15 and CI |
+| Die | 3:2, at most 6,300,000 um2, release 1.2's outline | 3,072 x 2,048 um, 6,291,456 um2; SRAMs at 1.2's positions | sign-off goals and floorplan check, run r15 |
+| Pins | release 1.2's edges and order | all 190 on their 1.2 edge in 1.2's order | sign-off frozen (ports and pin order against 1.2's final DEF), run r15 |
+| Size | about 100,000 cells | 99,008 cells synthesized at 8.0 ns, 116,552 placed | sign-off, run r15 |
+| Clock plan | the grade plan's windows by sink group, SRAM lead, lane offset | every group in its window at the slow, typical and fast corners; registers 2.183-2.455 ns slow; SRAM pins lead their read flops by 0.607 ns or more; lanes' first stage 0.091 ns after their launching registers | clock check, run r15, sign-off parasitics without OCV |
+| Clock-tree slew | register clock pins at most 150 ps at the typical corner | 136 ps; every tree pin within the plan's 0.45 / 0.375 / 0.30 ns | sign-off clocks, clock check, run r15 |
+| Window-to-lane network | routed, timed at the slow corner | longest routed network 2,028 um at +0.902 ns, least slack +0.391 ns | final window report, run r15 |
+| Static IR drop | 3% per rail | 0.07% (0.88 mV), fed at every TopMetal1 strap pin | sign-off, run r15 |
+| Power | planned for 150 mW | 70.9 mW at 125 MHz, typical corner, workload run (12.2 mW clock, 11.6 mW SRAMs) | sign-off, run r15 |
+| DRC, LVS | clean, no waiver | 0 DRC markers (density not checked), LVS clean | sign-off, run r15 |
+| Placement, grid, macros, routing, antenna | clean | passed, 0 router violations | sign-off, run r15 |
+| Layers | signals Metal1 to Metal5, TopMetal2 free | nothing on TopMetal2; TopMetal2 spacing check: no TopMetal2 shape | floorplan check, TopMetal2 check, views read back, run r15 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.5% lines, 97.7% branches; 29 of 30 and 19 of 20 caught, the survivors of 1.1 | sign-off, run r15 |
+| Scan | 16 chains, no clock mixed | 15 on core_clk (1,250 to 1,262 flops), 1 on pclk (78), every chain shifts | scan check, run r15 |
+
+The design is flat, so the sign-off command's timing of the top is the flat
+timing. The static IR drop is the macro's own: it is fed at every TopMetal1
+strap pin, where the chip's TopMetal2 grid joins it, so the chip's own drop
+comes on top.
+
+## Release 1.3
+
+Release 1.3, the 125 MHz speed grade, is built from commit 0a5bbbd, and
+the commits after it add only the make target of the timing study of the
+grade's own layout, a fourth job in CI, documents and run records. It lays
+out release 1.1's RTL at `core_clk` 8.0 ns in release 1.2's outline, with
+the flow of 1.0 and the settings of `flow/grade_125`, planned in
+`doc/grade_125.rst` (Darling-OXI 125 MHz speed grade plan). Its functional
+constraints are committed in `constraints/grade_125/`: the released ones
+with the period at 8.0 ns and the crossing bound at one 8.0 ns period,
+each exception with its reason; `make grade-sdc` shows that nothing else
+differs. Shift mode keeps the released constraints. Against 1.2's flow the
+grade synthesizes at 8.0 ns, holds each SRAM's read-data flops at its pins
+during placement, gathers the calibration table into the north-east gap,
+clocks each SRAM from a buffer of its own at least 0.6 ns ahead of its read
+flops and the lanes' first stage one buffer later, and repairs setup on
+sign-off's parasitics in the routed ECO before hold. The plan was reviewed
+before the release layout, and its findings are in the design review
+(Revision 1.3 review); the trials that set the flow are in record r14. The
+figures come from run r15, which ran `make grade-signoff-record`, `signoff
+run signoff/darling_oxi_125.toml --release` and `make grade-views` in a
+clean checkout. Every check passed and nothing is pending, so there is no
+`signoff/pending` file. The hand-off is rebuilt with `make grade-signoff`
+and then `make grade-views`, which writes the views to
+`build/grade_125/layout/views`; the integration notes (`doc/integration.rst`,
+Revision 1.3) say what differs from 1.2 at the boundary.
+
+The following table gives the main figures of the grade against the study
+of release 1.2's layout at 8.0 ns (run r13) and release 1.2 itself.
+
+| Figure | 1.2 at 8.0 ns (r13) | Release 1.3 (r15) | Release 1.2 at 9.009 ns (r12) |
+|---|---|---|---|
+| Setup WNS, func, slow | -0.266 ns | +0.296 ns | +0.743 ns |
+| Failing endpoints | 499 | 0 | 0 |
+| Worst SRAM read | NB0, -0.237 ns | line store, +0.296 ns | NB2, +0.742 ns |
+| Window-to-lane network | -0.266 ns | +0.369 ns | +0.742 ns |
+| SAD trees and minimum select | -0.203 ns | +0.342 ns | - |
+| Hold, fast corner | +0.046 ns | +0.050 ns | +0.046 ns |
+| Register latency spread, slow | 0.220 ns | 0.272 ns (moved groups apart) | 0.220 ns |
+| Global route over adjusted capacity, first route | 77 tracks | 149 tracks | 77 tracks |
+| Final rows filled (centre, north-east) | 78.1% (82.7%, 84.1%) | 78.1% (81.7%, 82.4%) | 78.1% (82.7%, 84.1%) |
+| Hold buffers | 890 | 991 | 890 |
+| Power, typical corner | - | 70.9 mW (125 MHz) | 62.5 mW (111 MHz) |
+
+## Release 1.2
 
 Release 1.2 is signed off: run r12 built it from a clean checkout of commit
 7df558c with an empty build folder. It is a new layout of release 1.1's
@@ -25,18 +125,12 @@ with `--record` and again with `--release`. The project's own checks
 (floorplan and scan targets, scan shift through every chain, four-state
 reset, layout, clock tree and outline targets) passed on the compact layout,
 and its hand-off views were built and read back. Releases 1.0 and 1.1 stay
-as they were built and can be rebuilt alone. The testbench now runs at
-either core period, the specified 9.009 ns or the 8.0 ns of a planned
-125 MHz speed grade, and run r13 timed the released layouts at 8.0 ns
-(section 125 MHz grade). Every figure below names the run that made it.
-
-## Status
+as they were built and can be rebuilt alone.
 
 The following table gives each target of the specification against the
-measured result of release 1.2. Sign-off figures are from the whole
-sign-off run r12 of the configuration `darling_oxi_compact` (commit
-7df558c), and the layout figures from the project's reports of the same
-layout. The sections below give the figures of releases 1.1 and 1.0.
+measured result of release 1.2, from the whole sign-off run r12 of the
+configuration `darling_oxi_compact` (commit 7df558c) and the project's
+reports of the same layout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -58,13 +152,6 @@ layout. The sections below give the figures of releases 1.1 and 1.0.
 | Layers | signals Metal1 to Metal5, TopMetal2 free | nothing on TopMetal2 | views read back, run r12 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.5% lines, 97.7% branches; 29 of 30 and 19 of 20 caught, survivors listed in the specification | sign-off, run r12 |
 | Scan | 16 chains, no clock mixed | 15 on core_clk (1,250 to 1,262 flops), 1 on pclk (78), every chain shifts | scan check, run r12 |
-
-The design is flat, so the sign-off command's timing of the top is the flat
-timing. The static IR drop is the macro's own: it is fed at every TopMetal1
-strap pin, where the chip's TopMetal2 grid joins it, so the chip's own drop
-comes on top.
-
-## Release 1.2
 
 Release 1.2 is built from commit 7df558c, and the commits after it change
 only documents, run records, the recorded figures and one comment in
@@ -101,11 +188,10 @@ The following table gives the main figures against release 1.1.
 | Hold buffers | 935 | 890 |
 | Power, IR drop | 62.8 mW, 0.04% | 62.5 mW, 0.06% |
 
-## 125 MHz grade
+## Testbench at 8.0 ns and the released layouts timed at 8.0 ns (run r13)
 
-A faster grade, `core_clk` at 125 MHz (8.0 ns) with every other target
-unchanged, is planned but not laid out, and no release is declared for it.
-The testbench's case sets are made for one core period, because the APB
+Run r13 made the testbench run at either period and timed the released
+layouts at 8.0 ns, before the grade was laid out. The testbench's case sets are made for one core period, because the APB
 programme is timed in `pclk` cycles: `tests/cases` at 9.009 ns and
 `tests/cases_8ns` at 8.0 ns, each stating its period, which the testbench
 checks against `+period_ns` (specification, Case sets and the core
@@ -117,8 +203,10 @@ passed, with 98.5% line and 97.7% branch coverage and 29 of 30 and 19 of
 20 mutants caught (run r13).
 
 `make grade-timing` times the final layouts of 1.1 and 1.2 at 8.0 ns with
-sign-off's parasitics and the functional constraints with the period alone
-changed, and sorts the endpoints by path class. The following table gives
+sign-off's parasitics and the grade's functional constraints, and sorts
+the endpoints by path class; run r13 used the released constraints with
+the period alone changed, whose crossing bound stayed at 9.0 ns, and
+`make grade-timing-1.3` runs the same study on the grade's own layout. The following table gives
 the main figures of run r13, whose record `runs/r13_grade_125.rst` gives
 each class, the worst SRAM read in parts and what would close each miss.
 
@@ -131,14 +219,9 @@ each class, the worst SRAM read in parts and what would close each miss.
 | Hold at the fast corner | +0.037 ns, as released | +0.046 ns, as released |
 
 Every miss ends in a lane's first stage, an SRAM's capture flop, the
-calibration table or, in 1.1, the APB read register. By these figures,
-not yet by a layout, the reads would close by clocking the SRAMs up to
-0.4 ns earlier, for which their inputs have
-3.46 ns of setup and the reads 2.28 ns of hold, and the lanes by a later
-clock at their first stage, which has 3.6 ns of setup beyond it and
-0.47 ns of hold. Run r13 names 1.2's outline for the grade, because its
-shorter window network leaves the binding class 0.13 ns better, with 1.1's
-outline as the fallback if 1.2's density leaves no room for sizing.
+calibration table or, in 1.1, the APB read register. Run r13 named clock
+offsets at the SRAMs and at the lanes' first stage and 1.2's outline for
+the grade; release 1.3 builds them (section Release 1.3).
 
 ## Release 1.1
 
@@ -200,18 +283,22 @@ the hand-off are known.
 | Hold margin | 37 ps at the fast corner in 1.1, 14 ps less than in 1.0, on a 1.0 scan path whose capture leaf took two new flops (run r10); 46 ps in 1.2 |
 | Density of 1.2 | the final rows are 78.1% full and the centre 82.7%, the north-east 84.1% and the south-west 80.6%, over the 82% that the floorplan check holds placed regions to. The check passes on the placed layout (80.3% at most) and reports the final one (design review, C1) |
 | Global routing of 1.2 | 77 tracks over the adjusted capacity on 66 gcell edges (1.0: 8), 57 of them in the 88 um gap between the north strip and the east pair. Every edge keeps free tracks, and detailed routing ends without a marker (design review, C3) |
-| SRAM read-data flops | the placer does not keep them at the SRAM pins, as the specification (Memories and access frames) plans: in 1.2 the line store's lie up to 437 um away, and few of the turned SRAMs' lie in their channels, in 1.0 and 1.1 too. Every read path meets setup at sign-off with at least 0.74 ns (design review, C4 and C5) |
+| SRAM read-data flops | in 1.0, 1.1 and 1.2 the placer does not keep them at the SRAM pins, as the specification (Memories and access frames) plans: in 1.2 the line store's lie up to 437 um away, and few of the turned SRAMs' lie in their channels. Every read path meets setup at sign-off with at least 0.74 ns (design review, C4 and C5). Release 1.3 holds them at the pins |
 | Pins of 1.2 | the 36 video pins lie in the 39 um gap between the line store and the west pair at a pitch of 0.84 um at least, and the north pins are scaled into 679 um; their positions are in the integration notes |
 | `MOTION` count | the count of a field with an input error other than `SHORT_FIELD` is not specified beyond 0 to 8,160. The short runs never reach an update, so the count is checked only by the long runs, which are outside the sign-off bench's 40 s. The exact update edge and the exact edge at which a `THRESHOLD` write takes effect are bracketed by reads, not probed |
 | ECO | the macro has no spare cells, so a later change cannot be metal-only. Equivalence of the ECO netlist is proved in functional mode, and its scan paths rest on the scan shift check |
 | Hand-off timing read back | it runs in OpenSTA, since the router's timer read 68 ps apart from sign-off on the same views (tools/README.rst) |
 | SRAM test | the SRAMs' BIST ports are tied off, so the chip has no test access to the memories |
-| 125 MHz grade | not laid out; the fixes named by run r13 are judged from slack figures and were not built. At 8.0 ns the relative phase of `core_clk` and `pclk` repeats every 40 ns, so the bench meets fewer phases of the APB crossing than at 9.009 ns. The crossing bound in the constraints stays 9.0 ns, one period of the specified clock |
+| 125 MHz grade, bench | at 8.0 ns the relative phase of `core_clk` and `pclk` repeats every 40 ns, so the bench meets fewer phases of the APB crossing than at 9.009 ns (run r13) |
+| Global routing of 1.3 | 149 tracks over the adjusted capacity at the first global route and 259 after the routing stage's repairs (1.2: 77 and 90): 97 at the passage between G2 and the east pair, 99 in the north-east gap, where the calibration table now sits whole, and 42 in the east channel, where the read-data flops of R0 and R2 now sit. Every edge keeps free tracks, and detailed routing ends without a marker (design review, G7; three placements of the gap's units were tried, record r14) |
+| Density of 1.3 | the final north-east gap is 82.4% full and the centre 81.7% (placed: 78.3% and 79.2%), over the 82% placed-region bar in the gap (design review, G8 and C1) |
+| Clock plan of 1.3 | the offsets are measured and held by the project's clock check on sign-off's parasitics without OCV. The SRAM clocks aim at placement estimates, which read the SRAMs' own buffers up to 0.2 ns early; the release layout keeps 0.028 ns inside the SRAM window and 0.024 ns inside the lanes'. The register spread is 0.272 ns at the slow corner, inside the plan's 0.30 ns but over the 0.25 ns of releases 1.0 to 1.2 (1.2: 0.220 ns), and the flow's own clock report, which puts the moved lanes and read flops among the registers, reads 0.332 ns |
+| Hold margin of 1.3 | 50 ps at the fast corner, on a scan path between two window registers; the paths into the lanes' first stage keep +0.100 ns of hold |
 | Mutants | two survivors, one that no output can show within the input contract and one that needs a full field, are listed with their reasons in the specification (Verification and sign-off) |
 
 ## Use
 
-The test command is `make -j3 test`, which `.ci/run` calls. It runs the
+The test command is `make -j4 test`, which `.ci/run` calls. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks of both
 revisions, the full-field testbench runs of both (`make bench-long` and
 `make eco-motion-bench-long`), the unit testbench of the search, the flow at
@@ -234,12 +321,34 @@ the same CI stand for them. CI also runs every run at the 125 MHz grade's
 8.0 ns on both releases' sources (`make grade-ci`), with the sign-off
 command's bench checks on the grade's description but not its coverage and
 mutants, which run r13 ran, and makes both case sets again against the
-committed ones (`make cases-check`). It passed in 21 minutes 41 seconds at
-commit 28c2533 in a clean clone with an empty HOME, and in 21 minutes
-55 seconds at commit b7b8d98 (run r13).
+committed ones (`make cases-check`). For release 1.3, CI builds the
+grade's layout through detailed routing with the early sign-off checks of
+its placed design, its floorplan and scan check, its layout check and the
+equivalence of its synthesized and final netlists with the RTL (`make
+grade-layout-ci`), and checks the grade's constraints against the released
+ones (`make grade-sdc`). With the grade added, CI passed in a clean clone
+with an empty HOME in 28 minutes 45 seconds at commit 106d6bf beside the
+record run of r15, and in 27 minutes 44 seconds at commit 9d05c16 on an
+idle machine, with three make jobs; with four, which `.ci/run` now runs so
+that the grade's layout builds beside the compact one, it passed in
+23 minutes 25 seconds at commit b448c62 on an idle machine (run r15). Each
+rebuilt the final DEFs of 1.0, 1.1 and 1.2 byte for byte those of runs
+r08, r10 and r12, and the grade's that of r15. All four layouts fit CI's
+30 minutes, so CI builds every one.
 
-A full `make test` writes about 10.4 GB into `build/` (commit b7b8d98);
-`.ci/run` prints the free space before it starts and warns below 12 GB.
+`make grade-signoff` builds the grade's layout and release 1.2's (for the
+pin order that sign-off compares), runs the whole sign-off of
+`darling_oxi_125` and then the grade's own checks (`make grade-own-checks`:
+the flow's own checks, the floorplan and scan check, the clock check by
+sink group with the clock-tree slew at three corners in both modes, the
+TopMetal2 spacing check and equivalence); `make grade-views` writes and
+reads back its hand-off views, and `make grade-picture` its layout
+picture. `make grade-timing-1.3` sorts the grade's final timing by path
+class.
+
+A full `make test` wrote about 10.4 GB into `build/` at commit b7b8d98,
+before the grade's layout joined it, and about 13 GB at commit b448c62;
+`.ci/run` prints the free space before it starts and warns below 16 GB.
 CI of commit cd03552 stopped after 17 minutes with "No space left on
 device" while writing the ECO's routed database, with 8 GB free on a
 disk that build folders of earlier runs had taken; with them removed, the
@@ -255,14 +364,14 @@ in), Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file |
-| `tb/`, `tests/` | testbench, generated case sets at 9.009 and 8.0 ns and their generator, unit, scan and reset tests |
+| `tb/`, `tests/` | testbench, generated case sets at 9.009 and 8.0 ns and their generator, unit, scan and reset tests, and the TopMetal2 check's self test |
 | `model/` | bit-exact reference model |
 | `eco/motion/` | the patch, scripts and make targets of the revision 1.1 ECO |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | layout stages from floorplan to GDS; `flow/compact/` holds the settings, SRAM and pin placement and make targets of revision 1.2 |
-| `scripts/` | floorplan, scan and target checks |
-| `grade/` | make targets of the 125 MHz grade's bench and the timing study of the released layouts at 8.0 ns |
-| `signoff/` | sign-off configurations of the three revisions and of the 125 MHz grade's bench and timing, and the locked limits |
-| `doc/` | specification, interface, design review, ECO plan, compact outline plan, integration notes |
-| `runs/` | run table, run records and the layout pictures of 1.1 and 1.2 |
+| `constraints/` | SDC by mode (`func`, `shift`); `constraints/grade_125/` the 125 MHz grade's functional constraints |
+| `flow/` | layout stages from floorplan to GDS, the clock plan, capture placement and unit gathering steps of derivatives and the clock check; `flow/compact/` holds the settings, SRAM and pin placement and make targets of revision 1.2, `flow/grade_125/` the settings and clock targets of revision 1.3 |
+| `scripts/` | floorplan, scan, target, clock group and TopMetal2 checks |
+| `grade/` | make targets of the 125 MHz grade's bench, layout, sign-off, checks and views, its stage reports, and the timing study by path class |
+| `signoff/` | sign-off configurations of the four revisions and the locked limits |
+| `doc/` | specification, interface, design review, ECO plan, compact outline plan, 125 MHz grade plan, integration notes |
+| `runs/` | run table, run records and the layout pictures of 1.1, 1.2 and 1.3 |
 | `tools/` | tool-specific scripts and command lines |
