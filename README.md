@@ -72,7 +72,9 @@ comes on top.
 
 Release 1.3, the 125 MHz speed grade, is built from commit 0a5bbbd, and
 the commits after it add only the make target of the timing study of the
-grade's own layout, a fourth job in CI, documents and run records. It lays
+grade's own layout, a fourth job in CI, a comment and a message of the
+TopMetal2 check (whose self test passed again), documents and run records.
+It lays
 out release 1.1's RTL at `core_clk` 8.0 ns in release 1.2's outline, with
 the flow of 1.0 and the settings of `flow/grade_125`, planned in
 `doc/grade_125.rst` (Darling-OXI 125 MHz speed grade plan). Its functional
