@@ -168,9 +168,13 @@ at the typical corner, and those reads were the worst (design review G4).
 Each SRAM now gets a buffer of its own at its clock pins, driven from the
 shared buffer's input net. With wires estimated from placement, the flow
 then compares each SRAM's late arrival with that of its earliest read-data
-flop and, while the lead is under 0.6 ns, moves the buffer's input one
-level up the tree, past nets that have no room under the fanout limit of
-eight (``cts_sram_lead.rpt``).
+flop and, while the lead is under 0.6 ns or the SRAM's arrival later than
+1.60 ns, moves the buffer's input one level up the tree, past nets that
+have no room under the fanout limit of eight (``cts_sram_lead.rpt``).
+Placement's wires read an SRAM's own buffer up to 0.2 ns early: in the
+first release build NB0 and R1 arrived at 1.80 and 1.82 ns on sign-off's
+parasitics, over the window's 1.80 ns, where placement read 1.65 and
+1.61 ns, so the flow aims at 1.60 ns.
 
 Lanes' first stage. Each leaf net that reaches a lane's first-stage
 registers gets one buffer in front of them (155 buffers before 960
