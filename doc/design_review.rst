@@ -518,9 +518,9 @@ lists the findings.
        0.02 ns fast); plan and targets agree.
      - clock check, seen failing on a raised lead target and on an
        offset group without sinks
-     - passed, least lead 0.607 ns (G2) at the slow corner and 0.248 ns at
-       the fast corner, lanes 0.091 and 0.039 ns after their launching
-       registers, run r15
+     - passed, least lead 0.607 ns (green band SRAM 2) at the slow
+       corner and 0.248 ns at the fast corner, lanes 0.091 and 0.039 ns
+       after their launching registers, run r15
    * - G4
      - One SRAM clock buffer of drive 4 drove R1, R2 and R3 over 853 um,
        with 0.27 ns of slew at their clock pins at the slow corner and

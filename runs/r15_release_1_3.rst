@@ -182,7 +182,7 @@ which gave the same figures. The following excerpt of its report gives mode
 Each SRAM has a clock buffer of its own (four were split from shared
 ones), and ten of the twelve moved up the tree at placement, nine by one
 level and the line store's by two (``cts_sram_lead.rpt``). On sign-off's
-parasitics the SRAMs lead their own read-data flops by 0.607 ns (G2) to
+parasitics the SRAMs lead their own read-data flops by 0.607 ns (green band SRAM 2) to
 0.781 ns (R2) at the slow corner and by 0.248 to 0.342 ns at the fast
 corner. The 155 buffers of drive 2 put the lanes' first stage 0.091 ns
 after the window and block registers on mean at the slow corner (0.039 ns
