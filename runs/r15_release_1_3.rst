@@ -309,7 +309,9 @@ with an empty HOME it passed in 28 minutes 45 seconds at commit 106d6bf,
 beside this run's sign-off, and in 27 minutes 44 seconds at commit 9d05c16
 on an idle machine, with three make jobs. With four jobs (commit b448c62),
 which let the grade's layout build beside the compact one, it passed in
-23 minutes 25 seconds on an idle machine and wrote 13 GB. Every run
+23 minutes 25 seconds on an idle machine and wrote 13 GB, and again in
+22 minutes 25 seconds at commit 36d8c1a, after which only documents
+changed. Every run
 rebuilt the final DEFs of 1.0, 1.1 and 1.2 byte for byte those of r08,
 r10 and r12 (007c7349..., a3fdffdb..., 23d88378...) and the grade's that
 of this run (6e1f30cd...).

@@ -333,7 +333,8 @@ with an empty HOME in 28 minutes 45 seconds at commit 106d6bf beside the
 record run of r15, and in 27 minutes 44 seconds at commit 9d05c16 on an
 idle machine, with three make jobs; with four, which `.ci/run` now runs so
 that the grade's layout builds beside the compact one, it passed in
-23 minutes 25 seconds at commit b448c62 on an idle machine (run r15). Each
+23 minutes 25 seconds at commit b448c62 and in 22 minutes 25 seconds at
+commit 36d8c1a, both on an idle machine (run r15). Each
 rebuilt the final DEFs of 1.0, 1.1 and 1.2 byte for byte those of runs
 r08, r10 and r12, and the grade's that of r15. All four layouts fit CI's
 30 minutes, so CI builds every one.
