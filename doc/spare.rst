@@ -1,0 +1,202 @@
+==========================================
+Darling-OXI spare-cell plan
+==========================================
+
+.. sectnum::
+
+Derivative
+==========
+
+Revision 1.4 is the 125 MHz grade of release 1.3 with spare cells, so that
+the next change to the grade can be made in the metal layers alone. The
+RTL, constraints, limits and testbench are those of 1.3. The spares go
+into the free sites of 1.3's routed and repaired database, where only fill
+cells stand, so every cell of 1.3 keeps its place and the clock tree stays
+as it is. The figures below come from the plan of 1.3's final DEF (run r15,
+sha256 6e1f30cd...) made by ``scripts/spare_plan.py`` with the group mix of
+``flow/spare/mix.tsv`` and the units of ``flow/spare/focus.tsv``, and from
+trial t2 of the spare stage on 1.3's database (record r16).
+
+Group mix
+=========
+
+A group holds what a typical register-file or control change needs: one
+new register bit with its enable, a dozen gates of a cone, two inverters, a
+buffer for a long new net and a delay cell for a hold fix on a new short
+path. Drive strengths are those of the design's own cells and fixes:
+single-drive gates as synthesis maps them, the scan flop with reset that
+holds every register of the design, and the drive-4 buffer that repair put
+on long nets. The following table lists one group.
+
+======================== ===== ===================================================
+Cell                     Count Fix it serves
+======================== ===== ===================================================
+``sg13g2_sdfrbpq_1``     1     new register bit (scan flop with reset)
+``sg13g2_mux2_1``        2     enable of a new register bit, or a select in a cone
+``sg13g2_nand2_1``       3     gate in a cone
+``sg13g2_nor2_1``        3     gate in a cone
+``sg13g2_a21oi_1``       2     gate in a cone (AND-OR-invert)
+``sg13g2_o21ai_1``       2     gate in a cone (OR-AND-invert)
+``sg13g2_xor2_1``        2     gate in a cone, comparator or parity bit
+``sg13g2_inv_1``         2     inversion
+``sg13g2_buf_4``         1     buffer for a long new net
+``sg13g2_dlygate4sd3_1`` 1     hold fix on a new short path
+``sg13g2_tielo``         6     tie-off of the group's 43 spare inputs
+======================== ===== ===================================================
+
+A group is 25 cells and 293.9 um2. Its widest cell, the flop, needs a run
+of 16.80 um of free sites in one row; every other cell fits in 4.8 um or
+less. A change that needs more than one register or a dozen gates draws on
+the next groups.
+
+Number and places of the groups
+===============================
+
+Free sites
+----------
+
+In 1.3's final layout the rows hold 81,516 fill cells in 39,515 runs of
+abutting fill, 595,448 um2 in all. Only 1,411 runs hold 16.80 um, the
+flop's width. They are thin in the centre's dense strips: along the top
+edge of green band SRAM 1, where its read-data flops stand at the pins,
+and in the three rows between the line store and the west pair, which hold
+the line store's read-data flops.
+
+Bars
+----
+
+Every register must lie within 200 um (Manhattan) of a complete group, and
+the spares may take at most 2% of the cell area (2,129,108 um2 in 1.3, so
+42,582 um2). A register's distance to a group is taken to the farthest cell
+of the group, so that every spare type of that group lies within it.
+
+Search
+------
+
+The plan first gives a group to each unit whose logic changes most often in
+such a block, at the free sites nearest the centre of its registers: the
+APB register file, the threshold and alpha logic in the colour map, the
+output stage, the ratio and calibration units in the north-east gap, the
+search control and the ingress. Registers with three or fewer long runs
+within the bar then get their groups, fewest first, with the flop at the
+near end of one of those runs and the small cells beside the register.
+Last, while any register lies beyond the bar, the candidate that brings the
+most such registers within it is taken. A group's cells go widest first to
+the free ends nearest its target, within 24 um, or 36, 48, 72 or 96 um
+where the nearer runs are full. A small cell cuts a long run below the
+flop's width only where nothing else within the radius has room.
+
+Result
+------
+
+The following table gives the plan's figures.
+
+===================================== =========================
+Figure                                Plan of 1.3's final DEF
+===================================== =========================
+Groups                                113 (7 by unit, 11 for scarce runs, 95 by cover)
+Spare cells                           2,825
+Spare area, share of cell area        33,214 um2, 1.56%
+Fill cells taken out                  3,683
+Largest register distance             199.9 um
+95th-percentile distance              175.5 um
+Median distance                       114.5 um
+Group extent (dx + dy), median, max   72.5 um, 244.6 um
+Groups in the centre                  77
+Groups in the north-east gap          14
+Groups in the west and east pairs     8, 7
+Groups in the south-west              6
+===================================== =========================
+
+The largest extents belong to the groups for scarce runs, whose flop stands
+up to 200 um from the small cells. The units of focus lie at most 169.6 um
+(APB register file) to 199.9 um (output stage) from a group.
+
+Tie-offs, clock and reset
+=========================
+
+Every spare input goes to a tie-low cell of its own group, at most eight
+inputs to a tie (the library's fanout limit), each spare's inputs together
+on the nearest tie with room. Outputs stay unconnected. The spare flop's
+clock pin is tied low, so it is no sink of the tree and is off every clock
+net, and its reset is tied low, so the flop is held in reset with a known
+output. Its scan data and enable are tied low too.
+
+A change that uses a spare flop moves its clock pin to a ``core_clk`` leaf
+net nearby, a leaf that clocks registers only. In trial t2 the nearest such
+leaf of each spare flop lies 22.9 um away at the median, 68.5 um at the
+95th percentile and 155.5 um at most, from the leaf buffer. The added wire
+and pin load slow that leaf's sinks. The change must take its leaf from the
+spare map's list by distance, and the clock check of the grade, run on the
+changed layout, holds the leaf inside its group's window; a flop whose
+nearest leaf would leave the window takes the next group's flop instead.
+The reset pin moves to the domain's synchronized reset net.
+
+Scan
+====
+
+Spare flops stay out of the scan chains: their scan inputs are tied low and
+their outputs drive nothing, and the floorplan and scan check fails on a
+spare flop found on a chain. A change that uses one either splices it into
+the nearest chain in metal (the chain's net from one flop's Q to the next
+flop's SCD is cut and runs through the spare), which lengthens that chain by
+one and changes the scan test's expected lengths, or lists it as a non-scan
+flop with its reason. The first is the default; the second stands only for
+a register whose scan path would cross clock domains.
+
+Cost
+====
+
+The spares cost the following (trial t2 against release 1.3, run r15):
+
+================================ ============================================
+Item                             Cost
+================================ ============================================
+Leakage, typical corner          3.8 nW per group, 0.43 uW in all
+Fill cells                       3,683 taken out, 861 put back in the gaps
+Cell area                        +33,214 um2 (1.56%)
+Tie nets                         678, about 27 mm of wire (1.3: 7.10 m)
+Region density, final rows       centre 81.7 to 82.8%, north-east 82.4 to
+                                 83.9%, south-west 79.9 to 85.2%
+================================ ============================================
+
+The leakage is far below the power figure's precision (70.9 mW in 1.3), so
+power and drop stay within rounding of 1.3's. The tie nets are short local
+nets inside the groups: the routed wire grew by 27 mm, 40 um a tie net with
+the detours of the neighbours that the router moved. In the centre and the
+north-east gap they add tracks in the same gcells where global routing
+already exceeds its adjusted capacity by 259 tracks after the routing
+stage's repairs (design review G7). The router closed them without a marker
+in trial t2, and the release record gives the global route figures of the
+spare layout. The final density of the north-east gap rises from 82.4% to
+83.9%, further over the 82% bar of the placed regions (design review G8).
+The density check of the floorplan applies to placement; on the final
+layout it reports each region and notes the ones over the bar.
+
+Metal-only change
+=================
+
+A later change uses the spares in a scripted stage on 1.4's routed
+database:
+
+#. Synthesize the changed RTL and derive the patch as 1.1's ECO did: the
+   changed registers' fan-in cones, as cells and nets.
+#. Map each cell of the patch onto the nearest free spare of its type in
+   the spare map (``views/darling_oxi_spare_map.tsv``), starting from the
+   register whose cone it belongs to, so that a cone takes the spares of one
+   group where it can. A cell type that the mix lacks is built from spares
+   (an AND2 as NAND2 and inverter).
+#. Move the spares' inputs from their tie nets to the patch's nets, their
+   outputs onto the patch's nets, a used flop's clock to a nearby leaf and
+   its reset to the domain's reset net, as above.
+#. Route only the changed nets. The router moves neighbouring wires, clock
+   trunks included, even with fixed wires and do-not-touch, so the stage
+   follows the closing notes of sign-off's help on ECOs: in a scratch
+   session from the DEF, every other net is made special with its shapes as
+   special wires, the changed nets are routed, and their wiring is spliced
+   into the patched DEF.
+#. Sign off with ``[frozen]`` keeping ``base_layers`` against 1.4's final
+   DEF, so that the check proves the change metal-only.
+
+The stage is not built in revision 1.4; the design review works a patch
+through its steps by hand on trial t2.
