@@ -420,7 +420,7 @@ def regions_of(design, macros, regions):
     return rows, cells, outside
 
 
-def check_scan(design, macros, settings, failures):
+def check_scan(design, macros, settings, failures, spare_prefix=None):
     components = design["components"]
     nets = design["nets"]
     net_of = {}
@@ -465,6 +465,8 @@ def check_scan(design, macros, settings, failures):
         return found
 
     scan_flops = {name for name, c in components.items() if c[0].startswith(SCAN_MASTERS)}
+    spares = {name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)}
+    scan_flops -= spares
     plain = [name for name, c in components.items() if c[0].startswith(PLAIN_FLOPS) and not c[0].startswith(SCAN_MASTERS)]
     failures.check(not plain, f"{len(plain)} registers are not scan flops, such as {plain[:3]}")
 
@@ -505,7 +507,11 @@ def check_scan(design, macros, settings, failures):
         chains.append((chain, wanted, len(flops)))
     missing = scan_flops - chained
     failures.check(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
-    return chains
+
+    # Spare flops stay out of the chains until a change uses one
+    chained_spares = spares & chained
+    failures.check(not chained_spares, f"{len(chained_spares)} spare flops on a chain, such as {sorted(chained_spares)[:3]}")
+    return chains, len(spares)
 
 
 # ----------------------------------------------------------------------------
@@ -519,6 +525,9 @@ def main():
     parser.add_argument("--variant", default=os.environ.get("FLOW_VARIANT", ""),
                         help="derivative layout, a folder under flow/ (default: FLOW_VARIANT)")
     parser.add_argument("--report")
+    parser.add_argument("--spare-prefix", help="scan flops named so are spares, which must stay off the chains")
+    parser.add_argument("--final", action="store_true",
+                        help="a final layout: region densities are reported against the placement bar, not judged")
     args = parser.parse_args()
 
     settings = read_plan_settings(args.settings, args.variant)
@@ -552,16 +561,21 @@ def main():
     if pin_table:
         check_pin_table(design, read_pin_table(pin_table), failures)
     check_layers(design, failures)
-    chains = check_scan(design, macros, settings, failures)
+    chains, spare_flops = check_scan(design, macros, settings, failures, args.spare_prefix)
 
     rows, cells, outside = regions_of(design, macros, regions)
     density = float(settings.get("region_density", settings["place_density"]))
     lines = [f"variant {args.variant}, floorplan plan {settings['floorplan_plan']}", ""] if args.variant else []
     lines.append(f"{'region':<14} {'rows um2':>12} {'cells um2':>12} {'utilization':>12}")
+    notes = []
     for name in regions:
         utilization = cells[name] / rows[name] if rows[name] else 0.0
         lines.append(f"{name:<14} {rows[name]:>12.0f} {cells[name]:>12.0f} {100 * utilization:>11.1f}%")
-        failures.check(utilization <= density, f"{name} is {100 * utilization:.1f}% full, over the placement density of {100 * density:.0f}%")
+        over = f"{name} is {100 * utilization:.1f}% full, over the placement density of {100 * density:.0f}%"
+        if args.final:
+            notes += [over] if utilization > density else []
+        else:
+            failures.check(utilization <= density, over)
     lines.append(f"{'elsewhere':<14} {'':>12} {outside:>12.0f}")
     total_rows = sum(r[2] for r in design["rows"]) * site_height
     total_cells = sum(cells.values()) + outside
@@ -570,7 +584,10 @@ def main():
     lines.append(f"{'chain':<6} {'clock':<9} {'flops':>6}")
     for chain, clock, count in chains:
         lines.append(f"{chain:<6} {clock:<9} {count:>6}")
+    if args.spare_prefix:
+        lines.append(f"{'spares':<16} {spare_flops:>6}, on no chain")
     lines.append("")
+    lines.extend(f"NOTE {text}, a placement bar not judged on a final layout" for text in notes)
     lines.extend(f"FAIL {text}" for text in failures.items)
     lines.append("FAIL" if failures.items else "PASS")
     text = "\n".join(lines)
