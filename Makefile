@@ -18,6 +18,8 @@ include tests/reset/reset.mk
 include eco/motion/eco.mk
 include flow/compact/compact.mk
 include grade/grade.mk
+include flow/spare/spare.mk
+include tests/spares/spares.mk
 
 # ----------------------------------------------------------------------------
 # Testbench and sign-off groups
@@ -30,6 +32,7 @@ help:
 	@echo "revision 1.1: eco-motion eco-motion-signoff eco-motion-signoff-record eco-motion-views eco-motion-ci"
 	@echo "revision 1.2: compact compact-signoff compact-signoff-record compact-views compact-picture compact-ci compact-pin-table"
 	@echo "125 MHz grade (revision 1.3): cases cases-check bench-grade grade-bench grade-bench-long grade-ci grade-timing grade-sdc grade grade-signoff grade-signoff-record grade-own-checks grade-clock-check grade-views grade-picture grade-layout-ci"
+	@echo "spare cells (revision 1.4): spare-plan spare spare-check spare-check-selftest spare-signoff spare-signoff-record spare-own-checks spare-clock-check spare-views spare-picture spare-ci"
 
 # What CI runs; see .ci/run. The sign-off checks of the RTL and the
 # full-field testbench runs go beside the flow, and equivalence waits for
@@ -41,9 +44,11 @@ help:
 # grade adds its layout through detailed routing with the early checks of
 # its placed design, its floorplan and scan check, its layout check and the
 # equivalence of its netlists, and the check of its constraints against the
-# released ones.
+# released ones. Revision 1.4 adds the spare stage on the grade's routed
+# database, its layout check, the spare check and its self test, and the
+# scan and region check of its final layout.
 test: bench bench-long unit early floorplan-check layout-check equivalence-ci eco-motion-ci compact-ci \
-      grade-ci cases-check grade-layout-ci grade-sdc
+      grade-ci cases-check grade-layout-ci grade-sdc spare-ci
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench

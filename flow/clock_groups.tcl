@@ -98,8 +98,16 @@ proc figure {pin property} {
 
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "direction == input && is_clock"]
 
+# Spare flops have their clock pins tied low, off the tree, and stay out of
+# the groups; the spare check covers them
+set spare_prefix [expr {[info exists ::env(CLOCK_SPARE_PREFIX)] ? $::env(CLOCK_SPARE_PREFIX) : ""}]
+proc not_spare {pins} {
+    if {$::spare_prefix eq ""} { return $pins }
+    lmap pin $pins { if {[string match $::spare_prefix* [get_full_name $pin]]} continue else { set pin } }
+}
+
 # A sink that no clock reaches drops out of the tables, so fail on it
-foreach pin [concat [all_registers -clock_pins] $gate_pins] {
+foreach pin [concat [not_spare [all_registers -clock_pins]] $gate_pins] {
     set names [clock_names $pin]
     if {![llength $names]} { fail "no clock at [get_full_name $pin]" }
     if {![llength [lmap name $names { if {$name in $clocks} { set name } else continue }]]} {
@@ -111,7 +119,7 @@ foreach pin [concat [all_registers -clock_pins] $gate_pins] {
 set sinks [dict create]
 foreach clock $clocks {
     dict set sinks $clock [dict create]
-    foreach pin [all_registers -clock $clock -clock_pins] {
+    foreach pin [not_spare [all_registers -clock $clock -clock_pins]] {
         dict set sinks $clock [get_full_name $pin] $pin
     }
     foreach pin $gate_pins {

@@ -37,8 +37,12 @@ puts $report [format "%-10s %-10s %8s %10s %10s %10s" clock sinks count "min ns"
 
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "direction == input && is_clock"]
 
-# A sink that no clock reaches drops out of the table below, so fail on it
+# A sink that no clock reaches drops out of the table below, so fail on it.
+# Spare flops have their clock pins tied low, off the tree; the spare check
+# covers them.
+set spare_prefix [expr {[info exists ::env(CLOCK_SPARE_PREFIX)] ? $::env(CLOCK_SPARE_PREFIX) : ""}]
 foreach pin [concat [all_registers -clock_pins] $gate_pins] {
+    if {$spare_prefix ne "" && [string match $spare_prefix* [get_full_name $pin]]} continue
     if {![llength [get_property $pin clocks]]} {
         puts stderr "clock report: no clock at [get_full_name $pin]"
         exit 1

@@ -20,9 +20,14 @@ LOGS         := $(BUILD_DIR)/logs
 # A speed grade synthesizes against its own functional constraints
 SYNTH_SDC    ?=
 
+# A layout with spare flops names their prefix, and the clock reports
+# leave them out
+CLOCK_SPARE_PREFIX ?=
+
 export BUILD_DIR
 export FLOW_VARIANT
 export SYNTH_SDC
+export CLOCK_SPARE_PREFIX
 export FLOW_THREADS = $(TOOL_THREADS)
 
 # Runs a command into a log, and shows the log's end if it fails

@@ -10,5 +10,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-# TopMetal1 straps would cover the rest
-save_image -width 900 -display_option {Layers/TopMetal1 false} $::env(PICTURE_PNG)
+# TopMetal1 straps would cover the rest. A picture that gets marks drawn
+# over it names the die as its area, so that its pixels map to the die.
+set area [expr {[info exists ::env(PICTURE_AREA)] ? [list -area $::env(PICTURE_AREA)] : {}}]
+save_image {*}$area -width 900 -display_option {Layers/TopMetal1 false} $::env(PICTURE_PNG)

@@ -51,12 +51,14 @@ def read_report(path):
     return lengths
 
 
-def count_scan_flops(path):
+def count_scan_flops(path, spare_prefix=None):
     try:
         with open(path) as netlist:
-            return sum(1 for line in netlist if SCAN_CELL.match(line))
+            cells = [line.split()[1] for line in netlist if SCAN_CELL.match(line)]
     except OSError as error:
         fail(f"cannot read the netlist: {error}")
+    spares = [name for name in cells if spare_prefix and name.lstrip("\\").startswith(spare_prefix)]
+    return len(cells) - len(spares), len(spares)
 
 
 # ----------------------------------------------------------------------------
@@ -70,12 +72,13 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--spare-prefix", help="scan flops named so are spares, on no chain")
     args = parser.parse_args()
 
     lengths = read_report(args.report)
 
     # A report from another placement run would give the wrong expectation
-    flops = count_scan_flops(args.netlist)
+    flops, spares = count_scan_flops(args.netlist, args.spare_prefix)
     if sum(lengths.values()) != flops:
         fail(f"the report chains {sum(lengths.values())} flops, the netlist holds {flops} scan flops")
 
@@ -93,7 +96,9 @@ def main():
 
     if run.returncode != 0 or "SCAN CHECK PASS" not in output:
         fail(f"failed with exit code {run.returncode}, see {args.log}")
-    print(f"scan check: {CHAINS} chains, {flops} flops, every marker after exactly its chain length, every later bit as shifted in")
+    spare_text = f", {spares} spare flops on no chain" if args.spare_prefix else ""
+    print(f"scan check: {CHAINS} chains, {flops} flops{spare_text}, every marker after exactly its chain length, "
+          "every later bit as shifted in")
 
 
 if __name__ == "__main__":

@@ -6,6 +6,7 @@
 SCAN_BUILD   ?= $(BUILD_DIR)/scan
 SCAN_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
 SCAN_REPORT  ?= $(BUILD_DIR)/reports/scan_chains.rpt
+SCAN_ARGS    ?=
 SCAN_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_FILES   := $(SCAN_BUILD)/scan_shift.f
 
@@ -29,4 +30,4 @@ scan-check:
 	@for file in $(SCAN_NETLIST) $(SCAN_MODELS); do test -f $$file || { echo "scan check: missing $$file"; exit 1; }; done
 	@printf '%s\n' $(SCAN_NETLIST) $(SCAN_MODELS) tests/scan/scan_shift_tb.sv > $(SCAN_FILES)
 	python3 tests/scan/run_scan.py --simulator "$(call FOUR_STATE_SIM,$(SCAN_FILES),scan_shift_tb)" \
-	  --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --log $(SCAN_BUILD)/scan.log
+	  --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --log $(SCAN_BUILD)/scan.log $(SCAN_ARGS)
