@@ -34,14 +34,18 @@ def main():
     size = subprocess.run(["identify", "-format", "%w %h", args.picture], capture_output=True, text=True, check=True)
     pixels_x, pixels_y = map(int, size.stdout.split())
 
-    # One ring a group, at the mean of its cells
-    draw = []
+    # One ring a group, at the mean of its cells, cyan on black to stand out
+    # from the red and green of the layers
+    rings = []
     for places in cells.values():
         x = sum(p[0] for p in places) / len(places) * pixels_x / args.die[0]
         y = pixels_y - sum(p[1] for p in places) / len(places) * pixels_y / args.die[1]
-        draw.append(f"circle {x:.1f},{y:.1f} {x + 6:.1f},{y:.1f}")
-    subprocess.run(["convert", args.picture, "-fill", "none", "-stroke", "#ff2020", "-strokewidth", "2",
-                    "-draw", " ".join(draw), "-resize", f"{args.width}x", "-colors", "64", args.out], check=True)
+        rings.append(f"circle {x:.1f},{y:.1f} {x + 8:.1f},{y:.1f}")
+    draw = " ".join(rings)
+    subprocess.run(["convert", args.picture, "-fill", "none",
+                    "-stroke", "black", "-strokewidth", "5", "-draw", draw,
+                    "-stroke", "#00ffff", "-strokewidth", "2.5", "-draw", draw,
+                    "-resize", f"{args.width}x", "-colors", "64", args.out], check=True)
     print(f"{len(cells)} groups marked on {args.out}")
 
 

@@ -36,6 +36,10 @@ spare_logged = mkdir -p $(SPARE_LOGS) && ( $(2) ) > $(SPARE_LOGS)/$(1).log 2>&1 
 # Plan, stage and finish
 # ----------------------------------------------------------------------------
 
+# The grade's build, which a clean checkout makes first; its final DEF is
+# remade only when the grade's own stages change it
+$(GRADE_FINAL).def: grade ;
+
 # Free sites and groups, from release 1.3's final DEF
 $(SPARE_PLAN)/spare_plan.tsv: $(GRADE_FINAL).def scripts/spare_plan.py scripts/check_floorplan.py \
                               flow/spare/mix.tsv flow/spare/focus.tsv
@@ -104,11 +108,11 @@ spare-check-selftest-ci: spare
 # Sign-off and views
 # ----------------------------------------------------------------------------
 
-spare-signoff: spare grade $(GRADE_DESIGN)
+spare-signoff: grade spare $(GRADE_DESIGN)
 	signoff run $(SPARE_CONFIG) --out $(SPARE_SIGNOFF)/full
 	$(MAKE) spare-own-checks
 
-spare-signoff-record: spare grade $(GRADE_DESIGN)
+spare-signoff-record: grade spare $(GRADE_DESIGN)
 	signoff run $(SPARE_CONFIG) --record --out $(SPARE_SIGNOFF)/full
 	$(MAKE) spare-own-checks
 
