@@ -800,6 +800,12 @@ SRAM read paths             the slack of every SRAM read path at the slow corner
                             routing
 ECO clock (1.1)             the clock arrival of each new register of revision 1.1 is reported at both corners
                             against the 1.0 register spread
+Spare groups (1.4)          on the final layout, every spare input is on a tie net of its own group with at most
+                            eight loads, no spare output is loaded, no spare pin is on a clock net or a net of the
+                            design, every group holds the whole mix, every register lies within 200 um (Manhattan,
+                            to the farthest cell of the group) of a complete group, and the spares take at most 2%
+                            of the cell area; spare flops are on no scan chain, and the scan shift, clock and
+                            floorplan checks leave them out by their name prefix
 Hand-off views              the hand-off SDC of each mode, alone with the final netlist and SPEF, gives sign-off's
                             worst setup and hold within 0.5 ps at each corner; the LEF's pins, straps and
                             obstructions and the Liberty's arcs match the floorplan and the port budgets
