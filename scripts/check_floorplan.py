@@ -420,7 +420,7 @@ def regions_of(design, macros, regions):
     return rows, cells, outside
 
 
-def check_scan(design, macros, settings, failures, spare_prefix=None):
+def check_scan(design, macros, settings, failures, spare_prefix=None, used_spares=()):
     components = design["components"]
     nets = design["nets"]
     net_of = {}
@@ -466,6 +466,9 @@ def check_scan(design, macros, settings, failures, spare_prefix=None):
 
     scan_flops = {name for name, c in components.items() if c[0].startswith(SCAN_MASTERS)}
     spares = {name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)}
+    unknown = set(used_spares) - spares
+    failures.check(not unknown, f"{len(unknown)} used spares are no spare scan flops, such as {sorted(unknown)[:3]}")
+    spares -= set(used_spares)
     scan_flops -= spares
     plain = [name for name, c in components.items() if c[0].startswith(PLAIN_FLOPS) and not c[0].startswith(SCAN_MASTERS)]
     failures.check(not plain, f"{len(plain)} registers are not scan flops, such as {plain[:3]}")
@@ -511,7 +514,7 @@ def check_scan(design, macros, settings, failures, spare_prefix=None):
     # Spare flops stay out of the chains until a change uses one
     chained_spares = spares & chained
     failures.check(not chained_spares, f"{len(chained_spares)} spare flops on a chain, such as {sorted(chained_spares)[:3]}")
-    return chains, len(spares)
+    return chains, (len(spares - chained), len(chained_spares), len(used_spares))
 
 
 # ----------------------------------------------------------------------------
@@ -526,6 +529,7 @@ def main():
                         help="derivative layout, a folder under flow/ (default: FLOW_VARIANT)")
     parser.add_argument("--report")
     parser.add_argument("--spare-prefix", help="scan flops named so are spares, which must stay off the chains")
+    parser.add_argument("--used-spares", help="file of the spare flops that a change has put to use, one a line")
     parser.add_argument("--final", action="store_true",
                         help="a final layout: region densities are reported against the placement bar, not judged")
     args = parser.parse_args()
@@ -561,7 +565,8 @@ def main():
     if pin_table:
         check_pin_table(design, read_pin_table(pin_table), failures)
     check_layers(design, failures)
-    chains, spare_flops = check_scan(design, macros, settings, failures, args.spare_prefix)
+    used = open(args.used_spares).read().split() if args.used_spares else []
+    chains, spare_flops = check_scan(design, macros, settings, failures, args.spare_prefix, used)
 
     rows, cells, outside = regions_of(design, macros, regions)
     density = float(settings.get("region_density", settings["place_density"]))
@@ -585,7 +590,8 @@ def main():
     for chain, clock, count in chains:
         lines.append(f"{chain:<6} {clock:<9} {count:>6}")
     if args.spare_prefix:
-        lines.append(f"{'spares':<16} {spare_flops:>6}, on no chain")
+        free, chained_spares, used_count = spare_flops
+        lines.append(f"{'spare flops':<16} {free:>6} on no chain, {chained_spares} on a chain, {used_count} used")
     lines.append("")
     lines.extend(f"NOTE {text}, a placement bar not judged on a final layout" for text in notes)
     lines.extend(f"FAIL {text}" for text in failures.items)

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -32,9 +33,32 @@ CLOCK_BUFFER = "clkbuf_"
 CLOCK_PIN = re.compile(r"(^|_)CLK$")
 CLOCK_PATH = ("A", "CLK")
 
+CLOCK_PORTS = ("core_clk", "pclk")
+CLOCK_GATE = ("sg13g2_slgcp_", ("CLK",), "GCLK")
+RESET_SYNCHRONIZERS = {"core reset": "u_core_reset.second_stage*", "APB reset": "u_apb_reset.second_stage*"}
+RESET_MUX = ("sg13g2_mux2_", ("A0", "A1"), "X")
+SCAN_ENABLE = "scan_en"
+NET_FANOUT = TIE_FANOUT  # the same Liberty limit
+NEAR = 100.0
+
+# Stages and sink pins
+TREES = {"core_clk": ([CLOCK_GATE], "CLK"),
+         "pclk": ([CLOCK_GATE], "CLK"),
+         "core reset": ([RESET_MUX], "RESET_B"),
+         "APB reset": ([RESET_MUX], "RESET_B"),
+         SCAN_ENABLE: ([], "SCE")}
+
+# Map column and tree
+HOOK_UPS = (("core_clk net", "core_clk"),
+            ("pclk net", "pclk"),
+            ("core_clk leaf", "core_clk"),
+            ("core reset net", "core reset"),
+            ("APB reset net", "APB reset"),
+            ("scan enable net", SCAN_ENABLE))
+
 COUNTED = ("COMPONENTS", "PINS", "NETS")
 MAX_LISTED = 20
-LABELS = ("names", "tie-off", "output", "clock", "scan", "design net", "group", "reach", "area")
+LABELS = ("names", "tie-off", "output", "clock", "scan", "design net", "group", "reach", "area", "hook-up")
 
 
 class Checks:
@@ -114,16 +138,37 @@ def scan_def(path):
     return declared, found, clock, ended
 
 
+def read_pin_spots(paths):
+    """Centre of the shapes of each pin in its macro, by master and pin."""
+    spots = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            pins = spots.setdefault(name, {})
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                shapes = re.findall(r"^\s*(?:RECT|POLYGON)\s+(?:MASK\s+\d+\s+)?([^;]*);", pin_body, re.M)
+                try:
+                    values = [float(value) for shape in shapes for value in shape.split()]
+                except ValueError:
+                    raise SystemExit(f"{path}: a shape of pin {pin} of {name} does not parse")
+                if values:
+                    xs, ys = values[0::2], values[1::2]
+                    pins[pin] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+    return spots
+
+
 def read_inputs(args, report):
-    """Settings, cell and SRAM views, mix and layout; any of them unreadable
-    or short of entries ends the check with a FAIL."""
+    """Settings, cell and SRAM views with their pin shapes, mix and layout;
+    any of them unreadable or short of entries ends the check with a FAIL."""
     try:
         settings = floorplan.read_plan_settings(args.settings, args.variant)
         platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
         sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
-        macros = floorplan.read_lef([os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
-                                     os.path.join(sram_dir, "lef", settings["band_sram"] + ".lef"),
-                                     os.path.join(sram_dir, "lef", settings["line_sram"] + ".lef")])
+        lefs = [os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
+                os.path.join(sram_dir, "lef", settings["band_sram"] + ".lef"),
+                os.path.join(sram_dir, "lef", settings["line_sram"] + ".lef")]
+        macros = floorplan.read_lef(lefs)
+        spots = read_pin_spots(lefs)
         mix = plan.read_table(args.mix, 3)
     except KeyError as error:
         report.stop([f"{error.args[0]} is not set"])
@@ -181,7 +226,7 @@ def read_inputs(args, report):
     if problems:
         more = [f"{len(problems) - MAX_LISTED} more"] if len(problems) > MAX_LISTED else []
         report.stop(problems[:MAX_LISTED] + more)
-    return settings, macros, mix, design, net_of, use_clock
+    return settings, macros, spots, mix, design, net_of, use_clock
 
 
 # ----------------------------------------------------------------------------
@@ -237,6 +282,67 @@ def clock_nets(design, macros, net_of, use_clock):
 
 
 # ----------------------------------------------------------------------------
+# Hook-up nets
+# ----------------------------------------------------------------------------
+
+def pin_spot(component, macros, spots, pin):
+    """A pin's place on the die: the cell's origin and the pin's offset,
+    turned as the DEF places the cell; the cell's centre for a pin without
+    shapes."""
+    master, x, y, orientation = component
+    width, height = macros[master]["width"], macros[master]["height"]
+    px, py = spots.get(master, {}).get(pin, (width / 2, height / 2))
+    dx, dy = {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py),
+              "W": (height - py, px), "E": (py, width - px),
+              "FW": (py, px), "FE": (height - py, width - px)}[orientation]
+    return x + dx, y + dy
+
+
+def follow(design, macros, net_of, root, stages):
+    """The nets that root reaches through buffers, delay cells, inverters and
+    the given stages (master, input pins, output pin). Each net comes with
+    whether it is inverted against the root, the stages passed, and the net
+    above it where a pass cell joins the two. The second answer lists what
+    stopped the trace."""
+    components = design["components"]
+    nets = design["nets"]
+    reached = {}
+    problems = []
+    queue = [(root, False, 0, None)]
+    while queue:
+        net, inverted, passed, above = queue.pop()
+        if net in reached:
+            problems.append(f"net {net} is reached twice")
+            continue
+        reached[net] = (inverted, passed, above)
+        sources = drivers(design, macros, nets[net])
+        if len(sources) != 1:
+            problems.append(f"net {net} has {len(sources)} drivers")
+        for inst, pin in nets[net]:
+            if inst == "PIN":
+                continue
+            master = components[inst][0]
+            if macros[master]["pins"][pin] != "INPUT":
+                continue
+            step = None
+            for output, pattern in floorplan.PASS_CELLS.items():
+                if pin == "A" and re.match(pattern, master):
+                    step = (output, output == "Y", False)
+            for prefix, ins, output in stages:
+                if master.startswith(prefix) and pin in ins:
+                    step = (output, False, True)
+            if step is None:
+                continue
+            output, inverting, stage = step
+            below = net_of.get((inst, output))
+            if below is None:
+                problems.append(f"{inst}/{output} on the way from net {net} is on no net")
+                continue
+            queue.append((below, inverted != inverting, passed + stage, None if stage else net))
+    return reached, problems
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -258,12 +364,13 @@ def main():
     report.add("Spare groups of the final layout",
                f"def                        {args.def_file}",
                f"mix                        {args.mix}",
-               f"variant                    {args.variant}")
+               f"variant                    {args.variant}",
+               "register without reset     RESET_B high from an inverter of the group, its input left on the tie-low")
     # A map left from an earlier layout must not pass for this one's
     if args.map and os.path.exists(args.map):
         os.remove(args.map)
 
-    settings, macros, mix, design, net_of, use_clock = read_inputs(args, report)
+    settings, macros, spots, mix, design, net_of, use_clock = read_inputs(args, report)
     components = design["components"]
     nets = design["nets"]
     checks = Checks()
@@ -393,6 +500,114 @@ def main():
                                        f"such as {', '.join(design_pins[:3])}")
 
     # ------------------------------------------------------------------------
+    # Hook-up nets
+    # ------------------------------------------------------------------------
+    def spot(inst, pin):
+        if inst == "PIN":
+            return design["pins"][pin]["at"]
+        return pin_spot(components[inst], macros, spots, pin)
+
+    def loads(net):
+        sources = drivers(design, macros, nets[net])
+        return [term for term in nets[net] if term not in sources]
+
+    # Roots
+    roots = {}
+    for port in CLOCK_PORTS + (SCAN_ENABLE,):
+        net = design["pins"].get(port, {}).get("net")
+        if net in nets:
+            roots[port] = (port, net)
+        else:
+            checks.fault("hook-up", f"the layout has no port {port} on a net")
+    for tree, pattern in RESET_SYNCHRONIZERS.items():
+        found = [n for n, c in components.items()
+                 if fnmatch.fnmatchcase(n, pattern) and not n.startswith(PREFIX) and c[0].startswith(REGISTERS)]
+        if len(found) != 1:
+            checks.fault("hook-up", f"{len(found)} registers match the {tree} synchronizer {pattern}, one wanted")
+        elif (found[0], "Q") not in net_of:
+            checks.fault("hook-up", f"the {tree} synchronizer {found[0]} has no Q net")
+        else:
+            roots[tree] = (found[0], net_of[(found[0], "Q")])
+
+    # Trees
+    trees = {}
+    for tree, (source, root) in roots.items():
+        stages, sink = TREES[tree]
+        reached, problems = follow(design, macros, net_of, root, stages)
+        for problem in problems:
+            checks.fault("hook-up", f"the {tree} tree from {source} cannot be traced: {problem}")
+        if problems:
+            continue
+
+        # A reset or scan-enable net must reach its pins through pass cells
+        # alone. The synchronizer's Q ahead of the scan-mode reset mux does
+        # not follow the reset port in scan mode.
+        feeding = set()
+        for net in reached:
+            if any(pin == sink and not is_spare(inst) for inst, pin in loads(net)):
+                above = net
+                while above is not None and above not in feeding:
+                    feeding.add(above)
+                    above = reached[above][2]
+        if not any(pin == sink and components[inst][0].startswith(REGISTERS)
+                   for net in reached for inst, pin in nets[net] if inst != "PIN" and not is_spare(inst)):
+            checks.fault("hook-up", f"the {tree} tree from {source} reaches no {sink} pin of a register")
+            continue
+        trees[tree] = {net: (inverted, passed, net in feeding, len(loads(net)))
+                       for net, (inverted, passed, _) in reached.items()}
+
+    # Clock nets off both trees
+    on_trees = set().union(*(trees[port] for port in CLOCK_PORTS if port in trees))
+    if all(port in trees for port in CLOCK_PORTS):
+        for net in sorted(clock - on_trees):
+            sources = drivers(design, macros, nets[net])
+            if not (len(sources) == 1 and sources[0][0] != "PIN"
+                    and TIE_OUTPUTS.get(components[sources[0][0]][0]) == sources[0][1]):
+                named = ", ".join(f"{inst}/{p}" for inst, p in sources) or "none"
+                checks.fault("hook-up", f"clock net {net} lies on no tree of {' or '.join(CLOCK_PORTS)} "
+                                        f"(driver: {named})")
+
+    def is_leaf(net):
+        pins = loads(net)
+        return bool(pins) and all(inst != "PIN" and components[inst][0].startswith(REGISTERS) and pin == "CLK"
+                                  for inst, pin in pins)
+
+    def of_kind(column, net, inverted, passed, feeding):
+        if inverted:
+            return False
+        if column.startswith(CLOCK_PORTS):
+            return passed == 0 and (column != "core_clk leaf" or is_leaf(net))
+        return feeding
+
+    hook_ups = {}
+    for column, tree in HOOK_UPS:
+        checks.count("hook-up", len(flops))
+        if tree not in trees:
+            continue
+        kind = [net for net, facts in trees[tree].items() if of_kind(column, net, *facts[:3])]
+        candidates = sorted(net for net in kind if trees[tree][net][3] < NET_FANOUT)
+        if not kind:
+            checks.fault("hook-up", f"the {tree} tree holds no {column}")
+            continue
+        if not candidates:
+            checks.fault("hook-up", f"no {column} of the {tree} tree has fewer than {NET_FANOUT} loads")
+            continue
+        places = [(k, spot(inst, p)) for k, net in enumerate(candidates) for inst, p in nets[net]]
+        unplaced = sorted({candidates[k] for k, at in places if at is None})
+        if unplaced:
+            checks.fault("hook-up", f"the {tree} tree has a port without a place on {', '.join(unplaced[:3])}")
+            continue
+        index = np.array([k for k, _ in places])
+        pin_points = np.array([at for _, at in places])
+        starts = np.array([spot(name, TREES[tree][1]) for name in flops]).reshape(-1, 2)
+        distances = (np.abs(starts[:, None, 0] - pin_points[None, :, 0])
+                     + np.abs(starts[:, None, 1] - pin_points[None, :, 1]))
+        best = distances.argmin(axis=1) if len(flops) else np.array([], dtype=int)
+        hook_ups[column] = {"kind": len(kind), "candidates": len(candidates),
+                            "nets": {name: (candidates[index[k]], float(distances[n, k]))
+                                     for n, (name, k) in enumerate(zip(flops, best))}}
+
+    # ------------------------------------------------------------------------
     # Complete groups
     # ------------------------------------------------------------------------
     complete = []
@@ -483,12 +698,22 @@ def main():
     if not faults and args.map:
         os.makedirs(os.path.dirname(os.path.abspath(args.map)), exist_ok=True)
         with open(args.map, "w") as handle:
+            columns = ", ".join(f"{column}, {column.removesuffix(' net')} um" for column, _ in HOOK_UPS)
             handle.write(f"# spare map generated by scripts/check_spares.py from the final DEF {args.def_file}: "
-                         "instance, master, group, x um, y um (lower left), orientation, tie net\n")
+                         f"instance, master, group, x um, y um (lower left), orientation, tie net, {columns} "
+                         "(per spare flop the nearest ungated clock net, leaf that clocks registers only, reset net "
+                         f"of each domain and scan-enable net with fewer than {NET_FANOUT} loads, and the Manhattan "
+                         "um from the flop's CLK, RESET_B or SCE to the nearest pin on that net; - for other "
+                         "spares)\n")
             for name in sorted(spares, key=lambda n: (group_of[n], n)):
                 master, x, y, orientation = components[name]
                 net = tie_nets.get(name) or "-"
-                handle.write(f"{name}\t{master}\t{group_of[name]}\t{x:.3f}\t{y:.3f}\t{orientation}\t{net}\n")
+                fields = []
+                for column, _ in HOOK_UPS:
+                    near, distance = hook_ups[column]["nets"].get(name, ("-", None))
+                    fields += [near, "-" if distance is None else f"{distance:.1f}"]
+                handle.write("\t".join([name, master, group_of[name], f"{x:.3f}", f"{y:.3f}", orientation, net]
+                                        + fields) + "\n")
 
     spare_count = Counter(components[n][0] for n in components if n.startswith(PREFIX))
     report.add(f"group mix                  {sum(wanted.values())} cells of the mix, {group_ties} tie cells "
@@ -519,6 +744,18 @@ def main():
     for region in list(regions) + ["elsewhere"]:
         if by_region[region]:
             report.add(f"  {region:<24} {by_region[region]:>6}")
+    if hook_ups and flops:
+        report.add("", f"hook-up nets of the {len(flops)} spare flops: the nearest with fewer than "
+                       f"{NET_FANOUT} loads, um from the flop's pin to the nearest pin on the net",
+                   f"  {'net':<16} {'nets':>7} {'room':>6} {'median':>8} {'95th':>8} {'max':>8} "
+                   f"{f'within {NEAR:g} um':>14}")
+        for column, _ in HOOK_UPS:
+            if column in hook_ups:
+                hook_up = hook_ups[column]
+                distances = np.array([distance for _, distance in hook_up["nets"].values()])
+                report.add(f"  {column:<16} {hook_up['kind']:>7} {hook_up['candidates']:>6} "
+                           f"{np.median(distances):>8.1f} {np.percentile(distances, 95):>8.1f} "
+                           f"{distances.max():>8.1f} {int((distances <= NEAR).sum()):>14}")
     if len(beyond):
         report.add("", f"registers beyond the bar ({len(beyond)}):")
         for k in beyond[:MAX_LISTED]:
