@@ -125,9 +125,13 @@ spare-own-checks: spare spare-floorplan-check
 spare-topmetal2-check: spare
 	$(MAKE) topmetal2-check $(SPARE_VARS)
 
+# The views with the spare map, which is read back against the hand-off
+# netlist
 spare-views: spare
 	$(MAKE) views views-check spare-check $(SPARE_VARS)
 	cp $(SPARE_DIR)/reports/spare_map.tsv $(SPARE_DIR)/views/$(DESIGN)_spare_map.tsv
+	python3 scripts/check_spare_map.py $(SPARE_DIR)/views/$(DESIGN)_spare_map.tsv --netlist $(SPARE_DIR)/views/$(DESIGN).v \
+	    --report $(SPARE_DIR)/reports/spare_map_readback.rpt
 
 # ----------------------------------------------------------------------------
 # Clock check of the spare layout
