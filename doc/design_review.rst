@@ -601,3 +601,261 @@ the grade's constraints differ from the released ones only in the period
 and the bound. It did not measure the drive-2 release layout, which did
 not exist yet, nor shift mode at the slow corner itself (sign-off gives
 +7.27 ns of setup and +0.232 ns of hold there).
+
+Revision 1.4 review
+===================
+
+The spare-cell plan of revision 1.4 (Darling-OXI spare-cell plan) was
+reviewed by working cases through it on the layout of trial t2 (record
+r16), whose final DEF is byte for byte that of the release build. Two
+patches were made concrete and mapped onto the nearest free spares of their
+types in a scratch OpenROAD session: a new register bit in the north-east
+gap, whose D is a 12-cell function (two XOR2, three NAND2, three NOR2, an
+AND-OR-invert, an OR-AND-invert, an inverter and the enable mux) of eight
+calibration code registers and an enable, and the same bit in the centre
+on eight search control registers. Each flop's clock went to the nearest
+ungated, register-only ``core_clk`` leaf with room under the fanout limit,
+its reset to the nearest net of the core reset tree with room, and, in a
+second variant, its scan pins into the nearest chain. Changed nets got
+placement estimates with the kit's wire values; every other net kept the
+router's extraction of t2, with capacitance scaled by 1.12 and 0.88 as
+sign-off scales it for the slow and fast corners, and OpenSTA timed each
+corner in its own session at 8.0 ns. The review also ran the floorplan and
+scan check and the four-state reset check on t2, a fresh global route of
+t2 and of 1.3 by OpenROAD's own router, and counts of wire, density, clock
+leaves and reset nets from the DEFs, and read sign-off's results of trial
+t1. It did not run sign-off, detailed routing of the patches, the
+equivalence check or the simulator on a patched netlist, shift mode beyond
+the scan-data paths that the functional mode times, or the flow's own
+global router on the spare layout. The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - S1
+     - A used flop takes "the nearest core_clk leaf that clocks registers
+       only", with no word on clock gates or room. In t2, 2,729 of the
+       3,063 leaves lie below one of 245 clock gates, and 981 already hold
+       eight sinks. The plan's 22.9 um median and 155.5 um largest reach
+       count both kinds; a flop on a gated leaf loads only while that gate
+       is open, whatever its own enable mux does, and a ninth sink breaks
+       the fanout limit. Of the 1,838 register-only leaves with room, 1,772
+       are gated. Only 66 are ungated; the nearest of them lies a median
+       207.4 um, at the 95th percentile 581.9 um and at most 769.2 um from
+       a spare flop, and 25 of the 113 spare flops have one within 100 um.
+       In the north-east case the plan's rule picks a gated calibration
+       leaf 17.5 um away, the ungated one with room is 66.0 um away; in the
+       centre case the nearest ungated leaf (20.3 um) is full and the
+       nearest with room is 183.2 um away. Any ungated clock net with room,
+       at any level of the tree, lies a median 81.8 um and at most
+       561.1 um away.
+     - high
+     - The plan requires an ungated net with room, or the gate's own leaf
+       only where the change's enable implies that gate's enable; it gives
+       the reach figures for that case and a remedy for the groups beyond
+       a stated reach (a clock tap with the group's buffer, or more flops
+       in groups near ungated nets with room).
+     - spare check: per spare flop, the nearest ungated net with room and
+       its distance; a worked change through the equivalence check
+     - changed: the plan's rule and the spare map's nearest ungated nets
+       with room, run r17; open for reach: 39 of the 113 spare flops have
+       an ungated register leaf with room within 100 um (median 159.0 um,
+       at most 757.4 um); listed in the README
+   * - S2
+     - The plan says the added wire and pin slow the leaf's sinks and that
+       the clock check holds the leaf in its window, without figures. In
+       the centre case the flop on ``clknet_leaf_106_core_clk`` (drive-2
+       buffer, 183 um away) adds 182 um of clock wire: the leaf's seven
+       other sinks arrive 72.7 to 74.9 ps later at the slow corner (23.5 to
+       25.3 ps at the fast corner), hold into them loses 91 to 102 ps at
+       the slow corner and 27 to 29 ps at the fast corner (their worst
+       from +0.217 to +0.188 ns), setup out of them loses 108 to 111 ps at
+       the slow corner, and their clock slew at the typical corner rises
+       from 116 to 175 ps on estimated wires (99 ps on the router's
+       extraction before the change), over sign-off's 150 ps. The window
+       (2.10 to 2.55 ns) would still pass at 2.37 ns. In the north-east
+       case (66 um, the leaf's wire already passes the flop) the cost is
+       6.6 to 7.0 ps and no change of slew.
+     - moderate
+     - The plan bounds the leaf's added wire by the sink slew at the typical
+       corner and by the hold of the leaf's other sinks, and gives the cost
+       per leaf buffer drive; the clock check of the changed layout holds
+       the sink slew as well as the window.
+     - clock check of a patched layout, sink slew at the typical corner
+     - changed: the plan bounds a used flop's clock wire by the sink slew
+       and the leaf's hold, which the clock check holds; open until a
+       change is made
+   * - S3
+     - The plan's default scan step splices a used flop into the nearest
+       chain by cutting one Q-to-SCD net, but the flop's SCE stays tied
+       low, so it takes D, not SCD, in shift and breaks the chain. The
+       spliced flop needs SCE on a scan-enable net with room: in the
+       centre case the neighbour's net holds eight loads and the nearest
+       with room is 24.8 um away. The floorplan and scan check then fails
+       on the used spare ("2 spare flops on a chain", chains 2 and 14 at
+       1,263 and 1,251 flops), while the same report prints "113, on no
+       chain".
+     - moderate
+     - The plan moves SCE to a scan-enable net with room; the check takes a
+       list of used spares and counts only the unused ones as spares.
+     - floorplan and scan check on a patched layout with a spliced spare
+     - fixed: the plan moves SCE; the floorplan and scan check takes the
+       used spares (``--used-spares``) and fails on one off the chains,
+       run r17
+   * - S4
+     - The plan says the change takes its leaf "from the spare map's list",
+       but the spare map lists only each spare's place, orientation and
+       tie net: no leaf, no reset net, no scan-enable net. The reset is
+       hard to find by hand: 15,093 of the 18,996 registers hold RESET_B
+       on tie-high trees and only 3,860 on the core reset and 39 on the APB
+       reset, so the nearest register's reset net can be a tie-high tree
+       (it is, for the calibration code registers of the north-east case).
+       The nearest core reset net lies a median 226.6 um, at the 95th
+       percentile 1,145 um and at most 1,594 um from a spare flop; 45 of
+       113 have one within 100 um. A new register without reset needs
+       RESET_B high, and the group has no tie-high cell.
+     - moderate
+     - The map lists per spare flop the nearest ungated clock nets, reset
+       nets of each domain and scan-enable nets with room, with distances;
+       the plan says how a register without reset is held (an inverter on
+       the tie-low).
+     - spare check with the map's new columns
+     - fixed: the spare map lists, for each spare flop, the nearest clock,
+       reset and scan-enable nets with room by domain; the plan holds
+       RESET_B high by the group's inverter, run r17
+   * - S5
+     - The plan says the release record gives the spare layout's global
+       route figures, but the stage's global route stores no markers and
+       its report repeats 1.3's (212 markers, 259 tracks) in t2 and in the
+       release build; the record of run r16 says no fresh global route was
+       read. A fresh OpenROAD global route from placement, with the flow's
+       layers and adjustments and three congestion passes, gives 13,159
+       tracks over for 1.3 and 13,174 for t2, most of them over the SRAMs,
+       where this router finds no capacity; in the areas of G7 t2 is not
+       worse (passage 403 to 372, north-east gap 20 to 18, east channel
+       217 to 207). These are not the flow's router's figures. Unbounded,
+       the route had not ended after 50 min.
+     - moderate
+     - The record gives a fresh global route of 1.4 against 1.3 by the
+       flow's router and the same method, by area, beside G7.
+     - global route report of the spare layout
+     - changed: the plan gives OpenROAD's route and says the flow's
+       router was not run afresh; open, listed in the README
+   * - S6
+     - The plan says every cell keeps its place and the clock tree stays,
+       and the record of run r16 that the stage routes only the tie nets.
+       Cells are unchanged (0 moved), but detailed routing, which cleared
+       991 first-pass markers, left 628 existing nets of t2 with other wire
+       per layer than in 1.3 (386 with another length, +253 um in all), and
+       31 clock nets with other segments (17 with another length, by up to
+       2.3 um); sign-off counts 1,375 nets rerouted in t1, tie nets
+       included. 1.3's sign-off parasitics therefore do not hold for 1.4.
+       The release build's clock check passes with the register spread of
+       1.3 (0.272 ns).
+     - minor
+     - Plan and record give the rerouted nets and say that 1.4's own
+       extraction and clock check replace 1.3's; the stage reports the
+       nets whose wiring changed.
+     - stage report, sign-off of the spare layout
+     - changed: plan, record r16 and README give the rerouted nets; 1.4
+       is extracted anew by sign-off and passes the clock check, run r17
+   * - S7
+     - The plan's table gives the final densities, but its text names only
+       the north-east gap (82.4 to 83.9%) as over the 82% bar of the placed
+       regions. The centre (81.7 to 82.8%) and the south-west (79.9 to
+       85.2%, six groups in 34,213 um2 of rows) now end over it too, the
+       south-west by 3.2 points.
+     - minor
+     - The plan and the README list all three regions beside G8, with the
+       south-west's groups and their reason.
+     - floorplan check of the final layout
+     - changed: plan and README list all three regions; open with G8
+   * - S8
+     - The plan calls the tie nets short local nets on Metal2 and Metal3.
+       Their 27,155 um take 10,929 um of Metal2, 12,979 um of Metal3,
+       2,944 um of Metal4 and 303 um of Metal5; a net holds a median 36.5 um
+       and at most 181.7 um (group g008, extent 244.6 um). By region:
+       centre 17,808 um, north-east gap 3,677 um, east channel 1,402 um,
+       passage none. Of the 212 gcells that G7's report marks, four hold
+       spare cells: two in the gap hold one NOR2 and three tie cells of the
+       calibration group g004 (over by 2 and 1), two in the east channel
+       hold ten cells of g070 (over by 1 each); 116 um of tie wire lies in
+       marked gcells.
+     - minor
+     - The plan gives these figures; g004 and g070 keep their cells out of
+       the marked gcells, or the fresh global route of S5 shows no rise
+       there.
+     - spare check, global route of the spare layout
+     - changed: the plan gives the figures; in the areas of G7 OpenROAD's
+       route finds no rise (S5)
+   * - S9
+     - The APB register file is a unit of focus, and 76 of its 165
+       registers are on ``pclk`` (chain 15, 78 flops), but the plan gives a
+       used flop a ``core_clk`` leaf only. The ten ``pclk`` leaves stand at
+       the north edge (x 2,777 to 3,025 um), all ungated; two have room,
+       63.7 um from group g000's flop and 51.3 um from g060's.
+     - minor
+     - The plan covers a ``pclk`` register: its leaves, the APB reset and
+       chain 15.
+     - spare check, map's ``pclk`` columns
+     - fixed: the plan covers ``pclk``; the spare map lists the nearest
+       ``pclk`` net and APB reset net with room, run r17
+   * - S10
+     - The plan's change routes each source net to the group and times
+       nothing else. In the north-east case the nearest complete group
+       (g109) lies 123.0 um from the code registers, so each of the nine
+       source nets gains 81 to 143 um (1,033 um in all) and the worst
+       existing paths from those registers lose 139 to 207 ps of setup at
+       the slow corner; in the centre case the eight control registers and
+       the enable lose 85 to 168 ps, the worst falling from +0.668 to
+       +0.532 ns.
+     - minor
+     - The stage times the existing paths through each source net and
+       buffers a source net with a spare where the loss exceeds a stated
+       margin.
+     - timing of a patched layout
+     - changed: the plan's metal-only stage times the source nets' paths
+       and buffers a branch under 0.1 ns; open until the stage is built
+   * - S11
+     - Plan figures that differ from the plan's own report or from the
+       DEF: the 95th-percentile reach to a leaf by the plan's selection is
+       78.5 um, not 68.5 um; the median group extent is 74.7 um, not
+       72.5 um; the groups by region add to 112 of 113 (one lies outside
+       every region); 1.3 holds 81,515 fill cells, not 81,516.
+     - minor
+     - Figures corrected.
+     - document change only
+     - fixed in the plan
+
+The review found the following right. Both patches took all 13 of their
+cells from one group (g109 and g005), the cells 5 to 31 um from their
+flop, with 208 and 277 um of new wire, and met timing with room: setup
++5.265 and +5.242 ns at the slow corner, hold +0.258 and +0.273 ns at the
+fast corner (the flop's own Q to its enable mux), recovery +4.578 and
++2.215 ns, removal +0.999 and +1.796 ns, and the design's worst setup and
+hold unchanged (+0.259 ns at the slow corner, +0.080 ns at the fast corner
+on t2's extraction). The plan's bars hold: every one of the 18,996 registers
+lies within 199.9 um of a complete group (95th percentile 175.5 um, median
+114.5 um) and the spares take 33,214 um2, 1.56% of the cell area. The
+library gives 3.77 nW of leakage a group at the typical corner, 0.43 uW in
+all, as the plan says. Every spare input sits on a tie cell of its group,
+678 tie nets with at most eight loads (499 with eight), the spare flops'
+clock, reset and scan pins are tied low and off every clock net, and the
+floorplan and scan check passes t2 with the 16 chains of 1.3 and 113
+spares on none. The reset check passes t2's netlist (1,500 core and 676
+``pclk`` samples, six transfers); the spares' outputs are open and each
+spare flop is held in reset. Sign-off of trial t1 passed 20 checks, among
+them the equivalence check (18,996 of 18,996 registers, 69 of 69 outputs),
+structure, the fanout limit and frozen placement, with setup +0.303 ns
+(1.3: +0.296 ns), hold +0.049 ns (1.3: +0.050 ns), 70.969 mW (1.3:
+70.949 mW) and 0.884 mV of static IR drop (1.3: 0.88 mV). Only fill cells
+gave way (3,683 out, 861 back); 1.3 holds no decoupling cells. With SCE
+moved onto a scan-enable net, the spliced scan paths of both patches hold
++0.157 to +0.276 ns at the fast corner.

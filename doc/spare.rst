@@ -11,8 +11,9 @@ Revision 1.4 is the 125 MHz grade of release 1.3 with spare cells, so that
 the next change to the grade can be made in the metal layers alone. The
 RTL, constraints, limits and testbench are those of 1.3. The spares go
 into the free sites of 1.3's routed and repaired database, where only fill
-cells stand, so every cell of 1.3 keeps its place and the clock tree stays
-as it is. The figures below come from the plan of 1.3's final DEF (run r15,
+cells stand, so every cell of 1.3 keeps its place and the clock tree keeps
+its cells, places and sinks; the router moves some wires beside the new tie
+nets (section Cost). The figures below come from the plan of 1.3's final DEF (run r15,
 sha256 6e1f30cd...) made by ``scripts/spare_plan.py`` with the group mix of
 ``flow/spare/mix.tsv`` and the units of ``flow/spare/focus.tsv``, and from
 trial t2 of the spare stage on 1.3's database (record r16).
@@ -55,7 +56,7 @@ Number and places of the groups
 Free sites
 ----------
 
-In 1.3's final layout the rows hold 81,516 fill cells in 39,515 runs of
+In 1.3's final layout the rows hold 81,515 fill cells in 39,515 runs of
 abutting fill, 595,448 um2 in all. Only 1,411 runs hold 16.80 um, the
 flop's width. They are thin in the centre's dense strips: along the top
 edge of green band SRAM 1, where its read-data flops stand at the pins,
@@ -79,7 +80,8 @@ APB register file, the threshold and alpha logic in the colour map, the
 output stage, the ratio and calibration units in the north-east gap, the
 search control and the ingress. Registers with three or fewer long runs
 within the bar then get their groups, fewest first, with the flop at the
-near end of one of those runs and the small cells beside the register.
+near end of one of those runs and the small cells beside the register,
+within up to 200 um of it where the nearer rows are full.
 Last, while any register lies beyond the bar, the candidate that brings the
 most such registers within it is taken. A group's cells go widest first to
 the free ends nearest its target, within 24 um, or 36, 48, 72 or 96 um
@@ -101,11 +103,12 @@ Fill cells taken out                  3,683
 Largest register distance             199.9 um
 95th-percentile distance              175.5 um
 Median distance                       114.5 um
-Group extent (dx + dy), median, max   72.5 um, 244.6 um
+Group extent (dx + dy), median, max   74.7 um, 244.6 um
 Groups in the centre                  77
 Groups in the north-east gap          14
 Groups in the west and east pairs     8, 7
 Groups in the south-west              6
+Groups outside the named regions      1
 ===================================== =========================
 
 The largest extents belong to the groups for scarce runs, whose flop stands
@@ -123,26 +126,58 @@ net, and its reset is tied low, so the flop is held in reset with a known
 output. Its scan data and enable are tied low too.
 
 A change that uses a spare flop moves its clock pin to a ``core_clk`` leaf
-net nearby, a leaf that clocks registers only. In trial t2 the nearest such
-leaf of each spare flop lies 22.9 um away at the median, 68.5 um at the
-95th percentile and 155.5 um at most, from the leaf buffer. The added wire
-and pin load slow that leaf's sinks. The change must take its leaf from the
-spare map's list by distance, and the clock check of the grade, run on the
-changed layout, holds the leaf inside its group's window; a flop whose
-nearest leaf would leave the window takes the next group's flop instead.
-The reset pin moves to the domain's synchronized reset net.
+net that clocks registers only, has no clock gate above it and holds fewer
+than eight sinks, so that the flop arrives in the registers' insertion
+window and loads whatever its own enable mux selects (design review S1). A
+gated leaf serves only where the change's enable implies that gate's
+enable. The spare map gives each spare flop its nearest such leaf and the
+distance from the flop's clock pin to the nearest pin of that net. Of the
+3,207 register leaves, 2,971 lie below one of the 444 clock gates, and 66
+ungated ones have room; so the nearest lies 159.0 um away at the median,
+558.3 um at the 95th percentile and 757.4 um at most, and 39 of the 113
+spare flops have one within 100 um. A flop beyond that reach is taken
+from a group nearer to such a leaf, where the change allows, or hangs on
+its leaf with the longer wire, within two bounds that the grade's clock
+check holds on the changed layout: the leaf's sinks stay at most 150 ps of
+slew at the typical corner, and the hold of the leaf's other sinks keeps
+its margin (design review S2). The review measured both ends: a flop 66 um
+from its leaf delayed the leaf's other sinks by 7 ps, and one 183 um away
+by 75 ps at the slow corner, with 175 ps of slew on estimated wires, which
+the slew bound refuses. Upper nets of the tree with room lie nearer (38.4 um
+at the median) but clock the flop early, out of its window, and are not
+used.
+
+A ``pclk`` register (76 of the APB register file's 165 registers) takes a
+``pclk`` net instead (design review S9). Its ten leaves stand at the north
+edge, ungated, and the groups by the APB register file (g000 and g060)
+have one with room within 65 um; every other group is farther, so an APB
+change takes those groups.
+
+The reset pin moves to a net of its domain's reset tree with room, after
+the reset synchronizer's scan-mode mux: the nearest core reset net lies
+238.3 um away at the median and 1,604.2 um at most, 44 flops having one
+within 100 um, and the APB reset's two nets with room stand at the north
+edge. Reset timing has room (recovery +1.47 ns at the slow corner in 1.3),
+so a far reset net is brought to the flop through the group's ``buf_4``.
+A new register without a reset holds RESET_B high from one of the group's
+inverters, whose input stays on the tie-low (design review S4). The spare
+map lists all these nets for each spare flop, with the nearest scan-enable
+net with room (14.3 um at the median, 390.4 um at most).
 
 Scan
 ====
 
 Spare flops stay out of the scan chains: their scan inputs are tied low and
 their outputs drive nothing, and the floorplan and scan check fails on a
-spare flop found on a chain. A change that uses one either splices it into
-the nearest chain in metal (the chain's net from one flop's Q to the next
-flop's SCD is cut and runs through the spare), which lengthens that chain by
-one and changes the scan test's expected lengths, or lists it as a non-scan
-flop with its reason. The first is the default; the second stands only for
-a register whose scan path would cross clock domains.
+spare flop found on a chain. A change that uses one splices it into the
+nearest chain in metal: the chain's net from one flop's Q to the next
+flop's SCD is cut and runs through the spare, and the spare's SCE moves
+from its tie to a scan-enable net with room (design review S3), which the
+spare map names. The chain grows by one, so the scan test's expected
+lengths change with it, and the floorplan and scan check takes the list of
+used spares, which must then be on a chain. A register whose scan path
+would cross clock domains is instead listed as a non-scan flop with its
+reason.
 
 Cost
 ====
@@ -161,17 +196,28 @@ Region density, final rows       centre 81.7 to 82.8%, north-east 82.4 to
 ================================ ============================================
 
 The leakage is far below the power figure's precision (70.9 mW in 1.3), so
-power and drop stay within rounding of 1.3's. The tie nets are short local
-nets inside the groups: the routed wire grew by 27 mm, 40 um a tie net with
-the detours of the neighbours that the router moved. In the centre and the
-north-east gap they add tracks in the same gcells where global routing
-already exceeds its adjusted capacity by 259 tracks after the routing
-stage's repairs (design review G7). The router closed them without a marker
-in trial t2, and the release record gives the global route figures of the
-spare layout. The final density of the north-east gap rises from 82.4% to
-83.9%, further over the 82% bar of the placed regions (design review G8).
-The density check of the floorplan applies to placement; on the final
-layout it reports each region and notes the ones over the bar.
+power and drop stay within rounding of 1.3's. The tie nets hold 27,155 um
+of wire (10,929 um on Metal2, 12,979 um on Metal3, 2,944 um on Metal4 and
+303 um on Metal5), a median of 36.5 um and at most 181.7 um a net (group
+g008, the widest); 17,808 um lie in the centre, 3,677 um in the north-east
+gap and 1,402 um in the east channel (design review S8). Routing them,
+the router moved the wires of 628 other nets, 31 clock nets among them by
+up to 2.3 um, so 1.4 is extracted and its clock checked anew rather than
+read from 1.3's figures (design review S6). Four of the 212 gcells that
+global routing of 1.3 found over their adjusted capacity (design review G7)
+hold spare cells, two in the gap (group g004) and two in the east channel
+(group g070). The stage's incremental route reports no new overflow; a
+fresh global route of both layouts by OpenROAD's own router found the areas
+of G7 no worse with the spares (passage 403 to 372 tracks, north-east gap
+20 to 18, east channel 217 to 207), but that router's figures are not the
+flow's, and the flow's router was not run afresh on the spare layout
+(design review S5). The final density rises in three regions over the 82%
+bar of the placed regions: the centre from 81.7 to 82.8%, the north-east
+gap from 82.4 to 83.9% and the south-west from 79.9 to 85.2%, where six
+groups stand in 34,213 um2 of rows because the line store's read-data
+flops have no nearer free runs (design review G8 and S7). The density
+check of the floorplan applies to placement; on the final layout it
+reports each region and notes the ones over the bar.
 
 Metal-only change
 =================
@@ -189,6 +235,11 @@ database:
 #. Move the spares' inputs from their tie nets to the patch's nets, their
    outputs onto the patch's nets, a used flop's clock to a nearby leaf and
    its reset to the domain's reset net, as above.
+#. Time the existing paths through every source net that now reaches a
+   group: in the design review's patches the new branches cost the source
+   registers' paths 85 to 207 ps of setup at the slow corner (design review
+   S10). Where a path keeps less than 0.1 ns, the source net gets the
+   group's buffer at its branch.
 #. Route only the changed nets. The router moves neighbouring wires, clock
    trunks included, even with fixed wires and do-not-touch, so the stage
    follows the closing notes of sign-off's help on ECOs: in a scratch
@@ -198,5 +249,8 @@ database:
 #. Sign off with ``[frozen]`` keeping ``base_layers`` against 1.4's final
    DEF, so that the check proves the change metal-only.
 
-The stage is not built in revision 1.4; the design review works a patch
-through its steps by hand on trial t2.
+The stage is not built in revision 1.4. The design review worked two
+patches of 12 gates and a register through its steps by hand on trial t2,
+one in the north-east gap and one in the centre, each from one group, and
+both met timing with over 5 ns of setup and 0.25 ns of hold on their own
+paths (Revision 1.4 review).
