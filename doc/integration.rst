@@ -487,12 +487,68 @@ corner: 0.174 ns on the APB scan input, 0.199 ns on the core scan inputs,
 the video inputs (1.2: 0.211 ns APB inputs, 0.196 ns APB outputs, 0.221 ns
 video inputs).
 
+Revision 1.4
+============
+
+Revision 1.4 is release 1.3 with 113 groups of spare cells in the free
+sites of its routed layout (Darling-OXI spare-cell plan). At the boundary
+it is release 1.3's macro: every cell of 1.3 keeps its place, the clock
+tree keeps its cells, places and sinks, and the ports, pins and outline are
+1.3's, which sign-off's frozen check compared against 1.3's final DEF. The
+chip takes it in 1.3's slot with 1.3's clock; what changes is the netlist,
+which holds the spares, the wiring of the tie nets and of the nets that the
+router moved beside them, and with them the timing views, by a few
+picoseconds.
+
+The following table gives what differs from release 1.3 at the boundary,
+from run r17.
+
+=================================== ============================ ============================
+Item                                Release 1.3 (r15)            Release 1.4 (r17)
+=================================== ============================ ============================
+``core_clk`` period, port budgets   8.0 ns, as specified         the same
+Cells in the netlist                116,552 placed               119,377 placed, of which
+                                                                 2,825 spares named
+                                                                 ``spare_*``
+Setup, func, slow corner            +0.296 ns                    +0.302 ns
+Hold, fast corner                   +0.050 ns                    +0.050 ns
+Port register skew (sign-off)       0.119 ns                     0.118 ns
+Power, typical corner, workload     70.9 mW at 125 MHz           71.0 mW at 125 MHz
+Static IR drop                      0.07% (0.88 mV)              0.07% (0.88 mV)
+Outline, pins, supply straps        as listed under Revision     the same
+                                    1.2
+Spare map                           -                            ``darling_oxi_spare_map.tsv``
+=================================== ============================ ============================
+
+The spares' outputs are open and their inputs tied low inside the macro,
+so no spare reaches a port, and the spare flops are on no clock net and no
+scan chain: the chip sees 1.3's 16 chains and 1.3's clock pins. The spares
+are held in the database from resizing and removal. The views are built by
+``make spare-views`` into ``build/spare/views`` and read back as for 1.3
+(run r17), with the spare map beside them: each spare's instance, type,
+group, place and orientation, its tie net, and for each spare flop the
+nearest clock, reset and scan-enable nets with room, which a later
+metal-only change reads.
+The hand-off SDC of each mode agrees with sign-off within 0.417 ps at every
+mode and corner. The LEF is 1.3's in size, pins, straps and obstructions,
+and the Liberty models keep 1.3's arcs, with the margins named under
+Revision 1.3 within 2 ps of 1.3's: the smallest late margin is 1.547 ns on
+the overlay outputs at the slow corner (1.3: 1.546 ns), and the early
+margins at the fast corner are 0.174 ns on the APB scan input, 0.199 ns on
+the core scan inputs, 0.204 ns on the APB inputs, 0.207 ns on the APB
+outputs and 0.241 ns on the video inputs (1.3: 0.243 ns).
+
 Status
 ======
 
-Release 1.3 is signed off on the layout of run r15, release 1.2 on the
+Release 1.4 is signed off on the layout of run r17, release 1.3 on the
+layout of run r15, release 1.2 on the
 layout of run r12, release 1.1 on the layout of run r10 and release 1.0 on
-the layout of run r08, each built from a clean checkout. Release 1.3 gave
+the layout of run r08, each built from a clean checkout. Release 1.4 gave
+SIGNOFF PASS under ``darling_oxi_spare`` with ``--record`` and with
+``--release``, with +0.302 ns setup at the slow corner, +0.050 ns hold at
+the fast corner and 71.0 mW, with 1.3's function, latency and throughput.
+Release 1.3 gave
 SIGNOFF PASS under ``darling_oxi_125`` with ``--record`` and with
 ``--release``, at 8.0 ns with +0.296 ns setup at the slow corner, +0.050 ns
 hold at the fast corner and 70.9 mW, with the latency and throughput of

@@ -59,3 +59,18 @@ darling_oxi_compact,setup_slack_ns,0.743198
 darling_oxi_compact,synth_cells,99876
 darling_oxi_compact,timed_endpoints,86632
 darling_oxi_compact,wire_length_um,7.13798e+06
+darling_oxi_spare,bench_latency_cycles,39504
+darling_oxi_spare,bench_overlay_beats_per_line,960
+darling_oxi_spare,cell_area_um2,2.16232e+06
+darling_oxi_spare,core_area_um2,6.07271e+06
+darling_oxi_spare,die_area_um2,6.29146e+06
+darling_oxi_spare,excepted_endpoints,8110
+darling_oxi_spare,exceptions,16
+darling_oxi_spare,hold_slack_ns,0.049711
+darling_oxi_spare,max_delays_ns,17
+darling_oxi_spare,period_ns,8
+darling_oxi_spare,power_mw,70.9646
+darling_oxi_spare,setup_slack_ns,0.302054
+darling_oxi_spare,synth_cells,99008
+darling_oxi_spare,timed_endpoints,86632
+darling_oxi_spare,wire_length_um,7.12762e+06

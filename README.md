@@ -8,65 +8,148 @@ two log ratios through a calibration table, and sends a smoothed RGBA
 overlay out one pixel per cycle, exactly 24 line periods after the pixel
 came in. Revision 1.1 adds the `MOTION` register, which counts the blocks of
 each field that the motion threshold suppressed, revision 1.2 lays the
-same RTL out in a 9% smaller die, and revision 1.3 is a 125 MHz speed grade
-of that RTL in 1.2's outline. It is hardened as one flat IHP SG13G2 macro,
-`darling_oxi`, at 111 MHz (releases 1.0 to 1.2) or 125 MHz (release 1.3),
-with 24 SAD lanes, about 100,000 standard cells and twelve SRAMs.
+same RTL out in a 9% smaller die, revision 1.3 is a 125 MHz speed grade
+of that RTL in 1.2's outline, and revision 1.4 is that grade with spare
+cells, so that its next change can be made in the metal layers alone. It
+is hardened as one flat IHP SG13G2 macro, `darling_oxi`, at 111 MHz
+(releases 1.0 to 1.2) or 125 MHz (releases 1.3 and 1.4), with 24 SAD
+lanes, about 100,000 standard cells and twelve SRAMs.
 
-![Routed layout of release 1.3, run r15](runs/darling_oxi_125.png)
+![Routed layout of release 1.4 with its 113 spare groups ringed, run r17](runs/darling_oxi_spare.png)
 
-Release 1.3 is signed off: run r15 built it from a clean checkout of commit
-0a5bbbd with an empty build folder. It is release 1.1's RTL, unchanged in
-function, with `core_clk` at 8.0 ns (125 MHz) in place of 9.009 ns, laid
-out anew in release 1.2's outline (3,072 x 2,048 um) with 1.2's SRAM
-positions and pins, so that either grade fits the chip's slot; every other
-target of the specification is unchanged. The run laid the grade out from
-synthesis to GDS, built release 1.2 for the pin order that sign-off
-compares, and gave SIGNOFF PASS on the configuration `darling_oxi_125` with
-`--record` and again with `--release`. The project's own checks (floorplan
-and scan targets, scan shift through every chain, four-state reset, layout,
-the clock check by sink group with the clock-tree slew, TopMetal2 spacing
-and equivalence of both netlists with the RTL) passed on the grade's
-layout, and its hand-off views were built and read back. Releases 1.0, 1.1
-and 1.2 stay as they were built: their final DEFs, rebuilt in CI's clean
-clones, are byte for byte those of runs r08, r10 and r12. Every figure
-below names the run that made it.
+Release 1.4 is signed off: run r17 built it from a clean checkout of commit
+9c15500 with an empty build folder. It is release 1.3's routed layout with
+113 groups of spare cells in the free sites where only fill stood: every
+cell of 1.3 keeps its place, the clock tree keeps 1.3's cells, places and
+sinks, and the function,
+constraints, limits and testbench are those of 1.3. The run built release
+1.3's layout (its final DEF byte for byte that of run r15), added the
+spares and routed their tie nets, and gave SIGNOFF PASS on the
+configuration `darling_oxi_spare` with `--record` and again with
+`--release`. The project's own checks (the spare check, scan shift through
+every chain with the spare flops off the chains, four-state reset, layout,
+the clock check by sink group, TopMetal2 spacing and equivalence of the
+final netlist with the RTL) passed on the spare layout, and its hand-off
+views and spare map were built and read back. Releases 1.0 to 1.3 stay as
+they were built: their final DEFs, rebuilt in CI's clean clones, are byte
+for byte those of runs r08, r10, r12 and r15. Every figure below names the
+run that made it.
 
 ## Status
 
 The following table gives each target of the specification against the
-measured result of release 1.3. Sign-off figures are from the whole
-sign-off run r15 of the configuration `darling_oxi_125` (commit 0a5bbbd),
+measured result of release 1.4. Sign-off figures are from the whole
+sign-off run r17 of the configuration `darling_oxi_spare` (commit 9c15500),
 and the layout figures from the project's reports of the same layout. The
-sections below give the figures of releases 1.2, 1.1 and 1.0.
+sections below give the figures of releases 1.3, 1.2, 1.1 and 1.0.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 125 MHz (8.0 ns) for the grade, setup at the slow corner, 5% OCV, 270 ps | setup WNS +0.296 ns (func), +2.998 ns (shift) | sign-off, run r15 |
-| Hold | slow and fast corners, 50 ps | +0.050 ns at the fast corner, +0.244 ns at the slow corner | sign-off, run r15 |
-| APB clock, scan shift | `pclk` 50 MHz, shift 50 MHz | met in both modes at every corner | sign-off, run r15 |
-| Port budgets | in ns, as specified | unchanged from 1.2's constraints; crossings bounded by one 8.0 ns period | sign-off sdc and constrained checks, run r15 |
-| Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run at 8.0 ns | sign-off bench, run r15 |
-| Overlay throughput | 960 beats in every line | 960 | sign-off bench, run r15 |
-| Function | release 1.1's, cycle for cycle | release 1.1's sources; synthesized and final netlists proved equal to them | sign-off equiv and rtl, run r15; equivalence check, run r15 and CI |
-| Die | 3:2, at most 6,300,000 um2, release 1.2's outline | 3,072 x 2,048 um, 6,291,456 um2; SRAMs at 1.2's positions | sign-off goals and floorplan check, run r15 |
-| Pins | release 1.2's edges and order | all 190 on their 1.2 edge in 1.2's order | sign-off frozen (ports and pin order against 1.2's final DEF), run r15 |
-| Size | about 100,000 cells | 99,008 cells synthesized at 8.0 ns, 116,552 placed | sign-off, run r15 |
-| Clock plan | the grade plan's windows by sink group, SRAM lead, lane offset | every group in its window at the slow, typical and fast corners; registers 2.183-2.455 ns slow; SRAM pins lead their read flops by 0.607 ns or more; lanes' first stage 0.091 ns after their launching registers | clock check, run r15, sign-off parasitics without OCV |
-| Clock-tree slew | register clock pins at most 150 ps at the typical corner | 136 ps; every tree pin within the plan's 0.45 / 0.375 / 0.30 ns | sign-off clocks, clock check, run r15 |
-| Window-to-lane network | routed, timed at the slow corner | longest routed network 2,028 um at +0.902 ns, least slack +0.391 ns | final window report, run r15 |
-| Static IR drop | 3% per rail | 0.07% (0.88 mV), fed at every TopMetal1 strap pin | sign-off, run r15 |
-| Power | planned for 150 mW | 70.9 mW at 125 MHz, typical corner, workload run (12.2 mW clock, 11.6 mW SRAMs) | sign-off, run r15 |
-| DRC, LVS | clean, no waiver | 0 DRC markers (density not checked), LVS clean | sign-off, run r15 |
-| Placement, grid, macros, routing, antenna | clean | passed, 0 router violations | sign-off, run r15 |
-| Layers | signals Metal1 to Metal5, TopMetal2 free | nothing on TopMetal2; TopMetal2 spacing check: no TopMetal2 shape | floorplan check, TopMetal2 check, views read back, run r15 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.5% lines, 97.7% branches; 29 of 30 and 19 of 20 caught, the survivors of 1.1 | sign-off, run r15 |
-| Scan | 16 chains, no clock mixed | 15 on core_clk (1,250 to 1,262 flops), 1 on pclk (78), every chain shifts | scan check, run r15 |
+| Main clock | 125 MHz (8.0 ns), setup at the slow corner, 5% OCV, 270 ps | setup WNS +0.302 ns (func); in shift +2.998 ns on the core reset pin's recovery check, +7.293 ns on data paths | sign-off, run r17 |
+| Hold | slow and fast corners, 50 ps | +0.050 ns at the fast corner, +0.246 ns at the slow corner | sign-off, run r17 |
+| APB clock, scan shift | `pclk` 50 MHz, shift 50 MHz | met in both modes at every corner | sign-off, run r17 |
+| Port budgets | in ns, as specified | 1.3's constraints; crossings bounded by one 8.0 ns period | sign-off sdc and constrained checks, run r17 |
+| Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run at 8.0 ns | sign-off bench, run r17 |
+| Overlay throughput | 960 beats in every line | 960 | sign-off bench, run r17 |
+| Function | release 1.1's, cycle for cycle | release 1.1's sources; final netlist proved equal to them, spares included | sign-off equiv and rtl, equivalence check, run r17 |
+| Spare cells | groups within 200 um of every register, at most 2% of the cell area | 113 complete groups; largest register distance 199.9 um, 95th percentile 175.5 um; 33,214 um2, 1.56% | spare check, run r17 |
+| Metal-only base | release 1.3's cells in place, its clock tree, ports, pins and outline | 0 cells of 1.3 moved, removed or resized; 2,825 cells added, 1,375 nets rerouted | sign-off frozen against 1.3's final DEF, run r17 |
+| Die | 3:2, at most 6,300,000 um2, release 1.2's outline | 3,072 x 2,048 um, 6,291,456 um2 | sign-off goals, run r17 |
+| Pins | release 1.2's edges and order | 1.3's pins, unchanged | sign-off frozen (pins and pin order), run r17 |
+| Size | about 100,000 cells | 99,008 cells synthesized, 119,377 placed with the spares | sign-off, run r17 |
+| Clock plan | the grade plan's windows by sink group, SRAM lead, lane offset | every group in its window at the slow, typical and fast corners, as in 1.3; spare flops off the tree | clock check, run r17, sign-off parasitics without OCV |
+| Clock-tree slew | register clock pins at most 150 ps at the typical corner | 136 ps | sign-off clocks, clock check, run r17 |
+| Static IR drop | 3% per rail | 0.07% (0.88 mV), fed at every TopMetal1 strap pin | sign-off, run r17 |
+| Power | planned for 150 mW | 70.96 mW at 125 MHz, typical corner, workload run, of which 36.1 uW leakage | sign-off, run r17 |
+| DRC, LVS | clean, no waiver | 0 DRC markers (density not checked), LVS clean | sign-off, run r17 |
+| Placement, grid, macros, routing, antenna | clean | passed, 0 router violations | sign-off, run r17 |
+| Layers | signals Metal1 to Metal5, TopMetal2 free | nothing on TopMetal2 | TopMetal2 check, views read back, run r17 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.5% lines, 97.7% branches; 29 of 30 and 19 of 20 caught | sign-off, run r17 |
+| Scan | 16 chains, no clock mixed | 1.3's chains: 15 on core_clk (1,250 to 1,262 flops), 1 on pclk (78), every chain shifts; 113 spare flops on no chain | scan check, floorplan and scan check, run r17 |
 
 The design is flat, so the sign-off command's timing of the top is the flat
 timing. The static IR drop is the macro's own: it is fed at every TopMetal1
 strap pin, where the chip's TopMetal2 grid joins it, so the chip's own drop
 comes on top.
+
+## Release 1.4
+
+Release 1.4 is built from commit 9c15500. The commits after it add the
+hook-up nets of each spare flop to the spare map, the list of used spares
+to the floorplan check and the read-back of the spare map, after the design
+review, and documents and records; the layout scripts are unchanged, and
+the same clone at commit e4c3812 rebuilt the same final DEF and passed the
+own checks and the views again (record r17). It adds spare cells to
+release 1.3's routed and repaired database as a scripted stage
+(`flow/spare/spare.tcl`), planned in `doc/spare.rst` (Darling-OXI
+spare-cell plan). The planner (`scripts/spare_plan.py`) reads 1.3's final
+DEF, finds the runs of fill cells that can hold each cell of a group, and
+places one group by each unit whose logic changes most often (the APB
+register file, the threshold and alpha logic, the output stage, the ratio
+and calibration units in the north-east gap, the search control and the
+ingress), then a group for each strip of registers with few long free
+runs, then groups until every register lies within 200 um of a complete
+group. The stage takes out the fill cells where the spares stand, puts each
+spare on its site, ties every spare input to a tie-low cell of its group,
+fills the gaps that are left and routes the tie nets; the spares are then
+held from resizing and removal. The plan was reviewed on trial t2, whose
+final DEF the release layout equals, and its findings and their fixes are
+in the design review (Revision 1.4 review); the plan and stage trials are
+in record r16. The figures come from run r17, which
+ran `make spare-signoff-record`, `signoff run
+signoff/darling_oxi_spare.toml --release` and `make spare-views` in a clean
+checkout. Every check passed and nothing is pending, so there is no
+`signoff/pending` file. The hand-off is rebuilt with `make spare-signoff`
+and then `make spare-views`, which writes the views and the spare map
+(`darling_oxi_spare_map.tsv`: each spare's instance, type, group, place
+and orientation) to `build/spare/views`; the integration notes
+(`doc/integration.rst`, Revision 1.4) say what differs from 1.3 at the
+boundary.
+
+The following table gives one spare group; every group holds exactly this
+mix, and the design's own fixes use the same drive strengths.
+
+| Cell | Per group | In all | Fix it serves |
+|---|---|---|---|
+| `sg13g2_sdfrbpq_1` | 1 | 113 | new register bit: scan flop with reset |
+| `sg13g2_mux2_1` | 2 | 226 | enable of a new register bit, or a select |
+| `sg13g2_nand2_1`, `sg13g2_nor2_1` | 3 each | 339 each | gate in a cone |
+| `sg13g2_a21oi_1`, `sg13g2_o21ai_1` | 2 each | 226 each | AND-OR-invert and OR-AND-invert |
+| `sg13g2_xor2_1` | 2 | 226 | comparator or parity bit |
+| `sg13g2_inv_1` | 2 | 226 | inversion |
+| `sg13g2_buf_4` | 1 | 113 | buffer for a long new net |
+| `sg13g2_dlygate4sd3_1` | 1 | 113 | hold fix on a new short path |
+| `sg13g2_tielo` | 6 | 678 | tie-off, at most eight inputs each |
+
+The spares take 33,214 um2, 1.56% of the cell area. Every register lies
+within 199.9 um of a complete group (95th percentile 175.5 um, median
+114.5 um); 77 groups stand in the centre, 14 in the north-east gap, 8 and
+7 in the channels of the west and east pairs, 6 in the south-west and one
+outside the named regions. The following table compares release 1.4 with release
+1.3.
+
+| Figure | Release 1.3 (r15) | Release 1.4 (r17) |
+|---|---|---|
+| Setup WNS, func, slow | +0.296 ns | +0.302 ns |
+| Shift, slow: recovery, data setup | +2.998 ns, +7.294 ns | +2.998 ns, +7.293 ns |
+| Hold WNS, fast | +0.0497 ns | +0.0497 ns |
+| Hold WNS, slow | +0.244 ns | +0.246 ns |
+| Power, typical corner, workload | 70.95 mW | 70.96 mW |
+| Leakage, typical corner | 35.7 uW | 36.1 uW |
+| Static IR drop, VDD | 0.074% (0.88 mV) | 0.074% (0.88 mV) |
+| Cells placed, cell area | 116,552, 2,129,108 um2 | 119,377, 2,162,322 um2 |
+| Routed wire | 7,100,211 um | 7,127,620 um |
+| Final rows filled, core | 78.1% | 79.4% |
+| Centre, north-east gap, south-west | 81.7%, 82.4%, 79.9% | 82.8%, 83.9%, 85.2% |
+| Global route over adjusted capacity | 149 tracks at the first route, 259 after repair | not routed afresh by the flow's router; OpenROAD's own route of both finds no rise in G7's areas (design review S5) |
+| Router markers, DRC markers | 0, 0 | 0, 0 |
+| Cells of 1.3 moved, removed, resized | - | 0, 0, 0 |
+| Cells added, nets rerouted | - | 2,825, 1,375 (678 tie nets) |
+| Clock tree, ports, pins, pin order, outline | - | unchanged |
+
+Release 1.3's leakage and its shift-mode data setup are not in record r15:
+they come from sign-off's power and slack checks run again on 1.3's final
+layout (record r17), which gave 1.3's other figures unchanged.
 
 ## Release 1.3
 
@@ -95,7 +178,13 @@ clean checkout. Every check passed and nothing is pending, so there is no
 `signoff/pending` file. The hand-off is rebuilt with `make grade-signoff`
 and then `make grade-views`, which writes the views to
 `build/grade_125/layout/views`; the integration notes (`doc/integration.rst`,
-Revision 1.3) say what differs from 1.2 at the boundary.
+Revision 1.3) say what differs from 1.2 at the boundary. Its main figures
+(run r15) are setup +0.296 ns (func) and +2.998 ns (shift) at the slow
+corner, hold +0.050 ns at the fast corner and +0.244 ns at the slow
+corner, 70.9 mW at 125 MHz (12.2 mW clock, 11.6 mW SRAMs), static IR drop
+0.07%, register clock slew 136 ps at the typical corner, the longest
+window-to-lane network 2,028 um at +0.902 ns, 98.5% line and 97.7% branch
+coverage, and 29 of 30 and 19 of 20 mutants caught.
 
 The following table gives the main figures of the grade against the study
 of release 1.2's layout at 8.0 ns (run r13) and release 1.2 itself.
@@ -288,7 +377,14 @@ the hand-off are known.
 | SRAM read-data flops | in 1.0, 1.1 and 1.2 the placer does not keep them at the SRAM pins, as the specification (Memories and access frames) plans: in 1.2 the line store's lie up to 437 um away, and few of the turned SRAMs' lie in their channels. Every read path meets setup at sign-off with at least 0.74 ns (design review, C4 and C5). Release 1.3 holds them at the pins |
 | Pins of 1.2 | the 36 video pins lie in the 39 um gap between the line store and the west pair at a pitch of 0.84 um at least, and the north pins are scaled into 679 um; their positions are in the integration notes |
 | `MOTION` count | the count of a field with an input error other than `SHORT_FIELD` is not specified beyond 0 to 8,160. The short runs never reach an update, so the count is checked only by the long runs, which are outside the sign-off bench's 40 s. The exact update edge and the exact edge at which a `THRESHOLD` write takes effect are bracketed by reads, not probed |
-| ECO | the macro has no spare cells, so a later change cannot be metal-only. Equivalence of the ECO netlist is proved in functional mode, and its scan paths rest on the scan shift check |
+| ECO | releases 1.0 to 1.3 have no spare cells, so a later change to them cannot be metal-only. Equivalence of the 1.1 ECO netlist is proved in functional mode, and its scan paths rest on the scan shift check |
+| Spares of 1.4, reach | the farthest register lies 199.9 um from a complete group, 0.1 um inside the 200 um bar; it and the others near the bar are the read-data flops in the strips beside the line store and green band SRAM 1, where the few free runs that hold a flop lie 170 to 200 um away |
+| Spares of 1.4, groups | a group is 25 cells, one flop among them, so a change with more than one new register bit or a dozen gates draws on the next groups. Groups for the scarce strips spread up to 245 um between their cells (median of all groups 72.5 um), so some of a patch's wires are long |
+| Spares of 1.4, clock and reset of a used flop | a used spare flop needs an ungated register leaf of `core_clk` with room, and of the 3,207 leaves 2,971 lie below a clock gate and only 66 ungated ones have room: 39 of the 113 spare flops have one within 100 um, the median lies 159 um away and the farthest 757 um. A flop beyond reach takes a group nearer such a leaf, or a longer clock wire within the clock check's 150 ps sink slew and the leaf's hold (design review S1, S2). Core reset nets with room lie 238 um away at the median, and `pclk` and APB reset nets only at the north edge; the spare map lists them for each flop |
+| Global routing of 1.4 | the flow's router was not run afresh on the spare layout, so the figures of 1.3 (149 and 259 tracks) stand unmeasured for 1.4; OpenROAD's own router found G7's areas no worse with the spares (design review S5) |
+| Spares of 1.4, the metal-only change | the stage that will map a patch onto the spares and route only the changed nets, holding every other wire, is planned (Darling-OXI spare-cell plan, Metal-only change) but not built; the design review worked a patch through its steps on a trial |
+| Spares of 1.4, routing | the router moved 697 neighbouring nets while it routed the 678 tie nets (sign-off frozen: 1,375 nets rerouted), so 1.4's wiring differs from 1.3's beyond the tie nets; setup gained 6 ps and hold moved by under 1 ps |
+| Density of 1.4 | the spares fill the final rows further: centre 82.8%, north-east gap 83.9%, south-west 85.2% (1.3: 81.7%, 82.4%, 79.9%), over the 82% placed-region bar (design review, G8). The floorplan check reports final densities without judging them |
 | Hand-off timing read back | it runs in OpenSTA, since the router's timer read 68 ps apart from sign-off on the same views (tools/README.rst) |
 | SRAM test | the SRAMs' BIST ports are tied off, so the chip has no test access to the memories |
 | 125 MHz grade, bench | at 8.0 ns the relative phase of `core_clk` and `pclk` repeats every 40 ns, so the bench meets fewer phases of the APB crossing than at 9.009 ns (run r13) |
@@ -336,8 +432,14 @@ that the grade's layout builds beside the compact one, it passed in
 23 minutes 25 seconds at commit b448c62 and in 22 minutes 25 seconds at
 commit 36d8c1a, both on an idle machine (run r15). Each
 rebuilt the final DEFs of 1.0, 1.1 and 1.2 byte for byte those of runs
-r08, r10 and r12, and the grade's that of r15. All four layouts fit CI's
-30 minutes, so CI builds every one.
+r08, r10 and r12, and the grade's that of r15. For release 1.4, CI adds
+the spare stage on the grade's routed database, the layout check and the
+spare check of the spare layout with the spare check's self test, and the
+floorplan and scan check of its final DEF (`make spare-ci`); with it, CI
+passed in a clean clone with an empty HOME in 28 minutes 8 seconds at
+commit 0509f11 beside the record run of r17, and rebuilt the final DEFs of
+1.0 to 1.3 byte for byte and the spare layout's that of r17. All five
+layouts fit CI's 30 minutes, so CI builds every one.
 
 `make grade-signoff` builds the grade's layout and release 1.2's (for the
 pin order that sign-off compares), runs the whole sign-off of
@@ -348,6 +450,19 @@ TopMetal2 spacing check and equivalence); `make grade-views` writes and
 reads back its hand-off views, and `make grade-picture` its layout
 picture. `make grade-timing-1.3` sorts the grade's final timing by path
 class.
+
+`make spare-signoff` builds the grade's layout and the spare layout on it,
+runs the whole sign-off of `darling_oxi_spare` and then the own checks of
+the spare layout (`make spare-own-checks`: the flow's own checks with the
+spare flops left out of the scan and clock reports, the spare check, the
+floorplan and scan check of the final DEF, the clock check by sink group,
+the TopMetal2 spacing check and equivalence); `make spare-views` writes and
+reads back the hand-off views with the spare map, and `make spare-picture`
+draws the layout picture with the groups ringed. `make spare-plan` alone
+writes the plan of the groups from 1.3's final DEF, and `make
+spare-check-selftest` runs the spare check on four bad copies of the final
+DEF (a floating spare input, a register 341 um from every group, a loaded
+spare output and a spare on a clock net) and on the unchanged one.
 
 A full `make test` wrote about 10.4 GB into `build/` at commit b7b8d98,
 before the grade's layout joined it, and about 13 GB at commit b448c62;
@@ -367,14 +482,14 @@ in), Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file |
-| `tb/`, `tests/` | testbench, generated case sets at 9.009 and 8.0 ns and their generator, unit, scan and reset tests, and the TopMetal2 check's self test |
+| `tb/`, `tests/` | testbench, generated case sets at 9.009 and 8.0 ns and their generator, unit, scan and reset tests, and the self tests of the TopMetal2 and spare checks |
 | `model/` | bit-exact reference model |
 | `eco/motion/` | the patch, scripts and make targets of the revision 1.1 ECO |
 | `constraints/` | SDC by mode (`func`, `shift`); `constraints/grade_125/` the 125 MHz grade's functional constraints |
-| `flow/` | layout stages from floorplan to GDS, the clock plan, capture placement and unit gathering steps of derivatives and the clock check; `flow/compact/` holds the settings, SRAM and pin placement and make targets of revision 1.2, `flow/grade_125/` the settings and clock targets of revision 1.3 |
-| `scripts/` | floorplan, scan, target, clock group and TopMetal2 checks |
+| `flow/` | layout stages from floorplan to GDS, the clock plan, capture placement and unit gathering steps of derivatives and the clock check; `flow/compact/` holds the settings, SRAM and pin placement and make targets of revision 1.2, `flow/grade_125/` the settings and clock targets of revision 1.3, `flow/spare/` the spare mix, units of focus, stage and make targets of revision 1.4 |
+| `scripts/` | floorplan, scan, target, clock group, TopMetal2 and spare checks, the spare planner and the spare picture |
 | `grade/` | make targets of the 125 MHz grade's bench, layout, sign-off, checks and views, its stage reports, and the timing study by path class |
-| `signoff/` | sign-off configurations of the four revisions and the locked limits |
-| `doc/` | specification, interface, design review, ECO plan, compact outline plan, 125 MHz grade plan, integration notes |
-| `runs/` | run table, run records and the layout pictures of 1.1, 1.2 and 1.3 |
+| `signoff/` | sign-off configurations of the five revisions and the locked limits |
+| `doc/` | specification, interface, design review, ECO plan, compact outline plan, 125 MHz grade plan, spare-cell plan, integration notes |
+| `runs/` | run table, run records and the layout pictures of 1.1, 1.2, 1.3 and 1.4 |
 | `tools/` | tool-specific scripts and command lines |
