@@ -104,6 +104,16 @@ spare-ci: spare-layout-check spare-floorplan-check spare-check-selftest-ci
 spare-check-selftest-ci: spare
 	$(MAKE) spare-check-selftest SPARE_FINAL_DEF=$(SPARE_FINAL).def
 
+# Both layouts routed globally afresh from their placement, wires removed,
+# by the flow's router with its layers and adjustments
+.PHONY: spare-congestion
+spare-congestion: spare
+	$(call spare_logged,congestion_1.3,BUILD_DIR=$(GRADE_LAYOUT) FLOW_VARIANT=grade_125 CONGESTION_STAGE=eco \
+	    $(LAYOUT) flow/spare/congestion.tcl)
+	$(call spare_logged,congestion,BUILD_DIR=$(SPARE_DIR) FLOW_VARIANT=grade_125 CONGESTION_STAGE=spare \
+	    $(LAYOUT) flow/spare/congestion.tcl)
+	grep -h 'gcell edges' $(SPARE_LOGS)/congestion_1.3.log $(SPARE_LOGS)/congestion.log
+
 # ----------------------------------------------------------------------------
 # Sign-off and views
 # ----------------------------------------------------------------------------
