@@ -746,8 +746,9 @@ global router on the spare layout. The following table lists the findings.
      - The record gives a fresh global route of 1.4 against 1.3 by the
        flow's router and the same method, by area, beside G7.
      - global route report of the spare layout
-     - changed: the plan gives OpenROAD's route and says the flow's
-       router was not run afresh; open, listed in the README
+     - fixed: the flow's router routes both layouts globally afresh
+       (``make spare-congestion``): 1.3 496 tracks over on 405 edges, 1.4
+       164 on 154, the north-east gap 94 to 115, run r17
    * - S6
      - The plan says every cell keeps its place and the clock tree stays,
        and the record of run r16 that the stage routes only the tie nets.
@@ -793,8 +794,9 @@ global router on the spare layout. The following table lists the findings.
        the marked gcells, or the fresh global route of S5 shows no rise
        there.
      - spare check, global route of the spare layout
-     - changed: the plan gives the figures; in the areas of G7 OpenROAD's
-       route finds no rise (S5)
+     - changed: the plan gives the figures; the flow's fresh global route
+       finds the north-east gap 21 tracks higher and the east channel lower
+       (S5); open with G7
    * - S9
      - The APB register file is a unit of focus, and 76 of its 165
        registers are on ``pclk`` (chain 15, 78 flops), but the plan gives a

@@ -206,12 +206,16 @@ up to 2.3 um, so 1.4 is extracted and its clock checked anew rather than
 read from 1.3's figures (design review S6). Four of the 212 gcells that
 global routing of 1.3 found over their adjusted capacity (design review G7)
 hold spare cells, two in the gap (group g004) and two in the east channel
-(group g070). The stage's incremental route reports no new overflow; a
-fresh global route of both layouts by OpenROAD's own router found the areas
-of G7 no worse with the spares (passage 403 to 372 tracks, north-east gap
-20 to 18, east channel 217 to 207), but that router's figures are not the
-flow's, and the flow's router was not run afresh on the spare layout
-(design review S5). The final density rises in three regions over the 82%
+(group g070). The stage's incremental route reports no new overflow. The
+flow's router, routing each layout globally afresh from its placement with
+the wires removed (``make spare-congestion``), found 1.3 over its adjusted
+capacity by 496 tracks on 405 edges and 1.4 by 164 tracks on 154 edges,
+every edge with free tracks; by region the north-east gap rose from 94 to
+115 tracks, the centre stayed at 12, and the east channel fell from 372 to
+15. The swing in the east channel, where no spare stands beside most of
+the marked gcells, shows how far one such route moves with a small change,
+so the 21 tracks more in the gap, where 14 groups stand, are the spares'
+likely cost (design review S5). The final density rises in three regions over the 82%
 bar of the placed regions: the centre from 81.7 to 82.8%, the north-east
 gap from 82.4 to 83.9% and the south-west from 79.9 to 85.2%, where six
 groups stand in 34,213 um2 of rows because the line store's read-data

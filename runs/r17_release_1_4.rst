@@ -220,11 +220,29 @@ Port register skew, slow               0.119 ns                0.118 ns
 Router markers, DRC markers            0, 0                    0, 0
 ====================================== ======================= =======================
 
+Global route afresh
+===================
+
+The spare stage routes only the tie nets, so it gives no global route
+figure of its own. ``make spare-congestion`` (commit 04c9890, run in the
+work tree on the same final layouts) removed the wires of each layout's
+routed database and routed it globally afresh with the flow's router,
+layers and adjustments, on eight threads:
+
+::
+
+   1.3:  [INFO GRT-9010] 405 gcell edges exceed the adjusted capacity by 496 tracks; all have free tracks.
+   1.4:  [INFO GRT-9010] 154 gcell edges exceed the adjusted capacity by 164 tracks; all have free tracks.
+
+By the centres of the marked gcells, the north-east gap holds 94 and 115
+tracks of it, the east pair's channel 372 and 15, the centre 12 and 12.
+The east channel's swing, with no spare beside most of its marked gcells,
+shows how far one such route moves with a small change; the gap's 21
+tracks more stand where 14 groups were added.
+
 What was not checked
 ====================
 
-DRC density was not checked, as in every release. No global route of the
-spare layout by the flow's router was read (record r16); the design review
-ran OpenROAD's own router on both layouts (Revision 1.4 review, S5). The
+DRC density was not checked, as in every release. The
 metal-only change stage that will use the spares is planned and not built,
 so no patch was routed or signed off on this layout.

@@ -141,7 +141,8 @@ outside the named regions. The following table compares release 1.4 with release
 | Routed wire | 7,100,211 um | 7,127,620 um |
 | Final rows filled, core | 78.1% | 79.4% |
 | Centre, north-east gap, south-west | 81.7%, 82.4%, 79.9% | 82.8%, 83.9%, 85.2% |
-| Global route over adjusted capacity | 149 tracks at the first route, 259 after repair | not routed afresh by the flow's router; OpenROAD's own route of both finds no rise in G7's areas (design review S5) |
+| Global route over adjusted capacity, in the flow | 149 tracks at the first route, 259 after repair | - (only the tie nets were routed) |
+| Global route afresh of the final placement, wires removed | 496 tracks on 405 edges (north-east gap 94, east channel 372, centre 12) | 164 tracks on 154 edges (north-east gap 115, east channel 15, centre 12) |
 | Router markers, DRC markers | 0, 0 | 0, 0 |
 | Cells of 1.3 moved, removed, resized | - | 0, 0, 0 |
 | Cells added, nets rerouted | - | 2,825, 1,375 (678 tie nets) |
@@ -381,7 +382,7 @@ the hand-off are known.
 | Spares of 1.4, reach | the farthest register lies 199.9 um from a complete group, 0.1 um inside the 200 um bar; it and the others near the bar are the read-data flops in the strips beside the line store and green band SRAM 1, where the few free runs that hold a flop lie 170 to 200 um away |
 | Spares of 1.4, groups | a group is 25 cells, one flop among them, so a change with more than one new register bit or a dozen gates draws on the next groups. Groups for the scarce strips spread up to 245 um between their cells (median of all groups 72.5 um), so some of a patch's wires are long |
 | Spares of 1.4, clock and reset of a used flop | a used spare flop needs an ungated register leaf of `core_clk` with room, and of the 3,207 leaves 2,971 lie below a clock gate and only 66 ungated ones have room: 39 of the 113 spare flops have one within 100 um, the median lies 159 um away and the farthest 757 um. A flop beyond reach takes a group nearer such a leaf, or a longer clock wire within the clock check's 150 ps sink slew and the leaf's hold (design review S1, S2). Core reset nets with room lie 238 um away at the median, and `pclk` and APB reset nets only at the north edge; the spare map lists them for each flop |
-| Global routing of 1.4 | the flow's router was not run afresh on the spare layout, so the figures of 1.3 (149 and 259 tracks) stand unmeasured for 1.4; OpenROAD's own router found G7's areas no worse with the spares (design review S5) |
+| Global routing of 1.4 | the flow's router, routing both final placements globally afresh, found the north-east gap 21 tracks higher with the spares (94 to 115) and the whole die lower (496 to 164 tracks, most of the fall in the east channel, which shows how far one such route moves with a small change); every edge keeps free tracks and detailed routing ends without a marker (design review S5 and G7) |
 | Spares of 1.4, the metal-only change | the stage that will map a patch onto the spares and route only the changed nets, holding every other wire, is planned (Darling-OXI spare-cell plan, Metal-only change) but not built; the design review worked a patch through its steps on a trial |
 | Spares of 1.4, routing | the router moved 697 neighbouring nets while it routed the 678 tie nets (sign-off frozen: 1,375 nets rerouted), so 1.4's wiring differs from 1.3's beyond the tie nets; setup gained 6 ps and hold moved by under 1 ps |
 | Density of 1.4 | the spares fill the final rows further: centre 82.8%, north-east gap 83.9%, south-west 85.2% (1.3: 81.7%, 82.4%, 79.9%), over the 82% placed-region bar (design review, G8). The floorplan check reports final densities without judging them |
