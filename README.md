@@ -438,7 +438,8 @@ the spare stage on the grade's routed database, the layout check and the
 spare check of the spare layout with the spare check's self test, and the
 floorplan and scan check of its final DEF (`make spare-ci`); with it, CI
 passed in a clean clone with an empty HOME in 28 minutes 8 seconds at
-commit 0509f11 beside the record run of r17, and rebuilt the final DEFs of
+commit 0509f11 beside the record run of r17, and in 22 minutes 24 seconds
+at commit bde95ad on an idle machine, and each rebuilt the final DEFs of
 1.0 to 1.3 byte for byte and the spare layout's that of r17. All five
 layouts fit CI's 30 minutes, so CI builds every one.
 
@@ -460,7 +461,9 @@ floorplan and scan check of the final DEF, the clock check by sink group,
 the TopMetal2 spacing check and equivalence); `make spare-views` writes and
 reads back the hand-off views with the spare map, and `make spare-picture`
 draws the layout picture with the groups ringed. `make spare-plan` alone
-writes the plan of the groups from 1.3's final DEF, and `make
+writes the plan of the groups from 1.3's final DEF, `make spare-congestion`
+routes 1.3's and 1.4's final placements globally afresh for their overflow
+figures, and `make
 spare-check-selftest` runs the spare check on four bad copies of the final
 DEF (a floating spare input, a register 341 um from every group, a loaded
 spare output and a spare on a clock net) and on the unchanged one.
