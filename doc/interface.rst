@@ -58,6 +58,7 @@ Address      Name          Access Reset          Contents
 0x004        ``THRESHOLD`` RW     0x0000_0000    [13:0] alpha threshold on the best SAD
 0x008        ``MOTION``    RO     0x0000_0000    [12:0] blocks over the threshold in the last field
                                                  counted (revision 1.1 on)
+0x00C        ``CTRL``      RW     0x0000_0000    [0] ``BLANK``, overlay alpha forced to zero (revision 1.5 on)
 0x400-0x7FC  ``CAL[i][j]`` RW     0x0000_0000    [6:0] calibration code, at 0x400 + 4 (16 i + j)
 0x800-0x8FC  ``MAP[k]``    RW     0x0000_0000    [23:16] red, [15:8] green, [7:0] blue, at 0x800 + 4 k
 ============ ============= ====== ============== =====================================================
@@ -79,13 +80,18 @@ Bit  Name              Set by
 
 A write of 1 to an error bit in the cycle in which the core sets it leaves
 the bit set. ``CAL`` is indexed by i = a >> 4 and j = b >> 4 of the
-specification. ``THRESHOLD``, ``CAL``, ``MAP`` and ``MOTION`` are cleared by
-the core reset and by nothing else.
+specification. ``THRESHOLD``, ``CAL``, ``MAP``, ``MOTION`` and ``CTRL`` are
+cleared by the core reset and by nothing else.
 
 ``MOTION`` was added in revision 1.1. In revision 1.0, address 0x008 is
 outside the map. From revision 1.1 on it is inside the map, so a read or a
 write of it crosses to ``core_clk`` like any other core access, and a write
 completes normally and changes nothing.
+
+``CTRL`` was added in revision 1.5. Up to revision 1.4, address 0x00C is
+outside the map. From revision 1.5 on it is inside the map and crosses to
+``core_clk`` like any other core access. Bits 31 to 1 of ``CTRL`` read 0
+and ignore writes.
 
 An access to an address outside this map completes in its access phase with
 ``apb_pslverr`` high, changes nothing, and reads 0. Every other access
@@ -147,6 +153,46 @@ An access to 0x008 in the first ``pclk`` cycle after the core reset ends
 fails with ``apb_pslverr`` like any core access, and one in the first
 ``pclk`` cycle after ``presetn`` rises completes normally (see Resets).
 
+Overlay blanking
+================
+
+From revision 1.5 the host can hide the overlay with ``BLANK``, bit 0 of
+``CTRL``. While ``BLANK`` is 1, every overlay beat leaves with alpha 0
+(``m_ov_tdata[7:0]`` zero). Red, green and blue, ``m_ov_tvalid``,
+``m_ov_tuser``, ``m_ov_tlast``, the latency of 39,504 cycles and the 960
+beats of every line are the same as with ``BLANK`` at 0. The alpha flags,
+``THRESHOLD`` and the ``MOTION`` count do not depend on ``BLANK``, so
+clearing it shows the overlay of the current flags at once.
+
+A write of ``CTRL`` lands at the rising edge L of ``core_clk`` at which the
+register takes the written value (see APB crossing). The output register
+takes the new ``BLANK`` at edge L + 1: the beat that ``m_ov_tdata`` presents
+from edge L + 1, which the compositor takes at edge L + 2, is the first
+with the new value, and every beat presented up to edge L has the old
+value. The rule is the same for a write of 1 and of 0, and a write of the
+value already held changes nothing.
+
+The following table gives the outcome where events meet.
+
+===================================== ===============================================================
+Event                                 Outcome
+===================================== ===============================================================
+``BLANK`` write in mid-line           the line's beats up to edge L keep the old alpha, and the beats
+                                      from edge L + 1 have the new one
+``BLANK`` write across a field start  the same rule, whatever field or line the beats belong to. A
+                                      field start, legal or short, leaves ``BLANK`` as it is
+Core reset                            clears ``BLANK``. Overlay output stops and resumes 39,504 cycles
+                                      after the next clean field start, with alpha from the flags
+APB reset                             leaves ``BLANK`` as it is, so blanked beats stay blanked. A
+                                      ``CTRL`` write in flight lands once or not at all
+Read of ``CTRL``                      returns ``BLANK`` in bit 0, as the core half samples it, and 0 in
+                                      bits 31 to 1
+===================================== ===============================================================
+
+An access to 0x00C in the first ``pclk`` cycle after the core reset ends
+fails with ``apb_pslverr`` like any core access, and one in the first
+``pclk`` cycle after ``presetn`` rises completes normally (see Resets).
+
 APB crossing
 ============
 
@@ -175,8 +221,8 @@ alone.
 Reset          Minimum low time   Action
 ============== ================== =============================================================================
 ``core_rst_n`` 200 ns             the core halts, video inputs are ignored, ``m_ov_tvalid`` is low, ``STATUS``,
-                                  ``THRESHOLD``, ``CAL``, ``MAP`` and ``MOTION`` (1.1) are cleared with the
-                                  count in progress, the engine becomes idle
+                                  ``THRESHOLD``, ``CAL``, ``MAP``, ``MOTION`` (1.1) and ``CTRL`` (1.5) are
+                                  cleared with the count in progress, the engine becomes idle
 ``presetn``    200 ns             the APB slave and the core half of the handshake are reset; video keeps
                                   running with its tables
 ============== ================== =============================================================================

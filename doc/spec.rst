@@ -665,6 +665,30 @@ between two block rows, an APB reset, a short start, a core reset in mid
 field, and twelve reads back to back across each update, of which each must
 return the old or the new count whole.
 
+From revision 1.5 the testbench also writes and reads ``CTRL``. Each
+``CTRL`` write starts on a chosen ``pclk`` edge, and the case generator
+gives the edge L at which it lands, so the beat that the compositor takes
+at edge L + 1 must carry the old alpha and the one taken at edge L + 2 the
+new. The interface specification does not give the ``pclk`` edge at which
+the request rises. The generator takes the edge that ends the setup phase,
+and ``+test=skew`` confirms it with 22 ``THRESHOLD`` writes that land from
+five edges before to five edges after edge T - 2 of a block's flag, on
+``pclk`` edges of either phase, whose blocks must follow the rule of the
+Motion count section of the interface specification. ``+test=workload``
+sets and clears ``BLANK`` in mid-line twice, the second time within one
+line, writes the value held once, and prints the same two figures.
+``+test=skew`` also holds ``BLANK`` across an APB reset, after which the
+first access reads it as 1. ``+test=drops`` sets it before a core reset in
+mid-row, its first access after the reset fails with ``apb_pslverr``, one
+five cycles later reads 0, and the next field leaves with alpha from the
+flags. ``+test=short_field`` clears ``BLANK`` with a write in flight across
+the short start, ``+test=resets`` reads its reset value from a random
+initial state, and ``+test=apb`` checks bits 31 to 1 and that no other
+register writes ``CTRL``. The long run ``+test=blank`` holds ``BLANK`` over
+a field's ``MOTION`` update, whose count must be exact, writes it across the
+next field start, and changes it on rows 538 and 539 of the old field after
+that start.
+
 Case sets and the core period
 -----------------------------
 
@@ -767,6 +791,15 @@ project's own checks on the ECO layout. CI adds the 1.1 testbench and
 mutants, its long runs, the ECO stage on the flow's database, the layout
 check of the ECO and equivalence of its netlist with the patched RTL.
 
+Revision 1.5 adds ``CTRL`` and its ``BLANK`` bit to the 125 MHz grade as a
+change in the metal layers alone, on the spare cells of release 1.4,
+planned in the Darling-OXI revision 1.5 change plan. It is signed off under
+the configuration ``darling_oxi_blank``, with the grade's locked limits,
+the patched sources' testbench at 8.0 ns and a frozen table that keeps
+1.4's base layers. ``make blank-signoff`` rebuilds 1.3 and 1.4, applies the
+change and runs the sign-off command and the project's own checks on the
+changed layout.
+
 The following table lists the project's own checks.
 
 =========================== =======================================================================================
@@ -806,6 +839,14 @@ Spare groups (1.4)          on the final layout, every spare input is on a tie n
                             to the farthest cell of the group) of a complete group, and the spares take at most 2%
                             of the cell area; spare flops are on no scan chain, and the scan shift, clock and
                             floorplan checks leave them out by their name prefix
+Used spares (1.5)           on the changed layout, every spare that the change uses has each output loaded, each
+                            input on a net with one driver and, for a flop, its clock on a clock net; it joins the
+                            scan shift, clock and floorplan checks as a register, its chain grows by one, and its
+                            group no longer counts as complete. Every other spare passes the 1.4 check.
+Metal-only change (1.5)     every cell of 1.4, fill included, keeps its master, place and orientation, every net
+                            outside the change keeps 1.4's wiring exactly, and the XOR of 1.4's and 1.5's GDS layer
+                            by layer shows shapes only on metal and via layers, none on a well, active, poly,
+                            implant or contact layer
 Hand-off views              the hand-off SDC of each mode, alone with the final netlist and SPEF, gives sign-off's
                             worst setup and hold within 0.5 ps at each corner; the LEF's pins, straps and
                             obstructions and the Liberty's arcs match the floorplan and the port budgets
