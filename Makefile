@@ -20,6 +20,7 @@ include flow/compact/compact.mk
 include grade/grade.mk
 include flow/spare/spare.mk
 include tests/spares/spares.mk
+include eco/blank/blank.mk
 
 # ----------------------------------------------------------------------------
 # Testbench and sign-off groups

@@ -13,6 +13,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("copy", help="folder of the patched sources, relative to the project root")
+    parser.add_argument("--cases", default="tests/cases", help="case set in the copy that the runs read")
     args = parser.parse_args()
 
     path = os.path.join(args.copy, "design.json")
@@ -30,7 +31,7 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(name) for name in bench["files"]]
     bench["data"] = [moved(name) for name in bench["data"]]
-    cases = os.path.join(args.copy, "tests", "cases") + "/"
+    cases = os.path.join(args.copy, args.cases) + "/"
     if not os.path.isdir(cases):
         sys.exit(f"relocate_design: no cases in {cases}")
     bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
