@@ -99,11 +99,21 @@ proc figure {pin property} {
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "direction == input && is_clock"]
 
 # Spare flops have their clock pins tied low, off the tree, and stay out of
-# the groups; the spare check covers them
+# the groups; the spare check covers them. A spare that a change has put to
+# use is a sink like any register.
 set spare_prefix [expr {[info exists ::env(CLOCK_SPARE_PREFIX)] ? $::env(CLOCK_SPARE_PREFIX) : ""}]
+set used_spares {}
+if {[info exists ::env(CLOCK_USED_SPARES)] && $::env(CLOCK_USED_SPARES) ne ""} {
+    set file [open $::env(CLOCK_USED_SPARES)]
+    set used_spares [split [string trim [read $file]]]
+    close $file
+}
 proc not_spare {pins} {
     if {$::spare_prefix eq ""} { return $pins }
-    lmap pin $pins { if {[string match $::spare_prefix* [get_full_name $pin]]} continue else { set pin } }
+    lmap pin $pins {
+        set name [get_full_name $pin]
+        if {[string match $::spare_prefix* $name] && [file dirname $name] ni $::used_spares} continue else { set pin }
+    }
 }
 
 # A sink that no clock reaches drops out of the tables, so fail on it

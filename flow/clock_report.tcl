@@ -41,8 +41,15 @@ set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp
 # Spare flops have their clock pins tied low, off the tree; the spare check
 # covers them.
 set spare_prefix [expr {[info exists ::env(CLOCK_SPARE_PREFIX)] ? $::env(CLOCK_SPARE_PREFIX) : ""}]
+set used_spares {}
+if {[info exists ::env(CLOCK_USED_SPARES)] && $::env(CLOCK_USED_SPARES) ne ""} {
+    set file [open $::env(CLOCK_USED_SPARES)]
+    set used_spares [split [string trim [read $file]]]
+    close $file
+}
 foreach pin [concat [all_registers -clock_pins] $gate_pins] {
-    if {$spare_prefix ne "" && [string match $spare_prefix* [get_full_name $pin]]} continue
+    set name [get_full_name $pin]
+    if {$spare_prefix ne "" && [string match $spare_prefix* $name] && [file dirname $name] ni $used_spares} continue
     if {![llength [get_property $pin clocks]]} {
         puts stderr "clock report: no clock at [get_full_name $pin]"
         exit 1

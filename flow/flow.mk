@@ -21,13 +21,15 @@ LOGS         := $(BUILD_DIR)/logs
 SYNTH_SDC    ?=
 
 # A layout with spare flops names their prefix, and the clock reports
-# leave them out
+# leave them out but for those that a change has put to use
 CLOCK_SPARE_PREFIX ?=
+CLOCK_USED_SPARES  ?=
 
 export BUILD_DIR
 export FLOW_VARIANT
 export SYNTH_SDC
 export CLOCK_SPARE_PREFIX
+export CLOCK_USED_SPARES
 export FLOW_THREADS = $(TOOL_THREADS)
 
 # Runs a command into a log, and shows the log's end if it fails

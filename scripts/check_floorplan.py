@@ -141,6 +141,10 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def escape(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
 def read_def(path):
     text = open(path).read()
     units = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M).group(1))
@@ -507,7 +511,7 @@ def check_scan(design, macros, settings, failures, spare_prefix=None, used_spare
         if flops:
             failures.check(not fnmatch.fnmatchcase(flops[-1], first_stage),
                            f"chain {chain} ends on the synchronizer stage {flops[-1]}")
-        chains.append((chain, wanted, len(flops)))
+        chains.append((chain, wanted, flops))
     missing = scan_flops - chained
     failures.check(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
 
@@ -530,6 +534,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--spare-prefix", help="scan flops named so are spares, which must stay off the chains")
     parser.add_argument("--used-spares", help="file of the spare flops that a change has put to use, one a line")
+    parser.add_argument("--chains-report", help="chain report of the traced chains, as the placement stage writes it")
     parser.add_argument("--final", action="store_true",
                         help="a final layout: region densities are reported against the placement bar, not judged")
     args = parser.parse_args()
@@ -587,8 +592,13 @@ def main():
     lines.append(f"{'core':<14} {total_rows:>12.0f} {total_cells:>12.0f} {100 * total_cells / total_rows:>11.1f}%")
     lines.append("")
     lines.append(f"{'chain':<6} {'clock':<9} {'flops':>6}")
-    for chain, clock, count in chains:
-        lines.append(f"{chain:<6} {clock:<9} {count:>6}")
+    for chain, clock, flops in chains:
+        lines.append(f"{chain:<6} {clock:<9} {len(flops):>6}")
+    if args.chains_report:
+        with open(args.chains_report, "w") as report:
+            for chain, clock, flops in chains:
+                first, last = (escape(flops[0]), escape(flops[-1])) if flops else ("-", "-")
+                report.write(f"chain {chain:2d}  {clock:<9} {len(flops):5d} flops  first {first}  last {last}\n")
     if args.spare_prefix:
         free, chained_spares, used_count = spare_flops
         lines.append(f"{'spare flops':<16} {free:>6} on no chain, {chained_spares} on a chain, {used_count} used")

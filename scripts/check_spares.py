@@ -58,7 +58,7 @@ HOOK_UPS = (("core_clk net", "core_clk"),
 
 COUNTED = ("COMPONENTS", "PINS", "NETS")
 MAX_LISTED = 20
-LABELS = ("names", "tie-off", "output", "clock", "scan", "design net", "group", "reach", "area", "hook-up")
+LABELS = ("names", "tie-off", "output", "clock", "scan", "design net", "used", "group", "reach", "area", "hook-up")
 
 
 class Checks:
@@ -357,6 +357,7 @@ def main():
     parser.add_argument("--area-share", type=float, default=0.02, help="largest share of the cell area in spares")
     parser.add_argument("--report", help="report file; the same text goes to stdout")
     parser.add_argument("--map", help="spare map, written only when every check passes")
+    parser.add_argument("--used", help="file of the spares that a change has put to use, one a line")
     args = parser.parse_args()
 
     start = time.time()
@@ -410,7 +411,17 @@ def main():
             group_of[name] = match[1]
             members[match[1]].append(name)
     spares = sorted(group_of)
-    gates = [n for n in spares if components[n][0] != SPARE_TIE]
+    used = []
+    if args.used:
+        try:
+            used = open(args.used).read().split()
+        except OSError as error:
+            report.stop([f"cannot read {args.used}: {error.strerror}"])
+        strangers = [n for n in used if n not in group_of or components[n][0] == SPARE_TIE]
+        if strangers or len(set(used)) != len(used):
+            report.stop([f"{args.used} names {', '.join(strangers[:3]) or 'a spare twice'}, not once each a spare gate"])
+    used_groups = sorted({group_of[n] for n in used})
+    gates = [n for n in spares if components[n][0] != SPARE_TIE and n not in used]
     ties = [n for n in spares if components[n][0] == SPARE_TIE]
 
     def is_spare(inst):
@@ -470,7 +481,8 @@ def main():
     # Clock tree
     # ------------------------------------------------------------------------
     clock = clock_nets(design, macros, net_of, use_clock)
-    spare_nets = sorted({net_of[(n, p)] for n in spares for p in macros[components[n][0]]["pins"] if (n, p) in net_of})
+    spare_nets = sorted({net_of[(n, p)] for n in spares if n not in used
+                         for p in macros[components[n][0]]["pins"] if (n, p) in net_of})
     for net in spare_nets:
         checks.count("clock")
         if net in clock:
@@ -498,6 +510,23 @@ def main():
         if design_pins:
             checks.fault("design net", f"net {net} joins spare pins to {len(design_pins)} design pins "
                                        f"such as {', '.join(design_pins[:3])}")
+
+    # ------------------------------------------------------------------------
+    # Spares in use: each output loaded, each input driven, a flop clocked
+    # ------------------------------------------------------------------------
+    for name in used:
+        checks.count("used")
+        master = components[name][0]
+        for pin in outputs(master):
+            net = net_of.get((name, pin))
+            if not [t for t in nets.get(net, []) if t != (name, pin)]:
+                checks.fault("used", f"used spare {name} leaves its output {pin} unloaded")
+        for pin in inputs(master):
+            net = net_of.get((name, pin))
+            if net is None or len(drivers(design, macros, nets[net])) != 1:
+                checks.fault("used", f"used spare {name} has its input {pin} without one driver")
+        if "CLK" in macros[master]["pins"] and net_of.get((name, "CLK")) not in clock:
+            checks.fault("used", f"used spare flop {name} has its CLK on no clock net")
 
     # ------------------------------------------------------------------------
     # Hook-up nets
@@ -620,7 +649,10 @@ def main():
         if masters[SPARE_TIE] < group_ties:
             checks.fault("group", f"{group} holds {masters[SPARE_TIE]} tie cells for its {group_inputs} inputs, "
                                   f"{group_ties} needed")
-        if not short and masters[SPARE_TIE] >= group_ties:
+        # A group that a change drew on still serves while it holds a free
+        # spare of every type of the mix
+        free = Counter(components[n][0] for n in members[group] if n not in used)
+        if not short and masters[SPARE_TIE] >= group_ties and all(free[m] for m in wanted):
             complete.append(group)
     if not members:
         checks.fault("group", "the layout holds no spare group")
@@ -638,6 +670,8 @@ def main():
         checks.fault("reach", "the layout holds no placed register")
     points = np.array([centre(n) for n in registers]).reshape(-1, 2)
 
+    reach_notes = []
+
     # Distance to a group as scripts/spare_plan.py measures it: to the
     # farthest cell centre of the group, so every spare of it lies within
     nearest = np.full(len(registers), np.inf)
@@ -653,8 +687,14 @@ def main():
         beyond = beyond[:0]
     elif len(beyond):
         far = beyond[0]
-        checks.fault("reach", f"registers beyond {args.bar:g} um of a complete group: {len(beyond)}, "
-                              f"the farthest {registers[far]} at {nearest[far]:.1f} um")
+        text = (f"registers beyond {args.bar:g} um of a complete group: {len(beyond)}, "
+                f"the farthest {registers[far]} at {nearest[far]:.1f} um")
+        # The bar places the spares of a fresh layout; once a change has
+        # drawn on them, the reach of what is left is reported
+        if used:
+            reach_notes.append(f"NOTE reach: {text}, the plan's bar for unused spares not judged after a change")
+        else:
+            checks.fault("reach", text)
 
     # ------------------------------------------------------------------------
     # Area
@@ -699,12 +739,13 @@ def main():
         os.makedirs(os.path.dirname(os.path.abspath(args.map)), exist_ok=True)
         with open(args.map, "w") as handle:
             columns = ", ".join(f"{column}, {column.removesuffix(' net')} um" for column, _ in HOOK_UPS)
+            use = ", use" if args.used else ""
             handle.write(f"# spare map generated by scripts/check_spares.py from the final DEF {args.def_file}: "
-                         f"instance, master, group, x um, y um (lower left), orientation, tie net, {columns} "
+                         f"instance, master, group, x um, y um (lower left), orientation, tie net, {columns}{use} "
                          "(per spare flop the nearest ungated clock net, leaf that clocks registers only, reset net "
                          f"of each domain and scan-enable net with fewer than {NET_FANOUT} loads, and the Manhattan "
                          "um from the flop's CLK, RESET_B or SCE to the nearest pin on that net; - for other "
-                         "spares)\n")
+                         + ("spares; use is free or used by a change)\n" if args.used else "spares)\n"))
             for name in sorted(spares, key=lambda n: (group_of[n], n)):
                 master, x, y, orientation = components[name]
                 net = tie_nets.get(name) or "-"
@@ -712,6 +753,8 @@ def main():
                 for column, _ in HOOK_UPS:
                     near, distance = hook_ups[column]["nets"].get(name, ("-", None))
                     fields += [near, "-" if distance is None else f"{distance:.1f}"]
+                if args.used:
+                    fields.append("used" if name in used else "free")
                 handle.write("\t".join([name, master, group_of[name], f"{x:.3f}", f"{y:.3f}", orientation, net]
                                         + fields) + "\n")
 
@@ -723,7 +766,9 @@ def main():
     for label in LABELS:
         report.add(f"{label:<14} {checks.items[label]:>8} {len(checks.faults[label]):>8}")
     report.add("",
-               f"groups                     {len(members)}, {len(complete)} complete",
+               f"groups                     {len(members)}, {len(complete)} complete"
+               + (f" (a group that the change drew on counts while it holds a free spare of each type; "
+                  f"{len(used)} spares used in {', '.join(used_groups)})" if used else ""),
                f"tie nets                   {sum(1 for n in tie_nets.values() if n)}, largest fanout {largest_fanout}",
                f"clock nets                 {len(clock)}")
     if len(registers) and len(complete):
@@ -764,8 +809,8 @@ def main():
             report.add(f"  ... {len(beyond) - MAX_LISTED} more")
     report.add("", f"map                        {args.map if args.map and not faults else 'not written'}",
                f"runtime                    {time.time() - start:.1f} s")
-    if faults:
-        report.add("", *faults)
+    if faults or reach_notes:
+        report.add("", *reach_notes, *faults)
     report.close(bool(faults))
 
 

@@ -51,13 +51,14 @@ def read_report(path):
     return lengths
 
 
-def count_scan_flops(path, spare_prefix=None):
+def count_scan_flops(path, spare_prefix=None, used=()):
     try:
         with open(path) as netlist:
             cells = [line.split()[1] for line in netlist if SCAN_CELL.match(line)]
     except OSError as error:
         fail(f"cannot read the netlist: {error}")
-    spares = [name for name in cells if spare_prefix and name.lstrip("\\").startswith(spare_prefix)]
+    spares = [name for name in cells if spare_prefix and name.lstrip("\\").startswith(spare_prefix)
+              and name.lstrip("\\") not in used]
     return len(cells) - len(spares), len(spares)
 
 
@@ -73,12 +74,14 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--spare-prefix", help="scan flops named so are spares, on no chain")
+    parser.add_argument("--used-spares", help="file of the spare flops that a change has put on a chain, one a line")
     args = parser.parse_args()
 
     lengths = read_report(args.report)
 
     # A report from another placement run would give the wrong expectation
-    flops, spares = count_scan_flops(args.netlist, args.spare_prefix)
+    used = set(open(args.used_spares).read().split()) if args.used_spares else set()
+    flops, spares = count_scan_flops(args.netlist, args.spare_prefix, used)
     if sum(lengths.values()) != flops:
         fail(f"the report chains {sum(lengths.values())} flops, the netlist holds {flops} scan flops")
 

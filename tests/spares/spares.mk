@@ -10,6 +10,7 @@ SPARE_CASES      ?= build/spare_cases
 SPARE_MIX        ?= flow/spare/mix.tsv
 SPARE_BAR        ?= 200
 SPARE_AREA_SHARE ?= 0.02
+SPARE_CHECK_ARGS ?=
 
 SPARE_CHECK = python3 scripts/check_spares.py --mix $(SPARE_MIX) --bar $(SPARE_BAR) \
               --area-share $(SPARE_AREA_SHARE) --variant grade_125
@@ -26,7 +27,7 @@ SPARE_BAD_CASES = floating_input:tie-off far_register:reach loaded_output:output
 # No prerequisite on the layout: a missing DEF fails the check rather than
 # starting the flow
 spare-check:
-	$(SPARE_CHECK) $(SPARE_FINAL_DEF) --report $(SPARE_REPORT) --map $(SPARE_MAP)
+	$(SPARE_CHECK) $(SPARE_FINAL_DEF) --report $(SPARE_REPORT) --map $(SPARE_MAP) $(SPARE_CHECK_ARGS)
 
 # ----------------------------------------------------------------------------
 # Self test
