@@ -20,6 +20,7 @@ include flow/compact/compact.mk
 include grade/grade.mk
 include flow/spare/spare.mk
 include tests/spares/spares.mk
+include tests/masks/masks.mk
 include eco/blank/blank.mk
 
 # ----------------------------------------------------------------------------
@@ -34,6 +35,7 @@ help:
 	@echo "revision 1.2: compact compact-signoff compact-signoff-record compact-views compact-picture compact-ci compact-pin-table"
 	@echo "125 MHz grade (revision 1.3): cases cases-check bench-grade grade-bench grade-bench-long grade-ci grade-timing grade-sdc grade grade-signoff grade-signoff-record grade-own-checks grade-clock-check grade-views grade-picture grade-layout-ci"
 	@echo "spare cells (revision 1.4): spare-plan spare spare-check spare-check-selftest spare-signoff spare-signoff-record spare-own-checks spare-clock-check spare-views spare-picture spare-ci"
+	@echo "overlay blanking (revision 1.5): blank-src blank-synth blank-bench blank-bench-long blank blank-timing blank-signoff blank-signoff-record blank-own-checks blank-clock-check blank-mask-diff mask-diff-selftest blank-views blank-picture blank-ci"
 
 # What CI runs; see .ci/run. The sign-off checks of the RTL and the
 # full-field testbench runs go beside the flow, and equivalence waits for
@@ -47,9 +49,12 @@ help:
 # equivalence of its netlists, and the check of its constraints against the
 # released ones. Revision 1.4 adds the spare stage on the grade's routed
 # database, its layout check, the spare check and its self test, and the
-# scan and region check of its final layout.
+# scan and region check of its final layout. Revision 1.5 adds its bench at
+# 8.0 ns, the metal-only stage on 1.4's routed database with its layout,
+# spare, chain and equivalence checks, and the mask change list with its
+# self test.
 test: bench bench-long unit early floorplan-check layout-check equivalence-ci eco-motion-ci compact-ci \
-      grade-ci cases-check grade-layout-ci grade-sdc spare-ci
+      grade-ci cases-check grade-layout-ci grade-sdc spare-ci blank-ci
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench

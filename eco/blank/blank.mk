@@ -185,8 +185,8 @@ blank-equivalence: blank
 
 # Mask change list: 1.4's GDS against 1.5's, layer by layer
 blank-mask-diff: blank
-	python3 scripts/mask_diff.py $(SPARE_FINAL).gds $(BLANK_FINAL).gds --top $(DESIGN) \
-	    --report $(BLANK_DIR)/reports/mask_changes.rpt
+	$(MAKE) mask-diff MASK_OLD_GDS=$(SPARE_FINAL).gds MASK_NEW_GDS=$(BLANK_FINAL).gds \
+	    MASK_REPORT=$(BLANK_DIR)/reports/mask_changes.rpt
 
 # The grade's own checks on the changed layout, then the spare check with
 # the used spares, the clock check by group, TopMetal2, equivalence with
@@ -240,6 +240,23 @@ blank-timing: $(BLANK_TIMING) $(BLANK_TIMING_1.4) eco/blank/patch_timing.tcl
 	$(call BLANK_PATCH_TIMING,$(BLANK_TIMING_1.4),slow_1p08V_125C,max,$(BLANK_DIR)/reports/patch_setup_1.4.tsv)
 	$(call BLANK_PATCH_TIMING,$(BLANK_TIMING_1.4),fast_1p32V_m40C,min,$(BLANK_DIR)/reports/patch_hold_1.4.tsv)
 	python3 eco/blank/patch_slack.py $(BLANK_DIR)/reports --out $(BLANK_DIR)/reports/patch_slack.rpt
+
+# ----------------------------------------------------------------------------
+# What CI runs of revision 1.5
+# ----------------------------------------------------------------------------
+
+# The bench at 8.0 ns on the patched sources, leaving coverage and mutants
+# to blank-bench as the grade's CI does; the metal-only stage with its
+# layout, spare, chain and equivalence checks, and the mask change list
+# with its self test
+.PHONY: blank-bench-ci blank-layout-ci
+blank-bench-ci: $(BLANK_DESIGN)
+	signoff run $(BLANK_CONFIG) --only lock,design,bench -j 4 --out $(BLANK_SIGNOFF)/bench
+
+blank-layout-ci: blank-layout-check blank-spare-check blank-floorplan-check blank-mask-diff blank-equivalence
+	$(MAKE) mask-diff-selftest MASK_SELFTEST_GDS=$(SPARE_FINAL).gds
+
+blank-ci: blank-bench-ci blank-layout-ci
 
 # ----------------------------------------------------------------------------
 # Sign-off and views

@@ -49,6 +49,19 @@ def pins_of(entry):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
 
 
+def wire_um(entry, units):
+    """Length of an entry's wire segments, in um."""
+    total = 0.0
+    for piece in re.split(r"\b(?:ROUTED|NEW)\b", "".join(entry))[1:]:
+        last = None
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece.split("+")[0]):
+            point = (last[0] if x == "*" else float(x), last[1] if y == "*" else float(y)) if last else (float(x), float(y))
+            if last:
+                total += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+    return total / units
+
+
 def main():
     parser = argparse.ArgumentParser(description="Splice the routed changed nets into the patched DEF")
     parser.add_argument("--start", required=True, help="final DEF of the release that the change starts from")
@@ -95,15 +108,16 @@ def main():
     with open(args.out, "w") as out:
         out.writelines(lines[:begin] + [header] + body + lines[end:])
 
-    wire = {}
-    for name in changed:
-        text = "".join(patched["NETS"][name])
-        wire[name] = len(re.findall(r"(?:ROUTED|NEW)\s+\S+", text))
+    units = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", "".join(lines[:200]), re.M).group(1))
+    wire = {name: wire_um(patched["NETS"][name], units) for name in changed}
+    before = {name: wire_um(start["NETS"][name], units) if name in start["NETS"] else 0.0 for name in changed}
     report = [f"Changed nets spliced from {args.routed} into {args.out}",
               f"components as in {args.start}: {len(start['COMPONENTS'])}",
               f"nets as in {args.start}: {len(unchanged)}",
-              f"changed nets: {len(changed)}"]
-    report += [f"  {name:<48} {wire[name]:>4} wire segments and vias" for name in changed]
+              f"changed nets: {len(changed)}, wire {sum(wire.values()):.1f} um (1.4: {sum(before.values()):.1f} um)",
+              "",
+              f"  {'net':<48} {'wire um':>9} {'in 1.4':>9}"]
+    report += [f"  {name:<48} {wire[name]:>9.1f} {before[name]:>9.1f}" for name in changed]
     open(args.report, "w").write("\n".join(report) + "\n")
     print("\n".join(report[:4]))
 
