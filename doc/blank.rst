@@ -192,7 +192,33 @@ carries a path, at 8.0 ns in mode ``func``, setup at the slow corner and
 hold at the fast, on sign-off's database and parasitics of 1.5 and 1.4
 (``make blank-timing``).
 
-.. include-figures-below
+================================ ========== ========== ========== ==========
+Net                              Setup 1.5  Setup 1.4  Hold 1.5   Hold 1.4
+================================ ========== ========== ========== ==========
+``_0811_``                       +0.275     +3.855     +0.621     +0.602
+``u_calibration._00901_``        +0.315     +3.897     +0.794     +0.737
+``net13638``                     +0.980     +2.127     +1.088     +1.127
+``_0738_``                       +1.622     +1.741     +0.584     +0.634
+``_0019_``                       +0.887     +1.078     +0.209     +0.172
+``u_apb._0327_``                 +0.646     +1.501     +0.446     +0.300
+``net36113``                     +1.660     +2.787     +1.136     +0.948
+``net28460`` (a2, one load less) +9.962     +8.542     +0.155     +0.162
+``u_apb._0041_``                 +8.194     +8.228     +0.380     +0.373
+``net15725`` (reset)             +2.681     +2.816     +0.974     +0.933
+``blank_next``                   +0.275     \-         +0.260     \-
+``blank_read_data``              +0.646     \-         +0.446     \-
+``blank_alpha``                  +1.660     \-         +0.712     \-
+``blank_q``                      +4.734     \-         +0.440     \-
+================================ ========== ========== ========== ==========
+
+The worst new path, from the address copy through the write decode to the
+register's enable mux, keeps +0.275 ns of setup; it crosses 1.5 mm of new
+wire between five groups and is now the design's worst setup path (1.4:
++0.302 ns on a ratio band SRAM read, which is unchanged). The existing
+paths through the tapped nets keep at least +0.646 ns, and hold is met by
+at least +0.155 ns on every changed net. No path kept less than 0.1 ns, so
+no source net took a group's buffer (spare plan, Metal-only change). The
+clock leaf, the scan-enable net and the tie nets carry no data path.
 
 Checks
 ======

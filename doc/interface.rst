@@ -202,10 +202,12 @@ It raises a request, the ``core_clk`` half performs the access when the
 synchronized request rises and raises an acknowledge, and the ``pclk`` half
 completes the transfer when the synchronized acknowledge rises. The read
 data returns in a ``core_clk`` register without a reset, which changes only
-at a read. The ``core_clk`` half copies the access at the edge after the
-synchronized request rises, and a write lands, or a read samples its
-register, one edge later. Request and acknowledge then fall in turn, and
-the ``pclk`` half takes no new core access until both are low.
+at a read. The ``pclk`` half raises the request at the rising edge of
+``pclk`` that ends the access's setup phase. The first synchronizer stage
+takes it at the next rising edge of ``core_clk``, the ``core_clk`` half
+copies the access two edges later, and a write lands, or a read samples its
+register, at the edge after that. Request and acknowledge then fall in
+turn, and the ``pclk`` half takes no new core access until both are low.
 
 A table write that meets a pixel read of the same entry gives that pixel the
 old or the new value. Two accesses never overlap, so their order is the

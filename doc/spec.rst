@@ -669,9 +669,9 @@ From revision 1.5 the testbench also writes and reads ``CTRL``. Each
 ``CTRL`` write starts on a chosen ``pclk`` edge, and the case generator
 gives the edge L at which it lands, so the beat that the compositor takes
 at edge L + 1 must carry the old alpha and the one taken at edge L + 2 the
-new. The interface specification does not give the ``pclk`` edge at which
-the request rises. The generator takes the edge that ends the setup phase,
-and ``+test=skew`` confirms it with 22 ``THRESHOLD`` writes that land from
+new. The generator places the request at the ``pclk`` edge that ends the
+setup phase, as the interface specification (APB crossing) gives it, and
+``+test=skew`` confirms it with 22 ``THRESHOLD`` writes that land from
 five edges before to five edges after edge T - 2 of a block's flag, on
 ``pclk`` edges of either phase, whose blocks must follow the rule of the
 Motion count section of the interface specification. ``+test=workload``
