@@ -105,13 +105,16 @@ load.
 Spares
 ======
 
-Each patch cell takes the nearest free spare of its type in 1.4's spare
-map (``eco/blank/map_patch.py``), measured from where the cell's 1.4 nets
-are: the driver of each 1.4 net that it reads and the pins that move onto
-its output. A cell without a 1.4 net sits at the centre of its patch
-neighbours. The flop comes from a group with an ungated register leaf
-within 100 um, as the spare plan's rules for a used flop give (design
-review S1).
+The patch is mapped onto 1.4's spare map by ``eco/blank/map_patch.py``,
+starting from the register, as the spare plan gives it (Metal-only
+change). The flop takes the nearest free spare flop whose group has an
+ungated register leaf within 100 um (design review S1). Each cell of the
+register's cone then takes a spare of its type in the flop's group where
+one is free, so that the cone stays in one group. Every other cell takes
+the nearest free spare of its type, measured from where its 1.4 nets are:
+the driver of each 1.4 net that it reads and the pins that move onto its
+output, so that a cell put into an existing path sits by that path. A cell
+without a 1.4 net sits at the centre of its patch neighbours.
 
 A spare's output drives nothing in 1.4, so the router was free to run
 Metal2 over it. With every other wire held, such an output can only be
@@ -119,8 +122,8 @@ reached through a Via1 on its Metal1 pin. ``eco/blank/spare_access.tcl``
 finds the outputs whose every landing point is covered by another net's
 Metal2 with its spacing: 177 of the 2,825 spare outputs (22 of 113 flops,
 45 of 226 inverters, 31 of 226 MUX2), and those spares are not taken. The
-first mapping, without this step, took the flop of g004 and a NOR2 of
-g004 whose outputs the router could not reach.
+first mappings, without this step, took the flop of g004 and a NOR2 of
+g004 whose outputs the router could not reach (record r18).
 
 The following table gives the spares used, from
 ``build/blank/reports/patch_map.rpt``.
@@ -130,15 +133,18 @@ Cell            Spare                       Place (um)            From anchor (u
 =============== =========================== ===================== ================= =====================
 ``ctrl_flop``   ``spare_g000_sdfrbpq_1_0``  2828.2, 1950.5        133.9             (hook-ups below)
 ``ctrl_mux``    ``spare_g000_mux2_1_1``     2857.4, 1965.6        101.0             101.0
-``write_gate``  ``spare_g060_nand2_1_2``    3042.2, 1999.6        106.0             106.0
-``select_inv``  ``spare_g109_inv_1_0``      2671.2, 1750.1        129.7             (patch nets only)
-``select_gate`` ``spare_g043_nand2_1_0``    2520.5, 1920.2        136.3             136.3
-``upper_gate``  ``spare_g004_nor2_1_1``     2767.7, 1829.5        35.2              78.5
+``write_gate``  ``spare_g000_nand2_1_2``    2840.2, 1976.9        118.8             118.8
+``select_inv``  ``spare_g000_inv_1_0``      2833.9, 1946.7        235.7             (patch nets only)
+``select_gate`` ``spare_g000_nand2_1_1``    2853.1, 1939.1        222.8             222.8
+``upper_gate``  ``spare_g000_nor2_1_0``     2870.9, 1950.5        226.7             302.6
 ``read_mux``    ``spare_g076_mux2_1_0``     2402.9, 1625.4        101.2             105.0
 ``alpha_gate``  ``spare_g058_nor2_1_2``     2874.7, 1651.9        74.8              629.2
 =============== =========================== ===================== ================= =====================
 
-The alpha gate's farthest 1.4 pin is the NAND2 that drives ``net36113``,
+The write cone sits in g000 with the flop, by the core half's address and
+data copies. The read mux sits 101 um from the read data register, on 1.4's
+path from the read data NAND4 to it, and the alpha gate by the output
+register. The alpha gate's farthest 1.4 pin is the NAND2 that drives ``net36113``,
 which in 1.4 already ran 899 um to the inverter by the output register.
 The rest of each used spare's inputs stay on their ties; here every input
 of a used spare is taken.
@@ -160,8 +166,12 @@ RESET_B      ``net15725``                   9.7 um       core reset tree after t
                                                          with room (S4, S9)
 SCE          ``net7853``                    5.8 um       scan-enable net with room (S3)
 SCD          ``_0146_``                     22.3 um      spliced into the nearest chain on the same leaf:
-                                                         before ``u_apb.core_address_q[0]``, whose SCD it
-                                                         takes; chain 14 grows from 1,250 to 1,251 flops
+                                                         before ``u_apb.core_address_q[0]``, 22.3 um away,
+                                                         whose scan input it takes; that net comes from
+                                                         ``u_apb.core_address_q[10]`` on leaf 289, so the
+                                                         new link in crosses two leaves and the one out
+                                                         stays on leaf 291; chain 14 grows from 1,250 to
+                                                         1,251 flops
 ============ ============================== ============ =====================================================
 
 The core domain's reset and clock are the only ones that the register
@@ -180,9 +190,12 @@ changed nets globally and in detail, with antenna violations cured by
 wire alone (no cell is added; the session fails if one is). The changed
 nets' wiring is then spliced into the patched DEF
 (``eco/blank/splice_routes.py``), which fails unless every cell and every
-other net is 1.4's, text for text. The changed nets are the 19 nets that
-gain or lose a pin or are new, and the 7 tie nets that lose the used
-spares' inputs.
+other net is 1.4's, text for text, and every changed net's wire lies
+inside the session's window (seen to fail on a window cut short). The 28
+changed nets are the 8 new nets, the 14 nets of 1.4 that gain or lose a
+pin, and the 6 tie nets that lose the used spares' inputs, with 5,540 um of
+wire against 2,815 um on the same nets in 1.4. The nets of 1.4 that gain a
+branch are routed whole again, not extended (design review B4).
 
 Timing
 ======
@@ -195,30 +208,35 @@ hold at the fast, on sign-off's database and parasitics of 1.5 and 1.4
 ================================ ========== ========== ========== ==========
 Net                              Setup 1.5  Setup 1.4  Hold 1.5   Hold 1.4
 ================================ ========== ========== ========== ==========
-``_0811_``                       +0.275     +3.855     +0.621     +0.602
-``u_calibration._00901_``        +0.315     +3.897     +0.794     +0.737
-``net13638``                     +0.980     +2.127     +1.088     +1.127
-``_0738_``                       +1.622     +1.741     +0.584     +0.634
-``_0019_``                       +0.887     +1.078     +0.209     +0.172
-``u_apb._0327_``                 +0.646     +1.501     +0.446     +0.300
-``net36113``                     +1.660     +2.787     +1.136     +0.948
+``_0811_``                       +3.012     +3.855     +0.666     +0.602
+``u_calibration._00901_``        +2.888     +3.897     +0.865     +0.737
+``net13638``                     +1.346     +2.127     +1.198     +1.127
+``_0738_``                       +1.734     +1.741     +0.485     +0.634
+``_0019_``                       +0.891     +1.078     +0.209     +0.172
+``_0146_``                       +1.886     +1.902     +0.223     +0.234
+``u_apb._0327_``                 +0.636     +1.501     +0.446     +0.300
+``net36113``                     +1.663     +2.787     +1.134     +0.948
 ``net28460`` (a2, one load less) +9.962     +8.542     +0.155     +0.162
-``u_apb._0041_``                 +8.194     +8.228     +0.380     +0.373
-``net15725`` (reset)             +2.681     +2.816     +0.974     +0.933
-``blank_next``                   +0.275     \-         +0.260     \-
-``blank_read_data``              +0.646     \-         +0.446     \-
-``blank_alpha``                  +1.660     \-         +0.712     \-
-``blank_q``                      +4.734     \-         +0.440     \-
+``u_apb._0041_``                 +8.200     +8.228     +0.380     +0.373
+``net15725`` (reset)             +2.681     +2.816     +0.975     +0.933
+``blank_next``                   +2.136     \-         +0.262     \-
+``blank_read_data``              +0.636     \-         +0.446     \-
+``blank_alpha``                  +1.663     \-         +0.708     \-
+``blank_q``                      +4.747     \-         +0.438     \-
 ================================ ========== ========== ========== ==========
 
-The worst new path, from the address copy through the write decode to the
-register's enable mux, keeps +0.275 ns of setup; it crosses 1.5 mm of new
-wire between five groups and is now the design's worst setup path (1.4:
-+0.302 ns on a ratio band SRAM read, which is unchanged). The existing
-paths through the tapped nets keep at least +0.646 ns, and hold is met by
-at least +0.155 ns on every changed net. No path kept less than 0.1 ns, so
-no source net took a group's buffer (spare plan, Metal-only change). The
-clock leaf, the scan-enable net and the tie nets carry no data path.
+The worst path through the change is 1.4's read data path from the address
+copy through the read data NAND4, now with the read mux and about 190 um more
+wire before the read register: +0.636 ns (1.4: +1.501 ns). The new write
+path, all in g000, keeps +2.136 ns. Hold is met by at least +0.155 ns on
+every changed net. The design's worst setup and hold stay 1.4's, +0.302 ns
+on a ratio band SRAM read and +0.050 ns at the fast corner, since no path
+through the change comes within 0.3 ns of them. No path kept less than
+0.1 ns, so no source net took a group's buffer (spare plan, Metal-only
+change). The clock leaf, the scan-enable net and the tie nets carry no data
+path. In record r18, the first mapping that routed spread the write cone
+over five groups and made it the design's worst path at +0.275 ns (design
+review B1).
 
 Checks
 ======
@@ -241,6 +259,16 @@ Limits
   holds a free spare of every type lies within 251.6 um of every register,
   and 68 registers lie beyond 200 um. The spare check reports this on a
   changed layout instead of failing.
-* 177 of 1.4's spare outputs cannot be reached without moving 1.4's
-  wiring. The next change reads them from ``spare_access.tsv`` of the
-  stage, and the updated spare map marks the eight spares used here.
+* 1.4's reach counts the 177 shut-in spare outputs as free (design review
+  B2). With them left out, 69 of the 113 groups hold an open spare of every
+  type, and 3,447 registers lie beyond 200 um of such a group, the farthest
+  517.9 um; with 1.5's spares also used, 68 groups and 3,635 registers.
+  The heuristic that finds them has been tried against the router only on
+  the two outputs that stopped trials b1 and b2.
+* The nets of 1.4 that gain a branch are routed whole again (design review
+  B4): the clock leaf's sink slew rises from 104 to 145 ps at the slow
+  corner, and 1.4's paths through the tapped nets lose up to 0.87 ns, all
+  with slack left. The inverter that drove ``net27972`` still loads
+  ``net36113``.
+* The next change reads the spares from the updated spare map, whose last
+  column marks each spare free, used (the eight of this change) or shut.

@@ -861,3 +861,219 @@ structure, the fanout limit and frozen placement, with setup +0.303 ns
 gave way (3,683 out, 861 back); 1.3 holds no decoupling cells. With SCE
 moved onto a scan-enable net, the spliced scan paths of both patches hold
 +0.157 to +0.276 ns at the fast corner.
+
+Revision 1.5 review
+===================
+
+The revision 1.5 change plan was reviewed on its built change: the patched
+RTL, the final layout and netlist of 1.5 against those of 1.4, the stage's
+reports, sign-off's bench, logic and timing results of 1.5 and its timing
+results of 1.4, and the project's own checks of the changed layout (clock
+check by group, equivalence, reset and scan checks, mask change list and
+slack through the changed nets). The review evaluated the patched netlist
+in a scratch script with the library's cell functions: the CTRL select
+over all 4,096 values of the core half's address copy, the write enable and
+the alpha input of the output register, the map decode of the ``pclk``
+half over all 4,096 addresses in every state of its six control inputs
+(the same script flags 0x00C as out of map on 1.4's netlist), and the read
+data at 0x00C and elsewhere in 200 random states each. It simulated the
+eight patch cells and one bit of the output register with the kit's
+Verilog models in Icarus, with the tapped 1.4 nets driven by the functions
+found on the netlist, and saw that simulation fail on a mutant that feeds
+the alpha gate from the flop's D. It ran the four-state reset check and the
+scan shift check on 1.5's final netlist, OpenSTA on sign-off's databases
+and parasitics of 1.5 and 1.4 (slow corner for setup and fast corner for
+hold, mode ``func``, one corner per session), a fresh global route by the
+flow's router with the method of design review S5, and the reach of the
+spare groups with the stage's access list. It did not run sign-off, a
+gate-level simulation of the whole netlist, the typical corner in its own
+sessions, shift mode beyond sign-off's scan-data figures, or the stage
+with another mapping.
+
+The following cases pass.
+
+* A write of ``BLANK`` in mid-line and across a field start gives the
+  interface specification's beat in both directions (Overlay blanking). In
+  the netlist the D of ``m_ov_tdata[7:0]`` is ``framing_2[2]`` and alpha and
+  not ``blank_q``, with no field or line term, and ``blank_q`` changes only
+  at the edge at which a write of exactly 0x00C lands (``perform_q`` and
+  ``core_write_q``). The gate-level simulation found the old alpha on the
+  beat presented from L and the new one from L + 1 for writes of 1 and 0,
+  no change on a write of the held value or on writes to the other 1,023
+  word addresses and 0x00D, and ``blank_q`` cleared by the core reset. The
+  long ``+test=blank`` run checked 522,240 beats with no mismatch.
+  Sign-off's equivalence checks pass against the resynthesized netlist
+  (18,997 registers) and against the RTL (18,995 registers), with 69 of 69
+  outputs each and ``scan_en`` and ``scan_mode`` at 0, and the project's
+  equivalence check gives the same verdict.
+* The flop's RESET_B lies on ``net15725``, eleven buffers after the core
+  reset synchronizer's scan mux, which selects ``second_stage`` in mode
+  ``func``, and no term of ``presetn`` reaches that reset. The bench's APB
+  reset with ``BLANK`` set and its core reset with ``BLANK`` set both pass,
+  with ``CTRL`` read right after each.
+* The map decode gives exactly the new map. While the core is ready and no
+  acknowledge is pending, the 324 mapped addresses take the access and the
+  3,772 others end with ``apb_pslverr``, and while the synchronized core
+  reset holds, all 4,096 end with ``apb_pslverr``. ``apb_paddr[2]`` has
+  left the decode, as the new map needs.
+* The read data at 0x00C is ``blank_q`` in bit 0 and zero above, and
+  equals 1.4's read data at the other addresses sampled.
+* The scan shift check traces and shifts 16 chains with chain 14 at 1,251
+  flops, and the new links hold +0.232 ns into the flop and +0.440 ns out of
+  it in shift mode at the fast corner. The four-state reset check passes
+  1.5's netlist (1,500 core and 676 ``pclk`` samples, six transfers).
+* The leaf ``clknet_leaf_291_core_clk`` holds six sinks, with a sink slew
+  of 91.5 ps at the typical corner against the 150 ps bar, and the clock
+  check by group passes. Its five other sinks arrive 36 ps later at the
+  slow corner and 13 ps later at the fast corner, and their worst hold
+  falls from +0.191 to +0.176 ns.
+* The new paths meet timing at 8.0 ns. The worst setup through the change is
+  +0.275 ns (see B1), ``blank_q`` to the output register holds +4.734 ns,
+  the flop's D keeps +0.260 ns of hold and its reset +4.72 ns of recovery,
+  and the design's worst hold is 1.4's (+0.050 ns). The worst hold through a
+  changed net is +0.155 ns on the input path of ``apb_paddr[2]``, which
+  lost a load (1.4: +0.162 ns).
+* Sign-off finds no change in the frozen layers, ports, pins or outline, no
+  antenna violation, and no short, open or rule violation on the whole die.
+  The mask change list shows every base layer and Metal1 the same.
+* The changed nets hold 6,034 um of wire against 2,707 um in 1.4, almost all
+  of it in the north-east gap. On a like footing (B5) the fresh global
+  route finds 123 tracks over in the north-east gap against 122 for 1.4.
+
+The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - B1
+     - The spare plan maps a cone from the group of its register outward
+       (Darling-OXI spare-cell plan, Metal-only change), but the stage
+       anchors each cell on its own 1.4 nets and takes the cells in patch
+       order, so the patch spreads over seven groups. The select path runs
+       from g004 through g043, g109 and g060 to the flop in g000, with
+       1,810 um of wire on its four nets, and three of its drive-1 spares
+       slew 1.33, 1.46 and 1.03 ns at the slow corner. The path from
+       ``u_apb.core_address_q[10]`` to the flop's D becomes the design's
+       worst setup path at +0.275 ns (1.4: +0.302 ns on an SRAM read), and
+       the spares take 5.49 ns of its 7.14 ns. The read mux in g076 makes
+       ``blank_q`` 899 um long, 0.20 pF on the flop's Q. Group g000 holds
+       open NOR2, NAND2 and inverter spares for the whole select path.
+     - moderate
+     - The mapping starts at the flop's group and weighs the patch's own
+       nets, so that the select path and the enable mux sit by the flop,
+       and the stage fails where a path through the change keeps less than
+       1.4's worst setup.
+     - the stage with the new mapping, slack through the changed nets and
+       sign-off timing
+     - fixed: the flop's cone takes the flop's group (all of it in g000), the
+       write path keeps +2.136 ns and the worst path through the change +0.636
+       ns, the design's worst setup is 1.4's +0.302 ns, and the slack table
+       fails below +0.1 ns through the change (the plan's buffer rule); record
+       r18, run r19
+   * - B2
+     - The reach of the spare plan counts the 177 shut-in spare outputs as
+       free. With them left out, as the next change must leave them, 67 of
+       the 113 groups still hold a usable spare of every type (not 112), the
+       farthest register lies 517.9 um from such a group (not 251.6 um) and
+       3,751 registers lie beyond the 200 um bar (not 68). 22 of the 113
+       spare flops are shut in. No shut verdict has been tried against the
+       router, so the count may be high.
+     - moderate
+     - The spare check reads the access list and reports the reach both
+       ways, and the plan gives both figures. A sample of shut outputs is
+       routed in the scratch session to measure how many the router can
+       reach, and the spare plan says whether a change may move a blocking
+       wire.
+     - spare check with the access list, scratch route of shut outputs
+     - changed: the spare check takes the access list, counts shut-in spares
+       as not free, and the spare map marks them; the figures are in the plan
+       and the README. The route of shut outputs in a scratch session is open
+   * - B3
+     - The stage's own routing evidence covers only its scratch session.
+       Its DRC report cannot see the 106,691 nets left out of the session,
+       the session does not check that the changed wiring stays inside the
+       window, and the splice check compares text only. The congestion
+       report in the build dates from an earlier mapping (it names
+       ``spare_g004_tielo_5_lo``, which this change does not touch) because
+       the route of this build wrote none. In this build every changed wire
+       lies inside the window and sign-off's routing check is clean, so
+       nothing failed.
+     - minor
+     - The session fails if a changed net's wire leaves the window, and the
+       congestion report is removed before the route and always written.
+     - a run with the window shrunk until a wire leaves it, seen to fail once
+     - fixed: the stage fails when a changed net's wire leaves the window
+       (seen to fail on a window cut to x 2900 um), and the congestion report
+       is removed before the route and written when the router writes none
+   * - B4
+     - The 1.4 nets that gain a branch are routed whole again rather than
+       extended. Of their 1.4 wire pieces, ``clknet_leaf_291_core_clk``
+       keeps 21 of 49, ``net15725`` 9 of 45, ``_0738_`` 13 of 70 and
+       ``net36113`` 1 of 79, and ``net36113`` still runs on to the inverter
+       ``remap36133``, whose output drives nothing. The leaf's sink slew
+       rises from 104 to 145 ps at the slow corner, recovery on the core
+       reset tree falls from +1.476 to +1.421 ns, and existing paths lose up
+       to 0.86 ns (``u_apb._0327_`` from +1.501 to +0.646 ns, ``net36113``
+       from +2.787 to +1.660 ns, ``_0019_`` from +1.078 to +0.887 ns). All
+       pass.
+     - minor
+     - The session holds a tapped net's 1.4 wiring and routes only its new
+       branch, and the splice report gives per changed net the pieces kept
+       and the wire added. The inverter's input moves to a tie net.
+     - splice report, clock check against 1.4's arrivals
+     - open, listed in the plan and the README
+   * - B5
+     - 1.5's database is read back from DEF, and the flow's router sees it
+       differently from 1.4's own database. A fresh global route finds 164
+       tracks over on 154 edges in 1.4's database, 859 on 630 in 1.4's
+       final DEF read back the same way (708 in the east channel against
+       15), and 799 on 623 in 1.5's. Obstructions, blockages and
+       non-default rules are the same in 1.4's two databases. A G7 figure
+       of 1.5 set beside the README's 164 tracks would read as a fivefold
+       rise.
+     - minor
+     - Find what the DEF does not carry and restore it in the stage's
+       database, or build that database from 1.4's. Until then, G7 figures
+       of 1.5 are compared with 1.4's DEF read back.
+     - fresh global route of 1.4's database and of its DEF read back,
+       equal within a few tracks
+     - changed: make blank-congestion compares 1.5 with 1.4's DEF read back
+       (window of the change: 133 tracks over against 132); what the DEF does
+       not carry is open
+   * - B6
+     - No bench case lands a ``BLANK`` write at the edge that presents the
+       first beat of an output field. The blank case lands writes two
+       cycles after an input start and in mid-line on rows 10, 538, 539 and
+       1, so pixel (0, 0) is never the first beat with a new value, and
+       that boundary is met by reasoning over the netlist only.
+     - minor
+     - The blank case adds writes whose first new beat is pixel (0, 0) of
+       the second field, of 1 and of 0.
+     - ``+test=blank``
+     - open
+   * - B7
+     - Plan figures that differ from the build. The changed nets are 22
+       that gain or lose a pin or are new, not 19, with the 7 tie nets
+       making 29. The SCD distance of 22.3 um is to the next flop
+       ``u_apb.core_address_q[0]``, while ``_0146_`` comes from
+       ``u_apb.core_address_q[10]`` on ``clknet_leaf_289_core_clk``, so the
+       new link crosses two leaves.
+     - minor
+     - Figures corrected.
+     - document change only
+     - fixed: the plan gives 28 changed nets (8 new, 14 of 1.4, 6 tie nets)
+       for the release mapping and the chain link across leaves 289 and 291
+
+The review worked on the stage's first routed mapping (trial b4 of record
+r18), whose write cone spread over five groups. After
+B1 the cone moved into g000; the stage, sign-off's timing and logic checks,
+the slack through the changed nets and the project's own checks were run
+again on that mapping, which is release 1.5's (run r19). The figures in the
+rows above are the reviewed build's where a row says so.

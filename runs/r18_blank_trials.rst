@@ -34,11 +34,14 @@ b3    b2 judged on the pin's own Metal1 shapes (177 of 2,825  routed with 0 mark
                                                               corner by 0.491 ns on ``u_apb.core_address_q[6]`` to
                                                               ``u_apb.read_data_q[0]`` through the mux; equiv, rtl,
                                                               frozen, structure and crossings passed
-b4    b3 with the flop from a group whose ungated register    setup +0.275 ns, hold +0.0497 ns; the release mapping
-      leaf lies within 100 um, the design pin tied through
-      its own cell's B1 net, and each cell anchored at the
-      drivers of the 1.4 nets it reads and the pins that
-      move onto its output
+b4    b3 with the flop from a group whose ungated register    setup +0.275 ns, hold +0.0497 ns; the write cone spread
+      leaf lies within 100 um, the design pin tied through    over g004, g043, g109, g060 and g000 with 1,810 um on its
+      its own cell's B1 net, and each cell anchored at the    four nets, and its path from the address copy to the
+      drivers of the 1.4 nets it reads and the pins that      flop became the design's worst (1.4: +0.302 ns); the
+      move onto its output                                    build that the design review worked on
+b5    b4 with the flop's cone in the flop's group, g000       setup +0.302 ns and hold +0.0497 ns, both 1.4's; the
+                                                              worst path through the change +0.636 ns, the write path
+                                                              +2.136 ns; the release mapping
 ===== ======================================================= ==========================================================
 
 In b3, 1.4's NAND4 that gives read data bit 0 drove 300 um of new wire to

@@ -363,17 +363,18 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  class Run:
      def __init__(self, name):
          self.name = name
-@@ -108,6 +161,9 @@
+@@ -108,6 +161,10 @@
          self.threshold_field = None
          self.threshold_over = None
          self.last_block_over = False
 +        self.landing_probe = None
 +        self.shown_blank = []
++        self.start_blank = []
 +        self.notes = []
  
      def initial(self, core_release, apb_release_edge, probe=False):
          """Both resets are asserted before the first edge of either clock."""
-@@ -125,15 +181,16 @@
+@@ -125,15 +182,16 @@
              kept.append(line)
          self.lines = kept
  
@@ -394,7 +395,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
          release_ps = apb_edge_ps(release_edge)
          first = core_edge_after_ps(release_ps)
          gap = CORE_FIRST_EDGE_PS + first * CORE_PERIOD_PS - release_ps
-@@ -158,6 +215,34 @@
+@@ -158,6 +216,40 @@
          """A THRESHOLD write that about share of field seed's blocks exceed."""
          self.controls.append([cycle, KIND_THRESHOLD, 0, (seed, share), 0])
  
@@ -426,10 +427,16 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +        core cycle. The case generator places it once the flags are known."""
 +        self.shown_blank.append((field_start + LATENCY + LINE_CYCLES * y + x, value, before))
 +
++    def blank_at_field_start(self, field_start, value):
++        """A CTRL write whose first beat with the new value is pixel (0, 0)
++        of the field, so that the last beat of the field before keeps the
++        old value."""
++        self.start_blank.append((field_start + LATENCY, value))
++
      def sweep(self, field_start, lead):
          """MOTION reads well before, across and well after a field's update."""
          update = field_start + model.MOTION_UPDATE
-@@ -252,6 +337,16 @@
+@@ -252,6 +344,16 @@
      run.status(start + LINE_CYCLES * 12 + 800)
      run.motion(start + LINE_CYCLES * 40 + 800)
      run.status(start + LINE_CYCLES * 70 + 800)
@@ -446,7 +453,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      run.finish(output_end(start, 47))
      return run
  
-@@ -275,10 +370,17 @@
+@@ -275,10 +377,17 @@
      run.threshold_field = (22, 6)
      run.status(start + LINE_CYCLES * 20 + 800)
  
@@ -466,7 +473,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
      # A stray s_wl_tuser sampled in the last cycle of line 27 ends alpha
      # from row 4
-@@ -297,13 +399,17 @@
+@@ -297,13 +406,17 @@
      run.status(first + LINE_CYCLES * 25 + 800)
      run.motion(first + LINE_CYCLES * 26 + 800)
  
@@ -485,7 +492,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      run.field(release, 32, 2)
      second = release + 2 * LINE_CYCLES + 77
      run.program(second - 1000)
-@@ -330,6 +436,11 @@
+@@ -330,6 +443,11 @@
          if line.stream == "wl" and line.seed == 42:
              line.seed, line.row = 41, line.row + early
      run.threshold_field = (41, 6)
@@ -497,7 +504,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      run.status(start + LINE_CYCLES * (early + 1) + 800, clear=model.SHORT_FIELD)
      run.motion(start + LINE_CYCLES * (early + 2) + 800)
      run.status(start + LINE_CYCLES * (early + 3) + 800)
-@@ -342,6 +453,7 @@
+@@ -342,6 +460,7 @@
      run = Run("resets")
      run.initial(23, 10, probe=True)
      run.field(23, 51, 4)
@@ -505,7 +512,21 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
      # Core reset alone, then a start at the fifth edge. The accesses right
      # after it go to MOTION.
-@@ -535,10 +647,40 @@
+@@ -412,6 +531,13 @@
+     run.status(third - 2000)
+     run.status(third + LINE_CYCLES * 5)
+     run.motion(third + LINE_CYCLES * 6)
++
++    # BLANK changes exactly at both output field starts, in both directions,
++    # and is held only over the rows next to them
++    run.blank_at_field_start(second, 1)
++    run.blank_at_pixel(second, 500, 0, 0)
++    run.blank_at_pixel(second, 400, HEIGHT - 1, 1)
++    run.blank_at_field_start(third, 0)
+     run.digest_rows = lambda y: 8 <= y < HEIGHT - 4
+     run.finish(output_end(third, 3))
+     return run
+@@ -535,10 +661,40 @@
      return run
  
  
@@ -547,7 +568,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
  # ----------------------------------------------------------------------------
  # Model evaluation and checks on the cases themselves
-@@ -571,6 +713,8 @@
+@@ -571,6 +727,8 @@
      run.table_words = ([int(c) | int(j) for c, j in zip(codes, junk_codes)]
                         + [int(c) | int(j) for c, j in zip(colours, junk_colours)]
                         + [threshold | (int(rng.integers(0, 1 << 18)) << 14)])
@@ -556,7 +577,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
      # THRESHOLD in force: loaded first by a table load, cleared by a core
      # reset, changed by a write
-@@ -583,11 +727,21 @@
+@@ -583,11 +741,23 @@
              value = pick_share(field_result(scene, seed, probe), share)
              control[3] = value | (int(rng.integers(0, 1 << 18)) << 14)
              changes.append((control[0], value))
@@ -570,16 +591,18 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 -    segments = model.expected_segments(engine, results, run.end, schedule)
 +    unblanked = model.expected_segments(engine, results, run.end, schedule)
 +    shown = place_shown_blank(run, unblanked)
++    at_start = place_start_blank(run)
 +    blank = model.BlankSchedule([(landing_edge(c[3]), c[4]) for c in run.controls
 +                                 if c[1] == KIND_ACCESS and c[2] & FLAG_ACCESS_WRITE
 +                                 and c[5] == ADDRESS_CTRL], run.resets)
 +    segments = model.expected_segments(engine, results, run.end, schedule, blank)
 +    check_blank_writes(run, unblanked, blank, shown)
++    check_start_blank(run, unblanked, segments, blank, at_start)
 +    expect_reads(run, blank)
      check_threshold_writes(run, engine)
      expect_motion(run, engine, results, schedule)
  
-@@ -612,6 +766,109 @@
+@@ -612,6 +782,148 @@
      return engine, results, segments, tables
  
  
@@ -653,6 +676,45 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +    return edges
 +
 +
++def place_start_blank(run):
++    """Places each field start write so that it lands two edges before
++    pixel (0, 0) is sampled."""
++    edges = []
++    for cycle, value in run.start_blank:
++        edge = edge_for_landing(cycle - 2)
++        assert landing_edge(edge) == cycle - 2, f"{run.name}: no pclk edge lands a CTRL write at {cycle - 2}"
++        junk = int(model.hash32(edge ^ 0xB1A4)) & 0xFFFFFFFE
++        run.write(edge, ADDRESS_CTRL, junk | value)
++        edges.append(edge)
++    return edges
++
++
++def check_start_blank(run, unblanked, segments, blank, edges):
++    """A field start write must change BLANK from pixel (0, 0) on, and the
++    last beat before it, of the previous field, must be compared and live
++    so that it shows the old value."""
++    starts = [segment.start for segment in unblanked]
++    for edge in edges:
++        landing = landing_edge(edge)
++        value = blank.register_at(landing)
++        assert blank.register_at(landing - 1) != value, f"{run.name}: CTRL write at {landing} changes nothing"
++        assert landing + 2 in starts, f"{run.name}: no overlay row starts at cycle {landing + 2}"
++        index = starts.index(landing + 2)
++        assert index > 0, f"{run.name}: no overlay beat before cycle {landing + 2}"
++        first, before = unblanked[index], unblanked[index - 1]
++        assert (first.x0, first.y) == (0, 0), f"{run.name}: cycle {landing + 2} is not pixel (0, 0)"
++        assert first.colour_checked and before.colour_checked, f"{run.name}: row at {landing + 2} not compared"
++        assert int(first.words[0]) & int(before.words[-1]) & 0xFF == 0xFF, \
++            f"{run.name}: beats around cycle {landing + 2} are not both live"
++        old = int(segments[index - 1].words[-1]) & 0xFF
++        new = int(segments[index].words[0]) & 0xFF
++        assert (old == 0, new == 0) == (not value, bool(value)), f"{run.name}: expected beats at {landing + 2}"
++        last = before.start + len(before.words) - 1
++        run.notes.append(f"BLANK {value} set up after pclk edge {edge}, lands at core edge {landing}: "
++                         f"pixel ({before.x0 + len(before.words) - 1}, {before.y}) at cycle {last} "
++                         f"has the old alpha, pixel (0, 0) of the field at cycle {landing + 2} the new")
++
++
 +def check_blank_writes(run, unblanked, blank, shown):
 +    """A CTRL write must not meet a core reset. One that the run asks to show
 +    must change BLANK in mid-line, between two live beats of a compared row."""
@@ -689,7 +751,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  def check_threshold_writes(run, engine):
      """A THRESHOLD write must land clear of every alpha flag write, so that
      each block is compared with one known value."""
-@@ -732,6 +989,8 @@
+@@ -732,6 +1044,8 @@
              busy_until = cycle + 800
          elif kind == KIND_MOTION:
              busy_until = cycle + (control[5] + 4) * ACCESS_CYCLES + 50
@@ -698,7 +760,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
          else:
              busy_until = cycle + 200
  
-@@ -876,7 +1135,8 @@
+@@ -876,7 +1190,8 @@
  
  
  KIND_NAMES = {KIND_CORE_RESET: "core reset", KIND_APB_RESET: "APB reset", KIND_PROGRAM: "table load",
@@ -708,7 +770,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
  
  def moved_records(builder, period_ns):
-@@ -949,6 +1209,8 @@
+@@ -949,6 +1264,8 @@
              check_workload_coverage(counts)
          write_run(run, engine, segments)
          print(f"{run.name}: {len(segments)} rows, {run.end} cycles")

@@ -30,7 +30,8 @@ BLANK_VARS      = BUILD_DIR=$(BLANK_DIR) FLOW_VARIANT=grade_125 RTL_FILES="$(BLA
                   VIEW_SOURCE_func="constraints/grade_125/$(DESIGN)_func.sdc constraints/grade_125/$(DESIGN)_common.sdc" \
                   SIGNOFF_REPORT=$(BLANK_SIGNOFF)/full/report.json \
                   SPARE_FINAL_DEF=$(BLANK_FINAL).def SPARE_REPORT=$(BLANK_DIR)/reports/spares.rpt \
-                  SPARE_MAP=$(BLANK_DIR)/reports/spare_map.tsv SPARE_CHECK_ARGS="--used $(BLANK_USED)"
+                  SPARE_MAP=$(BLANK_DIR)/reports/spare_map.tsv \
+                  SPARE_CHECK_ARGS="--used $(BLANK_USED) --access $(BLANK_PATCH)/spare_access.tsv"
 
 ifeq ($(BUILD_DIR),$(START_DIR))
 
@@ -128,7 +129,8 @@ $(BLANK_DIR)/route_changed.def: $(BLANK_DIR)/connect.def eco/blank/route_changed
 
 $(BLANK_DIR)/blank.def: $(BLANK_DIR)/route_changed.def eco/blank/splice_routes.py
 	python3 eco/blank/splice_routes.py --start $(SPARE_FINAL).def --patched $(BLANK_DIR)/connect.def \
-	    --routed $< --changed $(BLANK_DIR)/changed_nets.txt --out $@ --report $(BLANK_DIR)/reports/splice.rpt
+	    --routed $< --changed $(BLANK_DIR)/changed_nets.txt --window $(BLANK_DIR)/route_window.txt \
+	    --out $@ --report $(BLANK_DIR)/reports/splice.rpt
 
 $(BLANK_DIR)/blank.odb: $(BLANK_DIR)/blank.def eco/blank/read_routed.tcl
 	$(call blank_logged,read_routed,$(BLANK_STAGE) $(LAYOUT) eco/blank/read_routed.tcl)
@@ -240,6 +242,26 @@ blank-timing: $(BLANK_TIMING) $(BLANK_TIMING_1.4) eco/blank/patch_timing.tcl
 	$(call BLANK_PATCH_TIMING,$(BLANK_TIMING_1.4),slow_1p08V_125C,max,$(BLANK_DIR)/reports/patch_setup_1.4.tsv)
 	$(call BLANK_PATCH_TIMING,$(BLANK_TIMING_1.4),fast_1p32V_m40C,min,$(BLANK_DIR)/reports/patch_hold_1.4.tsv)
 	python3 eco/blank/patch_slack.py $(BLANK_DIR)/reports --out $(BLANK_DIR)/reports/patch_slack.rpt
+
+# ----------------------------------------------------------------------------
+# Global route afresh around the change
+# ----------------------------------------------------------------------------
+
+# Both final placements routed globally afresh, wires removed, by the flow's
+# router; each database is read from its final DEF, since 1.5's stage
+# database is, and the overflow is given in all and in the window of the
+# routing session
+.PHONY: blank-congestion
+blank-congestion: blank eco/blank/read_start.tcl eco/blank/congestion_window.py
+	$(call blank_logged,read_start,BUILD_DIR=$(BLANK_DIR)/congestion FLOW_VARIANT=grade_125 \
+	    BLANK_START_DEF=$(SPARE_FINAL).def $(LAYOUT) eco/blank/read_start.tcl)
+	$(call blank_logged,congestion_1.4,BUILD_DIR=$(BLANK_DIR)/congestion FLOW_VARIANT=grade_125 CONGESTION_STAGE=start \
+	    $(LAYOUT) flow/spare/congestion.tcl)
+	$(call blank_logged,congestion,$(BLANK_STAGE) CONGESTION_STAGE=blank $(LAYOUT) flow/spare/congestion.tcl)
+	python3 eco/blank/congestion_window.py 1.4=$(BLANK_DIR)/congestion/reports/start_fresh_congestion.rpt \
+	    1.5=$(BLANK_DIR)/reports/blank_fresh_congestion.rpt \
+	    --window $$(cat $(BLANK_DIR)/route_window.txt) \
+	    | tee $(BLANK_DIR)/reports/blank_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # What CI runs of revision 1.5

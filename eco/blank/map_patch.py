@@ -169,17 +169,40 @@ def main():
     if missing:
         fail(f"cells without a connection to the layout: {missing}")
 
-    # Nearest free spare of each master, in the order of the patch. A flop
-    # comes from a group with an ungated register leaf within reach, where
-    # one is free, so that it clocks in the registers' window.
-    used = {}
+    # Registers first, each from a group with an ungated register leaf
+    # within reach where one is free, so that it clocks in the registers'
+    # window; then the cells of each register's cone from the register's own
+    # group where it holds the type, so that the cone stays together; then
+    # every other cell on the nearest free spare of its type
+    driver_of = {}
     for cell in cells:
+        for pin, net in cell["pins"].items():
+            if pin in ("X", "Y", "Q"):
+                driver_of[net] = cell["name"]
+    by_name = {cell["name"]: cell for cell in cells}
+    registers = [cell["name"] for cell in cells if "@clock_leaf" in cell["pins"].values()]
+    cone_of = {}
+    for register in registers:
+        stack = [by_name[register]["pins"]["D"]]
+        while stack:
+            source = driver_of.get(stack.pop())
+            if source is None or source in registers or source in cone_of:
+                continue
+            cone_of[source] = register
+            stack += [net for pin, net in by_name[source]["pins"].items() if pin not in ("X", "Y", "Q")]
+    order = registers + [n for n in names if n in cone_of] + [n for n in names if n not in registers and n not in cone_of]
+
+    used = {}
+    for cell in (by_name[n] for n in order):
         free = [s for s in spares.values() if s["master"] == cell["master"] and s["instance"] not in used.values()]
         if not free:
             fail(f"no free spare {cell['master']} for {cell['name']}")
         if "@clock_leaf" in cell["pins"].values():
             near = [s for s in free if s["core_clk leaf"] != "-" and float(s["core_clk leaf um"]) <= args.leaf_reach]
             free = near or free
+        elif cell["name"] in cone_of:
+            group = spares[used[cone_of[cell["name"]]]]["group"]
+            free = [s for s in free if s["group"] == group] or free
         best = min(free, key=lambda s: (manhattan((s["x"], s["y"]), anchor[cell["name"]]), s["instance"]))
         used[cell["name"]] = best["instance"]
 

@@ -28,6 +28,8 @@ def read(path):
 def main():
     parser = argparse.ArgumentParser(description="Tabulate the slack through the changed nets")
     parser.add_argument("reports")
+    parser.add_argument("--margin", type=float, default=0.1,
+                        help="least setup slack in ns that a path through the change may keep")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -58,7 +60,8 @@ def main():
         if found is None:
             raise SystemExit(f"patch_slack: no {side} slack through any changed net")
         lines.append(f"worst {side} through the change: {found[0]:+.4f} ns on {found[1]}")
-    failed = [side for side, found in worst.items() if found[0] < 0]
+    failed = [side for side, found in worst.items() if found[0] < (args.margin if side == "setup" else 0.0)]
+    lines.append(f"bar: setup +{args.margin:.3f} ns (below it a source net takes a group's buffer), hold 0")
     lines.append("FAIL " + ", ".join(failed) if failed else "PASS")
     text = "\n".join(lines) + "\n"
     open(args.out, "w").write(text)

@@ -45,6 +45,9 @@ set reach [expr {round($margin * $dbu)}]
 set window [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
                  [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
 puts "route_changed: window [lmap v $window {expr {$v / double($dbu)}}] um"
+set file [open $build_dir/route_window.txt w]
+puts $file [lmap v $window {expr {$v / double($dbu)}}]
+close $file
 
 # ----------------------------------------------------------------------------
 # Held nets as special wires, far nets out
@@ -99,7 +102,13 @@ puts "route_changed: [llength $held] nets held as $boxes special shapes, $droppe
 # ----------------------------------------------------------------------------
 
 set_routing_resources
+file delete -force $report_dir/blank_route_congestion.rpt $report_dir/blank_route_drc.rpt
 global_route -congestion_report_file $report_dir/blank_route_congestion.rpt
+if {![file exists $report_dir/blank_route_congestion.rpt]} {
+    set file [open $report_dir/blank_route_congestion.rpt w]
+    puts $file "no gcell edge over its adjusted capacity"
+    close $file
+}
 set cells [llength [$block getInsts]]
 detailed_route -output_drc $report_dir/blank_route_drc.rpt -droute_end_iter $route_iterations -bridge_antennas -no_timing
 if {[llength [$block getInsts]] != $cells} { error "the router added [expr {[llength [$block getInsts]] - $cells}] cells" }

@@ -49,6 +49,17 @@ def pins_of(entry):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
 
 
+def wire_points(entry, units):
+    """Every point of an entry's wire segments, in um."""
+    points = []
+    for piece in re.split(r"\b(?:ROUTED|NEW)\b", "".join(entry))[1:]:
+        last = None
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece.split("+")[0]):
+            last = (last[0] if x == "*" else float(x), last[1] if y == "*" else float(y)) if last else (float(x), float(y))
+            points.append((last[0] / units, last[1] / units))
+    return points
+
+
 def wire_um(entry, units):
     """Length of an entry's wire segments, in um."""
     total = 0.0
@@ -68,6 +79,7 @@ def main():
     parser.add_argument("--patched", required=True, help="DEF with the patch's connections and no wires on changed nets")
     parser.add_argument("--routed", required=True, help="DEF of the session that routed the changed nets")
     parser.add_argument("--changed", required=True, help="changed nets, one a line")
+    parser.add_argument("--window", help="file of the routing session's window, x0 y0 x1 y1 in um")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -85,8 +97,19 @@ def main():
             fail(f"changed net {name} has other pins in the routed session")
         patched["NETS"][name] = routed["NETS"][name]
 
-    # Cells exactly 1.4's, every other net exactly as 1.4 wired it
+    # Cells exactly 1.4's, every other net exactly as 1.4 wired it, and the
+    # changed nets' wires inside the window whose wiring the session held
     problems = []
+    units = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", "".join(lines[:200]), re.M).group(1))
+    if args.window:
+        try:
+            x0, y0, x1, y1 = (float(v) for v in open(args.window).read().split())
+        except (OSError, ValueError) as error:
+            fail(f"cannot read the window {args.window}: {error}")
+        outside = sorted(name for name in changed
+                         if any(not (x0 <= x <= x1 and y0 <= y <= y1) for x, y in wire_points(patched["NETS"][name], units)))
+        if outside:
+            problems.append(f"{len(outside)} changed nets have wire outside the routing window, such as {outside[:3]}")
     if patched["COMPONENTS"] != start["COMPONENTS"]:
         names = set(patched["COMPONENTS"]) ^ set(start["COMPONENTS"])
         names |= {n for n in set(patched["COMPONENTS"]) & set(start["COMPONENTS"])
@@ -108,7 +131,6 @@ def main():
     with open(args.out, "w") as out:
         out.writelines(lines[:begin] + [header] + body + lines[end:])
 
-    units = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", "".join(lines[:200]), re.M).group(1))
     wire = {name: wire_um(patched["NETS"][name], units) for name in changed}
     before = {name: wire_um(start["NETS"][name], units) if name in start["NETS"] else 0.0 for name in changed}
     report = [f"Changed nets spliced from {args.routed} into {args.out}",
