@@ -1057,7 +1057,13 @@ The following table lists the findings.
      - The blank case adds writes whose first new beat is pixel (0, 0) of
        the second field, of 1 and of 0.
      - ``+test=blank``
-     - open
+     - fixed: ``+test=field_change`` lands a write of 1 whose first
+       blanked beat is pixel (0, 0) of its second field and a write of 0
+       whose first live beat is pixel (0, 0) of its third, with pixel
+       (959, 539) before each checked for the old value; the bench fails on
+       exactly those four beats when their expected alpha is swapped. A
+       ``BLANK`` one edge early shows only in the mid-line cases, since no
+       beat is presented at edge L + 1 at a field start
    * - B7
      - Plan figures that differ from the build. The changed nets are 22
        that gain or lose a pin or are new, not 19, with the 7 tie nets

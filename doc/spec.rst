@@ -687,7 +687,12 @@ initial state, and ``+test=apb`` checks bits 31 to 1 and that no other
 register writes ``CTRL``. The long run ``+test=blank`` holds ``BLANK`` over
 a field's ``MOTION`` update, whose count must be exact, writes it across the
 next field start, and changes it on rows 538 and 539 of the old field after
-that start.
+that start. ``+test=field_change`` sets ``BLANK`` with a write that lands
+two edges before the compositor takes pixel (0, 0) of its second field,
+clears it in row 0 and sets it again in row 539 of that field, and clears
+it with a write placed the same way for the third field, so that each
+pixel (0, 0) is the first beat with the new value and pixel (959, 539) of
+the field before, whose alpha is live, keeps the old one.
 
 Case sets and the core period
 -----------------------------
