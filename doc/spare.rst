@@ -253,7 +253,9 @@ database:
 #. Sign off with ``[frozen]`` keeping ``base_layers`` against 1.4's final
    DEF, so that the check proves the change metal-only.
 
-The stage is not built in revision 1.4. The design review worked two
+The stage is not built in revision 1.4; revision 1.5 builds it and makes
+the first change with it (Darling-OXI revision 1.5 change plan). The design
+review worked two
 patches of 12 gates and a register through its steps by hand on trial t2,
 one in the north-east gap and one in the centre, each from one group, and
 both met timing with over 5 ns of setup and 0.25 ns of hold on their own

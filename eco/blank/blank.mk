@@ -181,7 +181,7 @@ blank-spare-check: blank
 blank-topmetal2-check: blank
 	$(MAKE) topmetal2-check $(BLANK_VARS)
 
-blank-equivalence: blank
+blank-equivalence: blank $(BLANK_LAYOUT)/synth/$(DESIGN).v
 	$(MAKE) equivalence EQUIV_BUILD=$(BLANK_DIR)/equivalence EQUIV_RTL="$(BLANK_RTL)" \
 	    EQUIV_SYNTH=$(BLANK_LAYOUT)/synth/$(DESIGN).v EQUIV_FINAL=$(BLANK_FINAL).v EQUIV_STAGES=$(BLANK_LAYOUT)/synth/stages
 
@@ -193,7 +193,7 @@ blank-mask-diff: blank
 # The grade's own checks on the changed layout, then the spare check with
 # the used spares, the clock check by group, TopMetal2, equivalence with
 # the patched RTL and the mask change list
-blank-own-checks: blank blank-floorplan-check
+blank-own-checks: blank blank-floorplan-check $(BLANK_LAYOUT)/synth/$(DESIGN).v
 	$(MAKE) own-checks $(BLANK_VARS)
 	$(MAKE) blank-spare-check blank-clock-check blank-topmetal2-check blank-equivalence blank-mask-diff
 
@@ -229,7 +229,7 @@ BLANK_PATCH_TIMING = mkdir -p $(BLANK_LOGS) && PATCH_CORNER=$(2) PATCH_SIDE=$(3)
                      openroad -no_splash -threads 1 -exit eco/blank/patch_timing.tcl > $(BLANK_LOGS)/$(notdir $(4)).log 2>&1 \
                      || { tail -20 $(BLANK_LOGS)/$(notdir $(4)).log; exit 1; }
 
-$(BLANK_TIMING): $(BLANK_FINAL).def $(BLANK_DESIGN)
+$(BLANK_TIMING): $(BLANK_FINAL).def $(BLANK_DESIGN) $(BLANK_LAYOUT)/synth/$(DESIGN).v
 	signoff run $(BLANK_CONFIG) --only timing --out $(@D); test $$? -le 1
 
 $(BLANK_TIMING_1.4): $(SPARE_FINAL).def $(GRADE_DESIGN)
@@ -284,11 +284,11 @@ blank-ci: blank-bench-ci blank-layout-ci
 # Sign-off and views
 # ----------------------------------------------------------------------------
 
-blank-signoff: blank $(BLANK_DESIGN)
+blank-signoff: blank $(BLANK_DESIGN) $(BLANK_LAYOUT)/synth/$(DESIGN).v
 	signoff run $(BLANK_CONFIG) --out $(BLANK_SIGNOFF)/full
 	$(MAKE) blank-own-checks
 
-blank-signoff-record: blank $(BLANK_DESIGN)
+blank-signoff-record: blank $(BLANK_DESIGN) $(BLANK_LAYOUT)/synth/$(DESIGN).v
 	signoff run $(BLANK_CONFIG) --record --out $(BLANK_SIGNOFF)/full
 	$(MAKE) blank-own-checks
 
