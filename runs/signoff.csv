@@ -44,6 +44,21 @@ darling_oxi_125,setup_slack_ns,0.29609
 darling_oxi_125,synth_cells,99008
 darling_oxi_125,timed_endpoints,86632
 darling_oxi_125,wire_length_um,7.10021e+06
+darling_oxi_blank,bench_latency_cycles,39504
+darling_oxi_blank,bench_overlay_beats_per_line,960
+darling_oxi_blank,cell_area_um2,2.16232e+06
+darling_oxi_blank,core_area_um2,6.07271e+06
+darling_oxi_blank,die_area_um2,6.29146e+06
+darling_oxi_blank,excepted_endpoints,8112
+darling_oxi_blank,exceptions,16
+darling_oxi_blank,hold_slack_ns,0.049712
+darling_oxi_blank,max_delays_ns,17
+darling_oxi_blank,period_ns,8
+darling_oxi_blank,power_mw,70.9677
+darling_oxi_blank,setup_slack_ns,0.302053
+darling_oxi_blank,synth_cells,98966
+darling_oxi_blank,timed_endpoints,86638
+darling_oxi_blank,wire_length_um,7.13035e+06
 darling_oxi_compact,bench_latency_cycles,39504
 darling_oxi_compact,bench_overlay_beats_per_line,960
 darling_oxi_compact,cell_area_um2,2.12788e+06
