@@ -36,11 +36,13 @@ r15   0a5bbbd 24    3,072 x 2,048   ECO        +0.28 ns  0      +0.10 ns  149   
                                                                           tracks
 r16   0b34f94 24    3,072 x 2,048   spares     -         -      -         -         0     +0.303 ns    +0.049 ns
 r17   9c15500 24    3,072 x 2,048   spares     -         -      -         -         0     +0.302 ns    +0.050 ns
+r18   46f713f 24    3,072 x 2,048   metal-only -         -      -         -         0     +0.275 ns    +0.050 ns
+r19   d004276 24    3,072 x 2,048   metal-only -         -      -         -         0     +0.302 ns    +0.050 ns
 ===== ======= ===== =============== ========== ========= ====== ========= ========= ===== ============ ============
 
 The sign-off figures come from the whole sign-off runs of r03, r04, r08,
-r10, r12, r15 and r17, from ``signoff run --only`` of the logic, layout
-and timing checks on trial t1 of r16, from ``signoff run --only slack`` on r07, on the last
+r10, r12, r15, r17 and r19, from ``signoff run --only`` of the logic, layout
+and timing checks on trial t1 of r16 and on trial b4 of r18, from ``signoff run --only slack`` on r07, on the last
 build of r09 and on trial c02 of r11 (the work tree on commit fd5b87f with
 the compact scripts that landed after it), from ``signoff run --only
 timing`` on trial g03 of r14,
@@ -74,6 +76,8 @@ r14   99,008       1.984 mm2            68.3%                     6.291 mm2
 r15   99,008       1.984 mm2            68.3%                     6.291 mm2
 r16   99,008       1.984 mm2            68.3%                     6.291 mm2
 r17   99,008       1.984 mm2            68.3%                     6.291 mm2
+r18   98,966       1.984 mm2 (1.3)      68.3% (1.3)               6.291 mm2
+r19   98,966       1.984 mm2 (1.3)      68.3% (1.3)               6.291 mm2
 ===== ============ ==================== ========================= =============
 
 Runs r09 and r10 synthesize the patched RTL only to derive the patch, and
@@ -92,7 +96,8 @@ read back", "Run r07: clock tree balance", "Run r08: release 1.0", "Run
 r09: the MOTION ECO", "Run r10: release 1.1", "Run r11: compact outline
 trials", "Run r12: release 1.2", "Run r13: testbench and timing at
 8.0 ns", "Run r14: 125 MHz grade trials", "Run r15: release 1.3", "Run
-r16: spare plan and stage trials" and "Run r17: release 1.4". By
+r16: spare plan and stage trials", "Run r17: release 1.4", "Run r18:
+metal-only stage trials" and "Run r19: release 1.5". By
 sign-off's parasitics, run r02 missed hold by 0.3 ps at the fast corner,
 run r03 met it by 9 ps and run r04 by 38 ps. Run r07 rebuilt the clock tree
 and meets it by 51 ps. Run r08 is the release run from a clean checkout,
@@ -118,6 +123,15 @@ no global route of their own; their area figures are r15's. Run r16's row
 is trial t1 (its other trials are in its own tables), and r17 is the
 release run of 1.4 from a clean checkout, whose final DEF is that of trial
 t2 and of the work tree's build.
+
+Runs r18 and r19 make revision 1.5 on r17's routed database in the metal
+layers alone and route only the changed nets, so they too have no flow
+figures or global route of their own; their cell count is the patched
+RTL's synthesis and their area figures are r15's. Run r18's row is trial b4
+(its other trials are in its own table), the build that the design review
+worked on, timed by sign-off's timing checks, and r19 is the release run
+of 1.5 from a clean checkout, whose final DEF is that of trial b5 and of the
+work tree's build.
 
 Runs r11 and r12 lay out release 1.1's RTL in the compact outline of
 revision 1.2. Their overflow is that of the first global route, and the
