@@ -538,16 +538,76 @@ margins at the fast corner are 0.174 ns on the APB scan input, 0.199 ns on
 the core scan inputs, 0.204 ns on the APB inputs, 0.207 ns on the APB
 outputs and 0.241 ns on the video inputs (1.3: 0.243 ns).
 
+Revision 1.5
+============
+
+Revision 1.5 is release 1.4 with ``CTRL`` at 0x00C, made in the metal
+layers alone on 1.4's spare cells (Darling-OXI revision 1.5 change plan).
+At the boundary it is 1.4's macro: the ports, pins, outline, supply straps
+and every cell and fill cell are 1.4's, which sign-off's frozen check
+compared against 1.4's final DEF, and only the Via1 to Via4 and Metal2 to
+Metal5 masks change. The chip takes it in 1.4's slot with 1.4's clock.
+
+The register map gains ``CTRL`` (interface specification, Registers). Up
+to 1.4 an access to 0x00C ends in its access phase with ``apb_pslverr``;
+from 1.5 it crosses to ``core_clk`` and completes with ``apb_pready``
+within 16 ``pclk`` cycles like any core access, a read returns ``BLANK``
+in bit 0, and a write of 1 to bit 0 sets the alpha of every overlay beat to
+zero until a write of 0 or a core reset. Software that probed 0x00C as an
+unmapped address must use another one (0x010 is outside the map in every
+release). ``BLANK`` is 0 after the core reset, and ``presetn`` leaves it as
+it is, so a host that resets the APB side alone keeps the overlay hidden.
+
+The following table gives what differs from release 1.4 at the boundary,
+from run r19.
+
+=================================== ============================ ============================
+Item                                Release 1.4 (r17)            Release 1.5 (r19)
+=================================== ============================ ============================
+``core_clk`` period, port budgets   8.0 ns, as specified         the same
+Register map                        0x000 to 0x008, ``CAL``,     0x00C ``CTRL`` added
+                                    ``MAP``
+Cells in the netlist                119,377 placed               the same cells; 8 spares
+                                                                 in use
+Setup, func, slow corner            +0.302 ns                    +0.302 ns
+Hold, fast corner                   +0.050 ns                    +0.050 ns
+Power, typical corner, workload     71.0 mW at 125 MHz           71.0 mW at 125 MHz
+Static IR drop                      0.07% (0.88 mV)              0.07% (0.88 mV)
+Outline, pins, supply straps        as listed under Revision     the same
+                                    1.2
+Masks                               -                            Via1 to Via4, Metal2 to
+                                                                 Metal5 (mask change list)
+Spare map                           the spare map                the same file with a last
+                                                                 column: free, used or shut
+=================================== ============================ ============================
+
+The views are built by ``make blank-views`` into ``build/blank/views`` and
+read back as for 1.4 (run r19), with the mask change list
+(``darling_oxi_mask_changes.rpt``) and the updated spare map beside them.
+The LEF is 1.4's in size, pins, straps and obstructions, and the Liberty
+models keep 1.4's margins (smallest late margin 1.547 ns on the overlay
+outputs at the slow corner, smallest early margin 0.174 ns on the APB scan
+input at the fast corner). The hand-off SDC of each mode agrees with
+sign-off within 0.5 ps at every mode and corner but func at the fast
+corner, where the setup of the ``scan_out[8]`` output path reads 0.617 ps
+less than sign-off's, because one reference pin for both corners lies
+0.617 ps from the fast corner's mean arrival; the chip's own timing of the
+port should allow that much.
+
 Status
 ======
 
-Release 1.4 is signed off on the layout of run r17, release 1.3 on the
+Release 1.5 is signed off on the layout of run r19, release 1.4 on the
+layout of run r17, release 1.3 on the
 layout of run r15, release 1.2 on the
 layout of run r12, release 1.1 on the layout of run r10 and release 1.0 on
 the layout of run r08, each built from a clean checkout. Release 1.4 gave
 SIGNOFF PASS under ``darling_oxi_spare`` with ``--record`` and with
 ``--release``, with +0.302 ns setup at the slow corner, +0.050 ns hold at
 the fast corner and 71.0 mW, with 1.3's function, latency and throughput.
+Release 1.5 gave SIGNOFF PASS under ``darling_oxi_blank`` with
+``--record`` and with ``--release``, with 1.4's setup, hold and power and
+the function of revision 1.5.
 Release 1.3 gave
 SIGNOFF PASS under ``darling_oxi_125`` with ``--record`` and with
 ``--release``, at 8.0 ns with +0.296 ns setup at the slow corner, +0.050 ns

@@ -9,13 +9,164 @@ overlay out one pixel per cycle, exactly 24 line periods after the pixel
 came in. Revision 1.1 adds the `MOTION` register, which counts the blocks of
 each field that the motion threshold suppressed, revision 1.2 lays the
 same RTL out in a 9% smaller die, revision 1.3 is a 125 MHz speed grade
-of that RTL in 1.2's outline, and revision 1.4 is that grade with spare
-cells, so that its next change can be made in the metal layers alone. It
-is hardened as one flat IHP SG13G2 macro, `darling_oxi`, at 111 MHz
-(releases 1.0 to 1.2) or 125 MHz (releases 1.3 and 1.4), with 24 SAD
-lanes, about 100,000 standard cells and twelve SRAMs.
+of that RTL in 1.2's outline, revision 1.4 is that grade with spare
+cells, so that its next change can be made in the metal layers alone, and
+revision 1.5 is that change: a `CTRL` register whose `BLANK` bit hides the
+overlay, made on 1.4's spares in the metal layers alone. It is hardened as
+one flat IHP SG13G2 macro, `darling_oxi`, at 111 MHz (releases 1.0 to 1.2)
+or 125 MHz (releases 1.3 to 1.5), with 24 SAD lanes, about 100,000
+standard cells and twelve SRAMs.
 
-![Routed layout of release 1.4 with its 113 spare groups ringed, run r17](runs/darling_oxi_spare.png)
+![Routed layout of release 1.5 with its changed nets drawn in yellow and its eight used spares ringed, run r19](runs/darling_oxi_blank.png)
+
+Release 1.5 is signed off: run r19 built it from a clean checkout of commit
+d004276 with an empty build folder. It is release 1.4's routed layout with
+eight of its spare cells put to use and 28 nets routed again, every other
+wire, every cell and every fill cell of 1.4 left as it was, so only the
+metal and via masks change. The run built releases 1.3 and 1.4 (their
+final DEFs byte for byte those of runs r15 and r17), made the change and
+gave SIGNOFF PASS on the configuration `darling_oxi_blank` with `--record`
+and again with `--release`. The project's own checks passed on the changed
+layout, the mask change list found no base layer changed, and the hand-off
+views and the updated spare map were built and read back; one figure of
+that read-back misses its bar (Limitations, hand-off SDC of 1.5). The section
+Release 1.5 below gives the change; the sections after it give releases
+1.4 to 1.0, which stay as they were built.
+
+## Status
+
+The following table gives each target of the specification against the
+measured result of release 1.5. Sign-off figures are from the whole
+sign-off run r19 of the configuration `darling_oxi_blank` (commit
+d004276), and the layout figures from the project's reports of the same
+layout. The sections below give the figures of releases 1.4 to 1.0.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Main clock | 125 MHz (8.0 ns), setup at the slow corner, 5% OCV, 270 ps | setup WNS +0.302 ns (func), 1.4's path; +0.636 ns on the worst path through the change; in shift +2.998 ns on the core reset pin's recovery check, as in 1.4 | sign-off, run r19; slack through the changed nets |
+| Hold | slow and fast corners, 50 ps | +0.050 ns at the fast corner, +0.246 ns at the slow corner; +0.155 ns on the worst changed net | sign-off, run r19 |
+| APB clock, scan shift | `pclk` 50 MHz, shift 50 MHz | met in both modes at every corner | sign-off, run r19 |
+| Port budgets | in ns, as specified | 1.3's constraints; crossings bounded by one 8.0 ns period | sign-off sdc and constrained checks, run r19 |
+| Overlay latency | exactly 39,504 cycles | 39,504 on every beat of the workload run at 8.0 ns, with `BLANK` set and cleared in it | sign-off bench, run r19 |
+| Overlay throughput | 960 beats in every line | 960 | sign-off bench, run r19 |
+| `CTRL` and `BLANK` | interface specification, revision 1.5: the exact beat of every change, both resets, the map | every short and long run of the revision 1.5 testbench passes, the exact beat checked in both directions in mid-line and at pixel (0, 0) of a field | sign-off bench, run r19; full-field runs |
+| Function | release 1.1's with revision 1.5's patch, cycle for cycle | final netlist proved equal to the resynthesized patched RTL and to the patched RTL | sign-off equiv and rtl, equivalence check, run r19 |
+| Metal-only change | no cell added, removed, moved or resized, fill unchanged; changed nets alone rerouted | 0 cells added, moved, removed or resized; base layers, ports, pins, pin order and outline 1.4's; 28 nets rerouted, every other net's wiring 1.4's text for text | sign-off frozen against 1.4's final DEF, splice check, run r19 |
+| Masks | no layer below Metal1's wiring changed | 8 masks differ: Via1 to Via4 and Metal2 to Metal5; no base layer, and Metal1, TopMetal1 and TopMetal2 the same | mask change list, run r19 |
+| Spare cells | the change on 1.4's spares | 8 spares used (6 in g000, 1 in g076, 1 in g058); 2,640 left free, 177 shut in by 1.4's wiring | spare check with the used spares, run r19 |
+| Die | 3:2, at most 6,300,000 um2, release 1.2's outline | 3,072 x 2,048 um, 6,291,456 um2 | sign-off goals, run r19 |
+| Pins | release 1.2's edges and order | 1.4's pins, unchanged | sign-off frozen (pins and pin order), run r19 |
+| Size | about 100,000 cells | 98,966 cells synthesized from the patched RTL, 119,377 placed, as 1.4 | sign-off, run r19 |
+| Clock plan | the grade plan's windows by sink group, SRAM lead, lane offset | every group in its window at the slow, typical and fast corners, the new flop among the registers | clock check, run r19, sign-off parasitics without OCV |
+| Clock-tree slew | register clock pins at most 150 ps at the typical corner | 136 ps, as in 1.4 | sign-off clocks, clock check, run r19 |
+| Static IR drop | 3% per rail | 0.074% (0.88 mV), fed at every TopMetal1 strap pin | sign-off, run r19 |
+| Power | planned for 150 mW | 70.97 mW at 125 MHz, typical corner, workload run, of which 36.1 uW leakage | sign-off, run r19 |
+| DRC, LVS | clean, no waiver | 0 DRC markers with the kit's extra rules (density not checked), LVS clean | sign-off, run r19 |
+| Placement, grid, macros, routing, antenna | clean | passed, 0 router violations | sign-off, run r19 |
+| Layers | signals Metal1 to Metal5, TopMetal2 free | nothing on TopMetal2 | TopMetal2 check, views read back, run r19 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.5% lines, 97.7% branches; 29 of 30 and 19 of 20 caught | sign-off, run r19 |
+| Scan | 16 chains, no clock mixed | 1.4's chains with the new flop on chain 14 (1,251 flops), every chain shifts; 112 spare flops on no chain | scan check, floorplan and scan check, run r19 |
+
+The design is flat, so the sign-off command's timing of the top is the flat
+timing. The static IR drop is the macro's own: it is fed at every TopMetal1
+strap pin, where the chip's TopMetal2 grid joins it, so the chip's own drop
+comes on top.
+
+## Release 1.5
+
+Release 1.5 is built from commit d004276; the commits after it add
+documents, records, the picture and run r19's figures in
+`runs/signoff.csv`, and leave the layout scripts as they are. It adds
+`CTRL` at 0x00C: while
+its bit 0, `BLANK`, is 1, every overlay beat leaves with alpha 0, and the
+beat that the output register takes at the edge after a write lands is the
+first with the new value (`doc/interface.rst`, Overlay blanking). The RTL
+and testbench changes are patches on release 1.1's copy
+(`eco/blank/rtl.patch`, `eco/blank/bench.patch`), so the sources of 1.0 to
+1.4 are untouched. The change is planned in `doc/blank.rst` (Darling-OXI
+revision 1.5 change plan) and was reviewed on a built trial; the findings
+B1 to B7 and their fixes are in the design review (Revision 1.5 review),
+and the stage trials in record r18.
+
+The change is a scripted stage on 1.4's routed database (`eco/blank/`). The
+patch (`eco/blank/patch.tsv`) lists eight cells and eleven moved pins on
+1.4's net names, which were found by their function over the address
+registers. The map decode of the `pclk` half needs no cell: one input of an
+AND-OR-invert moves onto its other input's net, which takes 0x00C into the
+map. `map_patch.py` maps the cells onto the spare map, the register first
+and its cone in the register's group, and leaves out the 177 spares whose
+outputs 1.4's Metal2 covers (`spare_access.tcl`). `connect.tcl` moves the
+pins, `route_changed.tcl` routes the changed nets in a scratch session in
+which every nearby net is held as special wiring, and `splice_routes.py`
+puts their wiring into the layout and fails unless every cell and every
+other net is 1.4's. The flow's finish step then writes the final views.
+
+The following table gives the spares used, with each one's distance from
+its anchor (the drivers of the 1.4 nets it reads and the pins that move
+onto its output) and to its farthest 1.4 pin.
+
+| Cell | Spare | Type | Place (um) | From anchor (um) | Farthest 1.4 pin (um) | Function |
+|---|---|---|---|---|---|---|
+| `ctrl_flop` | `spare_g000_sdfrbpq_1_0` | scan flop with reset | 2828.2, 1950.5 | 133.9 | hook-ups below | `BLANK` |
+| `ctrl_mux` | `spare_g000_mux2_1_1` | MUX2 | 2857.4, 1965.6 | 101.0 | 101.0 | its enable |
+| `write_gate` | `spare_g000_nand2_1_2` | NAND2 | 2840.2, 1976.9 | 118.8 | 118.8 | no write of 0x00C |
+| `select_inv` | `spare_g000_inv_1_0` | inverter | 2833.9, 1946.7 | 235.7 | patch nets only | 0x00C |
+| `select_gate` | `spare_g000_nand2_1_1` | NAND2 | 2853.1, 1939.1 | 222.8 | 222.8 | not 0x00C |
+| `upper_gate` | `spare_g000_nor2_1_0` | NOR2 | 2870.9, 1950.5 | 226.7 | 302.6 | address bits 11:8 and 1:0 zero |
+| `read_mux` | `spare_g076_mux2_1_0` | MUX2 | 2402.9, 1625.4 | 101.2 | 105.0 | read data bit 0 |
+| `alpha_gate` | `spare_g058_nor2_1_2` | NOR2 | 2874.7, 1651.9 | 74.8 | 629.2 | alpha and not `BLANK` |
+
+By type: one scan flop, two MUX2, two NAND2, two NOR2 and one inverter.
+The flop's clock is the ungated register leaf `clknet_leaf_291_core_clk`
+22.8 um away, its reset the core reset net `net15725` 9.7 um away, its
+scan enable `net7853` 5.8 um away, and it is spliced into chain 14 before
+`u_apb.core_address_q[0]`, 22.3 um away. The write cone sits in g000 by
+the core half's copies, the read mux 101 um from the read register and the
+alpha gate by the output register; the NAND2 that feeds the alpha gate
+stands 629 um away, as it did from 1.4's inverter. The 28 changed nets (8 new, 14 of 1.4's that gain or
+lose a pin, 6 tie nets of the used spares) hold 5,540 um of wire, against
+2,815 um on the same nets in 1.4; the longest are `blank_q` (901 um, to
+the read mux and the alpha gate), `net36113` (793 um) and `blank_select_n`
+(785 um, to the read mux). The masks that change are Via1 to Via4 and
+Metal2 to Metal5 (`make blank-mask-diff`: shapes differ on those eight
+layers and on no other).
+
+The following table compares release 1.5 with release 1.4.
+
+| Figure | Release 1.4 (r17) | Release 1.5 (r19) |
+|---|---|---|
+| Setup WNS, func, slow | +0.302 ns | +0.302 ns (1.4's path) |
+| Worst setup through the changed nets | +1.501 ns on the read data path | +0.636 ns on the same path, through the read mux |
+| Hold WNS, fast | +0.0497 ns | +0.0497 ns |
+| Shift, slow: recovery of the core reset pin | +2.998 ns | +2.998 ns |
+| Power, typical corner, workload | 70.96 mW | 70.97 mW |
+| Leakage, typical corner | 36.1 uW | 36.1 uW |
+| Static IR drop, VDD | 0.074% (0.88 mV) | 0.074% (0.88 mV) |
+| Cells placed, added, moved, removed, resized | 119,377 | 119,377; 0, 0, 0, 0 |
+| Fill cells | 1.4's | unchanged (base layers frozen) |
+| Nets rerouted | - | 28 (sign-off frozen: 28) |
+| Wire on the changed nets | 2,815 um | 5,540 um |
+| Global route afresh around the change (both read from their final DEF) | 132 tracks over on 112 edges | 133 tracks over on 116 edges |
+| Router markers, DRC markers | 0, 0 | 0, 0 |
+| Spares free, used, shut in | 2,825 (177 of them shut in) | 2,640, 8, 177 |
+
+The figures come from run r19, which ran `make blank-signoff-record`,
+`signoff run signoff/darling_oxi_blank.toml --release` and `make
+blank-views` in a clean checkout. Every check of the sign-off command and
+every own check of the layout passed, and nothing is pending, so there is
+no `signoff/pending` file. The read-back of the hand-off SDC found the
+setup of one output path at the fast corner 0.617 ps from sign-off's,
+over its 0.5 ps bar, and stays a listed miss (Limitations). The hand-off is rebuilt
+with `make blank-signoff` and then `make blank-views`, which writes the
+views, the mask change list (`darling_oxi_mask_changes.rpt`) and the
+updated spare map (`darling_oxi_spare_map.tsv`, whose last column marks
+each spare free, used or shut) to `build/blank/views`; the integration
+notes (`doc/integration.rst`, Revision 1.5) say what differs from 1.4 at
+the boundary and in the register map. `make blank-timing` gives the slack
+through every changed net against 1.4, `make blank-congestion` the fresh
+global route of both layouts, and `make blank-picture` the picture above.
+
+## Release 1.4
 
 Release 1.4 is signed off: run r17 built it from a clean checkout of commit
 9c15500 with an empty build folder. It is release 1.3's routed layout with
@@ -35,7 +186,7 @@ they were built: their final DEFs, rebuilt in CI's clean clones, are byte
 for byte those of runs r08, r10, r12 and r15. Every figure below names the
 run that made it.
 
-## Status
+### Status of release 1.4
 
 The following table gives each target of the specification against the
 measured result of release 1.4. Sign-off figures are from the whole
@@ -72,7 +223,6 @@ timing. The static IR drop is the macro's own: it is fed at every TopMetal1
 strap pin, where the chip's TopMetal2 grid joins it, so the chip's own drop
 comes on top.
 
-## Release 1.4
 
 Release 1.4 is built from commit 9c15500. The commits after it add the
 hook-up nets of each spare flop to the spare map, the list of used spares
@@ -383,9 +533,15 @@ the hand-off are known.
 | Spares of 1.4, groups | a group is 25 cells, one flop among them, so a change with more than one new register bit or a dozen gates draws on the next groups. Groups for the scarce strips spread up to 245 um between their cells (median of all groups 72.5 um), so some of a patch's wires are long |
 | Spares of 1.4, clock and reset of a used flop | a used spare flop needs an ungated register leaf of `core_clk` with room, and of the 3,207 leaves 2,971 lie below a clock gate and only 66 ungated ones have room: 39 of the 113 spare flops have one within 100 um, the median lies 159 um away and the farthest 757 um. A flop beyond reach takes a group nearer such a leaf, or a longer clock wire within the clock check's 150 ps sink slew and the leaf's hold (design review S1, S2). Core reset nets with room lie 238 um away at the median, and `pclk` and APB reset nets only at the north edge; the spare map lists them for each flop |
 | Global routing of 1.4 | the flow's router, routing both final placements globally afresh, found the north-east gap 21 tracks higher with the spares (94 to 115) and the whole die lower (496 to 164 tracks, most of the fall in the east channel, which shows how far one such route moves with a small change); every edge keeps free tracks and detailed routing ends without a marker (design review S5 and G7) |
-| Spares of 1.4, the metal-only change | the stage that will map a patch onto the spares and route only the changed nets, holding every other wire, is planned (Darling-OXI spare-cell plan, Metal-only change) but not built; the design review worked a patch through its steps on a trial |
+| Spares of 1.4, the metal-only change | the stage that maps a patch onto the spares and routes only the changed nets, holding every other wire, was planned in 1.4 and is built and used in 1.5 |
+| Spares of 1.4, shut-in outputs | a spare's output drives nothing in 1.4, so the router ran Metal2 over 177 of the 2,825 spare outputs (22 of the 113 flops), which a metal-only change cannot reach without moving 1.4's wiring. 1.4's reach counts them: with them left out, 69 groups hold an open spare of every type and 3,447 registers lie beyond 200 um of such a group, the farthest 517.9 um. The test that finds them is geometric and was tried against the router only on the two outputs that stopped trials b1 and b2 of record r18 (design review B2) |
+| Spares after 1.5 | the plan's 200 um reach held with 0.1 um to spare, so any used flop breaks it: with g000's flop used, 68 registers lie beyond 200 um of a group with a free spare of every type (251.6 um at most), and with the shut-in spares also left out 3,635 (517.9 um). The spare check reports reach on a changed layout instead of judging it |
+| Metal-only change of 1.5, tapped nets | the 14 nets of 1.4 that gain or lose a pin are routed whole again, not extended: the flop's clock leaf's sink slew rises from 104 to 145 ps at the slow corner and 1.4's paths through the tapped nets lose up to 0.87 ns, all with slack left; the inverter that drove the alpha bits in 1.4 still loads `net36113` with its output on nothing (design review B4) |
+| Metal-only change of 1.5, databases | the stage's database is read from the spliced DEF, and the flow's router routes it afresh differently from a database that was never written to DEF: 1.4's own database gives 164 tracks over, its DEF read back 859, so 1.5 is compared with 1.4's DEF read back (design review B5); sign-off reads the DEF |
+| Bench of 1.5 | the landing edge of a `CTRL` write rests on the generator's model of the APB crossing, which `+test=skew` confirms with `THRESHOLD` writes around the Motion count's T - 2 edge, so a design that moved both by the same amount in opposite directions would pass. A `BLANK` one edge early at a field start shows only in the mid-line cases, and a `CTRL` write in flight during `presetn` is covered by the `CAL` case of `+test=apb`, not for `CTRL` itself |
 | Spares of 1.4, routing | the router moved 697 neighbouring nets while it routed the 678 tie nets (sign-off frozen: 1,375 nets rerouted), so 1.4's wiring differs from 1.3's beyond the tie nets; setup gained 6 ps and hold moved by under 1 ps |
 | Density of 1.4 | the spares fill the final rows further: centre 82.8%, north-east gap 83.9%, south-west 85.2% (1.3: 81.7%, 82.4%, 79.9%), over the 82% placed-region bar (design review, G8). The floorplan check reports final densities without judging them |
+| Hand-off SDC of 1.5 | the read-back misses its 0.5 ps bar once: in mode func at the fast corner, the `scan_out[8]` output path's setup reads 0.617 ps below sign-off's. Sign-off times each corner alone and takes the register nearest that corner's mean arrival as the budgets' reference, while the hand-off SDC names one reference pin for both corners, and the register nearest the mean at both lies 0.617 ps from the fast corner's mean (1.4: 0.417 ps). Every other figure is within 0.001 ps (run r19) |
 | Hand-off timing read back | it runs in OpenSTA, since the router's timer read 68 ps apart from sign-off on the same views (tools/README.rst) |
 | SRAM test | the SRAMs' BIST ports are tied off, so the chip has no test access to the memories |
 | 125 MHz grade, bench | at 8.0 ns the relative phase of `core_clk` and `pclk` repeats every 40 ns, so the bench meets fewer phases of the APB crossing than at 9.009 ns (run r13) |
@@ -440,8 +596,7 @@ floorplan and scan check of its final DEF (`make spare-ci`); with it, CI
 passed in a clean clone with an empty HOME in 28 minutes 8 seconds at
 commit 0509f11 beside the record run of r17, and in 22 minutes 24 seconds
 at commit bde95ad on an idle machine, and each rebuilt the final DEFs of
-1.0 to 1.3 byte for byte and the spare layout's that of r17. All five
-layouts fit CI's 30 minutes, so CI builds every one.
+1.0 to 1.3 byte for byte and the spare layout's that of r17.
 
 `make grade-signoff` builds the grade's layout and release 1.2's (for the
 pin order that sign-off compares), runs the whole sign-off of
@@ -468,6 +623,30 @@ spare-check-selftest` runs the spare check on four bad copies of the final
 DEF (a floating spare input, a register 341 um from every group, a loaded
 spare output and a spare on a clock net) and on the unchanged one.
 
+`make blank-signoff` builds the grade's layout, the spare layout and the
+change on it, runs the whole sign-off of `darling_oxi_blank` and then the
+own checks of the changed layout (`make blank-own-checks`: the flow's own
+checks with the used spare flop on its chain and among the clock sinks,
+the floorplan and scan check with the chains traced on the final DEF and
+required to be 1.4's grown by the used flop, the spare check with the used
+and shut-in spares, the clock check by sink group, the TopMetal2 spacing
+check, equivalence with the patched RTL and the mask change list); `make
+blank-views` writes and reads back the hand-off views with the mask change
+list and the updated spare map. `make blank-bench` runs the sign-off
+command's bench, coverage and mutant checks on the patched sources, and
+`make blank-bench-long` their full-field runs. For release 1.5, CI adds
+the bench at 8.0 ns on the patched sources, the metal-only stage on 1.4's
+routed database, its layout, spare, chain and equivalence checks, the mask
+change list and its self test, which moves one cell by a site and must
+fail on active, poly and contact (`make blank-ci`). With it, CI passed in
+a clean clone with an empty HOME in 22 minutes 34 seconds at commit
+d004276, beside the record run of r19, writing 15 GB; it rebuilt the final
+DEFs of 1.0 to 1.4 byte for byte those of runs r08, r10, r12, r15 and r17,
+and 1.5's that of r19. All six layouts fit CI's 30 minutes, so CI builds
+every one. `make signoff` alone rebuilds release 1.0's layout only; each
+later release has its own sign-off target, which builds the layouts it
+stands on (`make blank-signoff` builds 1.3, 1.4 and 1.5).
+
 A full `make test` wrote about 10.4 GB into `build/` at commit b7b8d98,
 before the grade's layout joined it, and about 13 GB at commit b448c62;
 `.ci/run` prints the free space before it starts and warns below 16 GB.
@@ -486,14 +665,15 @@ in), Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file |
-| `tb/`, `tests/` | testbench, generated case sets at 9.009 and 8.0 ns and their generator, unit, scan and reset tests, and the self tests of the TopMetal2 and spare checks |
+| `tb/`, `tests/` | testbench, generated case sets at 9.009 and 8.0 ns and their generator, unit, scan and reset tests, and the self tests of the TopMetal2, spare and mask checks |
 | `model/` | bit-exact reference model |
 | `eco/motion/` | the patch, scripts and make targets of the revision 1.1 ECO |
+| `eco/blank/` | revision 1.5's RTL and testbench patches, the gate-level patch, the metal-only stage (spare access, mapping, connection, routing with every other wire held, splice), slack and congestion comparisons and make targets |
 | `constraints/` | SDC by mode (`func`, `shift`); `constraints/grade_125/` the 125 MHz grade's functional constraints |
 | `flow/` | layout stages from floorplan to GDS, the clock plan, capture placement and unit gathering steps of derivatives and the clock check; `flow/compact/` holds the settings, SRAM and pin placement and make targets of revision 1.2, `flow/grade_125/` the settings and clock targets of revision 1.3, `flow/spare/` the spare mix, units of focus, stage and make targets of revision 1.4 |
-| `scripts/` | floorplan, scan, target, clock group, TopMetal2 and spare checks, the spare planner and the spare picture |
+| `scripts/` | floorplan, scan, target, clock group, TopMetal2 and spare checks, the spare planner, the mask change list and the spare and change pictures |
 | `grade/` | make targets of the 125 MHz grade's bench, layout, sign-off, checks and views, its stage reports, and the timing study by path class |
-| `signoff/` | sign-off configurations of the five revisions and the locked limits |
-| `doc/` | specification, interface, design review, ECO plan, compact outline plan, 125 MHz grade plan, spare-cell plan, integration notes |
+| `signoff/` | sign-off configurations of the six revisions and the locked limits |
+| `doc/` | specification, interface, design review, ECO plan, compact outline plan, 125 MHz grade plan, spare-cell plan, revision 1.5 change plan, integration notes |
 | `runs/` | run table, run records and the layout pictures of 1.1, 1.2, 1.3 and 1.4 |
 | `tools/` | tool-specific scripts and command lines |
