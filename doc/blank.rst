@@ -41,7 +41,7 @@ Gate-level patch
 No tool computes a functional patch. The patch was written by hand from
 the patched RTL and 1.4's final netlist, and is proved by the equivalence
 checks against the resynthesized patched RTL (sign-off's ``equiv`` and
-``rtl`` and the project's eqcheck run). The 1.4 nets that it taps were
+``rtl`` and the project's equivalence check). The 1.4 nets that it taps were
 found by their function: every net in the fan-out of the address registers
 was evaluated over all values of the address, and the nets that are
 products of address bits were listed. The patch is
