@@ -846,8 +846,10 @@ Spare groups (1.4)          on the final layout, every spare input is on a tie n
                             floorplan checks leave them out by their name prefix
 Used spares (1.5)           on the changed layout, every spare that the change uses has each output loaded, each
                             input on a net with one driver and, for a flop, its clock on a clock net; it joins the
-                            scan shift, clock and floorplan checks as a register, its chain grows by one, and its
-                            group no longer counts as complete. Every other spare passes the 1.4 check.
+                            scan shift, clock and floorplan checks as a register, and its chain grows by one.
+                            Every other spare passes the 1.4 check. A group counts as complete while it holds a
+                            free spare of every type, used and shut-in spares left out, and once a change has used
+                            spares the reach of the groups left is reported, not judged
 Metal-only change (1.5)     every cell of 1.4, fill included, keeps its master, place and orientation, every net
                             outside the change keeps 1.4's wiring exactly, and the XOR of 1.4's and 1.5's GDS layer
                             by layer shows shapes only on metal and via layers, none on a well, active, poly,
