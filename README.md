@@ -640,9 +640,10 @@ routed database, its layout, spare, chain and equivalence checks, the mask
 change list and its self test, which moves one cell by a site and must
 fail on active, poly and contact (`make blank-ci`). With it, CI passed in
 a clean clone with an empty HOME in 22 minutes 34 seconds at commit
-d004276, beside the record run of r19, writing 15 GB; it rebuilt the final
-DEFs of 1.0 to 1.4 byte for byte those of runs r08, r10, r12, r15 and r17,
-and 1.5's that of r19. All six layouts fit CI's 30 minutes, so CI builds
+d004276, beside the record run of r19, writing 15 GB, and in 19 minutes
+60 seconds at commit 6baf839 on an idle machine (the commits after it
+change documents only); each rebuilt the final DEFs of 1.0 to 1.4 byte for
+byte those of runs r08, r10, r12, r15 and r17, and 1.5's that of r19. All six layouts fit CI's 30 minutes, so CI builds
 every one. `make signoff` alone rebuilds release 1.0's layout only; each
 later release has its own sign-off target, which builds the layouts it
 stands on (`make blank-signoff` builds 1.3, 1.4 and 1.5).
