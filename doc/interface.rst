@@ -51,17 +51,21 @@ address with ``apb_paddr[1:0]`` not zero is outside the map, and bits not
 listed read 0 and ignore writes. ``apb_prdata`` is zero except in the last cycle of a read, when
 ``apb_pready`` is high. The following table lists them.
 
-============ ============= ====== ============== =====================================================
-Address      Name          Access Reset          Contents
-============ ============= ====== ============== =====================================================
-0x000        ``STATUS``    RW1C   0x0000_0000    sticky input errors [4:0], ``RUNNING`` [8] (read-only)
-0x004        ``THRESHOLD`` RW     0x0000_0000    [13:0] alpha threshold on the best SAD
-0x008        ``MOTION``    RO     0x0000_0000    [12:0] blocks over the threshold in the last field
-                                                 counted (revision 1.1 on)
-0x00C        ``CTRL``      RW     0x0000_0000    [0] ``BLANK``, overlay alpha forced to zero (revision 1.5 on)
-0x400-0x7FC  ``CAL[i][j]`` RW     0x0000_0000    [6:0] calibration code, at 0x400 + 4 (16 i + j)
-0x800-0x8FC  ``MAP[k]``    RW     0x0000_0000    [23:16] red, [15:8] green, [7:0] blue, at 0x800 + 4 k
-============ ============= ====== ============== =====================================================
+============ ================== ====== ============== ==============================================================
+Address      Name               Access Reset          Contents
+============ ================== ====== ============== ==============================================================
+0x000        ``STATUS``         RW1C   0x0000_0000    sticky input errors [4:0], ``RUNNING`` [8] (read-only)
+0x004        ``THRESHOLD``      RW     0x0000_0000    [13:0] alpha threshold on the best SAD
+0x008        ``MOTION``         RO     0x0000_0000    [12:0] blocks over the threshold in the last field
+                                                      counted (revision 1.1 on)
+0x00C        ``CTRL``           RW     0x0000_0000    [0] ``BLANK``, overlay alpha forced to zero (revision 1.5 on)
+0x010        ``MBIST_CTRL``     WO     0x0000_0000    [0] ``START``, memory test start (revision 1.6 on)
+0x014        ``MBIST_STATUS``   RO     0x0000_0000    memory test state (revision 1.6 on)
+0x018        ``MBIST_FAIL``     RO     0x0000_0000    [12:0] failing memories and ports (revision 1.6 on)
+0x01C        ``MBIST_FIRST``    RO     0x0000_0000    first failure (revision 1.6 on)
+0x400-0x7FC  ``CAL[i][j]``      RW     0x0000_0000    [6:0] calibration code, at 0x400 + 4 (16 i + j)
+0x800-0x8FC  ``MAP[k]``         RW     0x0000_0000    [23:16] red, [15:8] green, [7:0] blue, at 0x800 + 4 k
+============ ================== ====== ============== ==============================================================
 
 The ``STATUS`` error bits are set by the input checks of the specification
 and cleared by writing 1. ``STATUS`` lives in the core domain, so
@@ -80,8 +84,8 @@ Bit  Name              Set by
 
 A write of 1 to an error bit in the cycle in which the core sets it leaves
 the bit set. ``CAL`` is indexed by i = a >> 4 and j = b >> 4 of the
-specification. ``THRESHOLD``, ``CAL``, ``MAP``, ``MOTION`` and ``CTRL`` are
-cleared by the core reset and by nothing else.
+specification. ``THRESHOLD``, ``CAL``, ``MAP``, ``MOTION``, ``CTRL`` and the
+memory test registers are cleared by the core reset and by nothing else.
 
 ``MOTION`` was added in revision 1.1. In revision 1.0, address 0x008 is
 outside the map. From revision 1.1 on it is inside the map, so a read or a
@@ -92,6 +96,9 @@ completes normally and changes nothing.
 outside the map. From revision 1.5 on it is inside the map and crosses to
 ``core_clk`` like any other core access. Bits 31 to 1 of ``CTRL`` read 0
 and ignore writes.
+
+The memory test registers were added in revision 1.6. Up to revision 1.5,
+addresses 0x010 to 0x01C are outside the map.
 
 An access to an address outside this map completes in its access phase with
 ``apb_pslverr`` high, changes nothing, and reads 0. Every other access
@@ -193,6 +200,144 @@ An access to 0x00C in the first ``pclk`` cycle after the core reset ends
 fails with ``apb_pslverr`` like any core access, and one in the first
 ``pclk`` cycle after ``presetn`` rises completes normally (see Resets).
 
+Memory test
+===========
+
+From revision 1.6 the host can test the twelve SRAMs at speed with a memory
+built-in self-test (MBIST). The test is started and read over the APB and
+runs on ``core_clk`` through each macro's own test inputs. It takes the
+SRAMs away from the video path, so the overlay stays off from the start of
+a test until the next core reset.
+
+Memories and fail bits
+----------------------
+
+The memories are numbered in the order of the specification's memory
+groups. ``MBIST_FAIL`` has one bit for each memory and port, and
+``MBIST_FIRST`` names a failure by memory and port. The following table
+lists them.
+
+======== ============================ ========== ==============
+Memory   SRAM                         Port       ``MBIST_FAIL``
+======== ============================ ========== ==============
+0 to 2   NB0 to NB2 (narrowband band) A          bits 0 to 2
+3 to 6   G0 to G3 (green band)        A          bits 3 to 6
+7 to 10  R0 to R3 (ratio band)        A          bits 7 to 10
+11       line store                   A          bit 11
+11       line store                   B          bit 12
+======== ============================ ========== ==============
+
+Registers
+---------
+
+Every memory test register lives in the core domain and is cleared by the
+core reset alone. ``presetn`` leaves them as they are. The following table
+gives the fields.
+
+================ ======= ============= ==============================================================
+Register         Bits    Name          Meaning
+================ ======= ============= ==============================================================
+``MBIST_CTRL``   0       ``START``     write 1 to start a test. Reads 0.
+``MBIST_STATUS`` 0       ``BUSY``      1 while a test runs
+``MBIST_STATUS`` 1       ``DONE``      1 once a test has ended, until the next start
+``MBIST_STATUS`` 2       ``PASS``      1 once a test has ended with every ``MBIST_FAIL`` bit 0
+``MBIST_STATUS`` 3       ``HOLD``      1 from the first start until the core reset (overlay off)
+``MBIST_FAIL``   12:0    ``FAIL``      bit k set by a failing read of memory and port k (table above)
+``MBIST_FIRST``  9:0     ``ADDRESS``   word address of the first failing read
+``MBIST_FIRST``  12      ``PORT``      0 for port A, 1 for port B of the line store
+``MBIST_FIRST``  19:16   ``MEMORY``    memory number, 0 to 11
+``MBIST_FIRST``  31      ``VALID``     1 once a failure has been recorded
+================ ======= ============= ==============================================================
+
+Bits not listed read 0. Writes to ``MBIST_STATUS``, ``MBIST_FAIL`` and
+``MBIST_FIRST``, and writes to ``MBIST_CTRL`` with bit 0 clear, complete
+normally and change nothing.
+
+Test sequence
+-------------
+
+A write of 1 to ``START`` lands at the rising edge L of ``core_clk`` at
+which the register takes the written value (see APB crossing). If no test
+is running, the test starts at L: ``BUSY`` and ``HOLD`` rise, and ``DONE``,
+``PASS``, ``MBIST_FAIL`` and ``MBIST_FIRST`` are cleared. At edge
+L + 40,974 ``BUSY`` falls, ``DONE`` rises and ``PASS`` takes the result.
+The test therefore lasts exactly 40,974 cycles of ``core_clk``, which is
+327.792 us at 8.0 ns. A test that has started always runs to its end
+unless the core reset stops it.
+
+Every memory runs the same four passes at the same time, one access per
+cycle. Each pass is a March C- test of 10 operations per word over the 1,024
+words, 10,240 cycles, in the following elements, where the read and the
+write of one element step take consecutive cycles:
+
+1. ascending addresses, write 0
+2. ascending addresses, read 0 then write 1
+3. ascending addresses, read 1 then write 0
+4. descending addresses, read 0 then write 1
+5. descending addresses, read 1 then write 0
+6. ascending addresses, read 0
+
+A value d written or expected at word a is the background B(i, a) of each
+bit i exclusive-or d. Every bit of the read word is compared, and a read
+fails when any bit differs. The following table gives the pass order.
+
+====== ======================================== =========================================
+Pass   Single-port SRAMs (memories 0 to 10)      Line store (memory 11)
+====== ======================================== =========================================
+0      solid, B = 0                             solid, read and written on port A
+1      checkerboard, B = i[0] xor a[0]          checkerboard, read and written on port A
+2      paired bits, B = i[1] xor a[0]           solid, written on port B, read on port A
+3      bits in fours, B = i[2] xor a[0]         checkerboard, written on port B, read on
+                                                port A
+====== ======================================== =========================================
+
+A failing read of the line store sets bit 11 in passes 0 and 1 and bit 12
+in passes 2 and 3. ``MBIST_FIRST`` records the failure that comes first in
+this sequence. Where failing reads of several memories fall in the same
+cycle, it records the one with the lowest ``MBIST_FAIL`` bit. The test
+writes with every bit of the test's bit mask set, as the function does.
+
+Video during and after a test
+-----------------------------
+
+During a test each SRAM ignores its functional inputs, so video writes and
+reads are lost. The overlay is held off from the start: the beat that
+``m_ov_*`` presents from edge L + 1 is the first with ``m_ov_tvalid``,
+``m_ov_tuser`` and ``m_ov_tlast`` low and ``m_ov_tdata`` zero, and they stay
+so until the core reset. A line in progress at L is cut short without its
+``tlast``. The input checks go on and set ``STATUS`` as before, ``RUNNING``
+follows the input timer, and ``MOTION`` is not specified from L until the
+core reset.
+
+After a test the host must read the results, then apply the core reset
+and write ``THRESHOLD``, ``CAL``, ``MAP`` and ``CTRL`` again. Video then
+resumes as after any core reset, with overlay output 39,504 cycles after
+the next clean field start.
+
+The following table gives the outcome where events meet.
+
+===================================== ===============================================================
+Event                                 Outcome
+===================================== ===============================================================
+Start while video runs                the test runs in full, and the overlay is held off as above
+Start while a test runs               the write completes normally and changes nothing
+Start after a test has ended          a new test starts. ``HOLD`` stays 1
+Read during a test                    ``MBIST_STATUS`` reads ``BUSY`` and ``HOLD``. ``MBIST_FAIL``
+                                      and ``MBIST_FIRST`` read the failures recorded so far, each
+                                      within 16 cycles of its failing read
+Core reset during a test              stops the test at once and returns every SRAM to the video
+                                      path. Every memory test register reads 0, the overlay hold
+                                      ends, and video resumes as after any core reset. The SRAM
+                                      contents are not specified.
+APB reset during a test               the test runs on and ends at L + 40,974 with its result. A
+                                      ``START`` write in flight lands once or not at all
+===================================== ===============================================================
+
+An access to 0x010 to 0x01C in the first ``pclk`` cycle after the core
+reset ends fails with ``apb_pslverr`` like any core access, and one in the
+first ``pclk`` cycle after ``presetn`` rises completes normally (see
+Resets).
+
 APB crossing
 ============
 
@@ -223,8 +368,9 @@ alone.
 Reset          Minimum low time   Action
 ============== ================== =============================================================================
 ``core_rst_n`` 200 ns             the core halts, video inputs are ignored, ``m_ov_tvalid`` is low, ``STATUS``,
-                                  ``THRESHOLD``, ``CAL``, ``MAP``, ``MOTION`` (1.1) and ``CTRL`` (1.5) are
-                                  cleared with the count in progress, the engine becomes idle
+                                  ``THRESHOLD``, ``CAL``, ``MAP``, ``MOTION`` (1.1), ``CTRL`` (1.5) and the
+                                  memory test registers (1.6) are cleared with the count in progress, a
+                                  memory test stops, the engine becomes idle
 ``presetn``    200 ns             the APB slave and the core half of the handshake are reset; video keeps
                                   running with its tables
 ============== ================== =============================================================================
