@@ -320,7 +320,8 @@ The following table gives the outcome where events meet.
 Event                                 Outcome
 ===================================== ===============================================================
 Start while video runs                the test runs in full, and the overlay is held off as above
-Start while a test runs               the write completes normally and changes nothing
+Start while a test runs               the write completes normally and changes nothing, also when
+                                      it lands at the edge at which ``BUSY`` falls
 Start after a test has ended          a new test starts. ``HOLD`` stays 1
 Read during a test                    ``MBIST_STATUS`` reads ``BUSY`` and ``HOLD``. ``MBIST_FAIL``
                                       and ``MBIST_FIRST`` read the failures recorded so far, each
