@@ -368,7 +368,8 @@ window report (+0.616 ns). The following table lists the findings.
        (trial c08b) crowded them and left over 6,000 router markers, so
        the channels keep their soft blockages.
      - floorplan check on the placed and the final layout
-     - open: final regions over 82%, listed in the README
+     - open: final regions over 82%, listed in the release notes
+       (Release 1.2, Limitations)
    * - C2
      - The register latency spread was 0.269 ns at the slow corner, over
        the 0.25 ns target.
@@ -392,7 +393,8 @@ window report (+0.616 ns). The following table lists the findings.
        is over its physical capacity, and detailed routing ends without a
        marker.
      - global route congestion report, sign-off routing check
-     - open: overflow over the adjusted capacity, listed in the README
+     - open: overflow over the adjusted capacity, listed in the release
+       notes (Release 1.2, Limitations)
    * - C4
      - The line store's read-data flops lay up to 437 um from its pins
        (1.0: 43 um), 7 of 32 behind repair buffers, 10 of 32 read-data
@@ -407,7 +409,7 @@ window report (+0.616 ns). The following table lists the findings.
        frames) that read data is registered at the pins is not held by
        this layout.
      - sign-off slack
-     - open: listed in the README
+     - open: listed in the release notes (Release 1.2, Limitations)
    * - C5
      - Only 65 of the 512 read-data flops of the turned SRAMs lay in their
        channels, in 1.0 as in c02. Their nets ran 120 to 445 um (median),
@@ -417,7 +419,8 @@ window report (+0.616 ns). The following table lists the findings.
      - As C4: the channels keep their soft blockages, and trial c08b with
        capture regions in open channels failed routing.
      - sign-off slack
-     - open: listed in the README, true of 1.0 too
+     - open: listed in the release notes (Release 1.2, Limitations), true
+       of 1.0 too
    * - C6
      - Hold buffers rose from 935 to 1,693, and the free share of the
        rows around a hold buffer fell from 25.9% to 14.6% (median), with
@@ -565,7 +568,7 @@ lists the findings.
      - open: 149 tracks over at the first global route and 259 after the
        routing stage's repairs (passage 97, north-east gap 99, east
        channel 42), no edge over its physical capacity, 0 markers, run
-       r15; listed in the README
+       r15; listed in the release notes (Release 1.3, Limitations)
    * - G8
      - The plan gave the placed region densities only; after routing,
        g03's north-east gap was 82.4% full, over the 82% placed-region
@@ -575,7 +578,8 @@ lists the findings.
        placement (C1).
      - floorplan check on the placed layout; final regions reported
      - open: final centre 81.7%, north-east 82.4%, south-west 79.9%
-       (placed 79.2%, 78.3%, 77.3%), run r15; listed in the README
+       (placed 79.2%, 78.3%, 77.3%), run r15; listed in the release notes
+       (Release 1.3, Limitations)
    * - G9
      - The plan stated sign-off's port skew bar as 300 ps; sign-off holds
        the port registers, with macros in the design, to 0.5 ns (func)
@@ -667,7 +671,8 @@ global router on the spare layout. The following table lists the findings.
      - changed: the plan's rule and the spare map's nearest ungated nets
        with room, run r17; open for reach: 39 of the 113 spare flops have
        an ungated register leaf with room within 100 um (median 159.0 um,
-       at most 757.4 um); listed in the README
+       at most 757.4 um); listed in the release notes (Release 1.4,
+       Limitations)
    * - S2
      - The plan says the added wire and pin slow the leaf's sinks and that
        the clock check holds the leaf in its window, without figures. In
@@ -765,8 +770,9 @@ global router on the spare layout. The following table lists the findings.
        extraction and clock check replace 1.3's; the stage reports the
        nets whose wiring changed.
      - stage report, sign-off of the spare layout
-     - changed: plan, record r16 and README give the rerouted nets; 1.4
-       is extracted anew by sign-off and passes the clock check, run r17
+     - changed: plan, record r16 and the release notes (Release 1.4) give
+       the rerouted nets; 1.4 is extracted anew by sign-off and passes the
+       clock check, run r17
    * - S7
      - The plan's table gives the final densities, but its text names only
        the north-east gap (82.4 to 83.9%) as over the 82% bar of the placed
@@ -774,10 +780,12 @@ global router on the spare layout. The following table lists the findings.
        85.2%, six groups in 34,213 um2 of rows) now end over it too, the
        south-west by 3.2 points.
      - minor
-     - The plan and the README list all three regions beside G8, with the
-       south-west's groups and their reason.
+     - The plan and the release notes (Release 1.4, Limitations) list all
+       three regions beside G8, with the south-west's groups and their
+       reason.
      - floorplan check of the final layout
-     - changed: plan and README list all three regions; open with G8
+     - changed: plan and release notes list all three regions; open with
+       G8
    * - S8
      - The plan calls the tie nets short local nets on Metal2 and Metal3.
        Their 27,155 um take 10,929 um of Metal2, 12,979 um of Metal3,
@@ -994,7 +1002,8 @@ The following table lists the findings.
      - spare check with the access list, scratch route of shut outputs
      - changed: the spare check takes the access list, counts shut-in spares
        as not free, and the spare map marks them; the figures are in the plan
-       and the README. The route of shut outputs in a scratch session is open
+       and the release notes (Release 1.4 and Release 1.5, Limitations).
+       The route of shut outputs in a scratch session is open
    * - B3
      - The stage's own routing evidence covers only its scratch session.
        Its DRC report cannot see the 106,691 nets left out of the session,
@@ -1028,7 +1037,8 @@ The following table lists the findings.
        branch, and the splice report gives per changed net the pieces kept
        and the wire added. The inverter's input moves to a tie net.
      - splice report, clock check against 1.4's arrivals
-     - open, listed in the plan and the README
+     - open, listed in the plan and the release notes (Release 1.5,
+       Limitations)
    * - B5
      - 1.5's database is read back from DEF, and the flow's router sees it
        differently from 1.4's own database. A fresh global route finds 164
@@ -1036,8 +1046,8 @@ The following table lists the findings.
        final DEF read back the same way (708 in the east channel against
        15), and 799 on 623 in 1.5's. Obstructions, blockages and
        non-default rules are the same in 1.4's two databases. A G7 figure
-       of 1.5 set beside the README's 164 tracks would read as a fivefold
-       rise.
+       of 1.5 set beside the 164 tracks of the release notes (Release 1.4,
+       Against release 1.3) would read as a fivefold rise.
      - minor
      - Find what the DEF does not carry and restore it in the stage's
        database, or build that database from 1.4's. Until then, G7 figures

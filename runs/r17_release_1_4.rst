@@ -167,7 +167,7 @@ only, which a used flop takes. The hook-up tracing was seen to fail, with a
 missing port, a missing reset synchronizer, a dangling net, a net with two
 drivers, a clock net on neither tree) and with the room limit lowered; those
 cases are not part of the self test, which covers the four faults of the
-spare check named in the README.
+spare check named in the release notes (Release 1.4, Build and checks).
 
 Hand-off views
 ==============

@@ -176,8 +176,8 @@ the clock's mean arrival. Sign-off times each corner in a session of its
 own and takes the register nearest that corner's mean, while the hand-off
 SDC can name one reference pin for both corners; the register nearest the
 mean at both corners at once lies 0.617 ps from the fast corner's mean
-(1.4: 0.417 ps, with one sink fewer). The miss stays listed in the README;
-no other figure moved. Because the ``make blank-views`` recipe stops at the
+(1.4: 0.417 ps, with one sink fewer). The miss stays listed in the release
+notes (Release 1.5, Limitations); no other figure moved. Because the ``make blank-views`` recipe stops at the
 failed check, the rest of it was run by hand in the same clone: the LEF
 and Liberty read-back (``scripts/check_views.py``, PASS), the spare check
 that writes the updated spare map, the copies of the map and the mask
