@@ -22,6 +22,7 @@ include flow/spare/spare.mk
 include tests/spares/spares.mk
 include tests/masks/masks.mk
 include eco/blank/blank.mk
+include mbist/mbist.mk
 
 # ----------------------------------------------------------------------------
 # Testbench and sign-off groups
