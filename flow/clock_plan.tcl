@@ -62,7 +62,7 @@ proc plan_read_flops {sram} {
 # driven from the shared buffer's input net, and the shared buffer moves to
 # the first SRAM's pins.
 proc plan_sram_clock_pins {sram} {
-    lmap name {A_CLK B_CLK} {
+    lmap name $::sram_clock_pins {
         set iterm [$sram findITerm $name]
         expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? [continue] : $iterm}
     }
@@ -117,7 +117,7 @@ proc plan_sram_lead {} {
     set buffers [dict create]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        foreach pin {A_CLK B_CLK} {
+        foreach pin $::sram_clock_pins {
             set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
             set buffer [plan_driver [$iterm getNet]]
@@ -132,7 +132,7 @@ proc plan_sram_lead {} {
         set sram_pins {}
         foreach sram $srams {
             foreach flop [plan_read_flops $sram] { lappend flop_arrivals [plan_arrival [$flop findITerm CLK]] }
-            foreach pin {A_CLK B_CLK} {
+            foreach pin $::sram_clock_pins {
                 set iterm [$sram findITerm $pin]
                 if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend sram_pins $iterm }
             }

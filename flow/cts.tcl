@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    foreach pin {A_CLK B_CLK} {
+    foreach pin $::sram_clock_pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         lappend sram_clocks $iterm

@@ -148,6 +148,9 @@ set cts_max_skew         0.25
 set cts_max_slew         0.20
 set cts_sram_buffer      sg13g2_buf_4
 
+# SRAM clock pins that the tree hangs on their capture branch
+set sram_clock_pins      {A_CLK B_CLK}
+
 # Clock offsets of a derivative's clock plan (flow/clock_plan.tcl): none in
 # the release layout
 set sram_clock_lead       0.0
