@@ -45,7 +45,8 @@ $(BUILD_DIR)/synth/$(DESIGN).v: $(RTL_FILES) $(SDC_FILES) tools/darling_oxi_synt
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON)
 	$(call logged,floorplan,$(LAYOUT) flow/floorplan.tcl)
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/capture_place.tcl flow/unit_fence.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/capture_place.tcl flow/unit_fence.tcl flow/mbist_place.tcl \
+                         $(FLOW_COMMON)
 	$(call logged,place,$(LAYOUT) flow/place.tcl)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_plan.tcl $(FLOW_COMMON)

@@ -27,7 +27,19 @@ if {$capture_at_pins} {
     set capture_held [capture_flops_to_pins]
 }
 
+# A layout with the memory test holds its collar registers at the test
+# pins and its stages at the plan's points
+if {$mbist_place} {
+    source [file join [file dirname [info script]] mbist_place.tcl]
+    set mbist_held [concat [mbist_collars_to_pins] [mbist_stages_to_points]]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+
+if {$mbist_place} {
+    lappend mbist_held {*}[mbist_sequencer_gather]
+    global_placement -incremental -timing_driven -routability_driven -density $place_density
+}
 
 # A derivative may gather a unit to one side of a passage between SRAMs,
 # and placement then goes on from there
@@ -47,6 +59,9 @@ if {$unit_fence_pattern ne ""} {
 
 if {$capture_at_pins} {
     capture_flops_release $capture_held
+}
+if {$mbist_place} {
+    mbist_release $mbist_held
 }
 
 # ----------------------------------------------------------------------------

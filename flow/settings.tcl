@@ -124,6 +124,10 @@ set setup_margin       0.0
 # global placement (flow/capture_place.tcl); the release layout does not
 set capture_at_pins    0
 
+# Memory test placement rules (flow/mbist_place.tcl): none in the release
+# layout
+set mbist_place            0
+
 # A derivative may keep a unit west of a group of SRAMs during placement
 # (flow/unit_fence.tcl); the release layout does not
 set unit_fence_pattern ""

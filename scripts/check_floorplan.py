@@ -75,8 +75,12 @@ def read_settings(path):
     values = {}
     for name, value in re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", text, re.M):
         values[name] = value
-    for name, body in re.findall(r"^set\s+(\w+)\s+\{(.*?)\}", text, re.M | re.S):
-        values[name] = body.split()
+    for match in re.finditer(r"^set\s+(\w+)\s+\{", text, re.M):
+        depth, end = 1, match.end()
+        while depth and end < len(text):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+        values[match.group(1)] = text[match.end():end - 1].split()
     return values
 
 
@@ -88,6 +92,11 @@ def read_plan_settings(path, variant):
         overlay = os.path.join(os.path.dirname(path), variant, "settings.tcl")
         if not os.path.isfile(overlay):
             raise SystemExit(f"no settings for the variant {variant}: {overlay}")
+        # A variant may build on another's settings, which it sources first
+        base = re.search(r"^source \[file join \[file dirname \[info script\]\] \.\. (\w+) settings\.tcl\]",
+                         open(overlay).read(), re.M)
+        if base:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), base.group(1), "settings.tcl")))
         settings.update(read_settings(overlay))
     if settings.get("floorplan_plan") not in SRAM_PLANS:
         raise SystemExit(f"floorplan_plan is {settings.get('floorplan_plan')}, not one of {', '.join(SRAM_PLANS)}")
@@ -525,6 +534,87 @@ def check_scan(design, macros, settings, failures, spare_prefix=None, used_spare
 # Main
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Memory test placement
+# ----------------------------------------------------------------------------
+
+# Collar of memory k, in the order of the MBIST_FAIL bits
+MBIST_COLLARS = ([f"u_nb_band.g_sram[{index}].u_collar" for index in range(3)]
+                 + [f"u_green_band.g_sram[{index}].u_collar" for index in range(4)]
+                 + [f"u_ratio_band.g_sram[{index}].u_collar" for index in range(4)]
+                 + ["u_smooth.u_collar"])
+
+
+def centre_of(design, macros, names):
+    boxes = [placed_box(design["components"][name], macros) for name in names]
+    return (sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)), sum(b[1] + b[3] for b in boxes) / (2 * len(boxes)))
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+# The sequencer lies by the APB block, each collar register by its SRAM,
+# and no hop of the command or the result is longer than the plan's bar
+def check_mbist(design, macros, boxes, settings, failures, lines):
+    components = design["components"]
+    flops = [name for name, component in components.items()
+             if component[1] is not None and component[0].startswith(SCAN_MASTERS + PLAIN_FLOPS)]
+
+    def group(prefix):
+        return [name for name in flops if name.startswith(prefix)]
+
+    apb = [name for name, component in components.items() if name.startswith("u_apb.") and component[1] is not None]
+    sequencer = group("u_mbist.")
+    if not failures.check(apb and sequencer, "memory test: no APB block or sequencer registers"):
+        return
+    apb_at = centre_of(design, macros, apb)
+    sequencer_at = centre_of(design, macros, sequencer)
+    radius = float(settings["mbist_sequencer_bar"])
+    far = max(distance(centre_of(design, macros, [name]), apb_at) for name in sequencer)
+    lines.append(f"memory test: APB block at ({apb_at[0]:.0f}, {apb_at[1]:.0f}) um, sequencer centre "
+                 f"{distance(sequencer_at, apb_at):.0f} um from it, farthest register {far:.0f} um")
+    failures.check(far <= radius, f"memory test: a sequencer register lies {far:.0f} um from the APB block, over {radius:g} um")
+
+    centre = group("u_mbist_centre_command.")
+    centre_result = group("u_mbist_centre_result.")
+    if not failures.check(centre and centre_result, "memory test: no centre stage registers"):
+        return
+    groups = {}
+    for name, memories in re.findall(r"(\w+)\s+\{([\d\s]+)\}", " ".join(settings["mbist_groups"])):
+        for memory in memories.split():
+            groups[int(memory)] = name
+    hop_bar = float(settings["mbist_hop_bar"])
+    pin_bar = float(settings["mbist_collar_bar"])
+    srams = {}
+    for name in boxes:
+        for index, collar in enumerate(MBIST_COLLARS):
+            if name.startswith(collar.rsplit(".u_collar", 1)[0] + "."):
+                srams[index] = name
+    lines.append(f"{'memory':<7} {'group':<6} {'SRAM':<38} {'hops um (command, then result)':<34} {'collar um':>9}")
+    for index, collar in enumerate(MBIST_COLLARS):
+        name = groups.get(index, "")
+        stage = group(f"u_mbist_{name}_command.")
+        result = group(f"u_mbist_{name}_result.")
+        pins = [flop for flop in group(collar + ".") if re.search(r"\.bist_(?!capture)", flop)]
+        fails = [flop for flop in group(collar + ".") if re.search(r"\.fail", flop)]
+        if not failures.check(name and stage and result and pins and fails and index in srams,
+                              f"memory test: memory {index} lacks its group, stages, collar registers or SRAM"):
+            continue
+        points = [sequencer_at, centre_of(design, macros, centre), centre_of(design, macros, stage),
+                  centre_of(design, macros, pins)]
+        back = [centre_of(design, macros, fails), centre_of(design, macros, result),
+                centre_of(design, macros, centre_result), sequencer_at]
+        hops = [distance(a, b) for a, b in zip(points, points[1:])] + [distance(a, b) for a, b in zip(back, back[1:])]
+        box = boxes[srams[index]]
+        gap = max(max(box[0] - x, x - box[2], box[1] - y, y - box[3], 0.0)
+                  for x, y in (centre_of(design, macros, [flop]) for flop in pins))
+        lines.append(f"{index:<7} {name:<6} {srams[index]:<38} {' '.join(f'{hop:.0f}' for hop in hops):<34} {gap:>9.0f}")
+        failures.check(max(hops) <= hop_bar, f"memory test: memory {index} has a hop of {max(hops):.0f} um, over {hop_bar:g} um")
+        failures.check(gap <= pin_bar, f"memory test: a collar register of memory {index} lies {gap:.0f} um from its SRAM, over {pin_bar:g} um")
+    lines.append("")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan plan")
     parser.add_argument("def_file")
@@ -535,6 +625,8 @@ def main():
     parser.add_argument("--spare-prefix", help="scan flops named so are spares, which must stay off the chains")
     parser.add_argument("--used-spares", help="file of the spare flops that a change has put to use, one a line")
     parser.add_argument("--chains-report", help="chain report of the traced chains, as the placement stage writes it")
+    parser.add_argument("--mbist", action="store_true",
+                        help="a layout with the memory test: check its sequencer, stages and collars")
     parser.add_argument("--final", action="store_true",
                         help="a final layout: region densities are reported against the placement bar, not judged")
     args = parser.parse_args()
@@ -565,7 +657,7 @@ def main():
     unplaced = [name for name, c in design["components"].items() if c[1] is None]
     failures.check(not unplaced, f"{len(unplaced)} cells not placed")
 
-    check_macros(design, macros, settings, regions, failures)
+    boxes = check_macros(design, macros, settings, regions, failures)
     check_pins(design, pin_ranges, failures)
     if pin_table:
         check_pin_table(design, read_pin_table(pin_table), failures)
@@ -591,6 +683,8 @@ def main():
     total_cells = sum(cells.values()) + outside
     lines.append(f"{'core':<14} {total_rows:>12.0f} {total_cells:>12.0f} {100 * total_cells / total_rows:>11.1f}%")
     lines.append("")
+    if args.mbist:
+        check_mbist(design, macros, boxes, settings, failures, lines)
     lines.append(f"{'chain':<6} {'clock':<9} {'flops':>6}")
     for chain, clock, flops in chains:
         lines.append(f"{chain:<6} {clock:<9} {len(flops):>6}")

@@ -11,3 +11,28 @@ source [file join [file dirname [info script]] .. grade_125 settings.tcl]
 
 # Each SRAM's test clock pins share its functional clock pins' net
 set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Collar registers at the test pins, stages at the plan's points and the
+# sequencer's registers by the APB block (flow/mbist_place.tcl)
+set mbist_place            1
+
+# SRAM groups of the stages, by memory number: the west pair, the north
+# strip, the south strip, the east pair and the line store
+set mbist_groups {
+    west  {0 1 2 6}
+    north {3 5}
+    south {4}
+    east  {7 8 9 10}
+    line  {11}
+}
+
+# Bars of the floorplan check: the farthest sequencer register from the APB
+# block's centre, the longest hop of the command or the result, and the
+# farthest collar register from its SRAM's edge, in um
+set mbist_sequencer_bar 400
+set mbist_hop_bar       2500
+set mbist_collar_bar    60

@@ -74,10 +74,21 @@ module oxi_mbist_collar_1p #(
     end
   end
 
+  // A background repeats every eight bits, so eight registers drive the
+  // data pins
+  logic [WIDTH-1:0] write_pattern;
+  logic [7:0]       write_class_q;
+
+  assign write_pattern = pattern(value, pass, address[0]);
+
   always_ff @(posedge clk) begin
-    bist_address    <= address;
-    bist_write_data <= pattern(value, pass, address[0]);
-    issued_q        <= command_data;
+    bist_address  <= address;
+    write_class_q <= write_pattern[7:0];
+    issued_q      <= command_data;
+  end
+
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_write_data
+    assign bist_write_data[bit_index] = write_class_q[bit_index % 8];
   end
 
   // --------------------------------------------------------------------------

@@ -76,10 +76,21 @@ module oxi_mbist_collar_2p #(
     end
   end
 
+  // A background repeats every two bits, so two registers drive the data
+  // pins of both ports
+  logic [WIDTH-1:0] write_pattern;
+  logic [1:0]       write_class_q;
+
+  assign write_pattern = pattern(value, pass[0], address[0]);
+
   always_ff @(posedge clk) begin
-    bist_address    <= address;
-    bist_write_data <= pattern(value, pass[0], address[0]);
-    issued_q        <= command_data;
+    bist_address  <= address;
+    write_class_q <= write_pattern[1:0];
+    issued_q      <= command_data;
+  end
+
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_write_data
+    assign bist_write_data[bit_index] = write_class_q[bit_index % 2];
   end
 
   // --------------------------------------------------------------------------

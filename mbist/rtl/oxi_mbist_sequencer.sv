@@ -6,20 +6,20 @@
 module oxi_mbist_sequencer #(
   parameter int RESULTS = 13
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                clk,
+  input  logic                rst_n,
 
-  input  logic                  register_write,
-  input  logic [11:0]           register_address,
-  input  logic [31:0]           register_write_data,
-  output logic [31:0]           register_value,
+  input  logic                register_write,
+  input  logic [11:0]         register_address,
+  input  logic [31:0]         register_write_data,
+  output logic [31:0]         register_value,
 
-  output logic                  hold,
-  output logic [3:0]            command_control,
-  output logic [12:0]           command_data,
+  output logic                hold,
+  output logic [3:0]          command_control,
+  output logic [12:0]         command_data,
 
-  input  logic [RESULTS-1:0]    result_fail,
-  input  logic [10*RESULTS-1:0] result_address
+  input  logic [RESULTS-1:0]  result_fail,
+  input  logic [9:0]          result_address
 );
 
   localparam logic [11:0] CTRL_ADDRESS   = 12'h010;
@@ -212,7 +212,7 @@ module oxi_mbist_sequencer #(
         first_valid_q   <= 1'b1;
         first_memory_q  <= (lowest == 4'(RESULTS - 1)) ? lowest - 4'd1 : lowest;
         first_port_q    <= (lowest == 4'(RESULTS - 1));
-        first_address_q <= result_address[10*lowest +: 10];
+        first_address_q <= result_address;
       end
     end
   end
