@@ -145,8 +145,10 @@ crossed it towards the middle in t1, and holding the sequencer by the APB
 block would have sent 160 stage wires through it instead. With one stage a
 group and the lowest failure's address alone passed on, 17 command and 23
 result wires cross the passage, the east pair's four collars share 31 wires
-through its channel's mouth instead of 112, and trial t3 routed globally
-and in detail with no overflow left and no marker.
+through its channel's mouth instead of 112. Trial t3's first global route
+passed, its routing stage's repairs left 118 tracks over the adjusted
+capacity (release 1.3: 259, design review G7), and detailed routing ended
+with no marker.
 
 The following table gives the hops of trial t3's final layout, from the
 floorplan check, by Manhattan distance between the centres of each stage's
