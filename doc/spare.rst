@@ -260,3 +260,134 @@ patches of 12 gates and a register through its steps by hand on trial t2,
 one in the north-east gap and one in the centre, each from one group, and
 both met timing with over 5 ns of setup and 0.25 ns of hold on their own
 paths (Revision 1.4 review).
+
+Open outputs (revision 1.6)
+===========================
+
+Rule
+----
+
+A spare output drives nothing until a change uses it, so the router of
+revision 1.4 was free to run Metal2 over it. A metal-only change reaches an
+output through a Via1 on its Metal1 pin, which needs a Metal2 landing clear
+of other nets. The access test of revision 1.5 (``eco/blank/spare_access.tcl``)
+samples each output pin on a 0.05 um grid and takes the output as shut in
+where other nets' Metal2 comes within a landing of every grid point. The
+landing is half the Metal2 width, its spacing and one grid step:
+0.10 + 0.21 + 0.05 = 0.36 um. In 1.4 the test finds 177 of the 2,825 spare
+outputs shut in (22 of the 113 flops). Release 1.3's Metal2 already covered
+119 gate outputs at the sites that 1.4 chose, and the stage's own routing
+covered 82 more, while 24 of the first were cleared where the router moved
+wires. With the shut-in spares left out, only 69 groups hold an open spare
+of every type and 3,447 registers lie beyond the 200 um bar, the farthest
+517.9 um (design review, Revision 1.5 review, B2).
+
+From revision 1.6, the spare stage leaves no output shut in, and the reach
+bar counts a group only while it holds a free spare of every type with an
+open output.
+
+Method
+------
+
+The rule is met where it arises, in the choice of site and in the routing
+of the tie nets:
+
+#. ``flow/spare/metal2.tcl`` writes every Metal2 shape of the routed
+   database: wire segments, via pads and supply-net shapes.
+#. The plan (``scripts/spare_plan.py --metal2``) places a cell only where
+   each of its outputs has a grid point of the access test clear of all
+   those shapes by 0.36 um across the Metal2 track and 0.41 um along it. A
+   cell may stand up to four sites in from the end of a free run to find
+   one, and the sites it passes over keep their fill. Of the grid points
+   that qualify, the one nearest a Metal2 track and farthest from the
+   cell's inputs becomes the output's landing.
+#. The stage puts a Metal2 obstruction of 0.30 by 0.40 um over each gate
+   output's landing while the tie nets are routed, and removes it after
+   detailed routing. The router keeps 0.21 um from it, so neither the tie
+   nets nor the nets that the router moves come within 0.36 um of the
+   landing across the track or 0.41 um along it. The extra 0.05 um along
+   the track covers a wire whose corner keeps the spacing diagonally.
+#. The access test runs unchanged on the stage's database
+   (``flow/spare/access.tcl``), and the stage stops before the final DEF
+   if any spare output is shut in or lacks a verdict.
+#. The spare check takes the access table with ``--open-outputs`` and
+   fails on a shut or missing output. A shut spare is never free, so the
+   reach is measured to groups with open outputs only.
+
+A tie cell's output carries its own tie net, so it is checked in the plan
+and by the access test but gets no obstruction. Cells are not flipped,
+because the access test reads only the row orientations (N and FS).
+
+Result
+------
+
+The stage was run with the rule on release 1.3's routed database and
+final DEF (sha256 6e1f30cd...), at four threads. The following table
+compares it with 1.4, whose final DEF the same stage without the rule
+gives byte for byte (sha256 7211bbee...).
+
+====================================== ================ ================
+Figure                                 1.4              1.6 rule on 1.3
+====================================== ================ ================
+Groups                                 113              114
+Spare cells, outputs                   2,825            2,850
+Spare outputs shut in                  177              0
+Groups with an open spare of each type 69               114
+Registers beyond 200 um                3,447            0
+Farthest register                      517.9 um         199.9 um
+95th-percentile, median distance       269.5, 140.2 um  177.2, 115.0 um
+Spare area, share of cell area         33,214 um2,      33,508 um2,
+                                       1.56%            1.57%
+Fill cells taken out, put back         3,683, 861       3,815, 1,345
+Tie nets                               678              684
+1.3 nets whose DEF entry changed       698              674
+Cells of 1.3 moved or changed          0                0
+Router markers, antenna violations     0, 0             0, 0
+====================================== ================ ================
+
+The 1.4 distances with shut-in spares left out come from the spare check
+with the access table. The nets are counted as entries of the final DEF
+that differ from 1.3's, so the 1.4 figure is not the 628 moved nets of
+section Cost, which were counted otherwise. The plan tried 372,255 places and refused 38,279
+of them for want of a landing. 373 cells stand in from a free end, with
+804 sites of fill passed over. The router's own timing of the final
+layout is that of 1.4 (worst setup +0.29 ns, worst hold +0.10 ns). On
+this machine the plan took 125 s (30 s without the rule), the Metal2
+listing, the stage, the access test and the finish about 18 s together,
+the GDS merge 14 s and the spare check 9 s.
+
+The access test was seen to fail twice: on 1.4's database (177 of 2,825
+outputs shut in) and on the trial's database with a Metal2 wire of a new
+net planted over ``spare_g000_inv_1_0/Y`` (1 of 2,850). In the second
+case the stage stopped before the final DEF. The spare check's self test
+holds a case with an output marked shut.
+
+Use on another layout
+---------------------
+
+``flow/spare/spare.mk`` defines ``spare_open_stage``, which a layout calls
+under ``$(eval)`` with a target name, its output folder, its routed
+database, its final DEF and a plan folder. The call for 1.3's layout is
+``make spare-open``, whose folders can be set on the command line
+(``SPARE_OPEN_DIR``, ``SPARE_OPEN_DB`` and ``SPARE_OPEN_DEF``). The target
+makes the plan, the stage's database ``spare.odb``, the access table, the
+final DEF and GDS in ``final/`` and the spare check ``reports/spares.rpt``
+with its map. The grade's settings (``FLOW_VARIANT=grade_125``) and the
+group mix and units of focus of revision 1.4 are used.
+
+Limits
+------
+
+* Open means a Via1 landing clear of other nets' Metal2 at the time of the
+  stage. Whether the router of a change can continue from the landing to
+  Metal3 or along the track was not tried.
+* The obstructions are removed, so a later routing step on this database
+  may cover a landing again. A metal-only change holds every other wire,
+  so it does not.
+* Tie outputs have no obstruction. All 684 were open in the trial, but
+  the routing could cover one, and the stage would then stop.
+* The access test reads wire segments only, not via pads or supply nets.
+  The plan is stricter, so the trial's landings are clear of both, but the
+  test alone would not see a via pad over a landing.
+* Sign-off, its timing and extraction, the clock check and the
+  equivalence check were not run on the trial.

@@ -58,7 +58,8 @@ HOOK_UPS = (("core_clk net", "core_clk"),
 
 COUNTED = ("COMPONENTS", "PINS", "NETS")
 MAX_LISTED = 20
-LABELS = ("names", "tie-off", "output", "clock", "scan", "design net", "used", "group", "reach", "area", "hook-up")
+LABELS = ("names", "tie-off", "output", "access", "clock", "scan", "design net", "used", "group", "reach", "area",
+          "hook-up")
 
 
 class Checks:
@@ -359,6 +360,8 @@ def main():
     parser.add_argument("--map", help="spare map, written only when every check passes")
     parser.add_argument("--used", help="file of the spares that a change has put to use, one a line")
     parser.add_argument("--access", help="table of spare outputs that the wiring leaves open or shuts in")
+    parser.add_argument("--open-outputs", action="store_true",
+                        help="every spare output must have a verdict in --access, and none may be shut (revision 1.6)")
     args = parser.parse_args()
 
     start = time.time()
@@ -423,6 +426,9 @@ def main():
             report.stop([f"{args.used} names {', '.join(strangers[:3]) or 'a spare twice'}, not once each a spare gate"])
     used_groups = sorted({group_of[n] for n in used})
     shut = set()
+    rows = []
+    if args.open_outputs and not args.access:
+        report.stop(["--open-outputs needs the access table (--access)"])
     if args.access:
         try:
             rows = [line.rstrip("\n").split("\t") for line in open(args.access) if not line.startswith("#")]
@@ -486,6 +492,25 @@ def main():
                 loaded.add((name, pin))
                 checks.fault("output", f"output {name}/{pin} drives net {net}, "
                                        f"with {len(others)} other pins such as {', '.join(others[:3])}")
+
+    # ------------------------------------------------------------------------
+    # Access: a Via1 landing open on every spare output
+    # ------------------------------------------------------------------------
+    verdicts = {}
+    for name, pin, verdict, blockers in rows:
+        checks.count("access")
+        if (name, pin) in verdicts:
+            checks.fault("access", f"output {name}/{pin} has two verdicts in {args.access}")
+        verdicts[(name, pin)] = (verdict, blockers)
+    if args.open_outputs:
+        expected = {(name, pin) for name in spares for pin in outputs(components[name][0])}
+        for name, pin in sorted(expected - set(verdicts)):
+            checks.fault("access", f"output {name}/{pin} has no verdict in {args.access}")
+        for name, pin in sorted(set(verdicts) - expected):
+            checks.fault("access", f"{name}/{pin} of {args.access} is no output of a spare")
+        for (name, pin), (verdict, blockers) in sorted(verdicts.items()):
+            if verdict == "shut" and name not in used:
+                checks.fault("access", f"output {name}/{pin} is shut in: Metal2 of {blockers} covers every landing")
 
     # ------------------------------------------------------------------------
     # Clock tree
@@ -782,6 +807,9 @@ def main():
                + (f" (a group counts while it holds a free spare of each type; {len(used)} spares used in "
                   f"{', '.join(used_groups) or 'no group'}, {len(shut)} shut in by the wiring)" if used or shut else ""),
                f"tie nets                   {sum(1 for n in tie_nets.values() if n)}, largest fanout {largest_fanout}",
+               *([f"spare outputs              {sum(v == 'open' for v, _ in verdicts.values())} open, "
+                  f"{sum(v == 'shut' for v, _ in verdicts.values())} shut in, by {args.access}"
+                  + (" (each must be open)" if args.open_outputs else "")] if args.access else []),
                f"clock nets                 {len(clock)}")
     if len(registers) and len(complete):
         report.add(f"registers                  {len(registers)}",

@@ -33,11 +33,17 @@
 # the group lies within it. Writes the plan (one line a cell, with the site
 # and orientation of its row), the fill cells that the plan takes out, the
 # tie-offs, and a report with the figures of the spare-cell plan.
+#
+# Given the Metal2 shapes of the routed layout (--metal2, revision 1.6), a
+# cell stands only where each of its outputs keeps an open Via1 landing,
+# up to --shifts sites in from a free end, and the plan writes the
+# keep-outs that hold those landings open while the spare stage routes.
 
 import argparse
 import fnmatch
 import math
 import os
+import re
 import sys
 from collections import defaultdict
 
@@ -89,13 +95,18 @@ def free_runs(design, macros):
 
 
 class Sites:
-    """Free interval of each run, taken from either end as cells are placed."""
+    """Free interval of each run, taken from either end as cells are placed.
+    Where a cell must pass a test of its site (fits), it may also stand up to
+    `shifts` sites in from an end, and the sites it passes over stay fill."""
 
-    def __init__(self, runs, widest):
+    def __init__(self, runs, widest, fits=None, shifts=0):
         self.runs = runs
         self.widest = widest
+        self.fits = fits
+        self.shifts = shifts if fits else 0
         self.lo = [r[1] for r in runs]
         self.hi = [r[2] for r in runs]
+        self.passed = []
         self.ys = np.array([r[0] for r in runs])
         self.x0 = np.array([r[1] for r in runs])
         self.x1 = np.array([r[2] for r in runs])
@@ -104,6 +115,23 @@ class Sites:
         distance = np.abs(self.ys - y) + np.maximum(0.0, np.maximum(self.x0 - x, x - self.x1))
         order = np.argsort(distance, kind="stable")
         return [int(i) for i in order if distance[i] <= radius]
+
+    @staticmethod
+    def cut(lo, hi, left, width):
+        """The free interval left of (lo, hi) once a cell stands at left, on
+        the side of the smaller gap."""
+        if abs(left - lo) < 1e-6 or left - lo < hi - left - width:
+            return left + width, hi
+        return lo, left
+
+    def lefts(self, lo, hi, width):
+        """Places tried in a free interval: (left, sites passed over)."""
+        places = [(lo, 0), (round(hi - width, 3), 0)]
+        for k in range(1, self.shifts + 1):
+            for left in (round(lo + k * SITE, 3), round(hi - width - k * SITE, 3)):
+                if left > lo - 1e-6 and left + width < hi + 1e-6:
+                    places.append((left, k))
+        return places
 
     def pack(self, cells, x, y, radius, height, first=None):
         """Places cells (widest first) at the end of a free interval nearest
@@ -123,27 +151,181 @@ class Sites:
                 # A small cell shortens a run that holds the widest cell below
                 # that width only where nothing else within the radius has room
                 breaks = number > 0 and hi - lo + 1e-6 >= self.widest > hi - lo - width + 1e-6
-                for left in (lo, round(hi - width, 3)):
-                    d = abs(left + width / 2 - x) + abs(cy - y)
-                    if (d <= radius or i == first) and (best is None or (breaks, d) < best[0]):
-                        best = ((breaks, d), i, left)
+                for left, passed in self.lefts(lo, hi, width):
+                    if self.fits and not self.fits(cell[1], i, left):
+                        continue
+                    late = breaks
+                    if passed:
+                        rest = self.cut(lo, hi, left, width)
+                        late = number > 0 and hi - lo + 1e-6 >= self.widest > rest[1] - rest[0] + 1e-6
+                    d = abs(left + width / 2 - x) + abs(cy - y) + passed * SITE
+                    if (d <= radius or i == first) and (best is None or (late, d) < best[0]):
+                        best = ((late, d), i, left)
             if best is None:
                 return None
             _, i, left = best
             lo, hi = free.get(i, (self.lo[i], self.hi[i]))
-            free[i] = (left + width, hi) if abs(left - lo) < 1e-6 else (lo, left)
+            free[i] = self.cut(lo, hi, left, width)
             placed.append((cell, i, left))
         return placed
 
     def commit(self, placed, widths):
         for cell, i, left in placed:
             width = widths[cell[1]]
-            if abs(left - self.lo[i]) < 1e-6:
-                self.lo[i] = left + width
-            elif abs(left + width - self.hi[i]) < 1e-6:
-                self.hi[i] = left
-            else:
+            lo, hi = self.cut(self.lo[i], self.hi[i], left, width)
+            gap = lo - self.lo[i] - width if hi == self.hi[i] else self.hi[i] - hi - width
+            if left < self.lo[i] - 1e-6 or left + width > self.hi[i] + 1e-6 or gap > self.shifts * SITE + 1e-6:
                 raise SystemExit(f"internal: {cell} at {left} is not at an end of run {i}")
+            if gap > 1e-6:
+                self.passed.append(round(gap / SITE))
+            self.lo[i], self.hi[i] = lo, hi
+
+
+class Landings:
+    """Metal2 of the routed layout over the spare outputs. A site fits only
+    where each output of the cell has a point of the access test's grid
+    clear of every Metal2 shape, via pads and supply nets included, by the
+    keep-out that the spare stage puts there and the router's spacing. The
+    keep-out is one grid step longer along the track than across it, so
+    that a corner that keeps the spacing diagonally still ends outside the
+    test's landing."""
+
+    BIN = 5000
+
+    def __init__(self, path, lef_path, macros, tracks):
+        header = {}
+        rows = []
+        try:
+            with open(path) as handle:
+                for line in handle:
+                    if line.startswith("# units"):
+                        words = line.split()
+                        header = dict(zip(words[1::2], (int(w) for w in words[2::2])))
+                    elif not line.startswith("#"):
+                        rows.append(line.split("\t")[1:])
+        except OSError as error:
+            raise SystemExit(f"cannot read the Metal2 shapes {path}: {error.strerror}")
+        if not {"units", "width", "spacing"} <= set(header) or not rows:
+            raise SystemExit(f"{path} holds no units line or no shapes")
+        try:
+            self.boxes = np.array(rows, dtype=np.int64).reshape(-1, 4)
+        except ValueError:
+            raise SystemExit(f"{path} holds a line that is no Metal2 box")
+        self.units = header["units"]
+        self.step = self.units // 20
+        self.half = (header["width"] // 2 + self.step, header["width"] // 2 + 2 * self.step)
+        self.clear = (self.half[0] + header["spacing"], self.half[1] + header["spacing"])
+        self.track_offset, self.track_step = tracks
+        self.macros = macros
+        self.pins = read_pin_rects(lef_path, self.units)
+        self.cache = {}
+
+        # Shapes grown by the clearance, listed in every bin that they touch
+        self.grown = self.boxes + np.array([-self.clear[0], -self.clear[1], self.clear[0], self.clear[1]])
+        bins = self.grown // self.BIN
+        nx = bins[:, 2] - bins[:, 0] + 1
+        count = nx * (bins[:, 3] - bins[:, 1] + 1)
+        shape = np.repeat(np.arange(len(bins)), count)
+        offset = np.arange(count.sum()) - np.repeat(np.cumsum(count) - count, count)
+        keys = (bins[shape, 0] + offset % nx[shape]) * 1000000 + bins[shape, 1] + offset // nx[shape]
+        order = np.argsort(keys, kind="stable")
+        self.keys = keys[order]
+        self.shapes = shape[order]
+
+    def place(self, master, left, y, orientation):
+        """Cell origin in database units and its height, for a row orientation."""
+        if orientation not in ("N", "FS"):
+            raise SystemExit(f"a row stands in {orientation}, which the access test does not take")
+        return round(left * self.units), round(y * self.units), round(self.macros[master]["height"] * self.units)
+
+    def rects(self, master, pin, left, y, orientation):
+        lx, ly, height = self.place(master, left, y, orientation)
+        for x0, y0, x1, y1 in self.pins[master][pin][1]:
+            if orientation == "N":
+                yield lx + x0, ly + y0, lx + x1, ly + y1
+            else:
+                yield lx + x0, ly + height - y1, lx + x1, ly + height - y0
+
+    def points(self, master, pin, left, y, orientation):
+        """The access test's grid on the pin, from each rectangle's lower left."""
+        found = []
+        for x0, y0, x1, y1 in self.rects(master, pin, left, y, orientation):
+            xs = np.arange(x0, x1 + 1, self.step)
+            ys = np.arange(y0, y1 + 1, self.step)
+            found.append(np.stack(np.meshgrid(xs, ys, indexing="ij"), axis=-1).reshape(-1, 2))
+        return np.concatenate(found)
+
+    def clear_points(self, points):
+        bins = points // self.BIN
+        keys = np.unique(bins[:, 0] * 1000000 + bins[:, 1])
+        near = [self.shapes[np.searchsorted(self.keys, k):np.searchsorted(self.keys, k, side="right")] for k in keys]
+        near = np.unique(np.concatenate(near))
+        if not len(near):
+            return np.ones(len(points), dtype=bool)
+        grown = self.grown[near]
+        inside = ((points[:, None, 0] > grown[None, :, 0]) & (points[:, None, 0] < grown[None, :, 2])
+                  & (points[:, None, 1] > grown[None, :, 1]) & (points[:, None, 1] < grown[None, :, 3]))
+        return ~inside.any(axis=1)
+
+    def outputs(self, master):
+        return sorted(pin for pin, (direction, _) in self.pins[master].items() if direction == "OUTPUT")
+
+    def fits(self, master, left, y, orientation):
+        key = (master, round(left * self.units), round(y * self.units), orientation)
+        if key not in self.cache:
+            self.cache[key] = all(self.clear_points(self.points(master, pin, left, y, orientation)).any()
+                                  for pin in self.outputs(master))
+        return self.cache[key]
+
+    def landing(self, master, pin, left, y, orientation):
+        """The clear point nearest a Metal2 track and farthest from the
+        cell's inputs, or None."""
+        points = self.points(master, pin, left, y, orientation)
+        points = points[self.clear_points(points)]
+        if not len(points):
+            return None
+        inputs = [r for p, (direction, _) in self.pins[master].items() if direction == "INPUT"
+                  for r in self.rects(master, p, left, y, orientation)]
+        track = np.abs((points[:, 0] - self.track_offset + self.track_step // 2) % self.track_step - self.track_step // 2)
+        room = np.full(len(points), self.units)
+        for x0, y0, x1, y1 in inputs:
+            gap = np.maximum(np.maximum(x0 - points[:, 0], points[:, 0] - x1), np.maximum(y0 - points[:, 1], points[:, 1] - y1))
+            room = np.minimum(room, np.maximum(gap, 0))
+        best = np.lexsort((-room, track))[0]
+        return int(points[best, 0]), int(points[best, 1])
+
+
+def read_pin_rects(path, units):
+    """Direction and Metal1 rectangles of each signal pin, by master, in
+    database units of the cell."""
+    pins = {}
+    text = open(path).read()
+    for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+        found = pins.setdefault(name, {})
+        for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+            if re.search(r"USE\s+(POWER|GROUND)", pin_body):
+                continue
+            direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+            rects = []
+            for layer, shapes in re.findall(r"LAYER\s+(\S+)\s*;(.*?)(?=LAYER|END)", pin_body, re.S):
+                if layer != "Metal1":
+                    continue
+                for values in re.findall(r"RECT\s+([^;]*);", shapes):
+                    rects.append(tuple(round(float(v) * units) for v in values.split()))
+            found[pin] = (direction.group(1) if direction else "INOUT", rects)
+    return pins
+
+
+def read_tracks(path, layer):
+    """Offset and step of a layer's vertical tracks, in database units."""
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(rf"TRACKS\s+X\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+{layer}\s*;", line)
+            if match:
+                return int(match.group(1)), int(match.group(2))
+            if line.startswith("COMPONENTS"):
+                break
+    raise SystemExit(f"{path} gives no vertical {layer} tracks")
 
 
 def group_cells(mix, tie_count):
@@ -168,7 +350,13 @@ def main():
     parser.add_argument("--group-radius", type=float, default=24.0, help="first distance tried of a group's cells from its anchor, um")
     parser.add_argument("--scarce", type=int, default=3,
                         help="registers with at most this many long runs within the bar get their groups first")
-    parser.add_argument("--out", required=True, help="folder for spare_plan.tsv, spare_ties.tsv, spare_fill.txt")
+    parser.add_argument("--metal2", help="Metal2 shapes of the routed layout (flow/spare/metal2.tcl); "
+                                          "each spare then stands where its outputs have an open landing")
+    parser.add_argument("--shifts", type=int, default=4,
+                        help="with --metal2, sites that a cell may stand in from a free end to find a landing")
+    parser.add_argument("--out", required=True,
+                        help="folder for spare_plan.tsv, spare_ties.tsv, spare_fill.txt and, with --metal2, "
+                             "spare_landings.tsv")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -216,7 +404,16 @@ def main():
 
     runs = free_runs(design, macros)
     widest = max(widths.values())
-    sites = Sites(runs, widest)
+    landings = None
+    fits = None
+    if args.metal2:
+        landings = Landings(args.metal2, os.path.join(platform, "lef", "sg13g2_stdcell.lef"), macros,
+                            read_tracks(args.def_file, "Metal2"))
+
+        def fits(master, i, left):
+            return landings.fits(master, left, runs[i][0], runs[i][3])
+
+    sites = Sites(runs, widest, fits, args.shifts)
     anchors = [i for i, r in enumerate(runs) if r[2] - r[1] + 1e-6 >= widest]
 
     def centres(placed):
@@ -406,6 +603,30 @@ def main():
     open(os.path.join(args.out, "spare_ties.tsv"), "w").write("\n".join(tie_lines) + "\n")
     open(os.path.join(args.out, "spare_fill.txt"), "w").write("\n".join(sorted(removed)) + "\n")
 
+    # Keep-outs over the outputs of the spare gates; a tie's output is its
+    # own net's pin, so it is only checked
+    landing_path = os.path.join(args.out, "spare_landings.tsv")
+    if os.path.exists(landing_path):
+        os.remove(landing_path)
+    if landings:
+        shut = []
+        landing_lines = ["# spare landings made by scripts/spare_plan.py from the Metal2 shapes "
+                         f"{args.metal2}: instance, output pin, keep-out x0 y0 x1 y1 (DEF units)"]
+        outputs = 0
+        for number, (label, placed) in enumerate(groups):
+            for cell, i, left in placed:
+                name = f"{PREFIX}g{number:03d}_{cell[0]}"
+                for pin in landings.outputs(cell[1]):
+                    outputs += 1
+                    point = landings.landing(cell[1], pin, left, runs[i][0], runs[i][3])
+                    if point is None:
+                        shut.append(f"{name}/{pin}")
+                    elif cell[1] != TIE_MASTER:
+                        hx, hy = landings.half
+                        landing_lines.append(f"{name}\t{pin}\t{point[0] - hx}\t{point[1] - hy}\t"
+                                             f"{point[0] + hx}\t{point[1] + hy}")
+        open(landing_path, "w").write("\n".join(landing_lines) + "\n")
+
     # ------------------------------------------------------------------------
     # Report
     # ------------------------------------------------------------------------
@@ -443,6 +664,17 @@ def main():
     lines.append(f"cell area of the layout             {cell_area:.1f} um2")
     lines.append(f"spare share of the cell area        {100 * spare_area / cell_area:.2f}% (bar {100 * args.area_share:.1f}%)")
     lines.append(f"fill cells taken out                {len(removed)}")
+    if landings:
+        lines.append(f"Metal2 shapes of the layout         {len(landings.boxes)} ({args.metal2})")
+        lines.append(f"spare outputs with an open landing  {outputs - len(shut)} of {outputs}, "
+                     f"{len(landing_lines) - 1} gate outputs kept open while the ties are routed")
+        lines.append(f"landing keep-out, clearance         {2 * landings.half[0]} x {2 * landings.half[1]}, "
+                     f"{landings.clear[0]} x {landings.clear[1]} DEF units (x by y)")
+        refused = sum(1 for fit in landings.cache.values() if not fit)
+        lines.append(f"places tried, refused for landing   {len(landings.cache)}, {refused}")
+        lines.append(f"cells in from a free end            {len(sites.passed)}, {sum(sites.passed)} sites passed over "
+                     f"(at most {args.shifts} a cell)")
+        lines.append("reach                               counts only groups whose every spare has an open landing")
     lines.append(f"registers                           {len(registers)}")
     lines.append(f"largest distance to a group         {nearest.max():.1f} um (bar {args.bar:.0f} um)")
     lines.append(f"95th-percentile distance            {np.percentile(nearest, 95):.1f} um")
@@ -473,6 +705,8 @@ def main():
                         f"the farthest {nearest.max():.1f} um")
     if spare_area > args.area_share * cell_area:
         failures.append(f"spares take {100 * spare_area / cell_area:.2f}% of the cell area")
+    if landings and shut:
+        failures.append(f"{len(shut)} spare outputs have no open landing, such as {', '.join(shut[:3])}")
     lines.append("")
     lines += [f"FAIL {f}" for f in failures] or ["PASS"]
     open(args.report, "w").write("\n".join(lines) + "\n")

@@ -25,7 +25,66 @@ SPARE_VARS      = BUILD_DIR=$(SPARE_DIR) FLOW_VARIANT=grade_125 RTL_FILES="$(MOT
                   SPARE_FINAL_DEF=$(SPARE_FINAL).def SPARE_REPORT=$(SPARE_DIR)/reports/spares.rpt \
                   SPARE_MAP=$(SPARE_DIR)/reports/spare_map.tsv
 
+# ----------------------------------------------------------------------------
+# Spare stage with open outputs (revision 1.6), for any layout of the grade
+# ----------------------------------------------------------------------------
+
+# Under $(eval), $(call spare_open_stage,TARGET,OUT,DB,DEF,PLAN) defines the
+# target TARGET, which puts the spares into the routed database DB, whose
+# final DEF is DEF, with the plan in folder PLAN, and makes OUT/spare.odb,
+# OUT/final/$(DESIGN).def and .gds and the spare check OUT/reports/spares.rpt.
+# The stage fails when the access test finds a spare output shut in, and the
+# check when a register lies beyond the bar of a group with open outputs.
+spare_run = mkdir -p $(1)/logs && ( $(3) ) > $(1)/logs/$(2).log 2>&1 || { tail -40 $(1)/logs/$(2).log; exit 1; }
+
+define spare_open_stage
+$(5)/metal2.tsv: $(3) flow/spare/metal2.tcl
+	mkdir -p $(5)
+	$$(call spare_run,$(2),metal2,BUILD_DIR=$(2) FLOW_VARIANT=grade_125 SPARE_START_DB=$(3) SPARE_METAL2=$$@ \
+	    $$(LAYOUT) flow/spare/metal2.tcl)
+
+$(5)/spare_plan.tsv: $(4) $(5)/metal2.tsv scripts/spare_plan.py scripts/check_floorplan.py \
+                     flow/spare/mix.tsv flow/spare/focus.tsv
+	mkdir -p $(2)/reports
+	$$(call spare_run,$(2),plan,python3 scripts/spare_plan.py $(4) --mix flow/spare/mix.tsv --focus flow/spare/focus.tsv \
+	    --bar $$(SPARE_BAR) --area-share $$(SPARE_AREA_SHARE) --metal2 $(5)/metal2.tsv --out $(5) \
+	    --report $(2)/reports/spare_plan.rpt)
+
+$(2)/spare.odb: $(5)/spare_plan.tsv $(3) flow/spare/spare.tcl flow/common.tcl flow/settings.tcl flow/grade_125/settings.tcl
+	$$(call spare_run,$(2),spare,BUILD_DIR=$(2) FLOW_VARIANT=grade_125 SPARE_START_DB=$(3) SPARE_PLAN_DIR=$(5) \
+	    SPARE_LANDINGS=$(5)/spare_landings.tsv $$(LAYOUT) flow/spare/spare.tcl)
+
+# The table is moved into place only once every output is open, so that a
+# failed stage is run again
+$(2)/reports/spare_access.tsv: $(2)/spare.odb flow/spare/access.tcl eco/blank/spare_access.tcl
+	$$(call spare_run,$(2),access,BUILD_DIR=$(2) FLOW_VARIANT=grade_125 SPARE_ACCESS_DB=$(2)/spare.odb \
+	    SPARE_ACCESS=$$@.part $$(LAYOUT) flow/spare/access.tcl)
+	mv $$@.part $$@
+
+$(2)/final/$(DESIGN).def: $(2)/reports/spare_access.tsv flow/finish.tcl
+	$$(call spare_run,$(2),finish,BUILD_DIR=$(2) FLOW_VARIANT=grade_125 FINISH_STAGE=spare FINISH_DIR=final \
+	    $$(LAYOUT) flow/finish.tcl)
+
+$(2)/final/$(DESIGN).gds: $(2)/final/$(DESIGN).def flow/merge_gds.py
+	$$(call spare_run,$(2),merge_gds,klayout -b -r flow/merge_gds.py -rd def_file=$(2)/final/$(DESIGN).def -rd gds=$$@)
+
+$(2)/reports/spares.rpt: $(2)/final/$(DESIGN).def $(2)/reports/spare_access.tsv scripts/check_spares.py flow/spare/mix.tsv
+	$$(call spare_run,$(2),spare_check,python3 scripts/check_spares.py $(2)/final/$(DESIGN).def --mix flow/spare/mix.tsv \
+	    --bar $$(SPARE_BAR) --area-share $$(SPARE_AREA_SHARE) --variant grade_125 --access $(2)/reports/spare_access.tsv \
+	    --open-outputs --map $(2)/reports/spare_map.tsv --report $$@.part)
+	mv $$@.part $$@
+
+.PHONY: $(1)
+$(1): $(2)/final/$(DESIGN).gds $(2)/reports/spares.rpt
+endef
+
 ifeq ($(BUILD_DIR),$(START_DIR))
+
+# The stage with open outputs on release 1.3's layout
+SPARE_OPEN_DIR ?= build/spare_open
+SPARE_OPEN_DB  ?= $(GRADE_LAYOUT)/eco.odb
+SPARE_OPEN_DEF ?= $(GRADE_FINAL).def
+$(eval $(call spare_open_stage,spare-open,$(SPARE_OPEN_DIR),$(SPARE_OPEN_DB),$(SPARE_OPEN_DEF),$(SPARE_OPEN_DIR)/plan))
 
 spare_logged = mkdir -p $(SPARE_LOGS) && ( $(2) ) > $(SPARE_LOGS)/$(1).log 2>&1 || { tail -40 $(SPARE_LOGS)/$(1).log; exit 1; }
 

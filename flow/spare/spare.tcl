@@ -9,13 +9,17 @@
 # every spare input to a tie-low cell of its group, fills the sites that
 # the spares left over, and routes the tie nets, so that every cell of 1.3
 # keeps its place and the clock tree stays as it is. The spares are then
-# kept from resizing and removal.
+# kept from resizing and removal. Given the plan's landings (revision 1.6),
+# a Metal2 keep-out stands over each spare output while the router runs.
 
 source [file join [file dirname [info script]] .. common.tcl]
 
 set start_db [expr {[info exists ::env(SPARE_START_DB)] ? $::env(SPARE_START_DB) : ""}]
 set plan_dir [expr {[info exists ::env(SPARE_PLAN_DIR)] ? $::env(SPARE_PLAN_DIR) : ""}]
 if {$start_db eq "" || $plan_dir eq ""} { error "SPARE_START_DB and SPARE_PLAN_DIR must be set" }
+
+# Keep-outs over the spare outputs, from the plan's landings (revision 1.6)
+set landing_file [expr {[info exists ::env(SPARE_LANDINGS)] ? $::env(SPARE_LANDINGS) : ""}]
 
 set spare_prefix spare_
 set fill_prefix  FILLER_SPARE_
@@ -108,6 +112,21 @@ foreach line [read_lines $plan_dir/spare_ties.tsv] {
     lappend tie_nets $net
 }
 
+# Each output's landing is blocked on Metal2 while the tie nets are routed,
+# so that neither they nor the nets the router moves cover it
+set keep_outs {}
+set start_obstructions [llength [$block getObstructions]]
+if {$landing_file ne ""} {
+    set metal2 [[$db getTech] findLayer Metal2]
+    foreach line [read_lines $landing_file] {
+        if {[llength $line] != 6} { error "unparsed landing line: $line" }
+        lassign $line name pin x0 y0 x1 y1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} { error "landing of $name/$pin, which the plan does not place" }
+        lappend keep_outs [odb::dbObstruction_create $block $metal2 $x0 $y0 $x1 $y1]
+    }
+}
+
 global_connect
 filler_placement -prefix $fill_prefix $fill_cells
 global_connect
@@ -138,6 +157,11 @@ foreach net $tie_nets {
     if {[$net getWire] eq "NULL"} { error "tie net [$net getName] is not routed" }
 }
 
+foreach obstruction $keep_outs { odb::dbObstruction_destroy $obstruction }
+if {[llength [$block getObstructions]] != $start_obstructions} {
+    error "[llength [$block getObstructions]] obstructions after routing, $start_obstructions before the keep-outs"
+}
+
 # Spares are kept from resizing and removal by any later step
 foreach inst $spares { $inst setDoNotTouch 1 }
 foreach net $tie_nets { $net setDoNotTouch 1 }
@@ -162,6 +186,9 @@ puts $report [format "%-36s %7d" "fill cells taken out" $removed]
 puts $report [format "%-36s %7d" "fill cells put back in the gaps" $added_fill]
 puts $report [format "%-36s %7d" "start cells moved or changed" [llength $moved]]
 puts $report [format "%-36s %7d" "start nets with wires" $start_wired]
+if {$landing_file ne ""} {
+    puts $report [format "%-36s %7d" "output landings kept out while routing" [llength $keep_outs]]
+}
 close $report
 
 save_stage spare

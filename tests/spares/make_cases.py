@@ -81,15 +81,19 @@ def floating_input(text, args):
     sys.exit("no spare tie net in the layout")
 
 
-def far_register(text, args):
-    """The register nearest the centre of the SRAM that lies farthest from
-    every spare group, moved to that centre."""
+def read_macros(args):
     settings = floorplan.read_plan_settings(args.settings, args.variant)
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
     sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
-    macros = floorplan.read_lef([os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
-                                 os.path.join(sram_dir, "lef", settings["band_sram"] + ".lef"),
-                                 os.path.join(sram_dir, "lef", settings["line_sram"] + ".lef")])
+    return floorplan.read_lef([os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
+                               os.path.join(sram_dir, "lef", settings["band_sram"] + ".lef"),
+                               os.path.join(sram_dir, "lef", settings["line_sram"] + ".lef")])
+
+
+def far_register(text, args):
+    """The register nearest the centre of the SRAM that lies farthest from
+    every spare group, moved to that centre."""
+    macros = read_macros(args)
     components = floorplan.read_def(args.def_file)["components"]
 
     def centre(name):
@@ -178,8 +182,26 @@ def clock_pin(text, args):
     return text, f"net {net} is a clock net and holds spare pins {flop}/CLK"
 
 
+def shut_output(text, args):
+    """The layout as it is, with an access table that finds every spare
+    output open but the first spare inverter's, marked shut as a planted
+    Metal2 wire over its pin would leave it."""
+    master, output = SPARE_INVERTER
+    spare = first_component(text, master)
+    macros = read_macros(args)
+    components = floorplan.read_def(args.def_file)["components"]
+    rows = ["# access table made by tests/spares/make_cases.py: spare, output pin, open or shut, blocking nets"]
+    for name in sorted(n for n in components if n.startswith(PREFIX)):
+        for pin, direction in sorted(macros[components[name][0]]["pins"].items()):
+            if direction == "OUTPUT":
+                shut = (name, pin) == (spare, output)
+                rows.append(f"{name}\t{pin}\t{'shut' if shut else 'open'}\t{'planted_metal2' if shut else '-'}")
+    print(f"shut_output: {spare}/{output} marked shut in by planted_metal2, every other spare output open")
+    return text, f"output {spare}/{output} is shut in", "\n".join(rows) + "\n"
+
+
 CASES = {"floating_input": floating_input, "far_register": far_register,
-         "loaded_output": loaded_output, "clock_pin": clock_pin}
+         "loaded_output": loaded_output, "clock_pin": clock_pin, "shut_output": shut_output}
 
 
 def main():
@@ -196,14 +218,21 @@ def main():
         parser.error(f"no case {', '.join(unknown)}")
     os.makedirs(args.folder, exist_ok=True)
 
-    # Beside each copy, the text that its FAIL line must hold
+    # Beside each copy, the text that its FAIL line must hold and, for a
+    # case of the access rule, the access table that the check reads
     text = open(args.def_file).read()
     for case in args.cases or CASES:
-        edited, expect = CASES[case](text, args)
+        edited, expect, *access = CASES[case](text, args)
         with open(os.path.join(args.folder, case + ".def"), "w") as handle:
             handle.write(edited)
         with open(os.path.join(args.folder, case + ".expect"), "w") as handle:
             handle.write(expect + "\n")
+        access_path = os.path.join(args.folder, case + ".access.tsv")
+        if access:
+            with open(access_path, "w") as handle:
+                handle.write(access[0])
+        elif os.path.exists(access_path):
+            os.remove(access_path)
 
 
 if __name__ == "__main__":
