@@ -46,6 +46,7 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth/$(DESIGN).v flow/floorplan.tcl $(
 	$(call logged,floorplan,$(LAYOUT) flow/floorplan.tcl)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/capture_place.tcl flow/unit_fence.tcl flow/mbist_place.tcl \
+                         flow/spare_pockets.tcl \
                          $(FLOW_COMMON)
 	$(call logged,place,$(LAYOUT) flow/place.tcl)
 

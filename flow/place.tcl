@@ -27,6 +27,12 @@ if {$capture_at_pins} {
     set capture_held [capture_flops_to_pins]
 }
 
+# A layout with spares may hold pockets of fill free for them
+if {$spare_pocket_pitch > 0} {
+    source [file join [file dirname [info script]] spare_pockets.tcl]
+    spare_pockets $spare_pocket_pitch $spare_pocket_width $spare_pocket_clearance
+}
+
 # A layout with the memory test holds its collar registers at the test
 # pins and its stages at the plan's points
 if {$mbist_place} {

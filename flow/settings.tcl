@@ -124,6 +124,12 @@ set setup_margin       0.0
 # global placement (flow/capture_place.tcl); the release layout does not
 set capture_at_pins    0
 
+# Pockets of fill held free for a spare stage (flow/spare_pockets.tcl): none
+# in the release layout
+set spare_pocket_pitch     0
+set spare_pocket_width     46
+set spare_pocket_clearance 60
+
 # Memory test placement rules (flow/mbist_place.tcl): none in the release
 # layout
 set mbist_place            0

@@ -13,8 +13,7 @@ MBIST_FINAL    := $(MBIST_DIR)/final/$(DESIGN)
 MBIST_LOGS     := $(MBIST_DIR)/logs
 MBIST_MODULES  := $(sort $(wildcard mbist/rtl/*.sv))
 MBIST_RTL       = $(addprefix $(MBIST_SRC)/,$(RTL_FILES) $(addprefix rtl/,$(notdir $(MBIST_MODULES))))
-MBIST_PATCHES  := eco/motion/motion.patch eco/blank/rtl.patch eco/blank/bench.patch mbist/rtl.patch \
-                  $(wildcard mbist/bench/bench.patch)
+MBIST_PATCHES  := eco/motion/motion.patch eco/blank/rtl.patch eco/blank/bench.patch mbist/rtl.patch
 
 # The flow's stages, report, check and view targets, pointed at the new
 # layout. Its settings are the grade's with the memory test's placement
@@ -91,5 +90,125 @@ mbist-place: mbist-src $(MBIST_DESIGN)
 
 mbist-layout: mbist-place
 	$(MAKE) finish $(MBIST_VARS)
+
+# ----------------------------------------------------------------------------
+# Spares with open outputs, and the final layout
+# ----------------------------------------------------------------------------
+
+# The layout's routed database and final DEF, which mbist-layout remakes
+# only when its own stages change them
+$(MBIST_LAYOUT)/eco.odb $(MBIST_LAYOUT)/final/$(DESIGN).def: mbist-layout ;
+
+$(eval $(call spare_open_stage,mbist-spare,$(MBIST_DIR),$(MBIST_LAYOUT)/eco.odb,$(MBIST_LAYOUT)/final/$(DESIGN).def,$(MBIST_DIR)/plan))
+
+# The outline and the scan chains are the layout's
+mbist: mbist-spare
+	cp $(MBIST_LAYOUT)/reports/outline.rpt $(MBIST_LAYOUT)/reports/scan_chains.rpt $(MBIST_DIR)/reports/
+
+mbist-picture: mbist flow/picture.tcl
+	$(call mbist_logged,picture,QT_QPA_PLATFORM=offscreen FLOW_VARIANT=mbist BUILD_DIR=$(MBIST_DIR) \
+	    PICTURE_DEF=$(MBIST_FINAL).def PICTURE_PNG=$(MBIST_DIR)/reports/final.png openroad -exit flow/picture.tcl)
+	convert $(MBIST_DIR)/reports/final.png -resize 600x -colors 64 runs/darling_oxi_mbist.png
+
+# ----------------------------------------------------------------------------
+# Checks of the final layout
+# ----------------------------------------------------------------------------
+
+# The flow's report, check and view targets on the final layout, whose last
+# stage is the spare stage
+MBIST_FINAL_VARS = BUILD_DIR=$(MBIST_DIR) FLOW_VARIANT=mbist RTL_FILES="$(MBIST_RTL)" \
+                   SDC_FILES="$(GRADE_SDC_FILES)" VARIANT_FILES="$(MBIST_VARIANT_FILES)" \
+                   CONFIG=$(MBIST_CONFIG) PARASITICS_CONFIG=$(MBIST_CONFIG) PARASITICS_BUILD_VAR=build \
+                   FINAL_STAGE=spare LAYOUT_MARKERS=spare_drc.rpt SIGNOFF_OUT=$(MBIST_SIGNOFF) \
+                   RESET_SYNTH=$(MBIST_LAYOUT)/synth/$(DESIGN).v SCAN_ARGS="--spare-prefix spare_" \
+                   CLOCK_SPARE_PREFIX=spare_ \
+                   VIEW_SOURCE_func="constraints/grade_125/$(DESIGN)_func.sdc constraints/grade_125/$(DESIGN)_common.sdc" \
+                   SIGNOFF_REPORT=$(MBIST_SIGNOFF)/full/report.json \
+                   SPARE_FINAL_DEF=$(MBIST_FINAL).def SPARE_REPORT=$(MBIST_DIR)/reports/spares.rpt \
+                   SPARE_MAP=$(MBIST_DIR)/reports/spare_map.tsv \
+                   SPARE_CHECK_ARGS="--access $(MBIST_DIR)/reports/spare_access.tsv --open-outputs"
+
+.PHONY: mbist-spare mbist mbist-picture mbist-early mbist-floorplan-check mbist-final-floorplan-check \
+        mbist-layout-check mbist-spare-check mbist-equivalence mbist-topmetal2-check mbist-clock-check \
+        mbist-own-checks mbist-layout-ci mbist-ci mbist-signoff mbist-signoff-record mbist-views
+
+mbist-early: mbist-place $(MBIST_DESIGN)
+	$(MAKE) early $(MBIST_VARS)
+
+# The placed layout against the floorplan, the scan plan and the memory
+# test's placement bars, then the final layout's regions, chains and bars
+mbist-floorplan-check: mbist-place
+	python3 scripts/check_floorplan.py $(MBIST_LAYOUT)/place.def --variant mbist --mbist \
+	    --report $(MBIST_LAYOUT)/reports/place_regions.rpt
+
+mbist-final-floorplan-check: mbist
+	python3 scripts/check_floorplan.py $(MBIST_FINAL).def --variant mbist --mbist --spare-prefix spare_ --final \
+	    --report $(MBIST_DIR)/reports/final_regions.rpt
+
+mbist-layout-check: mbist
+	$(MAKE) layout-check $(MBIST_FINAL_VARS)
+
+mbist-spare-check: mbist
+	$(MAKE) spare-check $(MBIST_FINAL_VARS)
+
+mbist-equivalence: mbist
+	$(MAKE) equivalence EQUIV_BUILD=$(MBIST_DIR)/equivalence EQUIV_RTL="$(MBIST_RTL)" \
+	    EQUIV_SYNTH=$(MBIST_LAYOUT)/synth/$(DESIGN).v EQUIV_FINAL=$(MBIST_FINAL).v EQUIV_STAGES=$(MBIST_LAYOUT)/synth/stages
+
+mbist-topmetal2-check: mbist
+	$(MAKE) topmetal2-check $(MBIST_FINAL_VARS)
+
+# Clock check by group on sign-off's parasitics of the final layout, the
+# SRAMs' test clock pins among the SRAM sinks
+MBIST_RC     := $(MBIST_DIR)/signoff_final/parasitics
+MBIST_CLOCK   = mkdir -p $(MBIST_LOGS) && BUILD_DIR=$(MBIST_DIR) FLOW_VARIANT=mbist \
+                CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF_DIR=$(MBIST_RC) CLOCK_SPARE_PREFIX=spare_ \
+                $(LAYOUT) flow/clock_groups.tcl > $(MBIST_LOGS)/clock_groups_$(1)_$(2).log 2>&1 \
+                || { tail -20 $(MBIST_LOGS)/clock_groups_$(1)_$(2).log; exit 1; }
+
+mbist-clock-check: mbist
+	$(MAKE) $(MBIST_RC)/slow_1p08V_125C.spef $(MBIST_FINAL_VARS)
+	rm -f $(MBIST_DIR)/reports/clock_sinks_*.tsv $(MBIST_DIR)/reports/clock_slews_*.tsv \
+	    $(MBIST_DIR)/reports/clock_leads_*.tsv
+	$(foreach mode,$(GRADE_CLOCK_MODES),$(foreach corner,$(GRADE_CLOCK_CORNERS),$(call MBIST_CLOCK,$(mode),$(corner)) &&)) true
+	python3 scripts/check_clock_groups.py $(MBIST_DIR)/reports --targets flow/grade_125/clock_targets.tsv \
+	    --modes $(GRADE_CLOCK_MODES) --corners $(GRADE_CLOCK_CORNERS) --report $(MBIST_DIR)/reports/clock_groups.rpt
+
+# The grade's own checks on the final layout (scan shift, four-state reset,
+# layout and clock reports with the target bars), then the floorplan and
+# scan check with the collars, the spare check with its reach, the clock
+# check by group, TopMetal2 spacing and the equivalence of both netlists
+# with the patched RTL
+mbist-own-checks: mbist mbist-floorplan-check mbist-final-floorplan-check
+	$(MAKE) own-checks $(MBIST_FINAL_VARS)
+	$(MAKE) mbist-spare-check mbist-clock-check mbist-topmetal2-check mbist-equivalence
+
+# What CI runs of revision 1.6: the bench at 8.0 ns on the patched sources,
+# the layout with its early and floorplan checks, the spare stage with its
+# checks, and the equivalence of both netlists
+mbist-layout-ci: mbist-early mbist-floorplan-check mbist-final-floorplan-check mbist-layout-check \
+                 mbist-spare-check mbist-equivalence
+
+mbist-ci: mbist-bench-ci mbist-layout-ci
+
+# ----------------------------------------------------------------------------
+# Sign-off and views
+# ----------------------------------------------------------------------------
+
+# The whole sign-off reads release 1.5's final DEF for the ports and pins,
+# so 1.5 is built too
+mbist-signoff: mbist blank $(MBIST_DESIGN)
+	signoff run $(MBIST_CONFIG) --out $(MBIST_SIGNOFF)/full
+	$(MAKE) mbist-own-checks
+
+mbist-signoff-record: mbist blank $(MBIST_DESIGN)
+	signoff run $(MBIST_CONFIG) --record --out $(MBIST_SIGNOFF)/full
+	$(MAKE) mbist-own-checks
+
+mbist-views: mbist
+	$(MAKE) views views-check spare-check $(MBIST_FINAL_VARS)
+	cp $(MBIST_DIR)/reports/spare_map.tsv $(MBIST_DIR)/views/$(DESIGN)_spare_map.tsv
+	python3 scripts/check_spare_map.py $(MBIST_DIR)/views/$(DESIGN)_spare_map.tsv --netlist $(MBIST_DIR)/views/$(DESIGN).v \
+	    --report $(MBIST_DIR)/reports/spare_map_readback.rpt
 
 endif

@@ -36,3 +36,11 @@ set mbist_groups {
 set mbist_sequencer_bar 400
 set mbist_hop_bar       2500
 set mbist_collar_bar    60
+
+# Pockets of fill for the spare stage on a 160 um grid (flow/spare_pockets.tcl):
+# a register then lies at most 160 um from a pocket's centre, and 190 um
+# from its far end, inside the spare plan's 200 um bar. Without them the
+# rows of this layout left runs of fill that reached only to 327.5 um.
+set spare_pocket_pitch     160
+set spare_pocket_width     46
+set spare_pocket_clearance 40
