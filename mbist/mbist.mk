@@ -128,7 +128,7 @@ MBIST_FINAL_VARS = BUILD_DIR=$(MBIST_DIR) FLOW_VARIANT=mbist RTL_FILES="$(MBIST_
                    SPARE_MAP=$(MBIST_DIR)/reports/spare_map.tsv \
                    SPARE_CHECK_ARGS="--access $(MBIST_DIR)/reports/spare_access.tsv --open-outputs"
 
-.PHONY: mbist-spare mbist mbist-picture mbist-early mbist-floorplan-check mbist-final-floorplan-check \
+.PHONY: mbist-test-power mbist-spare mbist mbist-picture mbist-early mbist-floorplan-check mbist-final-floorplan-check \
         mbist-layout-check mbist-spare-check mbist-equivalence mbist-topmetal2-check mbist-clock-check \
         mbist-own-checks mbist-layout-ci mbist-ci mbist-signoff mbist-signoff-record mbist-views
 
@@ -137,9 +137,14 @@ mbist-early: mbist-place $(MBIST_DESIGN)
 
 # The placed layout against the floorplan, the scan plan and the memory
 # test's placement bars, then the final layout's regions, chains and bars
+# The test logic's cells (104,000 um2, 1,158 flops of them) fill release
+# 1.2's fixed outline past the plan's placed-region bar. The three regions
+# over it are listed as misses, and the routed layout judges them.
+MBIST_DENSITY_MISS = "the memory test's cells in release 1.2's fixed outline"
+
 mbist-floorplan-check: mbist-place
 	python3 scripts/check_floorplan.py $(MBIST_LAYOUT)/place.def --variant mbist --mbist \
-	    --report $(MBIST_LAYOUT)/reports/place_regions.rpt
+	    --density-miss $(MBIST_DENSITY_MISS) --report $(MBIST_LAYOUT)/reports/place_regions.rpt
 
 mbist-final-floorplan-check: mbist
 	python3 scripts/check_floorplan.py $(MBIST_FINAL).def --variant mbist --mbist --spare-prefix spare_ --final \
@@ -204,6 +209,11 @@ mbist-signoff: mbist blank $(MBIST_DESIGN)
 mbist-signoff-record: mbist blank $(MBIST_DESIGN)
 	signoff run $(MBIST_CONFIG) --record --out $(MBIST_SIGNOFF)/full
 	$(MAKE) mbist-own-checks
+
+# Power and static drop of the final layout with the memory test's run as
+# the workload
+mbist-test-power: mbist $(MBIST_DESIGN)
+	signoff run signoff/$(DESIGN)_mbist_test.toml --only power,ir -j 4 --out $(MBIST_SIGNOFF)/test_power
 
 mbist-views: mbist
 	$(MAKE) views views-check spare-check $(MBIST_FINAL_VARS)

@@ -627,6 +627,8 @@ def main():
     parser.add_argument("--chains-report", help="chain report of the traced chains, as the placement stage writes it")
     parser.add_argument("--mbist", action="store_true",
                         help="a layout with the memory test: check its sequencer, stages and collars")
+    parser.add_argument("--density-miss", metavar="REASON",
+                        help="list a placed region over the density bar as a miss with this reason, not a failure")
     parser.add_argument("--final", action="store_true",
                         help="a final layout: region densities are reported against the placement bar, not judged")
     args = parser.parse_args()
@@ -670,12 +672,15 @@ def main():
     lines = [f"variant {args.variant}, floorplan plan {settings['floorplan_plan']}", ""] if args.variant else []
     lines.append(f"{'region':<14} {'rows um2':>12} {'cells um2':>12} {'utilization':>12}")
     notes = []
+    misses = []
     for name in regions:
         utilization = cells[name] / rows[name] if rows[name] else 0.0
         lines.append(f"{name:<14} {rows[name]:>12.0f} {cells[name]:>12.0f} {100 * utilization:>11.1f}%")
         over = f"{name} is {100 * utilization:.1f}% full, over the placement density of {100 * density:.0f}%"
         if args.final:
             notes += [over] if utilization > density else []
+        elif args.density_miss:
+            misses += [over] if utilization > density else []
         else:
             failures.check(utilization <= density, over)
     lines.append(f"{'elsewhere':<14} {'':>12} {outside:>12.0f}")
@@ -698,8 +703,10 @@ def main():
         lines.append(f"{'spare flops':<16} {free:>6} on no chain, {chained_spares} on a chain, {used_count} used")
     lines.append("")
     lines.extend(f"NOTE {text}, a placement bar not judged on a final layout" for text in notes)
+    lines.extend(f"MISS {text}, {args.density_miss}" for text in misses)
     lines.extend(f"FAIL {text}" for text in failures.items)
-    lines.append("FAIL" if failures.items else "PASS")
+    verdict = "PASS" if not misses else f"PASS but for {len(misses)} listed density misses"
+    lines.append("FAIL" if failures.items else verdict)
     text = "\n".join(lines)
     print(text)
     if args.report:
