@@ -37,6 +37,7 @@ help:
 	@echo "125 MHz grade (revision 1.3): cases cases-check bench-grade grade-bench grade-bench-long grade-ci grade-timing grade-sdc grade grade-signoff grade-signoff-record grade-own-checks grade-clock-check grade-views grade-picture grade-layout-ci"
 	@echo "spare cells (revision 1.4): spare-plan spare spare-check spare-check-selftest spare-signoff spare-signoff-record spare-own-checks spare-clock-check spare-views spare-picture spare-ci"
 	@echo "overlay blanking (revision 1.5): blank-src blank-synth blank-bench blank-bench-long blank blank-timing blank-signoff blank-signoff-record blank-own-checks blank-clock-check blank-mask-diff mask-diff-selftest blank-views blank-picture blank-ci"
+	@echo "memory test (revision 1.6): mbist-src mbist-synth mbist-bench mbist-bench-long mbist-faults mbist-place mbist mbist-floorplan-check mbist-own-checks mbist-test-power mbist-signoff mbist-signoff-record mbist-views mbist-picture mbist-ci"
 
 # What CI runs; see .ci/run. The sign-off checks of the RTL and the
 # full-field testbench runs go beside the flow, and equivalence waits for
@@ -53,9 +54,12 @@ help:
 # scan and region check of its final layout. Revision 1.5 adds its bench at
 # 8.0 ns, the metal-only stage on 1.4's routed database with its layout,
 # spare, chain and equivalence checks, and the mask change list with its
-# self test.
+# self test. Revision 1.6 adds its bench at 8.0 ns with the memory test
+# runs, the fault bench, its new layout with the early, floorplan and
+# final region checks, the spare stage with open outputs and its checks,
+# and the equivalence of both netlists.
 test: bench bench-long unit early floorplan-check layout-check equivalence-ci eco-motion-ci compact-ci \
-      grade-ci cases-check grade-layout-ci grade-sdc spare-ci blank-ci
+      grade-ci cases-check grade-layout-ci grade-sdc spare-ci blank-ci mbist-ci
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench

@@ -192,7 +192,7 @@ foreach port {scan_en scan_mode} {
 }
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports {*}$design_repair_args
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 detailed_placement

@@ -17,7 +17,7 @@ set_routing_resources
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 
-repair_design
+repair_design {*}$design_repair_args
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -120,6 +120,10 @@ set sync_first_stage   *first_stage*
 set place_density      0.70
 set setup_margin       0.0
 
+# A derivative may keep repair_design a margin under Liberty's slew and
+# capacitance limits; the release layout repairs to the limits themselves
+set design_repair_args {}
+
 # A derivative may hold the read-data flops at their SRAM's pins during
 # global placement (flow/capture_place.tcl); the release layout does not
 set capture_at_pins    0

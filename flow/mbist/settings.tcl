@@ -37,6 +37,12 @@ set mbist_sequencer_bar 400
 set mbist_hop_bar       2500
 set mbist_collar_bar    60
 
+# Sign-off's extraction read the new wires at the SRAMs' pin edges up to 20%
+# over the flow's own estimate: trial t4 left 0.712 ns at green SRAM 3's
+# A_ADDR[4] against the macro's 0.595 ns, and 360 fF on a read-data flop
+# against 300 fF. Repair keeps 30% under both limits.
+set design_repair_args {-slew_margin 30 -cap_margin 30}
+
 # Pockets of fill for the spare stage on a 160 um grid (flow/spare_pockets.tcl):
 # a register then lies at most 160 um from a pocket's centre, and 190 um
 # from its far end, inside the spare plan's 200 um bar. Without them the
