@@ -1093,3 +1093,283 @@ B1 the cone moved into g000; the stage, sign-off's timing and logic checks,
 the slack through the changed nets and the project's own checks were run
 again on that mapping, which is release 1.5's (run r19). The figures in the
 rows above are the reviewed build's where a row says so.
+
+Revision 1.6 review
+===================
+
+The plan of the memory test (Darling-OXI revision 1.6 memory test plan)
+and its part of the interface specification (Darling-OXI interface
+specification, Memory test) were reviewed against the new RTL
+modules, the RTL patch and the trial layout t4 of commit 1b08e88, whose
+final DEF, netlist and extraction come from the spare stage. The review
+simulated the patched RTL in a scratch bench with copies of the kit's SRAM
+models, into which stuck-at, transition, address decoder and coupling
+faults were planted, and set each result against a separate model of the
+specification's algorithm. It ran static timing analysis of the trial's
+final DEF with the flow's extraction and the kit's Liberty, at the slow
+corner for setup and the fast corner for hold, with the grade's clocks,
+uncertainty, derates and case settings but without the port budgets, and
+shift mode at the fast corner. It ran the floorplan check with the memory
+test option on the placed and final DEFs, read the routing stage's
+congestion report and logs, estimated the test's power from the Liberty
+energies and its static drop by a power-grid analysis of the final DEF, and
+compared the read-data nets with release 1.5's extraction. It did not run
+sign-off, the typical corner's timing beyond the clock pins' slew, a fresh
+global route by the method of design review S5, the four-state reset check,
+the scan shift check or a gate-level simulation.
+
+The following cases pass.
+
+* A fault-free test lands its ``START`` write at edge L and drops ``BUSY``
+  at L + 40,974 with ``MBIST_STATUS`` 0xE, ``MBIST_FAIL`` 0 and
+  ``MBIST_FIRST`` 0. ``A_BIST_EN`` of NB0 is high from L + 4 to L + 40,971,
+  and NB0 makes exactly 40,960 test accesses. The schedule of the RTL is the
+  plan's pipeline table edge for edge.
+* Every planted fault gave the fail bit, the first address and the edge at
+  which ``VALID`` rose (L + 10 + s for the first failing slot s) that the
+  separate model predicts. The following table lists them.
+
+  ======================================================== ============ ================ =============
+  Fault                                                    ``FAIL``     ``FIRST``        ``VALID`` at
+  ======================================================== ============ ================ =============
+  NB1 word 517 bit 37 stuck at 1                           0x0002       0x8001_0205      L + 2,072
+  G3 word 0 bit 0 stuck at 0                               0x0040       0x8006_0000      L + 3,086
+  R2 word 1,023 bit 63 fails to rise                       0x0200       0x8009_03FF      L + 5,132
+  line store word 300 bit 5 fails to fall                  0x1800       0x800B_012C      L + 6,580
+  G1 word 100 decoded as word 612                          0x0010       0x8004_0264      L + 2,262
+  R0 bit 10, a rise in word 200 forces word 201 to 0       0x0080       0x8007_00C9      L + 8,826
+  G0 bit 3, a fall in word 801 inverts word 800            0x0008       0x8003_0320      L + 5,580
+  NB0 word 10, a rise of bit 4 forces bit 5 to 0           0x0001       0x8000_000A      L + 3,106
+  NB2 word 10, a rise of bit 4 forces bit 5 to 1           0x0004       0x8002_000A      L + 13,346
+  G2 word 33, a rise of bit 0 inverts bit 8                0x0020       0x8005_0021      L + 3,152
+  line store port B write data bit 7 stuck at 1            0x1000       0x800B_1000      L + 21,518
+  line store port A write data bit 7 stuck at 0            0x0800       0x800B_0000      L + 3,086
+  word 64 bit 1 stuck at 1 in G2 and in NB2, same cycle    0x0024       0x8002_0040      L + 1,166
+  ======================================================== ============ ================ =============
+
+  A rise of bit 0 that forces bit 8 of one word to 1 (R3) passes the test,
+  as the plan's limitations say.
+* The core reset asserted 1.7 ns after edge L + 20,000 took ``A_BIST_EN`` of
+  NB0 and of the line store low at once, and every memory test register
+  read 0 after it with the overlay hold cleared. ``presetn`` asserted at
+  L + 20,000 left the test running to ``BUSY`` falling at L + 40,974 with
+  the NB1 fault found as above. A read of ``MBIST_STATUS`` in the first
+  ``pclk`` cycle after the core reset ended with ``apb_pslverr`` at five
+  release phases 8 ns apart, and one in the first ``pclk`` cycle after
+  ``presetn`` completed with 0x9. A second ``START`` in mid-test changed
+  nothing (``MBIST_STATUS`` 0x9), and reads issued at L + 2,073 returned
+  the NB1 failure recorded at L + 2,072. A ``START`` that lands at the edge
+  at which ``BUSY`` falls is ignored, because the start term is gated by
+  ``busy_q``, which is still 1 before that edge.
+* A start in mid-line, with a clean field start and the grid of 960-beat
+  lines on both streams, cut the overlay line after 366 beats without its
+  ``tlast``. The last valid beat was presented at edge L, and the test
+  ended at L + 40,974 with ``PASS``.
+* Every test clock pin is on its macro's functional clock net (twelve
+  SRAM clock buffer nets), with a slew of 39 to 53 ps at the typical
+  corner, and the SRAM lead at placement is 0.615 to 0.826 ns. The
+  following table gives the worst slack of each hop of the test in the
+  final layout.
+
+  ================================== ============= ============
+  Hop                                Setup, slow   Hold, fast
+  ================================== ============= ============
+  Sequencer to centre command stage  +5.45 ns      +0.44 ns
+  Centre to group command stages     +4.78 ns      +0.35 ns
+  Group command stages to collars    +1.02 ns      +0.17 ns
+  Collar registers to SRAM test pins +4.65 ns      +0.07 ns
+  SRAM read data to read-data flops  +0.26 ns      +2.18 ns
+  Read-data flops to collar fail     +0.66 ns      +0.57 ns
+  Collar fail to group result stages +4.85 ns      +0.19 ns
+  Group to centre result stage       +2.23 ns      +0.27 ns
+  Centre result stage to sequencer   +2.70 ns      +0.70 ns
+  Collars to capture clock gates     +4.51 ns      +0.43 ns
+  ================================== ============= ============
+
+  Hold at the test pins is +0.21 ns at the slow corner. The farthest
+  memory, NB0, gets its command over 1,746, 685 and 1,090 um with two
+  stages between the sequencer and its collar.
+* The 16 chains hold all 20,163 flops, the 1,166 new ones among them, with
+  1,339 flops on each ``core_clk`` chain and 78 on the ``pclk`` chain. In
+  shift mode at the fast corner the scan inputs of the new flops keep
+  +0.083 ns of hold.
+* From the Liberty at the typical corner a band SRAM draws 12.67 mW in the
+  test and the line store 6.70 mW, 146.1 mW in all, as the plan says. A
+  power-grid analysis of the final DEF, fed at the TopMetal1 straps, with
+  the power of every cell from static power analysis and every clock gate
+  open (268 mW in all, 122 mW of it in the SRAMs), gives a worst static
+  drop of 1.80 mV on VDD and 2.41 mV on VSS (0.15% and 0.20%), at clock
+  buffers of the search window in the centre, and 0.09 to 0.40 mV at the
+  SRAMs. That is within the plan's 0.2%. The SRAMs' own power could not
+  be set in that analysis (ten times the figure changed nothing), so it
+  does not show the drop with the test's 146.1 mW in the SRAMs, 24 mW more
+  than it took.
+* The routing stage's first global route leaves 55 gcell edges over the
+  adjusted capacity by 69 tracks, and its repairs 102 edges over by 120
+  tracks (trial t3: 118, release 1.3: 259, design review G7). 52 of the 91
+  gcells that the congestion report marks lie in the passage of G7, eight
+  of them holding two result nets of the sequencer over by one or two
+  tracks, and detailed routing ends with no marker.
+
+The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - M1
+     - The plan puts the compare and the sticky fail flag in the collar
+       beside each SRAM, but the placement rules hold only the registers
+       at the test pins. In t4 the compare cells of ten of the eleven band
+       collars lie 448 to 795 um (centres) from their read-data flops (G0's
+       66 um) and the fail registers 324 to 980 um, drawn towards the
+       result stages, so the 64 read-data bits of each SRAM cross the
+       channel instead of one fail bit and ten address bits. The net
+       ``u_green_band.g_sram[3].captured_q[33]`` runs from its flop at
+       (409.0, 1587.6) um to the compare at (1026.7, 1636.7) um and holds
+       0.309 pF of wire against
+       0.109 pF in release 1.5, so the flop's Q carries 0.32 pF over its
+       0.30 pF limit at the slow corner. The read-data to compare paths
+       keep +0.66 ns, where the plan says they need nothing. Six gcells
+       that the congestion report marks by the west and east pairs hold
+       collar nets.
+     - moderate
+     - The placement rules hold each collar's compare cone and its fail
+       and first address registers beside the read-data flops, found by
+       query from ``captured_q`` (``stored_q``). The floorplan check
+       measures the fail registers' distance from the read-data flops
+       against the collar bar.
+     - floorplan check with the fail registers, seen to fail on t4 (R3 at
+       980 um), electrical check of the final layout
+     - open
+   * - M2
+     - The plan's hop budget (0.5 ns a millimetre, 2,500 um bar) counts
+       wire and repeaters, but the group command hop ends in the collar's
+       background logic, which is placed along the wire with drive-1
+       cells. The path from ``u_mbist_west_command.data_out[0]`` to
+       ``u_nb_band.g_sram[0].u_collar.write_class_q[3]`` covers a 1,090 um
+       hop in 6.07 ns at the slow corner (``rebuffer9615`` drives 0.186 pF
+       in 1.04 ns, the collar's XOR2 ``_189_`` 0.077 pF in 1.32 ns) and
+       keeps +1.02 ns in the final layout. At the routing stage, before
+       the last repair, the same hop missed by 0.52 ns (0.62 ns in this
+       review's analysis) with 3.04 ns of slew on
+       ``u_nb_band.g_sram[0].u_collar._187_/Y`` against its 2.51 ns limit.
+     - moderate
+     - The placement rules hold the fan-in cone of ``write_class_q`` beside
+       the collar registers, so that a register or a sized buffer drives
+       the long wire. The plan derives the hop budget from a routed path
+       that includes the collar's logic, and the floorplan check measures
+       the hop to the first cell of that cone.
+     - slack of the group command hops at the routing stage before the
+       last repair, floorplan check
+     - open
+   * - M3
+     - ``A_BIST_EN`` and ``B_BIST_EN`` have no timing arc, and nothing in the
+       constraints checks them. In t4 they reach the macros 0.70 to 1.46 ns
+       after the SRAM clock at the slow corner and 0.28 to 0.62 ns after it
+       at the fast corner, inside the Liberty's hold range of the
+       functional pins (``A_ADDR`` 0.31 to 1.38 ns slow, 0.03 to 0.64 ns
+       fast). In the start in mid-line the line store's ``A_MEN`` and
+       ``B_MEN`` were high at L + 4, when ``BIST_EN`` rises, and at
+       L + 40,971, when it falls, so the selection changes inside the hold
+       window of a functional read and write. The plan's statement that it
+       settles with no access pending holds for the test pins only. The
+       test's result is not at stake, because element 1 rewrites every
+       word before the first read, but the macro's behaviour in that
+       window is not given.
+     - moderate
+     - ``BIST_EN`` is launched from a falling-edge register, so that it
+       changes near the middle of the cycle, and a data check against
+       ``A_CLK`` (``B_CLK``) with the functional pins' setup and hold, or a
+       testbench assertion, covers it. The plan states the case of a start
+       while video runs.
+     - static timing of the data check at both corners, the bench's start
+       in mid-line
+     - open
+   * - M4
+     - The line store runs only the solid background and the checkerboard
+       of bit 0, so two of its bits whose indices agree in bit 0 always
+       take equal values, 240 of its 496 pairs. A planted coupling in which
+       a rise of bit 2 forces bit 4 of word 700 to 1 passed the test
+       (``MBIST_FAIL`` 0). The plan's table claims every pair that differs
+       in bit 0, 1 or 2, and its limitations name only pairs that agree in
+       bits 0 to 2.
+     - minor
+     - The passes written on port B use the backgrounds of bit pairs and
+       fours (B = i[1] xor a[0] and i[2] xor a[0]), which still write both
+       values on every bit through port B. Otherwise the plan and the
+       specification state the line store's coverage.
+     - simulation with that coupling in the line store, seen passing
+       before the change
+     - open
+   * - M5
+     - The plan says a bit mask input that blocks its bit's write is
+       detected, but the test writes through ``A_BIST_BM``, and the macro
+       selects every input, the clock among them, by ``BIST_EN``. A
+       functional ``A_BM`` bit stuck low, or a fault on the functional
+       leg of ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN`` or ``A_REN`` (and
+       port B's of the line store), is never exercised. The test covers the
+       array, the test inputs and the read data with the read-data
+       registers.
+     - minor
+     - The plan's bit mask section and limitations, and the integration
+       notes, state which inputs the test covers.
+     - document change only
+     - open
+   * - M6
+     - The specification gives no edge for each access. "Within 16 cycles
+       of its failing read" and the edge at which ``MBIST_FIRST`` becomes
+       valid cannot be checked from it, since the edge of the access in
+       slot s at the macro (L + 5 + s, the first at L + 9) and of its result
+       (L + 10 + s) are in the plan alone. ``MBIST_FAIL`` bit 12 is named
+       port B, but every read is on port A. A cell fault of the line store
+       sets bits 11 and 12 (0x1800 for the word 300 fault above), and bit
+       12 alone points at port B's write path.
+     - minor
+     - The specification gives the edge of the access in slot s and of its
+       result, and says what bits 11 and 12 set together and bit 12 alone
+       mean.
+     - the bench's fault cases check ``VALID`` at L + 10 + s
+     - open
+   * - M7
+     - Both macros' Liberty gives an access's energy on ``A_CLK``
+       (``B_CLK``) by the functional enables and on the test clock pins by
+       the test enables, and both clock pins toggle every cycle. While
+       video runs during a test the functional enables stay active (the
+       line store's at every edge seen around L + 4 and L + 40,971 in the
+       start in mid-line), so a power run on that activity counts a second
+       access, 48.3 to 61.9 pJ a cycle on the line store and 91.8 to
+       118.1 pJ on a band SRAM, that the macro does not make. The trial's
+       bench has no memory test run yet, and the power configuration takes
+       that run as its workload.
+     - minor
+     - The test's power is taken from a run without video, or with the
+       functional enables low, and the release notes say so beside the
+       analytic 146.1 mW of the SRAMs.
+     - power check on the bench's memory test run
+     - open
+   * - M8
+     - The plan gives no region densities. Placed, t4's centre, south-west
+       and north-east regions are 82.9%, 82.4% and 82.4% full, over the 82%
+       bar (listed as misses), and final 86.8%, 88.1% and 86.8%, against
+       81.7%, 79.9% and 82.4% in release 1.3 (G8) and 82.8%, 85.2% and
+       83.9% in release 1.4 (S7).
+     - minor
+     - The plan gives the placed and final densities beside G8 and S7 with
+       their cause.
+     - floorplan check of the placed and final layouts
+     - open
+   * - M9
+     - Plan figure that differs from the design: a band SRAM gains 78 test
+       signal wires (``A_BIST_EN``, ``MEN``, ``WEN``, ``REN``, ten address
+       and 64 data bits), not 79.
+     - minor
+     - Figure corrected.
+     - document change only
+     - open

@@ -291,9 +291,14 @@ Pass   Single-port SRAMs (memories 0 to 10)      Line store (memory 11)
                                                 port A
 ====== ======================================== =========================================
 
+The accesses are numbered k = 0 to 40,959 in this order, 10,240 a pass.
+Access k takes place at edge L + 9 + k, and a failing read is recorded in
+``MBIST_FAIL`` and ``MBIST_FIRST`` at edge L + 14 + k.
+
 A failing read of the line store sets bit 11 in passes 0 and 1 and bit 12
-in passes 2 and 3. ``MBIST_FIRST`` records the failure that comes first in
-this sequence. Where failing reads of several memories fall in the same
+in passes 2 and 3. A faulty cell of the line store fails in both pairs of
+passes and sets both bits, so bit 12 alone points at port B's write path.
+``MBIST_FIRST`` records the failure that comes first in this sequence. Where failing reads of several memories fall in the same
 cycle, it records the one with the lowest ``MBIST_FAIL`` bit. The test
 writes with every bit of the test's bit mask set, as the function does.
 

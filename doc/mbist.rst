@@ -212,25 +212,30 @@ Coupling between cells of neighbouring     March C- detects every unlinked idemp
 words (inversion, idempotent, state)       state coupling fault between two cells of different words
 Coupling between two cells of one word     every pair of bits takes equal values in the solid pass, and
                                            opposite values in a pass whose background differs between
-                                           them, which holds for every pair whose indices differ in bit
-                                           0, 1 or 2. A coupling that forces the victim against the value
-                                           written with it reads back wrong in one of those passes
+                                           them: in the single-port SRAMs every pair whose indices
+                                           differ in bit 0, 1 or 2, in the line store every pair whose
+                                           indices differ in bit 0. A coupling that forces the victim
+                                           against the value written with it reads back wrong in one of
+                                           those passes
 ========================================== ============================================================
 
 Bits whose indices agree in bits 0 to 2 (such as bit 0 and bit 8) take
 the same value in every pass, so a coupling between them that needs
-opposite values escapes. The macro's bit order is not documented, so the
+opposite values escapes. The line store runs the solid background and the
+bit-0 checkerboard alone, so 240 of its 496 bit pairs (those whose indices
+agree in bit 0) always hold equal values. The macro's bit order is not documented, so the
 plan does not claim that such pairs are never neighbours.
 
 Bit mask
 --------
 
 The test writes with every bit of ``A_BIST_BM`` (``B_BIST_BM``) set, as the
-function does: the band SRAMs tie ``A_BM`` high, and the line store writes
-on port B with ``B_BM`` high. A bit mask input that blocks its bit's write
-shows as a stuck bit in that column and is detected. A mask bit that
-cannot block a write is not detected, because no function of the macro
-ever masks a write.
+function writes with ``A_BM`` (``B_BM``) set. A test bit mask input that
+blocks its bit's write shows as a stuck bit in that column and is detected.
+In test mode the macro takes every input from its test pins, so the
+functional ``A_BM`` pins, like the functional legs of the other inputs, are
+not exercised by the test, and a mask bit that cannot block a write is not
+detected, because no function of the macro ever masks a write.
 
 Memories that run together
 ==========================
@@ -264,7 +269,7 @@ Stages (12)                482     188
 Total                      3,853   1,166
 ========================== ======= =======
 
-Each band SRAM gains 79 new signal wires at its pin edge (``A_BIST_EN``,
+Each band SRAM gains 78 new signal wires at its pin edge (``A_BIST_EN``,
 ``MEN``, ``WEN``, ``REN``, ten address and 64 data bits) and a test clock
 wire, and the line store 91 signal wires and two clocks. The 64 bits of
 each ``*_BIST_BM`` were tied low and are now tied high, which adds no wire.
@@ -283,12 +288,25 @@ Limitations
 ===========
 
 - The macro's datasheet does not state that its clock selection is free of
-  hazards when ``BIST_EN`` changes while both clock pins are on one net;
-  the plan changes it only with no access pending.
+  hazards when ``BIST_EN`` changes while both clock pins are on one net.
+  ``BIST_EN`` has no timing arc, so no check times it: in trial t4 it
+  reached the SRAMs 0.70 to 1.46 ns after their clock at the slow corner
+  and 0.28 to 0.62 ns after it at the fast corner, inside the hold range of
+  the functional pins. The test pins' enables are low when it changes, but
+  a functional access of the video path can be pending (the line store's
+  ``A_MEN`` and ``B_MEN`` were high at L + 4 and L + 40,971 in a start in
+  mid-line). A word disturbed at entry is rewritten by the first element
+  before any read, and the contents after a test are not specified, so
+  the result stands. Launching ``BIST_EN`` on the falling edge with a data
+  check against the clock is not done.
 - Port B's read circuitry of the line store is not tested: its read data
   is open in the design, and testing it would add 32 read-data flops on a
   path of 7.5 ns for a function that the design never uses.
 - Coupling between bits of one word whose indices agree in bits 0 to 2 is
-  not detected in every case (section Algorithm).
+  not detected in every case, nor in the line store between bits whose
+  indices agree in bit 0 (section Algorithm).
+- The functional legs of the macro's input selection, the functional
+  ``A_BM`` pins among them, are not exercised by the test (section Bit
+  mask).
 - The backgrounds are logical. The macro's column multiplexer and bit order
   are not documented, so a physical checkerboard is not claimed.

@@ -591,7 +591,7 @@ def check_mbist(design, macros, boxes, settings, failures, lines):
         for index, collar in enumerate(MBIST_COLLARS):
             if name.startswith(collar.rsplit(".u_collar", 1)[0] + "."):
                 srams[index] = name
-    lines.append(f"{'memory':<7} {'group':<6} {'SRAM':<38} {'hops um (command, then result)':<34} {'collar um':>9}")
+    lines.append(f"{'memory':<7} {'group':<6} {'SRAM':<38} {'hops um (command, then result)':<34} {'collar um':>9} {'compare um':>10}")
     for index, collar in enumerate(MBIST_COLLARS):
         name = groups.get(index, "")
         stage = group(f"u_mbist_{name}_command.")
@@ -607,11 +607,19 @@ def check_mbist(design, macros, boxes, settings, failures, lines):
                 centre_of(design, macros, centre_result), sequencer_at]
         hops = [distance(a, b) for a, b in zip(points, points[1:])] + [distance(a, b) for a, b in zip(back, back[1:])]
         box = boxes[srams[index]]
-        gap = max(max(box[0] - x, x - box[2], box[1] - y, y - box[3], 0.0)
-                  for x, y in (centre_of(design, macros, [flop]) for flop in pins))
-        lines.append(f"{index:<7} {name:<6} {srams[index]:<38} {' '.join(f'{hop:.0f}' for hop in hops):<34} {gap:>9.0f}")
+
+        def gap_of(names):
+            return max(max(box[0] - x, x - box[2], box[1] - y, y - box[3], 0.0)
+                       for x, y in (centre_of(design, macros, [flop]) for flop in names))
+
+        gap = gap_of(pins)
+        others = [flop for flop in group(collar + ".") if flop not in pins]
+        compare_gap = gap_of(others) if others else float("inf")
+        lines.append(f"{index:<7} {name:<6} {srams[index]:<38} {' '.join(f'{hop:.0f}' for hop in hops):<34} "
+                     f"{gap:>9.0f} {compare_gap:>10.0f}")
         failures.check(max(hops) <= hop_bar, f"memory test: memory {index} has a hop of {max(hops):.0f} um, over {hop_bar:g} um")
         failures.check(gap <= pin_bar, f"memory test: a collar register of memory {index} lies {gap:.0f} um from its SRAM, over {pin_bar:g} um")
+
     lines.append("")
 
 
