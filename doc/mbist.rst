@@ -123,6 +123,48 @@ The floorplan check (``scripts/check_floorplan.py --mbist``) measures
 the placed layout: each hop of the command and of the result, each collar
 register's distance from its SRAM's edge, and the sequencer registers'
 distance from the APB block, against the bars of ``flow/mbist/settings.tcl``.
+It also reports the farthest of each collar's other registers (command
+copy, expected data, fail flag and address) from its SRAM, which no rule
+places. In the release layout (run r20, trial t5) they lie 143 to 1,140 um
+from their SRAMs, so the compare's read-data wires are long (design review
+M1). Holding them at the read-data pins was tried in trial t6 and dropped,
+because the line store's 65 filled the south-west strip beside it to 98.3%.
+
+The spare stage (Darling-OXI spare cell plan) needs free runs of fill near
+every register, which the fuller rows of this layout no longer leave: on
+trial t3's layout the spare plan reached only to 327.5 um. The placement
+stage therefore puts a pocket of fixed fill cells, two rows high and 46 um
+wide, at each point of a 160 um grid beyond 40 um from the SRAMs
+(``flow/spare_pockets.tcl``), which placement, the tree and the repairs
+leave free and the spare stage takes. A register then lies at most 160 um
+from a pocket's centre.
+
+Placement and routing repair keep 30% under Liberty's slew and capacitance
+limits in this layout (``design_repair_args``). Sign-off's extraction read
+the new wires at the SRAMs' pin edges up to 20% over the flow's own
+estimate, and trial t4, repaired to the limits themselves, failed
+sign-off's electrical check at ten items (run r20).
+
+Region densities
+----------------
+
+The memory test adds 104,000 um2 of cells, 73,500 um2 of them in its 1,158
+flops, to release 1.2's outline, which the plan keeps. The following table
+gives the densities of the floorplan check's regions against the 82%
+placement bar (design review G8), placed and final, in the release layout
+(run r20, trial t5) and in release 1.3.
+
+============== ============= ============= ============= =============
+Region         Placed, 1.6   Final, 1.6    Placed, 1.3   Final, 1.3
+============== ============= ============= ============= =============
+Centre         83.0%         86.6%         79.2%         81.7%
+South-west     82.4%         88.6%         77.3%         79.9%
+North-east     82.6%         85.9%         78.3%         82.4%
+============== ============= ============= ============= =============
+
+At 82% the three regions would hold 24,000 um2 less than is placed in them,
+so the floorplan check lists them as misses with that reason, and the
+routed layout judges them: detailed routing ends with no marker.
 
 Stages from the distances
 -------------------------
@@ -150,18 +192,18 @@ passed, its routing stage's repairs left 118 tracks over the adjusted
 capacity (release 1.3: 259, design review G7), and detailed routing ended
 with no marker.
 
-The following table gives the hops of trial t3's final layout, from the
-floorplan check, by Manhattan distance between the centres of each stage's
-registers.
+The following table gives the hops of the release layout (run r20, trial
+t5), from the floorplan check of its final DEF, by Manhattan distance
+between the centres of each stage's registers.
 
 ====== ====== ====================================== ================================
 Memory Group  Command hops (um)                      Result hops (um)
 ====== ====== ====================================== ================================
-0      west   1,746, 690, 1,091                      246, 698, 1,744
-3      north  1,746, 355, 697                        181, 353, 1,744
-4      south  1,746, 516, 504                        210, 516, 1,744
-8      east   1,746, 675, 1,057                      154, 702, 1,744
-11     line   1,746, 904, 859                        138, 906, 1,744
+0      west   1,745, 686, 1,089                      232, 702, 1,749
+3      north  1,745, 354, 708                        156, 355, 1,749
+4      south  1,745, 517, 511                        183, 512, 1,749
+8      east   1,745, 686, 1,051                      152, 692, 1,749
+11     line   1,745, 910, 856                        133, 909, 1,749
 ====== ====== ====================================== ================================
 
 Test clock pins in the clock plan

@@ -32,6 +32,10 @@ OUTLINE_BARS = {
     "compact": {"utilization": COMPACT_UTILIZATION_BAR, "aspect": ASPECT_BAR, "die area": COMPACT_DIE_AREA_BAR},
     # The 125 MHz grade takes the compact outline with the same RTL
     "grade_125": {"utilization": COMPACT_UTILIZATION_BAR, "aspect": ASPECT_BAR, "die area": COMPACT_DIE_AREA_BAR},
+    # Revision 1.6 keeps release 1.2's outline and adds the memory test's
+    # cells, so its utilization is reported and not held to the compact
+    # plan's bar
+    "mbist": {"utilization": None, "aspect": ASPECT_BAR, "die area": COMPACT_DIE_AREA_BAR},
 }
 
 
