@@ -138,6 +138,27 @@ foreach clock $clocks {
     if {![dict size [dict get $sinks $clock]]} { fail "no sink on $clock" }
 }
 
+# An SRAM's test clock pins have no timing arc in the Liberty, so the timer
+# does not list them among the registers' clock pins. Those that the
+# settings hang on the tree are sinks of the clock of the SRAM's other pins.
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    set clock_pins [lmap pin [get_pins -of_objects $cell] {
+        expr {[get_property $pin lib_pin_name] in $::sram_clock_pins ? $pin : [continue]}
+    }]
+    set found {}
+    foreach pin $clock_pins {
+        foreach clock $clocks {
+            if {[dict exists $sinks $clock [get_full_name $pin]]} { lappend found $clock }
+        }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] != 1} { fail "SRAM [get_full_name $cell] has its clock pins on [llength $found] clocks" }
+    foreach pin $clock_pins {
+        if {[get_nets -quiet -of_objects $pin] eq ""} { fail "clock pin [get_full_name $pin] is not connected" }
+        dict set sinks [lindex $found 0] [get_full_name $pin] $pin
+    }
+}
+
 # Arrivals first, so that the timer has updated before any report is read
 set arrivals [dict create]
 dict for {clock pins} $sinks {
