@@ -23,7 +23,7 @@ MBIST_VARIANT_FILES = $(wildcard flow/mbist/*.tcl flow/mbist/*.tsv flow/grade_12
 MBIST_VARS      = BUILD_DIR=$(MBIST_LAYOUT) FLOW_VARIANT=mbist RTL_FILES="$(MBIST_RTL)" \
                   SDC_FILES="$(GRADE_SDC_FILES)" SYNTH_SDC=$(GRADE_SDC) VARIANT_FILES="$(MBIST_VARIANT_FILES)" \
                   CONFIG=$(MBIST_CONFIG) PARASITICS_CONFIG=$(MBIST_CONFIG) PARASITICS_BUILD_VAR=build \
-                  SIGNOFF_OUT=$(MBIST_SIGNOFF) \
+                  SIGNOFF_OUT=$(MBIST_SIGNOFF) CLOCK_BALANCE=$(MBIST_LAYOUT)/clock_balance.tcl \
                   VIEW_SOURCE_func="constraints/grade_125/$(DESIGN)_func.sdc constraints/grade_125/$(DESIGN)_common.sdc" \
                   SIGNOFF_REPORT=$(MBIST_SIGNOFF)/full/report.json
 

@@ -12,6 +12,14 @@ source [file join [file dirname [info script]] .. grade_125 settings.tcl]
 # Each SRAM's test clock pins share its functional clock pins' net
 set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 
+# The routed layout's clock leaves are resized towards the register window
+# (flow/clock_balance.tcl), the lanes' first stage towards its own window of
+# the grade's clock targets. A leaf is never made a sg13g2_buf_1: in trial
+# t5 the leaves of lanes 20 and 21 that took one left up to 48 sink pins
+# over the 150 ps slew limit at the typical corner.
+set clock_balance_own_windows {*.u_lane.partial* 2.31 2.74}
+set clock_balance_sizes       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
