@@ -13,7 +13,8 @@ MBIST_FINAL    := $(MBIST_DIR)/final/$(DESIGN)
 MBIST_LOGS     := $(MBIST_DIR)/logs
 MBIST_MODULES  := $(sort $(wildcard mbist/rtl/*.sv))
 MBIST_RTL       = $(addprefix $(MBIST_SRC)/,$(RTL_FILES) $(addprefix rtl/,$(notdir $(MBIST_MODULES))))
-MBIST_PATCHES  := eco/motion/motion.patch eco/blank/rtl.patch eco/blank/bench.patch mbist/rtl.patch
+MBIST_PATCHES  := eco/motion/motion.patch eco/blank/rtl.patch eco/blank/bench.patch mbist/rtl.patch \
+                  mbist/bench/bench.patch
 
 # The flow's stages, report, check and view targets, pointed at the new
 # layout. Its settings are the grade's with the memory test's placement
@@ -189,12 +190,12 @@ mbist-own-checks: mbist mbist-floorplan-check mbist-final-floorplan-check
 	$(MAKE) mbist-spare-check mbist-clock-check mbist-topmetal2-check mbist-equivalence
 
 # What CI runs of revision 1.6: the bench at 8.0 ns on the patched sources,
-# the layout with its early and floorplan checks, the spare stage with its
-# checks, and the equivalence of both netlists
+# the fault bench, the layout with its early and floorplan checks, the spare
+# stage with its checks, and the equivalence of both netlists
 mbist-layout-ci: mbist-early mbist-floorplan-check mbist-final-floorplan-check mbist-layout-check \
                  mbist-spare-check mbist-equivalence
 
-mbist-ci: mbist-bench-ci mbist-layout-ci
+mbist-ci: mbist-bench-ci mbist-faults mbist-layout-ci
 
 # ----------------------------------------------------------------------------
 # Sign-off and views
@@ -222,3 +223,5 @@ mbist-views: mbist
 	    --report $(MBIST_DIR)/reports/spare_map_readback.rpt
 
 endif
+
+include mbist/bench/bench.mk

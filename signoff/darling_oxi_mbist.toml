@@ -7,12 +7,16 @@ include = "signoff/darling_oxi_125.limits.toml"
 name    = "darling_oxi_mbist"
 design  = "build/mbist/design.json"
 
-# Memories
+# Memories. Their simulation models are the kit's with an optional fault,
+# which the bench's run mbist_fault sets by plusargs; with none set they
+# behave as the kit's (make mbist-sram-compare).
 [[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["mbist/bench/fault_sram.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["mbist/bench/fault_sram.sv"]
 
 # Modes
 [[mode]]
