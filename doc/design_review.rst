@@ -1247,7 +1247,12 @@ The following table lists the findings.
        against the collar bar.
      - floorplan check with the fail registers, seen to fail on t4 (R3 at
        980 um), electrical check of the final layout
-     - open
+     - changed: repair keeps 30% under the slew and capacitance limits
+       (trial t5), which cleared sign-off's electrical check (19 of 19,
+       run r21); holding the compare registers at the read-data pins was
+       tried in t6 and dropped (the line store's filled the south-west
+       strip to 98.3%); the floorplan check reports the compare registers,
+       143 to 1,140 um from their SRAMs; listed in the plan
    * - M2
      - The plan's hop budget (0.5 ns a millimetre, 2,500 um bar) counts
        wire and repeaters, but the group command hop ends in the collar's
@@ -1268,7 +1273,8 @@ The following table lists the findings.
        the hop to the first cell of that cone.
      - slack of the group command hops at the routing stage before the
        last repair, floorplan check
-     - open
+     - open: no rule added; every path of the final layout meets setup by
+       +0.278 ns or more at the slow corner (run r21)
    * - M3
      - ``A_BIST_EN`` and ``B_BIST_EN`` have no timing arc, and nothing in the
        constraints checks them. In t4 they reach the macros 0.70 to 1.46 ns
@@ -1291,7 +1297,8 @@ The following table lists the findings.
        while video runs.
      - static timing of the data check at both corners, the bench's start
        in mid-line
-     - open
+     - open: the plan's limitations state the case; no falling-edge
+       launch or data check
    * - M4
      - The line store runs only the solid background and the checkerboard
        of bit 0, so two of its bits whose indices agree in bit 0 always
@@ -1307,7 +1314,9 @@ The following table lists the findings.
        specification state the line store's coverage.
      - simulation with that coupling in the line store, seen passing
        before the change
-     - open
+     - changed: the plan and the specification state the line store's
+       coverage, the passes are not changed; the fault bench keeps the
+       line store coupling between bits 0 and 2 as an expected escape
    * - M5
      - The plan says a bit mask input that blocks its bit's write is
        detected, but the test writes through ``A_BIST_BM``, and the macro
@@ -1321,7 +1330,8 @@ The following table lists the findings.
      - The plan's bit mask section and limitations, and the integration
        notes, state which inputs the test covers.
      - document change only
-     - open
+     - fixed: the plan's bit mask section and limitations, and the
+       integration notes
    * - M6
      - The specification gives no edge for each access. "Within 16 cycles
        of its failing read" and the edge at which ``MBIST_FIRST`` becomes
@@ -1336,7 +1346,8 @@ The following table lists the findings.
        result, and says what bits 11 and 12 set together and bit 12 alone
        mean.
      - the bench's fault cases check ``VALID`` at L + 10 + s
-     - open
+     - fixed: the specification gives access k at edge L + 9 + k, its
+       result at L + 14 + k, and bits 11 and 12
    * - M7
      - Both macros' Liberty gives an access's energy on ``A_CLK``
        (``B_CLK``) by the functional enables and on the test clock pins by
@@ -1353,7 +1364,9 @@ The following table lists the findings.
        functional enables low, and the release notes say so beside the
        analytic 146.1 mW of the SRAMs.
      - power check on the bench's memory test run
-     - open
+     - open: the test's power comes from the bench's test run, which
+       starts in mid-line while video runs, and the release notes state
+       that it counts those functional enables
    * - M8
      - The plan gives no region densities. Placed, t4's centre, south-west
        and north-east regions are 82.9%, 82.4% and 82.4% full, over the 82%
@@ -1364,7 +1377,8 @@ The following table lists the findings.
      - The plan gives the placed and final densities beside G8 and S7 with
        their cause.
      - floorplan check of the placed and final layouts
-     - open
+     - fixed: the plan's section Region densities, placed and final,
+       with 1.3's
    * - M9
      - Plan figure that differs from the design: a band SRAM gains 78 test
        signal wires (``A_BIST_EN``, ``MEN``, ``WEN``, ``REN``, ten address
@@ -1372,4 +1386,4 @@ The following table lists the findings.
      - minor
      - Figure corrected.
      - document change only
-     - open
+     - fixed: 78 in the plan
