@@ -9,6 +9,6 @@
 include = "signoff/darling_oxi_mbist.toml"
 
 [power]
-workload = "test=mbist"
+workload = "test=mbist,cases="
 from_ns  = "mbist_start_ns"
 to_ns    = "mbist_end_ns"
