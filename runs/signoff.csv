@@ -74,6 +74,23 @@ darling_oxi_compact,setup_slack_ns,0.743198
 darling_oxi_compact,synth_cells,99876
 darling_oxi_compact,timed_endpoints,86632
 darling_oxi_compact,wire_length_um,7.13798e+06
+darling_oxi_mbist,bench_latency_cycles,39504
+darling_oxi_mbist,bench_mbist_end_ns,675612
+darling_oxi_mbist,bench_mbist_start_ns,347820
+darling_oxi_mbist,bench_overlay_beats_per_line,960
+darling_oxi_mbist,cell_area_um2,2.26337e+06
+darling_oxi_mbist,core_area_um2,6.07271e+06
+darling_oxi_mbist,die_area_um2,6.29146e+06
+darling_oxi_mbist,excepted_endpoints,8526
+darling_oxi_mbist,exceptions,16
+darling_oxi_mbist,hold_slack_ns,0.040114
+darling_oxi_mbist,max_delays_ns,17
+darling_oxi_mbist,period_ns,8
+darling_oxi_mbist,power_mw,78.787
+darling_oxi_mbist,setup_slack_ns,0.277771
+darling_oxi_mbist,synth_cells,102639
+darling_oxi_mbist,timed_endpoints,93590
+darling_oxi_mbist,wire_length_um,7.66092e+06
 darling_oxi_spare,bench_latency_cycles,39504
 darling_oxi_spare,bench_overlay_beats_per_line,960
 darling_oxi_spare,cell_area_um2,2.16232e+06
