@@ -1364,9 +1364,10 @@ The following table lists the findings.
        functional enables low, and the release notes say so beside the
        analytic 146.1 mW of the SRAMs.
      - power check on the bench's memory test run
-     - open: the test's power comes from the bench's test run, which
-       starts in mid-line while video runs, and the release notes state
-       that it counts those functional enables
+     - open: the power check on the bench's test run, in which video goes
+       on, gives the SRAMs 140.0 mW, within the analytic 146.1 mW, so no
+       second access shows (run r21's layout); no run without video was
+       made, and the release notes say so
    * - M8
      - The plan gives no region densities. Placed, t4's centre, south-west
        and north-east regions are 82.9%, 82.4% and 82.4% full, over the 82%

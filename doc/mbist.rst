@@ -291,9 +291,13 @@ test's power is about 170 mW, against 71 mW for the workload. The static
 drop of the workload is 0.074% on the same grid, so even a drop that grew
 with the power would stay near 0.2%, far inside the 3% limit, and no
 memory needs to wait for another. Running them together keeps the test to
-327.8 us. The test's own power and drop are measured by sign-off's power
-and drop checks on the activity of the testbench's test run (Darling-OXI
-release notes, Release 1.6).
+327.8 us. Sign-off's power and drop checks on the activity of the
+testbench's test run, from the landing edge to ``DONE``, give 231.1 mW at
+the typical corner, of which the SRAMs take 140.0 mW, and a static drop of
+0.116% (1.39 mV), against 78.8 mW and 0.126% for the workload (run r21,
+``make mbist-test-power``). The cells outside the SRAMs draw 91.1 mW,
+well over the estimate, because video goes on through that run, so the
+video path toggles as in the workload (67.2 mW outside the SRAMs).
 
 Cost
 ====
