@@ -694,6 +694,19 @@ it with a write placed the same way for the third field, so that each
 pixel (0, 0) is the first beat with the new value and pixel (959, 539) of
 the field before, whose alpha is live, keeps the old one.
 
+From revision 1.6 the testbench also runs the memory test. ``+test=mbist``
+starts it in mid-line while video runs and checks every register against
+the model, the overlay held off from the edge after the start, ``DONE`` at
+the landing edge plus 40,974 cycles with ``PASS`` and no fail bit, and then
+the video run after the core reset with its latency and 960 beats a line.
+``+test=mbist_events`` works the event table of the interface
+specification, and ``+test=mbist_fault`` arms a stuck-at fault in the SRAM
+simulation model of NB1 by plusargs and checks ``MBIST_FAIL`` and
+``MBIST_FIRST``. The fault bench (``make mbist-faults``) injects faults of
+each class of the plan into the SRAM models, in several memories and on
+both ports of the line store, and judges each against an independent model
+of the March passes.
+
 Case sets and the core period
 -----------------------------
 
@@ -804,6 +817,17 @@ the patched sources' testbench at 8.0 ns and a frozen table that keeps
 1.4's base layers. ``make blank-signoff`` rebuilds 1.3 and 1.4, applies the
 change and runs the sign-off command and the project's own checks on the
 changed layout.
+
+Revision 1.6 adds a memory built-in self-test of the twelve SRAMs, started
+and read over the APB (interface specification, Memory test), and lays the
+125 MHz grade out afresh with it in release 1.2's outline with 1.5's ports
+and pins, planned in the Darling-OXI revision 1.6 memory test plan. It is
+signed off under the configuration ``darling_oxi_mbist``, with the grade's
+locked limits, the patched sources' testbench at 8.0 ns and a frozen table
+that keeps 1.5's ports, pins, pin order and outline. ``make mbist-signoff``
+rebuilds 1.3 to 1.5 and the new layout, and runs the sign-off command and
+the project's own checks on it. The test's power and drop come from the
+same checks on the testbench's test run (``make mbist-test-power``).
 
 The following table lists the project's own checks.
 

@@ -39,6 +39,7 @@ r17   9c15500 24    3,072 x 2,048   spares     -         -      -         -     
 r18   46f713f 24    3,072 x 2,048   metal-only -         -      -         -         0     +0.275 ns    +0.050 ns
 r19   d004276 24    3,072 x 2,048   metal-only -         -      -         -         0     +0.302 ns    +0.050 ns
 r20   3ad2de0 24    3,072 x 2,048   spares     +0.25 ns  0      +0.08 ns  81 tracks 0     +0.278 ns    +0.040 ns
+r21   9c42089 24    3,072 x 2,048   spares     +0.28 ns  0      +0.04 ns  81 tracks 0     +0.278 ns    +0.040 ns
 ===== ======= ===== =============== ========== ========= ====== ========= ========= ===== ============ ============
 
 The sign-off figures come from the whole sign-off runs of r03, r04, r08,
@@ -137,7 +138,9 @@ work tree's build.
 Run r20 lays out revision 1.6's patched RTL afresh in release 1.2's
 outline and adds its spares, and its row is trial t5 (its other trials are
 in its own table), timed by sign-off's timing checks. Its overflow is that
-of the first global route.
+of the first global route. Run r21 is the release run of 1.6 from a clean
+checkout, whose final DEF is that of the work tree's build after the clock
+leaf trials of r20.
 
 Runs r11 and r12 lay out release 1.1's RTL in the compact outline of
 revision 1.2. Their overflow is that of the first global route, and the
