@@ -594,10 +594,102 @@ less than sign-off's, because one reference pin for both corners lies
 0.617 ps from the fast corner's mean arrival; the chip's own timing of the
 port should allow that much.
 
+Revision 1.6
+============
+
+Revision 1.6 adds a memory built-in self-test of the twelve SRAMs to
+release 1.5's function and lays the 125 MHz grade out afresh with it
+(Darling-OXI revision 1.6 memory test plan). At the boundary it is release
+1.5's macro: the ports, the pins with their edges, layers and order, and
+the outline are 1.5's, which sign-off's frozen check compared against
+1.5's final DEF, and the SRAMs stand where they stand in 1.3. No port is
+added. The cells, their wiring and therefore the timing views and the
+spare map are new. The chip takes it in 1.5's slot with 1.5's clock.
+
+The register map gains four registers (Darling-OXI interface
+specification, Memory test). Up to 1.5 an access to 0x010 to 0x01C ends in
+its access phase with ``apb_pslverr``; from 1.6 it crosses to ``core_clk``
+and completes within 16 ``pclk`` cycles like any core access. Software
+that probed 0x010 as an unmapped address must use 0x020 or above.
+
+================ ======= ====== ============== ===============================================
+Register         Address Access Reset          Contents
+================ ======= ====== ============== ===============================================
+``MBIST_CTRL``   0x010   WO     0x0000_0000    [0] ``START``, reads 0
+``MBIST_STATUS`` 0x014   RO     0x0000_0000    [0] ``BUSY``, [1] ``DONE``, [2] ``PASS``,
+                                               [3] ``HOLD``
+``MBIST_FAIL``   0x018   RO     0x0000_0000    [12:0] one bit for each memory and port
+``MBIST_FIRST``  0x01C   RO     0x0000_0000    [9:0] address, [12] port, [19:16] memory,
+                                               [31] valid
+================ ======= ====== ============== ===============================================
+
+Every memory test register is in the core domain and is cleared by the
+core reset alone.
+
+Test procedure
+--------------
+
+The chip's test program runs the test with ``core_clk`` at its functional
+period and both resets released, as follows.
+
+1. Write 0x0000_0001 to ``MBIST_CTRL`` (0x010).
+2. Wait 40,974 ``core_clk`` cycles after the write lands, 327.792 us at
+   8.0 ns, plus the APB crossing (within 16 ``pclk`` cycles of the write's
+   access phase); or read ``MBIST_STATUS`` until ``DONE`` is 1.
+3. Read ``MBIST_STATUS``: 0x0000_000E (``DONE``, ``PASS`` and ``HOLD``)
+   for a passing part. Read ``MBIST_FAIL``: 0x0000_0000. Read
+   ``MBIST_FIRST``: 0x0000_0000.
+4. Apply the core reset, then write ``THRESHOLD``, ``CAL``, ``MAP`` and
+   ``CTRL`` again before video resumes.
+
+A failing part reads ``MBIST_STATUS`` 0x0000_000A, one ``MBIST_FAIL`` bit
+for each failing memory and port (bits 0 to 2 NB0 to NB2, 3 to 6 G0 to G3,
+7 to 10 R0 to R3, 11 the line store's port A passes, 12 its port B write
+passes), and in ``MBIST_FIRST`` the memory, port and word address of the
+first failing read. The test may run while video runs: the overlay output
+is held off from the start until the core reset, and the SRAM contents
+are lost. A ``START`` written while a test runs is ignored.
+
+Boundary
+--------
+
+The following table gives what differs from release 1.5 at the boundary,
+from run r21.
+
+=================================== ============================ ============================
+Item                                Release 1.5 (r19)            Release 1.6 (r21)
+=================================== ============================ ============================
+``core_clk`` period, port budgets   8.0 ns, as specified         the same
+Register map                        0x000 to 0x00C, ``CAL``,     0x010 to 0x01C added
+                                    ``MAP``
+Ports, pins, pin order, outline     as listed under Revision     the same (frozen against
+                                    1.2                          1.5's final DEF)
+Cells in the netlist                119,377 placed               123,795 placed, a new layout
+Setup, func, slow corner            +0.302 ns                    +0.278 ns
+Hold, fast corner                   +0.050 ns                    +0.040 ns
+Port register skew (sign-off)       -                            0.126 ns
+Power, typical corner, workload     71.0 mW at 125 MHz           78.8 mW at 125 MHz
+Power, typical corner, memory test  -                            231.1 mW for 327.792 us
+Static IR drop                      0.07% (0.88 mV)              0.13% (1.51 mV), test 0.12%
+Spare map                           2,825 spares, 8 used         2,850 new spares in 114
+                                                                 groups, none used
+=================================== ============================ ============================
+
+The views are built by ``make mbist-views`` into ``build/mbist/views`` and
+read back as for 1.5 (run r21), with the spare map beside them. The LEF has 1.5's size, pins and pin order, which sign-off's frozen check
+compared, and the Liberty models are new with the new layout. The spare
+map's 2,850 spares match the hand-off netlist. The hand-off SDC of each
+mode agrees with sign-off within 0.001 ps at every mode and corner but func
+at the fast corner, where the worst setup, an input path from
+``scan_in[1]``, reads 0.649 ps below sign-off's against the 0.5 ps bar, as
+in 1.5 (0.617 ps). The chip's own timing of the scan input ports should
+allow that much.
+
 Status
 ======
 
-Release 1.5 is signed off on the layout of run r19, release 1.4 on the
+Release 1.6 is signed off on the layout of run r21, release 1.5 on
+the layout of run r19, release 1.4 on the
 layout of run r17, release 1.3 on the
 layout of run r15, release 1.2 on the
 layout of run r12, release 1.1 on the layout of run r10 and release 1.0 on
@@ -608,6 +700,9 @@ the fast corner and 71.0 mW, with 1.3's function, latency and throughput.
 Release 1.5 gave SIGNOFF PASS under ``darling_oxi_blank`` with
 ``--record`` and with ``--release``, with 1.4's setup, hold and power and
 the function of revision 1.5.
+Release 1.6 gave SIGNOFF PASS under ``darling_oxi_mbist`` with
+``--record`` and with ``--release``, with +0.278 ns setup at the slow corner, +0.040 ns
+hold at the fast corner and 78.8 mW, and the function of revision 1.6.
 Release 1.3 gave
 SIGNOFF PASS under ``darling_oxi_125`` with ``--record`` and with
 ``--release``, at 8.0 ns with +0.296 ns setup at the slow corner, +0.050 ns

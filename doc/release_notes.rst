@@ -8,7 +8,7 @@ Releases
 ========
 
 Darling-OXI is hardened as one flat IHP SG13G2 macro, ``darling_oxi``, at
-111 MHz (releases 1.0 to 1.2) or 125 MHz (releases 1.3 to 1.5). Release 1.0
+111 MHz (releases 1.0 to 1.2) or 125 MHz (releases 1.3 to 1.6). Release 1.0
 is the first layout. Revision 1.1 adds the ``MOTION`` register, which
 counts the blocks of each field that the motion threshold suppressed, and
 revision 1.2 lays the same RTL out in a 9% smaller die. Revision 1.3 is a
@@ -16,7 +16,8 @@ revision 1.2 lays the same RTL out in a 9% smaller die. Revision 1.3 is a
 grade with spare cells, so that its next change can be made in the metal
 layers alone. Revision 1.5 is that change: a ``CTRL`` register whose
 ``BLANK`` bit hides the overlay, made on 1.4's spares in the metal layers
-alone.
+alone. Revision 1.6 adds a memory built-in self-test of the twelve SRAMs
+and lays the grade out afresh with it, with 1.5's ports and pins.
 
 Each release below is given with its figures, how it was built, how it
 is rebuilt and checked, and its limits. Every figure names the run that
@@ -24,6 +25,286 @@ made it, and the run records give the reports behind it. The releases
 are given newest first, and each later release leaves the earlier ones as
 they were built. Limits that bear on every release are given once, in
 section Limitations of every release.
+
+Release 1.6
+===========
+
+Release 1.6 is signed off. Run r21 built it from a clean checkout of
+commit 9c42089 with an empty build folder. It built releases 1.3, 1.4 and
+1.5 (their final DEFs byte for byte those of runs r15, r17 and r19), laid
+out the patched RTL of revision 1.6, added its spares, and gave SIGNOFF
+PASS on the configuration ``darling_oxi_mbist`` with ``--record`` and again
+with ``--release``. The project's own checks passed on the final layout but
+the clock check by group, whose two misses stay listed. The hand-off views
+and the spare map were built and read back, with one figure of the
+hand-off SDC 0.649 ps off its 0.5 ps bar (Limitations).
+
+.. figure:: ../runs/darling_oxi_mbist.png
+
+   Routed layout of release 1.6, run r21
+
+Change
+------
+
+Release 1.6 is built from commit 9c42089. The commits after it name the
+test run in the test-power configuration, narrow CI's layouts, and add
+records, documents and run r21's figures in ``runs/signoff.csv``; they
+leave the RTL, the testbench and the layout scripts as they are.
+
+Revision 1.6 adds a memory built-in self-test (Darling-OXI revision 1.6
+memory test plan). A write of 1 to ``MBIST_CTRL`` (0x010) runs four passes
+of March C- on all twelve SRAMs at once through their own test inputs, and
+``MBIST_STATUS``, ``MBIST_FAIL`` and ``MBIST_FIRST`` give the outcome
+exactly 40,974 cycles of ``core_clk`` after the write lands, 327.792 us at
+8.0 ns (interface specification, Memory test). The overlay is held off
+from the start until the core reset. One sequencer by the APB block sends
+a registered command through a centre stage and a stage for each SRAM
+group to a collar by each SRAM, and the results return the same way. Each
+SRAM's test clock pin hangs on its functional clock pin's net.
+
+The sources of 1.0 to 1.5 are untouched. Make builds revision 1.6 from a
+copy with release 1.1's and 1.5's patches and then ``mbist/rtl.patch``,
+with the new modules as files of their own (``mbist/rtl/``), and the
+testbench patch ``mbist/bench/bench.patch``, written from the
+specification by someone other than the RTL's author. The design review
+(Revision 1.6 review) worked the plan's cases on trial t4 and found M1 to
+M9, and record r20 gives the layout trials.
+
+The layout takes release 1.3's macro places and 1.5's pins in release
+1.2's outline. The placement stage holds each collar's registers at its
+SRAM's test pins, the stages at the plan's points and the sequencer by the
+APB block, found by query (``flow/mbist_place.tcl``), and keeps pockets of
+fill on a 160 um grid free for the spares (``flow/spare_pockets.tcl``).
+Repair keeps 30% under Liberty's slew and capacitance limits, and the ECO
+stage resizes clock leaves towards the grade's windows. The spare stage of
+1.4 then adds 114 groups with every spare output open.
+
+Status
+------
+
+The following table gives each target of the specification against the
+measured result of release 1.6, from run r21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 38 20
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Main clock
+     - 125 MHz (8.0 ns), setup at the slow corner, 5% OCV, 270 ps
+     - setup WNS +0.278 ns (func), an SRAM read; in shift +3.703 ns on
+       the core reset pin's recovery check
+     - sign-off, run r21
+   * - Hold
+     - slow and fast corners, 50 ps
+     - +0.040 ns at the fast corner, +0.241 ns at the slow corner
+     - sign-off, run r21
+   * - Overlay latency and throughput
+     - exactly 39,504 cycles, 960 beats in every line
+     - 39,504 and 960 in the workload run and in the video run after a
+       memory test and the core reset
+     - sign-off bench, run r21
+   * - Memory test
+     - interface specification, revision 1.6
+     - every run of the testbench passes; the fault bench finds all 34
+       faults of the claimed classes, with the right fail bit and first
+       address, and the 4 listed escapes escape
+     - sign-off bench, run r21; ``make mbist-faults``
+   * - Test time
+     - given exactly
+     - 40,974 cycles, 327.792 us at 8.0 ns
+     - sign-off bench, run r21
+   * - Function
+     - release 1.5's with the memory test
+     - final netlist proved equal to the synthesized and the patched RTL
+     - sign-off equiv and rtl, equivalence check, run r21
+   * - Boundary
+     - release 1.5's ports, pins, pin order and outline
+     - the same, against 1.5's final DEF
+     - sign-off frozen, run r21
+   * - Spare cells
+     - outputs open, every register within 200 um of a complete group
+     - 114 groups, 2,850 spares, 0 shut in, farthest register 200.0 um
+       (95th percentile 173.3 um)
+     - spare check, run r21
+   * - Size
+     - about 100,000 cells
+     - 102,640 synthesized, 123,795 placed
+     - sign-off, run r21
+   * - Clock plan
+     - the grade plan's windows by sink group, SRAM lead, lane offset
+     - SRAM group with the 13 test clock pins in its window at every
+       corner; lanes 20 and 21's first stage from 2.277 ns against 2.300
+       ns, register spread 0.303 ns against 0.300 ns at the slow corner
+     - clock check, run r21
+   * - Clock-tree slew
+     - at most 150 ps at the typical corner
+     - 136 ps
+     - sign-off clocks, run r21
+   * - Power and drop
+     - planned for 150 mW, 3% drop per rail
+     - workload 78.79 mW and 0.126% (1.51 mV); memory test 231.1 mW and
+       0.116% (1.39 mV)
+     - sign-off power and ir, run r21
+   * - DRC, LVS
+     - clean, no waiver
+     - 0 DRC markers with the kit's extra rules (density not checked), LVS
+       clean
+     - sign-off, run r21
+   * - Coverage, mutants
+     - 90% lines and branches; 26 of 30 and 14 of 20
+     - 98.6% lines, 97.7% branches; 26 of 30 and 19 of 20 caught
+     - sign-off, run r21
+   * - Scan
+     - 16 chains, no clock mixed
+     - 1,339 flops on each ``core_clk`` chain, 78 on the ``pclk`` chain,
+       every chain shifts; 114 spare flops on no chain
+     - scan check, run r21
+
+Against release 1.5
+-------------------
+
+The following table compares release 1.6 with release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5 (r19)
+     - Release 1.6 (r21)
+   * - Setup WNS, func, slow
+     - +0.302 ns
+     - +0.278 ns
+   * - Hold WNS, fast
+     - +0.0497 ns
+     - +0.040 ns
+   * - Power, typical corner, workload
+     - 70.97 mW
+     - 78.79 mW
+   * - Power, typical corner, memory test
+     - \-
+     - 231.1 mW
+   * - Static IR drop, workload
+     - 0.074% (0.88 mV)
+     - 0.126% (1.51 mV)
+   * - Static IR drop, memory test
+     - \-
+     - 0.116% (1.39 mV)
+   * - Cells synthesized, placed
+     - 98,966, 119,377
+     - 102,640, 123,795
+   * - Memory test time
+     - \-
+     - 40,974 cycles, 327.792 us
+   * - Placed regions centre, south-west, north-east
+     - 1.3's: 79.2%, 77.3%, 78.3%
+     - 83.0%, 82.4%, 82.6%
+   * - Final regions centre, south-west, north-east
+     - 1.4's: 82.8%, 85.2%, 83.9%
+     - 86.6%, 88.6%, 85.9%
+
+The test's power is read on the testbench's ``+test=mbist`` run from the
+landing edge of the start to ``DONE`` (``make mbist-test-power``,
+configuration ``signoff/darling_oxi_mbist_test.toml``). It ran in the work
+tree at commit 6056518 on the final DEF of run r21 (the same sha256,
+3c97a3f6...), and gave 231.1 mW, of which the SRAMs take 140.0 mW and the
+cells outside them 91.1 mW (workload: 11.6 and 67.2 mW), with a static drop
+of 0.116% (1.39 mV). That run starts the test in mid-line while video goes
+on, so the video path toggles as in the workload. Design review M7 expected
+the Liberty to count the functional enables' accesses as well; the SRAMs'
+140.0 mW lies within the plan's 146.1 mW for the test's own accesses, so
+no such second access shows, but a run without video was not made.
+
+Build and checks
+----------------
+
+The hand-off is rebuilt with ``make mbist-signoff`` and then ``make
+mbist-views``. ``make mbist-signoff`` builds releases 1.3 to 1.5 and the
+new layout, runs the whole sign-off of ``darling_oxi_mbist`` and then the
+own checks (``make mbist-own-checks``): the flow's own checks (scan shift
+through every chain, the four-state reset check of the RTL, synthesized
+and final netlists with the test logic, layout and clock reports), the
+floorplan and scan check with the memory test's bars on the placed layout
+and the regions of the final one, the spare check with its reach and open
+outputs, the clock check by group with the test clock pins among the SRAM
+sinks, TopMetal2 spacing, and the equivalence of both netlists with the
+patched RTL. ``make mbist-test-power`` gives the test's power and drop,
+``make mbist-faults`` runs the fault bench, ``make mbist-faults-gate`` the
+same cases on the synthesized netlist (or another by ``FAULT_NETLIST``),
+``make mbist-hand-mutants`` the mutants planted by hand, and ``make
+mbist-picture`` the picture of this section.
+
+For release 1.6, CI adds the bench at 8.0 ns on the patched sources, the
+fault bench, the new layout with its early and floorplan checks, the spare
+stage with its layout and spare checks, and the equivalence of both
+netlists (``make mbist-ci``). @@CI@@
+
+Limitations
+-----------
+
+The following limits of release 1.6 are known. The limits of every
+release are not repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Limit
+   * - Clock check by group
+     - at the slow corner lanes 20 and 21's first stage arrives from 2.277
+       ns, under the ``lane_first`` window's 2.300 ns, and the register
+       spread is 0.303 ns against 0.300 ns; the lanes' offset over the
+       launch registers keeps 0.098 ns against 0.050 ns and sign-off's
+       clocks check passes. Three trials of leaf resizing missed it (record
+       r20), because the early leaves have no slower size that keeps the
+       150 ps sink slew
+   * - Placed region density
+     - the centre, south-west and north-east regions are placed 83.0%,
+       82.4% and 82.6% full against the plan's 82% bar, and the floorplan
+       check lists them as misses: the test logic adds 104,000 um2 of cells
+       to release 1.2's fixed outline. Routing ends with no marker
+   * - Compare placement
+     - each collar's compare registers lie 143 to 1,140 um from their SRAM,
+       so each read-data bit runs to them; repair keeps the electrical
+       limits, and a rule that held them at the read-data pins overfilled
+       the south-west strip (design review M1, M2)
+   * - ``BIST_EN`` timing
+     - no timing arc; a functional access pending when it changes is not
+       specified by the macro's datasheet, and the result stands because
+       the test rewrites every word first (design review M3)
+   * - Test coverage
+     - port B's read circuitry of the line store, the functional legs of
+       the macros' input selection and the functional ``A_BM`` pins are not
+       tested; coupling between bits whose indices agree in bits 0 to 2 (in
+       the line store, in bit 0) can escape; the backgrounds are logical
+       (plan, Limitations)
+   * - Test power
+     - read on a run in which video goes on through the test, which adds
+       the video path's power; no run without video was made (design
+       review M7)
+   * - Mutants
+     - three of the draw's four survivors lie in revision 1.6's logic: the
+       line store collar's first-address hold, which no output can show by
+       reasoning (not proved); the lost reset of the line command stage's
+       control, which the running clock flushes during the core reset; and
+       ``A_BIST_REN`` of NB0 stuck at 1, which adds only a read that nothing
+       captures. The fourth, the lost reset of the narrowband band's
+       ``read_b_q``, lies in release 1.0's logic. 13 of 14
+       hand-planted mutants are caught, and the fourteenth is the same
+       first-address hold (``mbist/bench/README.rst``)
+   * - Hand-off SDC of 1.6
+     - the read-back misses its 0.5 ps bar once: in mode func at the fast
+       corner the worst setup, the input path from ``scan_in[1]`` to a
+       read-data flop's scan input, reads 0.649 ps below sign-off's. Its
+       budget counts from the clock's mean arrival, which the hand-off SDC
+       takes from one reference pin for both corners, as in release 1.5
+       (0.617 ps there); this path was not traced further. Every other
+       figure is within 0.001 ps (run r21)
 
 Release 1.5
 ===========
