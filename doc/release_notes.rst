@@ -132,7 +132,7 @@ measured result of release 1.6, from run r21.
      - spare check, run r21
    * - Size
      - about 100,000 cells
-     - 102,640 synthesized, 123,795 placed
+     - 102,639 synthesized, 123,795 placed
      - sign-off, run r21
    * - Clock plan
      - the grade plan's windows by sink group, SRAM lead, lane offset
@@ -196,7 +196,7 @@ The following table compares release 1.6 with release 1.5.
      - 0.116% (1.39 mV)
    * - Cells synthesized, placed
      - 98,966, 119,377
-     - 102,640, 123,795
+     - 102,639, 123,795
    * - Memory test time
      - \-
      - 40,974 cycles, 327.792 us

@@ -42,7 +42,7 @@ limitations and the figures of releases 1.5 to 1.0.
 | Boundary | release 1.5's ports, pins, pin order and outline | the same, compared against 1.5's final DEF | sign-off frozen, run r21 |
 | Spare cells | open outputs, every register within 200 um of a complete group | 114 groups, 2,850 spares, every output open; farthest register 200.0 um, on the bar | spare check with its reach, run r21 |
 | Die | 3:2, at most 6,300,000 um2, release 1.2's outline | 3,072 x 2,048 um, 6,291,456 um2 | sign-off goals, run r21 |
-| Size | about 100,000 cells | 102,640 cells synthesized (1.5: 98,966), 123,795 placed | sign-off, run r21 |
+| Size | about 100,000 cells | 102,639 cells synthesized (1.5: 98,966), 123,795 placed | sign-off, run r21 |
 | Clock plan | the grade plan's windows by sink group, SRAM lead, lane offset | the 26 SRAM clock pins, test clock pins among them, in their window at every corner; missed at the slow corner: lanes 20 and 21's first stage from 2.277 ns against the window's 2.300 ns, and the register spread 0.303 ns against 0.300 ns (listed) | clock check, run r21 |
 | Clock-tree slew | register clock pins at most 150 ps at the typical corner | 136 ps | sign-off clocks, clock check, run r21 |
 | Static IR drop | 3% per rail | workload 0.126% (1.51 mV); memory test 0.116% (1.39 mV) | sign-off, run r21; test drop in the work tree on r21's layout |
@@ -58,16 +58,20 @@ timing. The static IR drop is the macro's own. It is fed at every TopMetal1
 strap pin, where the chip's TopMetal2 grid joins it, so the chip's own drop
 comes on top.
 
-Three of the project's own bars are missed and listed (release notes,
-Release 1.6, Limitations). The clock check by group misses the lanes'
-first-stage window and the register spread at the slow corner by 23 and 3
-ps after three trials of leaf resizing (record r20). The placed centre,
-south-west and north-east regions are 83.0%, 82.4% and 82.6% full against
-the plan's 82% bar, because the test logic adds 104,000 um2 of cells to
-release 1.2's fixed outline. The test's power is read on the testbench's
-test run, in which video goes on through the test: its SRAMs take 140.0
-mW, within the plan's 146.1 mW for the test's own accesses, and the cells
-outside them 91.1 mW against the workload's 67.2 mW (design review M7).
+Three bars of the project's own checks are missed and listed (release
+notes, Release 1.6, Limitations). The clock check by group misses the
+lanes' first-stage window and the register spread at the slow corner by 23
+and 3 ps after three trials of leaf resizing (record r20). The placed
+centre, south-west and north-east regions are 83.0%, 82.4% and 82.6% full
+against the plan's 82% bar, because the test logic adds 104,000 um2 of
+cells to release 1.2's fixed outline. The hand-off SDC reads the worst
+setup of mode func at the fast corner 0.649 ps below sign-off's, against a
+0.5 ps bar, as 1.5's did by 0.617 ps.
+
+The test's power is read on the testbench's test run, in which video goes
+on through the test: its SRAMs take 140.0 mW, within the plan's 146.1 mW
+for the test's own accesses, and the cells outside them 91.1 mW against
+the workload's 67.2 mW (design review M7).
 
 The following table compares release 1.6 with release 1.5.
 
@@ -79,7 +83,7 @@ The following table compares release 1.6 with release 1.5.
 | Power, typical corner, memory test | - | 231.1 mW |
 | Static IR drop, workload | 0.074% (0.88 mV) | 0.126% (1.51 mV) |
 | Static IR drop, memory test | - | 0.116% (1.39 mV) |
-| Cells synthesized | 98,966 | 102,640 |
+| Cells synthesized | 98,966 | 102,639 |
 | Cells placed | 119,377 | 123,795 |
 | Memory test time | - | 40,974 cycles, 327.792 us |
 
