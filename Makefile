@@ -37,7 +37,7 @@ help:
 	@echo "125 MHz grade (revision 1.3): cases cases-check bench-grade grade-bench grade-bench-long grade-ci grade-timing grade-sdc grade grade-signoff grade-signoff-record grade-own-checks grade-clock-check grade-views grade-picture grade-layout-ci"
 	@echo "spare cells (revision 1.4): spare-plan spare spare-check spare-check-selftest spare-signoff spare-signoff-record spare-own-checks spare-clock-check spare-views spare-picture spare-ci"
 	@echo "overlay blanking (revision 1.5): blank-src blank-synth blank-bench blank-bench-long blank blank-timing blank-signoff blank-signoff-record blank-own-checks blank-clock-check blank-mask-diff mask-diff-selftest blank-views blank-picture blank-ci"
-	@echo "memory test (revision 1.6): mbist-src mbist-synth mbist-bench mbist-bench-long mbist-faults mbist-place mbist mbist-floorplan-check mbist-own-checks mbist-test-power mbist-signoff mbist-signoff-record mbist-views mbist-picture mbist-ci"
+	@echo "memory test (revision 1.6): mbist-src mbist-synth mbist-bench mbist-bench-long mbist-faults mbist-faults-gate mbist-faults-coverage mbist-sram-compare mbist-hand-mutants mbist-place mbist mbist-floorplan-check mbist-own-checks mbist-test-power mbist-signoff mbist-signoff-record mbist-views mbist-picture mbist-ci"
 
 # What CI runs; see .ci/run. With revision 1.6's layout, the seven
 # layouts no longer fit CI's 30 minutes, so CI builds the newest: the 125
