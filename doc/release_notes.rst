@@ -241,7 +241,16 @@ mbist-picture`` the picture of this section.
 For release 1.6, CI adds the bench at 8.0 ns on the patched sources, the
 fault bench, the new layout with its early and floorplan checks, the spare
 stage with its layout and spare checks, and the equivalence of both
-netlists (``make mbist-ci``). @@CI@@
+netlists (``make mbist-ci``). A clean clone with an empty HOME ran CI with all seven layouts at commit
+c425d09 beside the release run of r21, rebuilding the final DEFs of 1.0 to
+1.5 byte for byte those of runs r08, r10, r12, r15, r17 and r19 and 1.6's
+that of r21, and passed in 42 minutes 36 seconds, over CI's 30. From
+commit 2438682 CI builds the layouts of 1.3 to 1.6 and keeps the benches
+of 1.0 to 1.2, whose layouts ``make signoff``, ``make eco-motion-signoff``
+and ``make compact-signoff`` rebuild. So narrowed, CI passed in a clean
+clone with an empty HOME in 27 minutes 28 seconds at commit 8fbf921, its
+first six minutes beside the end of the release run, writing 10 GB, with
+the final DEFs of 1.3 to 1.6 those of runs r15, r17, r19 and r21.
 
 Limitations
 -----------

@@ -166,3 +166,13 @@ missed the same bar by 0.617 ps. It stays a listed miss. The target stopped
 at that failure, so its last two steps ran by hand: the spare map was
 copied beside the views and read back against the hand-off netlist (2,850
 spares in the map and in the netlist, PASS).
+
+CI
+==
+
+CI ran in two clean clones with an empty HOME. At commit c425d09, with
+all seven layouts, it passed in 42 min 36 s beside the release run, and
+every final DEF equalled its release run's (1.0 007c7349..., 1.1
+a3fdffdb..., 1.2 23d88378..., 1.3 to 1.6 as above). At commit 8fbf921,
+with the layouts of 1.3 to 1.6 alone, it passed in 27 min 28 s, the
+release run ending in its first six minutes, with the same four DEFs.
