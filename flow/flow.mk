@@ -160,17 +160,31 @@ $(VIEWS)/$(DESIGN)_fast.lib: $(FINAL_SPEF) flow/views.tcl
 # that the chip team needs none of sign-off's procedures
 HANDOFF      := $(BUILD_DIR)/handoff
 VIEW_MODES   := func shift
-VIEW_SDC     := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_CORNERS := slow fast
+
+# A layout may write the SDC of each mode once a corner, each in a session
+# with that corner alone, as sign-off reads its constraints. With both
+# corners loaded, every port budget counts from one register for both, and
+# that register can lie further from one corner's mean arrival than the
+# read-back allows. By default each mode has one SDC.
+VIEW_SDC_BY_CORNER ?= 0
+VIEW_BY_CORNER = $(filter 1,$(VIEW_SDC_BY_CORNER))
+VIEW_SDC     := $(foreach mode,$(VIEW_MODES),$(if $(VIEW_BY_CORNER),$(foreach corner,$(VIEW_CORNERS), \
+                $(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc),$(VIEWS)/$(DESIGN)_$(mode).sdc))
 
 # The source constraints of each mode, whose exception reasons the hand-off
 # SDC keeps; a speed grade names its own functional ones
 VIEW_SOURCE_func  ?= constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc
 VIEW_SOURCE_shift ?= constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_common.sdc
 
+# Mode and corner of a hand-off SDC from its name's stem (func or func_fast)
+view_mode    = $(word 1,$(subst _, ,$*))
+view_corner  = $(word 2,$(subst _, ,$*))
+
 $(VIEW_SDC): $(VIEWS)/$(DESIGN)_%.sdc: $(FINAL_SPEF) flow/views_sdc.tcl scripts/handoff_sdc.py $(SDC_FILES)
-	$(call logged,views_sdc_$*,VIEW_MODE=$* VIEW_WORK_DIR=$(HANDOFF) VIEW_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/views_sdc.tcl)
+	$(call logged,views_sdc_$*,VIEW_MODE=$(view_mode)$(if $(view_corner), VIEW_CORNER=$(view_corner)) VIEW_WORK_DIR=$(HANDOFF) VIEW_SPEF_DIR=$(FINAL_RC)/parasitics $(LAYOUT) flow/views_sdc.tcl)
 	python3 scripts/handoff_sdc.py $(HANDOFF)/$(DESIGN)_$*.sdc --arrival $(HANDOFF)/$(DESIGN)_$*.arrival \
-	    --source $(VIEW_SOURCE_$*) --mode $* --out $@
+	    --source $(VIEW_SOURCE_$(view_mode)) --mode $(view_mode)$(if $(view_corner), --corner $(view_corner)) --out $@
 
 # GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC. The
 # source constraints need sign-off's procedures, so copies of them and the
@@ -182,6 +196,7 @@ views: $(FINAL).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VI
 	    cp $(FINAL_RC)/parasitics/$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; \
 	done
 	rm -f $(VIEWS)/$(DESIGN)_common.sdc $(VIEWS)/$(DESIGN).spef
+	$(if $(VIEW_BY_CORNER),rm -f $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc))
 
 # ----------------------------------------------------------------------------
 # Hand-off views read back
@@ -194,10 +209,10 @@ SIGNOFF_REPORT ?= build/signoff/full/report.json
 # against the floorplan and the port budgets
 .PHONY: views-check
 views-check: views
-	for mode in $(VIEW_MODES); do for corner in slow fast; do \
-	    $(call logged,views_check_$${mode}_$$corner,VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(TIMER) flow/views_check.tcl) || exit 1; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(call logged,views_check_$${mode}_$$corner,VIEW_MODE=$$mode VIEW_CORNER=$$corner$(if $(VIEW_BY_CORNER), VIEW_SDC_BY_CORNER=1) VIEW_DIR=$(VIEWS) $(TIMER) flow/views_check.tcl) || exit 1; \
 	done; done
 	python3 scripts/check_views_timing.py $(LOGS) --views $(VIEWS) --signoff $(SIGNOFF_REPORT) \
-	    --report $(BUILD_DIR)/reports/views_timing.rpt
+	    $(if $(VIEW_BY_CORNER),--by-corner )--report $(BUILD_DIR)/reports/views_timing.rpt
 	python3 scripts/check_views.py $(VIEWS) --signoff $(SIGNOFF_REPORT) \
-	    --report $(BUILD_DIR)/reports/views_readback.rpt
+	    $(if $(VIEW_BY_CORNER),--by-corner )--report $(BUILD_DIR)/reports/views_readback.rpt

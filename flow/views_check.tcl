@@ -17,8 +17,15 @@ read_verilog $views_dir/$design_name.v
 link_design $design_name
 
 # The hand-off SDC alone: no procedure of the project's or of sign-off's is
-# loaded in this session
-read_sdc $views_dir/${design_name}_$mode.sdc
+# loaded in this session. A layout that writes it once a corner reads the
+# corner's own.
+if {[info exists ::env(VIEW_SDC_BY_CORNER)] && $::env(VIEW_SDC_BY_CORNER)} {
+    set sdc_file $views_dir/${design_name}_${mode}_$corner.sdc
+    puts "views_check sdc [file tail $sdc_file]"
+} else {
+    set sdc_file $views_dir/${design_name}_$mode.sdc
+}
+read_sdc $sdc_file
 read_spef $views_dir/${design_name}_$spef_name.spef
 
 # ----------------------------------------------------------------------------

@@ -398,17 +398,28 @@ def read_budgets(path):
     return budgets, loads, periods
 
 
-def check_liberty(views, figures, failures):
-    lines, pin_names = [], None
+def read_mode_budgets(views, suffix, failures):
     sdc = {}
     for mode in ("func", "shift"):
-        path = os.path.join(views, f"{DESIGN}_{mode}.sdc")
+        path = os.path.join(views, f"{DESIGN}_{mode}{suffix}.sdc")
         if failures.check(os.path.exists(path), f"no hand-off SDC {path}"):
             sdc[mode] = read_budgets(path)
-    if len(sdc) < 2:
-        return lines, pin_names
+    return sdc
+
+
+def check_liberty(views, figures, failures, by_corner=False):
+    lines, pin_names = [], None
+    if not by_corner:
+        sdc = read_mode_budgets(views, "", failures)
+        if len(sdc) < 2:
+            return lines, pin_names
 
     for corner, corner_name in CORNERS:
+        # Budgets of the corner's own SDC, where the views hold one a corner
+        if by_corner:
+            sdc = read_mode_budgets(views, f"_{corner}", failures)
+            if len(sdc) < 2:
+                continue
         path = os.path.join(views, f"{DESIGN}_{corner}.lib")
         try:
             library = read_liberty(path)
@@ -528,6 +539,8 @@ def main():
                         help="derivative layout, a folder under flow/ (default: FLOW_VARIANT)")
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--by-corner", action="store_true",
+                        help="the views hold one SDC for each mode and corner")
     args = parser.parse_args()
 
     failures = Failures()
@@ -547,7 +560,7 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"FAIL cannot read the views or sign-off's figures: {error}")
 
-    liberty_lines, pin_names = check_liberty(args.views, figures, failures)
+    liberty_lines, pin_names = check_liberty(args.views, figures, failures, args.by_corner)
     lines = [f"LEF {os.path.join(args.views, DESIGN + '.lef')}", ""]
     if args.variant:
         lines += [f"variant {args.variant}, floorplan plan {settings['floorplan_plan']}", ""]

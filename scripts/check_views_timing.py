@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--by-corner", action="store_true",
+                        help="the views hold one SDC for each mode and corner")
     args = parser.parse_args()
 
     failures = []
@@ -37,8 +39,10 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"FAIL cannot read sign-off's figures from {args.signoff}: {error}")
 
-    for mode in MODES:
-        path = os.path.join(args.views, f"{DESIGN}_{mode}.sdc")
+    names = [f"{DESIGN}_{mode}_{corner}.sdc" for mode in MODES for corner, _ in CORNERS] if args.by_corner \
+        else [f"{DESIGN}_{mode}.sdc" for mode in MODES]
+    for name in names:
+        path = os.path.join(args.views, name)
         try:
             text = open(path).read()
         except OSError as error:
@@ -52,6 +56,7 @@ def main():
     lines = [
         "Worst slack of the hand-off netlist, SDC and SPEF in a fresh OpenSTA session, one",
         "mode and corner a session, against sign-off's figures of the same layout (ns).",
+    ] + (["Each session reads the SDC written for its own mode and corner."] if args.by_corner else []) + [
         "",
         columns.format("mode", "corner", "setup", "sign-off", "diff ps", "hold", "sign-off", "diff ps",
                        "no RC"),
@@ -60,13 +65,16 @@ def main():
         for corner, spef in CORNERS:
             path = os.path.join(args.logs, f"views_check_{mode}_{corner}.log")
             try:
-                match = RESULT.search(open(path).read())
+                log = open(path).read()
             except OSError as error:
                 failures.append(f"cannot read {path}: {error.strerror}")
                 continue
+            match = RESULT.search(log)
             if not match or match[1] != mode or match[2] != spef:
                 failures.append(f"{path} has no result line for {mode} at {spef}")
                 continue
+            if args.by_corner and f"views_check sdc {DESIGN}_{mode}_{corner}.sdc\n" not in log:
+                failures.append(f"{path} did not read the SDC of {mode} at the {corner} corner")
             measured = {"setup": float(match[3]), "hold": float(match[4])}
             row = [mode, corner]
             for side in ("setup", "hold"):

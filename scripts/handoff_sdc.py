@@ -68,13 +68,15 @@ def source_reasons(paths):
     return reasons
 
 
-def arrival_lines(path):
+def arrival_lines(path, corner=None):
     lines = []
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if len(fields) < 3:
             sys.exit(f"FAIL {path}: unparsed line: {line.rstrip()}")
         clock, pin, *means = fields
+        if corner and [mean.split()[0] for mean in means] != [corner]:
+            sys.exit(f"FAIL {path}: {clock} was measured at {', '.join(means)}, not at the {corner} corner alone")
         lines.append(f"#   {clock:9} mean arrival {', '.join(means)}, reference pin {pin}")
     return lines
 
@@ -85,35 +87,39 @@ def main():
     parser.add_argument("--arrival", required=True)
     parser.add_argument("--source", nargs="+", required=True)
     parser.add_argument("--mode", required=True)
+    parser.add_argument("--corner", help="the one corner that this SDC was written for")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         written = open(args.written).read()
         reasons = source_reasons(args.source)
-        arrivals = arrival_lines(args.arrival)
+        arrivals = arrival_lines(args.arrival, args.corner)
     except OSError as error:
         sys.exit(f"FAIL cannot read {error.filename}: {error.strerror}")
     if not arrivals:
         sys.exit(f"FAIL {args.arrival} names no clock")
 
     name = os.path.basename(args.out)
+    title = f"mode {args.mode}, {args.corner} corner" if args.corner else f"mode {args.mode}"
+    spef = f"the {args.corner} corner" if args.corner else "one corner"
+    nearest = f"the {args.corner} corner alone" if args.corner else "the slow and fast corners"
     header = [
         "# " + "=" * 76,
         f"# {name}",
-        f"# Hand-off constraints of darling_oxi, mode {args.mode}",
+        f"# Hand-off constraints of darling_oxi, {title}",
         "# " + "=" * 76,
         "#",
         "# Written by flow/views_sdc.tcl and scripts/handoff_sdc.py from the final",
         "# layout and the source constraints:",
     ] + [f"#   {path}" for path in args.source] + [
         "# It needs no procedure of its own and reads in OpenSTA with the final",
-        "# netlist, the kit's Liberty and the macro's SPEF of one corner. Times are",
+        f"# netlist, the kit's Liberty and the macro's SPEF of {spef}. Times are",
         "# in ns and capacitances in pF, the units of the kit's Liberty.",
         "#",
         "# The port budgets count from the mean clock arrival at the macro's",
         "# registers. Each port delay is given against the clock pin of the register",
-        "# nearest that mean at the slow and fast corners:",
+        f"# nearest that mean at {nearest}:",
     ] + arrivals + [
         "#",
         "# The driving cell names no library, so it resolves at whichever corner is",
