@@ -23,6 +23,7 @@ include tests/spares/spares.mk
 include tests/masks/masks.mk
 include eco/blank/blank.mk
 include mbist/mbist.mk
+include power/power.mk
 
 # ----------------------------------------------------------------------------
 # Testbench and sign-off groups
