@@ -112,17 +112,23 @@ Memory test clocks gated while no test runs
 Every memory test flop moves behind a clock gate of the project's wrapper
 (``oxi_clock_gate``, an ``sg13g2_slgcp_1`` whose scan input takes
 ``scan_en``). A gate's enable comes from flops next to it, so no wire runs
-from the sequencer to the far collars. A collar's gate opens while a
-command bit arrives or a read is in flight in it; a stage's while a
-command or result enters or leaves it; the sequencer's from ``START``
-until the last result is in.
+from the sequencer to the far collars. The sequencer's gate opens on
+``start | busy_q``; a command stage's while a control bit enters or
+leaves it; a result stage's while a fail flag at its input differs from
+its output; a collar's while a command bit arrives, the memory enable is
+set or a read is in flight (``read_1``, ``read_2``). Control, flags and
+the failing address are gated exactly; the command data, the test pin
+registers and the expected words may hold a stale value that nothing
+reads (25 gates, 1,166 flops; the gate table is in the clock gate benches'
+test plan, ``power/bench/README.rst``).
 
-* Saving: 5.7 mW of clock pins and about 2.1 mW of leaves, less about
-  0.1 mW for some 30 gates: about 7.7 mW.
+* Saving: 5.7 mW of clock pins and about 2.1 mW of leaves, less the gates;
+  the benches' estimate over the measured duty (0% in the workload) is
+  8.3 mW.
 * Timing: each enable is a few gates from local flops; the gate's clock
   arrives about a leaf's delay early, so the enable has about 7 ns at the
   slow corner.
-* Area: some 30 gates, about 900 um2, and fewer leaf buffers.
+* Area: 25 gates, about 750 um2, and fewer leaf buffers.
 * Test: scan shift passes through every gate on ``scan_en``. The locked
   bench's memory test runs, the fault bench's 40 cases and a bench
   assertion that each gate stays shut while no test runs cover it.
@@ -138,9 +144,31 @@ whenever the gate is shut, so that it holds exactly 1.6's value. A group
 whose condition is true in most cycles keeps its free clock: it would pay
 a gate for little.
 
-* Saving: up to 1,726 x 7.4 uW = 12.8 mW at a load of zero; with the
-  groups' loads of 0.1 to 0.4, about 4 mW.
-* Timing, area and test as for the memory test's gates.
+39 gates over 1,346 flops, with the duty measured in the workload run and
+the saving estimated from the breakdown:
+
+============================== ===== ===== =============== =========
+Unit                           Gates Flops Duty            Estimate
+============================== ===== ===== =============== =========
+Search control, minimum search     6   310 0.7 to 50%      1.77 mW
+Bands (SRAM pins, vector)         12   140 0.7 to 12.5%    1.07 mW
+Ratio path (return pipes,         11   540 0.04 to 41%     2.91 mW
+pixel stages, calibration)
+Smoother                           2   138 41%, 0%         0.64 mW
+APB core copies, ``THRESHOLD``,    2    52 0.3%            0.35 mW
+``BLANK``
+Colour map                         2    69 1.4%, 39%       0.38 mW
+Output register ``m_ov_*``         1    35 39%             0.17 mW
+Ingress                            3    62 59%, 0.05%      0.31 mW
+Total                             39 1,346                 7.60 mW
+============================== ===== ===== =============== =========
+
+Left on free clocks, with their figures: the smoother's horizontal filter
+(93 flops, 0.55 mW; no flag marks its last six loads of a line), the
+narrowband input registers (22 flops, 0.20 mW; the narrowband writer
+takes its bytes by the timer, valid or not, so a gate would change what
+is written), the output timer (26 flops, 0.13 mW, running in two thirds
+of the workload) and 239 flops in groups of 65 uW or less.
 
 Data held still
 ---------------
@@ -149,8 +177,11 @@ A flop that loads values that nobody reads, such as a pipeline stage in
 blanking, may be gated by its valid bit and hold a stale value. This is
 allowed only where no port and no register can differ from 1.6 in any
 cycle, which the lock-step comparison with 1.6 (section Verification)
-shows over the locked bench's runs. The lanes' gate (load 0.48) and the
-ratio path are read for such cycles.
+shows over the locked bench's runs. The held gates are those of the two
+sections above. The lanes need no more: their inputs are the row-pair and
+block-pair registers, which load only with ``pair_load`` (48% of cycles,
+the lanes' own duty), so the lanes' 9.07 mW of adders is spent on
+candidates that the search uses.
 
 Repair margin at its cause
 --------------------------
@@ -164,8 +195,11 @@ repairs the rest of the design to the grade's own settings. A register
 stage on the long hop would change the test's schedule and adds flops, so
 it is not taken.
 
-* Saving: part of the 6.21 mW of repair buffers; the placement trials
-  measure it.
+* Saving: small. In the placement trial with the margin on the SRAMs'
+  pin edges alone (4,451 nets), repair inserted 1,027 buffers where 1.6's
+  inserted 1,033, and the repair buffers' area fell by 0.3%: the 18,500
+  ``rebuffer`` cells come from the timing-driven global placement, which
+  takes no margin. The measure is kept for its cause, not its saving.
 * Timing: none beyond 1.5's, whose repair had no margin.
 * Area: fewer and smaller buffers.
 
@@ -206,13 +240,17 @@ Budget
 ======================================= ==========
 Measure                                 Estimate
 ======================================= ==========
-Memory test clocks gated                 -7.7 mW
-Functional flops gated                   -4 mW
-Repair margin at its cause               -1 mW
-Sizing down after routing                -1 mW
-Estimate for revision 1.7               about 65 mW
+Memory test clocks gated                 -8.3 mW
+Functional flops gated                   -7.6 mW
+Repair margin at its cause               -0.1 mW
+Sizing down after routing                -0.1 mW
+Estimate for revision 1.7               about 63 mW
 Target                                   67.0 mW
 ======================================= ==========
+
+The estimates leave out the enable logic and the clock tree that the
+layout builds under the new gates; sign-off's power check on the new
+layout gives the figure.
 
 Memory test power and drop
 ==========================
@@ -225,10 +263,33 @@ A figure over the plan stays listed with the schedule that would bring it
 within, as a change of function for a later revision.
 
 The test's drop read lower than the workload's at three times the power.
-The ir check's current files are read at the SRAMs' supply pins to tell
-whether the SRAMs' current is in the figure; if it is not, the item stays
-open with a reason that starts with 'tool:', and the project's own grid
-check gives the drop with the SRAMs' current.
+The ir check's current files of r21 and of 1.6's test power run were read
+at the SRAMs' supply pins: for each of the twelve SRAMs, the current
+through every grid resistor whose Metal4 node lies on one of its
+``VDD!``, ``VDDARRAY!`` or ``VSS!`` pin shapes (2,312 rectangles, placed
+with each macro's orientation) was summed and set against the macro's
+power at 1.2 V. The SRAMs' current is all in the figure.
+
+============= ===== ============== ===================
+Run           Net   Power / 1.2 V  Current at the pins
+============= ===== ============== ===================
+r21 workload  VDD     9.632 mA       9.663 mA
+r21 workload  VSS     9.632 mA       9.632 mA
+Memory test   VDD   116.639 mA     116.964 mA
+Memory test   VSS   116.639 mA     116.640 mA
+============= ===== ============== ===================
+
+Each SRAM reads 1.00 to 1.01; the 1% on ``VDD`` of the three upright green
+SRAMs is current that circulates between their two ``VDD`` pin groups. The
+vias from Metal5 to TopMetal1 carry 65.66 mA and 192.55 mA, the whole
+power of each run. The test's drop is lower because the check holds every
+TopMetal1 strap at the supply along its full height, and the worst node
+in both runs is the far end of a Metal1 rail beside the line store
+(``VSS`` at 724.7, 128.2 um, 31 um from its via stack), which the cells
+within 20 um of it set: 0.106 mW in the workload and 0.091 mW in the test.
+The SRAMs' own worst pin node drops 0.46 mV in the test. No 'tool:' item
+stands; the figure is the drop below the TopMetal1 straps, and the chip's
+grid above them is the integrator's (Darling-OXI integration notes).
 
 Verification
 ============
