@@ -256,11 +256,28 @@ Memory test power and drop
 ==========================
 
 Release 1.6 read the test's power (231.1 mW) and static drop (0.116%)
-with video running, while the integration notes' test procedure stops
-video before ``START``. Revision 1.7 measures both conditions with
-sign-off's power and ir checks, each against the grid's plan of 150 mW.
-A figure over the plan stays listed with the schedule that would bring it
-within, as a change of function for a later revision.
+with video running. The integration notes' test procedure lets the test
+run while video runs and asks only that the host read the result before
+video resumes. Revision 1.7 measures two conditions with sign-off's power
+and ir checks, each against the grid's plan of 150 mW: video running (the
+locked bench's ``test=mbist``, ``signoff/darling_oxi_power_test.toml``)
+and video stopped (the sources stop between two lines and a core reset
+closes the open field before ``START``, a case set run by the locked bench
+unchanged, ``signoff/darling_oxi_power_quiet.toml``). Stopping the sources
+alone is not enough: the open field keeps the datapath running on missing
+lines, and release 1.6 then drew 225.5 mW. A figure over the plan stays
+listed with the schedule that would bring it within, as a change of
+function for a later revision.
+
+On release 1.6's final layout (r21) the test drew 231.06 mW with video
+running and 170.71 mW with video stopped, of which the SRAMs 139.97 and
+124.86 mW. Both are over the plan, and the SRAMs alone nearly fill it. A
+schedule that tests the memories in two halves (NB0 to NB2 and G0 to G2,
+then G3, R0 to R3 and the line store) takes 81,948 cycles and would draw
+about 99 mW with video stopped but about 164 mW with video running; three
+groups of four take 122,922 cycles and would draw about 141 mW with video
+running. These are estimates from the per-instance report, with an idle
+SRAM's clock pin at no energy, as its Liberty gives.
 
 The test's drop read lower than the workload's at three times the power.
 The ir check's current files of r21 and of 1.6's test power run were read
