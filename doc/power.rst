@@ -230,9 +230,18 @@ gates, the flops, the SRAMs or the spares. It keeps the setup and hold
 bars with a margin, reroutes only the nets whose pins moved, and reports
 the power it recovered and the slack it spent.
 
-* Saving: a share of the repair buffers' and logic's 18 mW; the stage's
-  run on 1.6's routed database measures it.
-* Timing: it spends slack, down to its margin.
+* Saving: small. On 1.6's routed database (``flow/power/downsize.tcl``,
+  r21's parasitics and activity) the stage sized 897 cells down, most of
+  them ``buf_2`` to ``buf_1`` (393) and ``inv_2`` to ``inv_1`` (275),
+  rerouted 1,528 nets with no cell moved and no router violation, and
+  sign-off read 78.708 mW against 78.787 mW: 0.079 mW. The repair buffers'
+  power is the switching of their nets, which a smaller driver does not
+  lower.
+* Timing: sign-off's setup at func slow fell from +0.278 to +0.152 ns;
+  the rerouted wires read up to 20% heavier at sign-off than in the stage,
+  so the stage keeps 0.20 ns of setup at every cell it touches and 30%
+  under the slew and capacitance limits. Hold stayed +0.040 ns.
+* Taken, as the plan's scripted stage; its figure is kept in the budget.
 
 Budget
 ======
@@ -243,7 +252,7 @@ Measure                                 Estimate
 Memory test clocks gated                 -8.3 mW
 Functional flops gated                   -7.6 mW
 Repair margin at its cause               -0.1 mW
-Sizing down after routing                -0.1 mW
+Sizing down after routing                -0.08 mW
 Estimate for revision 1.7               about 63 mW
 Target                                   67.0 mW
 ======================================= ==========
