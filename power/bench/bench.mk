@@ -69,11 +69,16 @@ $(GATES_BINARY): $(POWER_SRC)/design.json power/bench/gates_check.sv tb/kit_cell
 	mkdir -p $(dir $@)
 	$(call power_verilate,darling_oxi_tb,$(dir $@),$(POWER_RTL) power/bench/gates_check.sv $(POWER_TB))
 
-# Every run of the locked testbench, the full-field runs among them, then
-# the fault bench's 40 cases, each judged by the fault bench's own rules
+# Every run of the locked testbench, the full-field runs among them, the
+# run with random initial values once for each seed of the sweep, then the
+# fault bench's 40 cases, each judged by the fault bench's own rules
+LOCKSTEP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+
 power-lockstep: $(LOCKSTEP_BINARY) power-lockstep-faults $(POWER_DESIGN)
 	python3 power/bench/lockstep_run.py bench --binary $(LOCKSTEP_BINARY) --logs $(LOCKSTEP_DIR)/logs \
 	  $(POWER_RUNS) --long --lockstep
+	python3 power/bench/lockstep_run.py bench --binary $(LOCKSTEP_BINARY) --logs $(LOCKSTEP_DIR)/seed_logs \
+	  $(POWER_RUNS) --only resets --seeds $(LOCKSTEP_SEEDS) --lockstep
 
 power-lockstep-faults: $(LOCKSTEP_FAULTS)
 	python3 power/bench/lockstep_run.py faults --binary $(LOCKSTEP_FAULTS) --logs $(LOCKSTEP_DIR)/fault_logs \
@@ -101,11 +106,13 @@ power-gates: power-gates-unit $(GATES_BINARY) $(POWER_DESIGN)
 # Each check seen failing on a broken copy of revision 1.7: an enable that
 # misses a term (the lock-step's register comparison), the colour map's
 # output stage opened one cycle short (the lock-step's port comparison), an
-# enable tied high (the gate checks, while the lock-step still passes), and
+# enable tied high (the gate checks, while the lock-step still passes),
 # three that the locked runs cannot show and the unit comparison does: a
 # collar enable without its memory enable term, a result stage's enable
 # inverted and the smoother's line gate without valid_1 (sign-off's mutants
-# 18 and 92 of the power configuration's draw survive the locked runs)
+# 20 and 96 of the power configuration's draw survive the locked runs), and
+# the register gate without its reset term (the gate checks, and the seed
+# sweep, which fails when any of its seeds fails)
 SELFTEST_DIR := $(LOCKSTEP_DIR)/selftest
 
 power_selftest_rtl = $(patsubst $(POWER_SRC)/rtl/%,$(SELFTEST_DIR)/$(1)/rtl/%,$(POWER_RTL))
@@ -134,7 +141,7 @@ power-lockstep-selftest: $(POWER_SRC)/design.json $(LOCKSTEP_REF)/v16_darling_ox
 	$(call power_selftest_lockstep,short_window)
 	python3 power/bench/lockstep_run.py bench --binary $(SELFTEST_DIR)/short_window/lockstep/obj/Vdarling_oxi_tb \
 	  --logs $(SELFTEST_DIR)/short_window/logs $(POWER_RUNS) --only workload --lockstep --expect-fail
-	$(call power_selftest_copy,tied_high,oxi_mbist_sequencer.sv,(start | busy_q),(start | busy_q | ~busy_q))
+	$(call power_selftest_copy,tied_high,oxi_mbist_sequencer.sv,(start | busy_q | ~rst_n),(start | busy_q | ~busy_q | ~rst_n))
 	$(call power_selftest_gates,tied_high)
 	$(call power_selftest_lockstep,tied_high)
 	python3 power/bench/lockstep_run.py bench --binary $(SELFTEST_DIR)/tied_high/gates/obj/Vdarling_oxi_tb \
@@ -153,6 +160,13 @@ power-lockstep-selftest: $(POWER_SRC)/design.json $(LOCKSTEP_REF)/v16_darling_ox
 	$(call power_selftest_unit,line_term)
 	python3 power/bench/lockstep_run.py unit --binary $(SELFTEST_DIR)/line_term/unit/obj/Vpower_gates_unit_tb \
 	  --logs $(SELFTEST_DIR)/line_term/logs --seeds 1 --expect-fail
+	$(call power_selftest_copy,reset_term,oxi_apb.sv,register_write | ~core_rst_n,register_write)
+	$(call power_selftest_lockstep,reset_term)
+	$(call power_selftest_gates,reset_term)
+	python3 power/bench/lockstep_run.py bench --binary $(SELFTEST_DIR)/reset_term/lockstep/obj/Vdarling_oxi_tb \
+	  --logs $(SELFTEST_DIR)/reset_term/logs $(POWER_RUNS) --only resets --seeds $(LOCKSTEP_SEEDS) --lockstep --expect-fail
+	python3 power/bench/lockstep_run.py bench --binary $(SELFTEST_DIR)/reset_term/gates/obj/Vdarling_oxi_tb \
+	  --logs $(SELFTEST_DIR)/reset_term/gate_logs $(POWER_RUNS) --only apb --gates --expect-fail
 
 endif
 

@@ -183,6 +183,7 @@ module power_gate_check (
   logic       ratio_gates_open;
   logic [10:0] pins_open;
   logic [10:0] macros_enabled;
+  logic [33:0] reset_gates_open;
 
   assign mbist_gates_open =
       u_mbist.u_test_gate.enable
@@ -224,7 +225,33 @@ module power_gate_check (
                            u_nb_band.g_sram[2].enable_q, u_nb_band.g_sram[1].enable_q,
                            u_nb_band.g_sram[0].enable_q};
 
+  // Gates over registers with an asynchronous reset, which also open in
+  // reset so that a register that saw no falling reset edge is cleared at a
+  // clock edge, as on a free clock
+  assign reset_gates_open = {
+      u_mbist.u_test_gate.enable,
+      u_mbist_centre_command.u_stage_gate.enable, u_mbist_west_command.u_stage_gate.enable,
+      u_mbist_north_command.u_stage_gate.enable, u_mbist_south_command.u_stage_gate.enable,
+      u_mbist_east_command.u_stage_gate.enable, u_mbist_line_command.u_stage_gate.enable,
+      u_mbist_west_result.u_gather_gate.enable, u_mbist_north_result.u_gather_gate.enable,
+      u_mbist_south_result.u_gather_gate.enable, u_mbist_east_result.u_gather_gate.enable,
+      u_mbist_line_result.u_gather_gate.enable, u_mbist_centre_result.u_gather_gate.enable,
+      u_nb_band.g_sram[0].u_collar.u_test_gate.enable, u_nb_band.g_sram[1].u_collar.u_test_gate.enable,
+      u_nb_band.g_sram[2].u_collar.u_test_gate.enable,
+      u_green_band.g_sram[0].u_collar.u_test_gate.enable, u_green_band.g_sram[1].u_collar.u_test_gate.enable,
+      u_green_band.g_sram[2].u_collar.u_test_gate.enable, u_green_band.g_sram[3].u_collar.u_test_gate.enable,
+      u_ratio_band.g_sram[0].u_collar.u_test_gate.enable, u_ratio_band.g_sram[1].u_collar.u_test_gate.enable,
+      u_ratio_band.g_sram[2].u_collar.u_test_gate.enable, u_ratio_band.g_sram[3].u_collar.u_test_gate.enable,
+      u_smooth.u_collar.u_test_gate.enable,
+      u_search.u_control.u_control_gate.enable, u_search.u_min_select.u_vector_gate.enable,
+      u_ratio.u_frame_gate.enable, u_smooth.u_line_gate.enable, u_smooth.u_tail_gate.enable,
+      u_apb.u_control_gate.enable, u_colour_map.u_arrival_gate.enable, u_egress.u_output_gate.enable,
+      u_ingress.u_row_gate.enable};
+
   always @(negedge clk) begin
+    if (!reset_n)
+      judge("reset gates open in reset", 1'b1, &reset_gates_open);
+
     if (reset_n) begin
 
       // ----------------------------------------------------------------------
@@ -336,7 +363,7 @@ module power_gate_check (
     vector_in_before  = u_nb_band.g_vector.u_input_gate.enable;
     ratio_row_before  = u_ratio.u_row_gate.enable;
     row_pipe_before   = u_ratio_row_gate.enable;
-    rows_before       = u_ingress.u_row_gate.enable;
+    rows_before       = u_ingress.u_row_gate.enable && reset_n;  // a load in reset needs no start
     apb_access_before = u_apb.u_access_gate.enable;
     return_before     = {u_ratio_return_gate.enable, u_green_return_gate.enable, u_nb_return_gate.enable};
 

@@ -103,16 +103,12 @@ module power_lockstep (
 
   initial random_start = $test$plusargs("verilator+rand+reset+1") || $test$plusargs("verilator+rand+reset+2");
 
-  // A bench may hold a reset low from time zero, where no edge marks it
-  always @(negedge core_rst_n) core_reset_seen = 1'b1;
-  always @(negedge presetn)    apb_reset_seen  = 1'b1;
-
-  always @(core_clk or pclk) begin
-    if (core_rst_n === 1'b0)
-      core_reset_seen = 1'b1;
-    if (presetn === 1'b0)
-      apb_reset_seen = 1'b1;
-  end
+  // A reset counts as seen at a rising edge of its own clock while it is
+  // low. A bench may hold a reset low from time zero, where no falling edge
+  // clears a register of random start value, and that clock edge is then
+  // the first at which both copies are cleared.
+  always @(posedge core_clk) if (core_rst_n === 1'b0) core_reset_seen = 1'b1;
+  always @(posedge pclk)     if (presetn === 1'b0)    apb_reset_seen  = 1'b1;
 
   function automatic void report_difference(input string name, input logic [63:0] revised,
                                             input logic [63:0] released);

@@ -87,8 +87,12 @@ def bench(args):
         name = ",".join(word.lstrip("+") for word in plusargs.split() if not word.startswith("+cases="))
         if not args.only or any(part == name.split(",")[0].split("=", 1)[-1] for part in args.only):
             selected.append((name, plusargs))
+    if args.seeds:
+        selected = [(re.sub(r"verilator\+seed\+\d+", f"verilator+seed+{seed}", name),
+                     re.sub(r"\+verilator\+seed\+\d+", f"+verilator+seed+{seed}", plusargs))
+                    for name, plusargs in selected if "+verilator+seed+" in plusargs for seed in args.seeds]
     if not selected:
-        print("lockstep_run: no run selected")
+        print("lockstep_run: no run selected" + (" that takes a seed" if args.seeds else ""))
         return 1
     os.makedirs(args.logs, exist_ok=True)
 
@@ -130,8 +134,10 @@ def bench(args):
     passed = len(selected) - failed
     print(f"{passed} passed, {failed + len(unjudged)} failed")
     if args.expect_fail:
-        print("expected to fail: " + ("seen failing" if failed == len(selected) else "NOT SEEN FAILING"))
-        return 0 if failed == len(selected) else 1
+        # A seed sweep is one check, which fails when any of its seeds does
+        seen = failed > 0 if args.seeds else failed == len(selected)
+        print("expected to fail: " + ("seen failing" if seen else "NOT SEEN FAILING"))
+        return 0 if seen else 1
     return 1 if failed or unjudged else 0
 
 
@@ -256,7 +262,10 @@ def main():
     runs.add_argument("--gates", action="store_true", help="require the gate checks' verdict")
     runs.add_argument("--checks-from", help="gate check file whose every check must judge a cycle")
     runs.add_argument("--duty-run", help="test whose gate duties are printed")
-    runs.add_argument("--expect-fail", action="store_true", help="every selected run must fail")
+    runs.add_argument("--seeds", nargs="+", type=int,
+                      help="seeds of the random initial values, each a run of its own, for runs that take one")
+    runs.add_argument("--expect-fail", action="store_true",
+                      help="every selected run must fail, or with --seeds at least one seed")
 
     cases = commands.add_parser("faults", help="the fault bench's cases")
     cases.add_argument("--binary", required=True)
