@@ -1388,3 +1388,274 @@ The following table lists the findings.
      - Figure corrected.
      - document change only
      - fixed: 78 in the plan
+
+Revision 1.7 review
+===================
+
+The power plan of revision 1.7 (Darling-OXI revision 1.7 power plan, as of
+commit 9055615), its clock gates in the RTL patch of commit 996de19 and the
+clock gate benches (Darling-OXI revision 1.7 clock gate benches) were
+reviewed against release 1.6's RTL and the interface specification
+(Darling-OXI interface specification, Registers, Memory test and Resets).
+The layout under review is L1, the revision's first layout with the new
+gates (final DEF sha256 9279721e..., built from the synthesized netlist of
+the patched RTL, before the spare stage). Sign-off's parasitics of L1 and
+its power, slack and electrical checks were read from a sign-off run on the
+same DEF, which passed all three. A later layout, L2 (final DEF sha256
+5e1de6c0...), was only spot-checked with the flow's own extraction, since
+sign-off's parasitics of it did not exist.
+
+The review ran the following, on copies in a scratch folder.
+
+* The committed lock-step comparison, rebuilt from release 1.6's patched
+  RTL and revision 1.7's, over the 16 locked runs and eight review runs of
+  the locked testbench's case format: ``rv_idle`` and ``rv_close``, which
+  the case generator's model also checks, and six random stress runs
+  judged by the lock-step alone (``rv_stress0`` to ``rv_stress5``).
+* The gate checks over the same runs, and each of the 64 new enables held
+  at 1 in turn by a ``force`` in a bound module.
+* Four-state simulation of the 16 locked runs on 1.7's RTL and on L1's
+  final netlist with the kit's cell models, with a bound check for unknown
+  values at every output port and every new enable, seen to fail on a copy
+  whose overlay register had lost its reset.
+* Two-state simulation with random initial values of the locked ``resets``
+  run, seeds 1 to 16, on 1.7's RTL, on 1.6's RTL and on L1's final netlist,
+  in the simulator and in Verilator.
+* Static timing of every new enable with OpenROAD on L1's netlist with
+  sign-off's parasitics, the grade's functional constraints with the port
+  budgets, 5% OCV and 270 ps of uncertainty, setup at the slow corner and
+  hold at the fast corner, and the same on L2 with the flow's extraction.
+* The scan shift check's marker testbench on L1's final netlist, in four
+  states.
+* The flow's clock check by group (the clock tables of both modes and the
+  three corners, set against the grade's clock targets) on L1 with
+  sign-off's parasitics, and at the slow corner on L1 and L2 with the
+  flow's extraction.
+* A comparison of sign-off's per-instance power of run r21 and of L1, flop
+  by flop behind each new gate.
+
+The review did not run sign-off itself, the fault bench's 40 cases, the
+unit bench, coverage, mutants, the equivalence check, a gate-level
+simulation with timing, or any check on the spare stage's final layout. No
+power, timing or clock figure of L2 on sign-off's parasitics exists.
+
+The following cases pass.
+
+* Every locked run and every review run from the testbench's initial
+  values passes the lock-step, with 4,131,680 port samples in
+  ``test=motion``, and the gate checks pass in all of them with every check
+  judged. ``rv_idle`` leaves the design with no video and no test for
+  15,000 to 20,000 cycles at a time and then reads ``CTRL``, ``STATUS``,
+  ``MOTION``, ``THRESHOLD`` and the four memory test registers, applies the
+  APB reset alone, the core reset alone and both, starts a field at the
+  first edge that the ingress takes after a core reset, starts a memory
+  test after 20,000 idle cycles, and lands a second ``START`` at edge
+  240,179, one edge after ``BUSY`` fell at 240,178, in the first cycle in
+  which the sequencer's gate would be shut. It starts a second full test,
+  as the specification's event table says. The model's expected overlay
+  and register values hold throughout.
+* ``rv_close`` lands 27 ``THRESHOLD`` writes from three edges before to
+  two edges after a block's flag write, where the colour map's arrival
+  gate opens and closes, nine ``CTRL`` writes from one edge before to three
+  after the last beat of an overlay row, where the output gates close, and
+  a second ``START`` placed as in ``rv_idle``. The six stress runs (2,412,000 cycles) hold 65
+  fields with gaps of 0 to 30,000 cycles, 120 core resets, 109 APB resets
+  (some in mid-test and mid-field), 63 ``START`` writes, 261 other register
+  writes and 288 register reads at random edges. No port and no exactly
+  gated register differs from release 1.6 in any cycle.
+* The first command at a shut collar opens it in the cycle it arrives,
+  since the collar's enable takes the command's control bits from the group
+  stage's output register, and the register that loads the command sees
+  the edge at the end of that cycle.
+* The green and the ratio band take the same ``ratio_read``, frame phase
+  and reset, so their ``ratio_c_q`` are the same register function, and the
+  ratio band's return register may open on the green band's flag. A
+  collar's failing address loads only at the edge at which its fail flag
+  rises, so a result stage that loads only when a flag changes keeps the
+  lowest failure.
+* In four states neither 1.7's RTL nor L1's final netlist shows an unknown
+  value at any output port after the resets in any of the 16 locked runs
+  (from 8,007 cycles in ``test=apb`` to 2,951,138 in ``test=motion``), and
+  no new enable of the RTL is ever unknown after the core reset.
+* Every new enable meets setup and hold in L1. The gate's clock arrives
+  0.36 to 0.48 ns before its flops where that was measured. The following
+  table gives the worst slack of each group of enables.
+
+  ========================================= ===== ============= ============ =============
+  Enables                                   Gates Setup, slow   Hold, fast   Setup in L2
+  ========================================= ===== ============= ============ =============
+  Sequencer (``START`` decode)                  1 +1.883 ns     +0.663 ns    +3.167 ns
+  White-light input (``s_wl_tvalid``)           1 +1.992 ns     +0.429 ns    +2.164 ns
+  Collars                                      12 +2.295 ns     +0.497 ns    +2.920 ns
+  Band pins, vector fields                     12 +2.546 ns     +0.465 ns    +2.506 ns
+  Colour map, overlay                           3 +3.030 ns     +0.540 ns    +3.728 ns
+  Ratio path, calibration, pixel bus            8 +3.176 ns     +0.348 ns    +3.546 ns
+  Result stages (centre compare)                6 +3.223 ns     +0.379 ns    +4.289 ns
+  Smoother                                      2 +3.284 ns     +0.433 ns    +3.207 ns
+  Command stages                                6 +3.351 ns     +0.473 ns    +4.170 ns
+  Ingress rows, white-light log                 2 +4.043 ns     +0.531 ns    +4.007 ns
+  Registers                                     2 +4.760 ns     +0.625 ns    +4.822 ns
+  Return buses (green flag across the die)      3 +4.964 ns     +0.436 ns    +5.246 ns
+  Search                                        6 +5.143 ns     +0.288 ns    +5.430 ns
+  ========================================= ===== ============= ============ =============
+
+  The whole design keeps +0.42 ns of setup and +0.03 ns of hold in this
+  analysis, as sign-off's slack check of L1 reads (+0.418 and +0.034 ns).
+* The 16 chains of L1 shift the marker through all 20,163 flops, the 2,512
+  behind the new gates among them, each marker out after exactly its chain
+  length, so ``scan_en`` opens every new gate in shift.
+* Each of the 64 enables held at 1 fails the gate checks in ``test=apb`` at
+  336 ns, the first judged cycle after the reset, although a gate held
+  open clocks its flops as 1.6 did.
+* Sign-off's power check of L1 reads 65.26 mW on r21's workload, 1.74 mW
+  under the target. The following table gives the change by kind from
+  sign-off's per-instance reports, with the kinds told apart by cell and
+  instance name.
+
+  ======================= ======== ======== ========
+  Kind                    r21      L1       Change
+  ======================= ======== ======== ========
+  Flops                   35.78 mW 24.38 mW -11.40
+  Clock buffers           11.86 mW  9.88 mW  -1.98
+  Clock gates              0.98 mW  1.14 mW  +0.16
+  Repair buffers           5.64 mW  5.49 mW  -0.15
+  SRAMs                   11.56 mW 11.39 mW  -0.17
+  Other                   12.97 mW 12.98 mW  +0.01
+  Total                   78.79 mW 65.26 mW -13.53
+  ======================= ======== ======== ========
+
+The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - P1
+     - A register behind a new gate that has an asynchronous reset is cleared
+       in RTL simulation only by a falling edge of its reset, since its clock
+       is shut. Release 1.6's were also cleared at the first clock edge with
+       the reset low. With random initial values the synchronized core reset
+       can start low and never fall, and then ``THRESHOLD``, ``CTRL``, the
+       memory test registers and the overlay register keep their start values
+       through the reset. The locked ``resets`` run, which runs with random
+       initial values, fails on 1.7's RTL for seeds 1, 2, 6, 7, 8, 9 and 12 of
+       1 to 16 in the simulator's two-state random start (seed 2: ``THRESHOLD``
+       reads 0x0D9A after both resets; seed 7: ``CTRL`` 1, ``MBIST_STATUS``
+       0x4, ``MBIST_FAIL`` 0xC5F, ``MBIST_FIRST`` 0x8006_11D3; seed 9:
+       ``m_ov_tdata`` 0x1EDC_E62B while idle), and 1.6's RTL passes all 16. In
+       Verilator the lock-step, with its comparison started as P2 proposes,
+       fails for seeds 2, 6, 7, 13, 14 and 15 (``u_mbist.hold_q`` 1 at seed
+       15). L1's netlist passes seeds 2, 6 and 7, because the cells clear on
+       the level of their reset, so the silicon is not affected. The committed
+       seed 5 passes by chance.
+     - moderate
+     - Add the core reset to the enables of the 14 new gates whose registers
+       have an asynchronous reset (sequencer, command and result stages,
+       collars, search sequencing, vector outputs, ratio frame, smoother line
+       and tail, ``THRESHOLD`` and ``BLANK``, motion count, overlay register,
+       ingress rows), as ``enable | ~rst_n``. Tried on a scratch copy: the
+       ``resets`` run passes for all 16 seeds in both simulators, the lock-step
+       passes it and the six stress runs with random initial values, and
+       ``workload``, ``mbist``, ``mbist_events``, ``resets`` and ``apb`` pass
+       in four states.
+     - the locked ``resets`` run with seeds 1 to 16 and random initial values,
+       on the RTL in both simulators and in the lock-step
+     - fixed in commit 9386a22: the 14 enables take ``| ~rst_n`` (34
+       gates); the locked ``resets`` run passes seeds 1 to 16 on the RTL,
+       and ``power-lockstep`` sweeps them and fails them on the unfixed
+       patch
+   * - P2
+     - The lock-step counts a reset as seen in the first sample with it low,
+       and compares the ports from the first falling ``core_clk`` edge, at 8
+       ns, before the first ``pclk`` edge at 10 ns has cleared either copy's
+       APB registers. With random initial values and P1's fix in place it still
+       fails for seeds 6, 8, 10, 11, 13 and 16 at 8.000 ns (``apb_prdata``
+       0x1EF9_BED2 in 1.6's copy, 0 in 1.7's, seed 6). Its pass in the
+       random-start run holds for the committed seed only.
+     - minor
+     - Count each reset as seen at a rising edge of its own clock while it is
+       low, which is where a register that saw no falling reset edge is
+       cleared. A scratch copy so changed passes seeds 1 to 16 with P1's fix
+       and still finds P1 without it.
+     - lock-step over the ``resets`` run with seeds 1 to 16
+     - fixed in commit 9386a22: the lock-step counts a reset at a rising
+       edge of its own clock while low, passes seeds 1 to 16 with P1's fix
+       and fails six of them without it
+   * - P3
+     - The clock check by group fails L1 on sign-off's parasitics with 116,144
+       items: every ``core_clk`` group lies 0.3 to 0.5 ns later than in r21,
+       the register group at 2.427 to 2.955 ns against 2.10 to 2.55 ns with a
+       spread of 0.528 ns (r21: 2.134 to 2.438 ns, 0.303 ns), the launch group
+       at 2.499 to 2.887 ns, the port group at 2.530 to 2.910 ns, the SRAM
+       clock pins at 1.427 to 2.092 ns (spread 0.665 ns), and the tree's slew
+       reaches 0.557 ns at ``clkbuf_2_4_0_core_clk/A`` at the slow corner
+       (limit 0.45 ns), 0.396 ns typical and 0.325 ns fast. The new gates do
+       not cause it on their own: their registers sit with the rest (median
+       2.784 ns against 2.731 ns) and groups with no new gate moved as far, so
+       the tree as a whole was built later. Sign-off's slack check passes,
+       since launch and capture moved together, but the macro's insertion
+       delay, which the integration notes give the chip to balance against,
+       moves by about 0.4 ns, and the plan calls 1.7 a drop-in replacement. L2
+       reads 2.026 to 2.348 ns on the flow's extraction, but the flow's
+       extraction reads L1 0.36 ns earlier than sign-off's, so L2's standing is
+       not known. The flow's own leaf balance report of L1 reads the same
+       (registers 2.433 to 2.936 ns, spread 0.503 ns).
+     - moderate
+     - Build the tree to 1.6's windows again (in L1 the root level
+       ``clkbuf_1_0_0_core_clk`` drives 0.563 pF with 0.45 ns of slew at the
+       slow corner), and run the clock check on sign-off's parasitics of each
+       candidate layout before sign-off. The plan's Layout section gives the
+       insertion delay and register spread against 1.6's, and the integration
+       notes give 1.7's.
+     - clock check by group on sign-off's parasitics of the final layout
+     - open: the layout of record is judged by the clock check on
+       sign-off's parasitics; see the release notes
+   * - P4
+     - The plan says each memory test enable is a few gates from local flops
+       and has about 7 ns at the slow corner. In L1 the sequencer's enable
+       decodes ``START`` from the APB core copies through the write data's
+       fanout tree and arrives at 7.753 ns (+1.883 ns), and the collars'
+       enables come from the group command stages across the hop,
+       ``u_mbist_east_command.control_out[1]`` driving two drive-1 repair
+       buffers with 1.32 and 1.43 ns of slew, at 7.354 ns (+2.295 ns). The
+       enables of all 64 gates keep +1.883 to +6.432 ns.
+     - minor
+     - The plan gives the measured slack of each group and the route of the
+       collar enables.
+     - static timing of the new enables in the final layout
+     - fixed: the plan gives the measured slacks and the collar
+       enables' route
+   * - P5
+     - The plan's budget gives about 63 mW with 15.9 mW from the gates, and L1
+       reads 65.26 mW. Flop by flop, the 2,512 gated flops save 11.07 mW
+       against the estimate's 12.03 mW at the workload's duties, and the clock
+       buffers save 1.98 mW less 0.16 mW of new gate power, where the
+       estimate's leaf share (1.83 uW a shut flop) gives 4.0 mW.
+     - minor
+     - The plan and the benches' test plan give sign-off's figure of the final
+       layout with its run, and take the leaf share from the new tree.
+     - sign-off's power check of the final layout
+     - fixed: the plan gives sign-off's figures of the 1.7 layouts
+       with their runs
+   * - P6
+     - The plan's section Repair margin at its cause and its Layout section say
+       1.7 keeps the 30% margin only at the SRAMs' pin edges and the compare
+       and read-data nets, and the budget takes 0.1 mW for it. The revision's
+       layout settings (not yet committed) keep 30% on every net, because the
+       pin-edge trial failed sign-off's electrical check (``u_mbist.hold_q``
+       310.8 fF against 300 fF, NB0 ``A_DIN[48]`` 0.619 ns against 0.595 ns),
+       so no layout takes the measure. The sizing stage's 0.08 mW comes from
+       1.6's routed database, and neither L1 nor L2 ran it.
+     - minor
+     - The plan states the margin measure as tried and dropped with its reason
+       and takes it out of the budget, and gives the sizing stage's figure from
+       1.7's final layout once the stage has run on it.
+     - document change, and sign-off's power check of a 1.7 layout with the
+       sizing stage
+     - open: see the plan's section Repair margin at its cause

@@ -125,9 +125,14 @@ test plan, ``power/bench/README.rst``).
 * Saving: 5.7 mW of clock pins and about 2.1 mW of leaves, less the gates;
   the benches' estimate over the measured duty (0% in the workload) is
   8.3 mW.
-* Timing: each enable is a few gates from local flops; the gate's clock
-  arrives about a leaf's delay early, so the enable has about 7 ns at the
-  slow corner.
+* Timing: the gate's clock arrives 0.36 to 0.48 ns before its flops'.
+  In the first layout with the gates (trial t4 of record r23, sign-off's
+  parasitics, slow corner) the sequencer's enable, which decodes ``START``
+  from the APB core copies through the write data's fanout tree, keeps
+  +1.883 ns, and the collars' enables, which come from the group command
+  stages across the hop through drive-1 repair buffers, +2.295 ns; the 64
+  new enables keep +1.883 to +6.432 ns of setup and at least +0.288 ns of
+  hold at the fast corner (Revision 1.7 review).
 * Area: 25 gates, about 750 um2, and fewer leaf buffers.
 * Test: scan shift passes through every gate on ``scan_en``. The locked
   bench's memory test runs, the fault bench's 40 cases and a bench
@@ -258,8 +263,13 @@ Target                                   67.0 mW
 ======================================= ==========
 
 The estimates leave out the enable logic and the clock tree that the
-layout builds under the new gates; sign-off's power check on the new
-layout gives the figure.
+layout builds under the new gates. Sign-off's power check read 65.26 mW on
+the first layout with the gates (trial t4 of record r23) and 64.89 mW on
+trial t8. Flop by flop, the 2,512 gated flops saved 11.07 mW against the
+estimate's 12.03 mW, and the clock buffers 1.98 mW less 0.16 mW of new
+gates, where the estimate's leaf share of 1.83 uW a shut flop gave
+4.0 mW: the leaves behind a new gate were shared with flops that still
+clock (Revision 1.7 review, P5).
 
 Memory test power and drop
 ==========================
