@@ -160,7 +160,7 @@ Bands (SRAM pins, vector)         12   140 0.7 to 12.5%    1.07 mW
 Ratio path (return pipes,         11   540 0.04 to 41%     2.91 mW
 pixel stages, calibration)
 Smoother                           2   138 41%, 0%         0.64 mW
-APB core copies, ``THRESHOLD``,    2    52 0.3%            0.35 mW
+APB copies, ``THRESHOLD``,         2    52 0.3%            0.35 mW
 ``BLANK``
 Colour map                         2    69 1.4%, 39%       0.38 mW
 Output register ``m_ov_*``         1    35 39%             0.17 mW
@@ -194,19 +194,23 @@ Repair margin at its cause
 Release 1.6's repair kept 30% under the slew and capacitance limits in the
 whole design because sign-off's extraction read the new wires at the SRAMs'
 pin edges up to 20% over the flow's estimate (Revision 1.6 review, M1).
-Revision 1.7 keeps that margin on the nets at the SRAMs' pins and on the
-compare and read-data nets at their edges, where the cause lies, and
-repairs the rest of the design to the grade's own settings. A register
-stage on the long hop would change the test's schedule and adds flops, so
-it is not taken.
+Trial t2 of record r23 kept that margin only on the nets at the SRAMs'
+pins and on the read-data nets with their buffer trees (4,451 nets at
+placement, a second repair pass with every other net held,
+``flow/sram_edges.tcl``) and repaired the rest to the grade's own
+settings. A register stage on the long hop would change the test's
+schedule and add flops, so it was not tried.
 
-* Saving: small. In the placement trial with the margin on the SRAMs'
-  pin edges alone (4,451 nets), repair inserted 1,027 buffers where 1.6's
+* Saving: none to speak of. Repair inserted 1,027 buffers where 1.6's
   inserted 1,033, and the repair buffers' area fell by 0.3%: the 18,500
   ``rebuffer`` cells come from the timing-driven global placement, which
-  takes no margin. The measure is kept for its cause, not its saving.
-* Timing: none beyond 1.5's, whose repair had no margin.
-* Area: fewer and smaller buffers.
+  takes no margin.
+* Sign-off: the layout failed the electrical check off the edge set, at
+  ``u_mbist.hold_q`` (310.8 fF against 300 fF) and at NB0's ``A_DIN[48]``
+  (0.619 ns against 0.595 ns): the cause is wider than the SRAMs' pin
+  edges, since the test logic's long nets read heavier at sign-off too.
+* Dropped: revision 1.7 keeps 1.6's 30% on every net, which costs no
+  measurable power, and the plan takes the measure out of the budget.
 
 SRAM enables only on accesses
 -----------------------------
@@ -256,7 +260,7 @@ Measure                                 Estimate
 ======================================= ==========
 Memory test clocks gated                 -8.3 mW
 Functional flops gated                   -7.6 mW
-Repair margin at its cause               -0.1 mW
+Repair margin at its cause (dropped)      0 mW
 Sizing down after routing                -0.08 mW
 Estimate for revision 1.7               about 63 mW
 Target                                   67.0 mW
@@ -349,9 +353,9 @@ Layout
 ======
 
 The floorplan, macro places, placement rules of the memory test, spare
-plan and clock plan are 1.6's. The changes are the repair margin (section
-Repair margin at its cause) and the sizing stage after routing; the new
-gates join the clock plan as the 444 gates of 1.6 do. Release 1.6's listed
+plan, clock plan and repair margin are 1.6's. The changes are the sizing
+stage after routing and what the spare stage's reach needs (record r23);
+the new gates join the clock plan as the 444 gates of 1.6 do. Release 1.6's listed
 misses are revisited in the new layout: the clock check's window of lanes
 20 and 21 and its register spread, the three placed regions over 82%,
 and the hand-off SDC's 0.649 ps at func fast, whose cause is traced.
