@@ -40,29 +40,22 @@ help:
 	@echo "overlay blanking (revision 1.5): blank-src blank-synth blank-bench blank-bench-long blank blank-timing blank-signoff blank-signoff-record blank-own-checks blank-clock-check blank-mask-diff mask-diff-selftest blank-views blank-picture blank-ci"
 	@echo "memory test (revision 1.6): mbist-src mbist-synth mbist-bench mbist-bench-long mbist-faults mbist-faults-gate mbist-faults-coverage mbist-sram-compare mbist-hand-mutants mbist-place mbist mbist-floorplan-check mbist-own-checks mbist-test-power mbist-signoff mbist-signoff-record mbist-views mbist-picture mbist-ci"
 
-# What CI runs; see .ci/run. With revision 1.6's layout, the seven
-# layouts no longer fit CI's 30 minutes, so CI builds the newest: the 125
-# MHz grade (1.3) with its spare stage (1.4) and metal-only change (1.5),
-# and revision 1.6's new layout. The layouts of releases 1.0 to 1.2 are
-# rebuilt by their own sign-off targets only (make signoff,
-# eco-motion-signoff, compact-signoff), while their benches still run here:
-# the sign-off checks of the RTL and the full-field runs of 1.0 and 1.1,
-# the unit testbench, 1.2's bench, the bench at the grade's period on both
-# releases' sources and the committed case sets. The grade adds its layout
-# through detailed routing with the early checks of its placed design, its
-# floorplan and scan check, its layout check and the equivalence of its
-# netlists, and the check of its constraints against the released ones.
-# Revision 1.4 adds the spare stage on the grade's routed database, its
-# layout check, the spare check and its self test, and the scan and region
-# check of its final layout. Revision 1.5 adds its bench at 8.0 ns, the
-# metal-only stage on 1.4's routed database with its layout, spare, chain
-# and equivalence checks, and the mask change list with its self test.
-# Revision 1.6 adds its bench at 8.0 ns with the memory test runs, the
-# fault bench, its new layout with the early, floorplan and final region
-# checks, the spare stage with open outputs and its checks, and the
-# equivalence of both netlists.
+# What CI runs; see .ci/run. CI builds the newest layout alone, revision
+# 1.7's, and runs the benches of every release. The layouts of releases 1.0
+# to 1.6 are rebuilt by their own sign-off targets only (make signoff,
+# eco-motion-signoff, compact-signoff, grade-signoff, spare-signoff,
+# blank-signoff, mbist-signoff), while their benches still run here: the
+# sign-off checks of the RTL and the full-field runs of 1.0 and 1.1, the
+# unit testbench, 1.2's bench, the bench at the grade's period on both
+# releases' sources, the committed case sets and the grade's constraints
+# against the released ones, 1.5's bench at 8.0 ns, and 1.6's bench with
+# the memory test runs and its fault bench. Revision 1.7 adds its bench,
+# the fault bench with its comparison against 1.6, the gate checks, the
+# lock-step comparison with 1.6, and its new layout with the early,
+# floorplan and final region checks, the spare stage with open outputs and
+# its checks, and the equivalence of both netlists.
 test: bench bench-long unit eco-motion-bench eco-motion-bench-long compact-bench \
-      grade-ci cases-check grade-layout-ci grade-sdc spare-ci blank-ci mbist-ci
+      grade-ci cases-check grade-sdc blank-bench-ci mbist-bench-ci mbist-faults power-ci
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench

@@ -41,7 +41,25 @@ foreach inst [$block getInsts] {
     dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# A layout with pockets of fill for its spares may hold them through the
+# repair: taken out with the other fillers, they are laid again at once, and
+# taken out for good before the fill at the end, which covers them as before
+set pockets {}
+if {$eco_keep_pockets} {
+    foreach inst [$block getInsts] {
+        if {![string match FILLER_POCKET_* [$inst getName]]} continue
+        lappend pockets [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+}
+
 remove_fillers
+foreach pocket $pockets {
+    lassign $pocket name master location orient
+    set fill [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $fill setOrient $orient
+    $fill setLocation {*}$location
+    $fill setPlacementStatus FIRM
+}
 global_route -start_incremental
 
 # A derivative may resize clock leaves first, from the plan that
@@ -56,6 +74,12 @@ if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE) ne ""} {
 # flow's own extraction read the routed layout better than sign-off does
 if {$eco_setup_repair} {
     repair_timing -setup -setup_margin $eco_setup_margin
+}
+
+# A derivative may repair slew and capacitance on sign-off's parasitics
+# too, where the routed wires read worse than the flow's own extraction
+if {[llength $eco_design_args]} {
+    repair_design {*}$eco_design_args
 }
 
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin -hold_missed_only
@@ -83,6 +107,9 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations
 
+foreach pocket $pockets {
+    odb::dbInst_destroy [$block findInst [lindex $pocket 0]]
+}
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -30,7 +30,8 @@ if {$capture_at_pins} {
 # A layout with spares may hold pockets of fill free for them
 if {$spare_pocket_pitch > 0} {
     source [file join [file dirname [info script]] spare_pockets.tcl]
-    spare_pockets $spare_pocket_pitch $spare_pocket_width $spare_pocket_clearance
+    spare_pockets $spare_pocket_pitch $spare_pocket_width $spare_pocket_clearance $spare_pocket_points \
+        $spare_pocket_edge_spacing $spare_pocket_edge_clearance
 }
 
 # A layout with the memory test holds its collar registers at the test

@@ -28,6 +28,13 @@ global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement
 
+# A trial may stop here and judge the global routes before detailed routing
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+    source [file join [file dirname [info script]] global_report.tcl]
+    save_stage groute
+    exit
+}
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
@@ -39,6 +46,13 @@ detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_ite
 # extraction does (its fast corner takes the least RC). The repair on the
 # routed wires therefore keeps 0.1 ns, but only at ends that miss it: padding
 # every end that meets it narrowly put 4,450 buffers on scan paths.
+#
+# A layout with spare pockets lays its fill first. The repair otherwise fills
+# its rounds from the pockets' sg13g2_fill_8 alone, fails at the first gap
+# that is no multiple of eight sites (DPL-0002) and undoes the round.
+if {$routed_fill_first} {
+    filler_placement $fill_cells
+}
 repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
     -hold_args -hold_missed_only
 

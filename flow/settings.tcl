@@ -133,6 +133,9 @@ set capture_at_pins    0
 set spare_pocket_pitch     0
 set spare_pocket_width     46
 set spare_pocket_clearance 60
+set spare_pocket_points    {}
+set spare_pocket_edge_spacing 0
+set spare_pocket_edge_clearance 0
 
 # Memory test placement rules (flow/mbist_place.tcl): none in the release
 # layout
@@ -191,6 +194,10 @@ set antenna_cell       sg13g2_antennanp
 set antenna_margin     30
 set route_iterations   64
 set routed_hold_margin 0.1
+
+# A derivative with spare pockets may lay its fill before the repair on the
+# routed wires (flow/route.tcl); the release layout fills after it
+set routed_fill_first  0
 set fill_cells         {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # ----------------------------------------------------------------------------
@@ -210,6 +217,14 @@ set eco_hold_margin    0.04
 # repair, keeping this margin; the release layout does not
 set eco_setup_repair   0
 set eco_setup_margin   0.0
+
+# A derivative may hold its spare pockets free through the hold repair; the
+# release layout has none
+set eco_keep_pockets   0
+
+# A derivative may repair slew and capacitance on sign-off's parasitics in
+# the ECO, with these repair_design options; the release layout does not
+set eco_design_args    {}
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -27,7 +27,15 @@ POWER_VARS      = BUILD_DIR=$(POWER_LAYOUT) FLOW_VARIANT=power RTL_FILES="$(POWE
                   CONFIG=$(POWER_CONFIG) PARASITICS_CONFIG=$(POWER_CONFIG) PARASITICS_BUILD_VAR=build \
                   SIGNOFF_OUT=$(POWER_SIGNOFF) CLOCK_BALANCE=$(POWER_LAYOUT)/clock_balance.tcl \
                   VIEW_SOURCE_func="constraints/grade_125/$(DESIGN)_func.sdc constraints/grade_125/$(DESIGN)_common.sdc" \
-                  SIGNOFF_REPORT=$(POWER_SIGNOFF)/full/report.json
+                  SIGNOFF_REPORT=$(POWER_SIGNOFF)/full/report.json FINAL_STAGE=downsize
+
+# Cells sized down on paths with slack after the ECO, on the routed
+# layout's own parasitics, with the power recovered and the slack spent in
+# reports/downsize.rpt. The final layout is finished from it.
+$(BUILD_DIR)/downsize.odb: $(BUILD_DIR)/eco.odb $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef flow/power/downsize.tcl \
+                           $(FLOW_COMMON)
+	$(call logged,downsize,DOWNSIZE_START_DB=$(BUILD_DIR)/eco.odb DOWNSIZE_SPEF_DIR=$(ROUTED_RC)/parasitics \
+	    $(LAYOUT) flow/power/downsize.tcl)
 
 ifeq ($(BUILD_DIR),$(START_DIR))
 
@@ -40,8 +48,9 @@ power_logged = mkdir -p $(POWER_LOGS) && ( $(2) ) > $(POWER_LOGS)/$(1).log 2>&1 
 # ----------------------------------------------------------------------------
 
 # A copy of the 1.0 sources with the patches of releases 1.1 and 1.5, then
-# revision 1.6's new modules and its RTL and testbench patches. Like 1.5,
-# revision 1.6 is the 125 MHz grade alone.
+# revision 1.6's new modules and its RTL and testbench patches, and last
+# revision 1.7's RTL patch and new modules. Like 1.6, revision 1.7 is the
+# 125 MHz grade alone.
 $(POWER_SRC)/design.json: $(POWER_PATCHES) $(POWER_MODULES) eco/motion/relocate_design.py design.json $(RTL_FILES) \
                           $(TB_SOURCES) model/oxi_model.py tests/gen_cases.py
 	rm -rf $(POWER_SRC)
@@ -107,9 +116,9 @@ power-groute: power-place
 
 # The layout's routed database and final DEF, which power-layout remakes
 # only when its own stages change them
-$(POWER_LAYOUT)/eco.odb $(POWER_LAYOUT)/final/$(DESIGN).def: power-layout ;
+$(POWER_LAYOUT)/downsize.odb $(POWER_LAYOUT)/final/$(DESIGN).def: power-layout ;
 
-$(eval $(call spare_open_stage,power-spare,$(POWER_DIR),$(POWER_LAYOUT)/eco.odb,$(POWER_LAYOUT)/final/$(DESIGN).def,$(POWER_DIR)/plan))
+$(eval $(call spare_open_stage,power-spare,$(POWER_DIR),$(POWER_LAYOUT)/downsize.odb,$(POWER_LAYOUT)/final/$(DESIGN).def,$(POWER_DIR)/plan))
 
 # The outline and the scan chains are the layout's
 power: power-spare
@@ -136,7 +145,8 @@ POWER_FINAL_VARS = BUILD_DIR=$(POWER_DIR) FLOW_VARIANT=power RTL_FILES="$(POWER_
                    SIGNOFF_REPORT=$(POWER_SIGNOFF)/full/report.json \
                    SPARE_FINAL_DEF=$(POWER_FINAL).def SPARE_REPORT=$(POWER_DIR)/reports/spares.rpt \
                    SPARE_MAP=$(POWER_DIR)/reports/spare_map.tsv \
-                   SPARE_CHECK_ARGS="--access $(POWER_DIR)/reports/spare_access.tsv --open-outputs"
+                   SPARE_CHECK_ARGS="--access $(POWER_DIR)/reports/spare_access.tsv --open-outputs" \
+                   VIEW_SDC_BY_CORNER=1
 
 .PHONY: power-test-power power-spare power power-picture power-early power-floorplan-check power-final-floorplan-check \
         power-layout-check power-spare-check power-equivalence power-topmetal2-check power-clock-check \
@@ -146,10 +156,11 @@ power-early: power-place $(POWER_DESIGN)
 	$(MAKE) early $(POWER_VARS)
 
 # The placed layout against the floorplan, the scan plan and the memory
-# test's placement bars, then the final layout's regions, chains and bars
+# test's placement bars, then the final layout's regions, chains and bars.
 # The test logic's cells (104,000 um2, 1,158 flops of them) fill release
-# 1.2's fixed outline past the plan's placed-region bar. The three regions
-# over it are listed as misses, and the routed layout judges them.
+# 1.2's fixed outline past the plan's placed-region bar. A region over it
+# (the centre, 83.2% in trial t8) is listed as a miss, and the routed layout
+# judges it.
 POWER_DENSITY_MISS = "the memory test's cells in release 1.2's fixed outline"
 
 power-floorplan-check: power-place
@@ -198,25 +209,25 @@ power-own-checks: power power-floorplan-check power-final-floorplan-check
 	$(MAKE) own-checks $(POWER_FINAL_VARS)
 	$(MAKE) power-spare-check power-clock-check power-topmetal2-check power-equivalence
 
-# What CI runs of revision 1.6: the bench at 8.0 ns on the patched sources,
+# What CI runs of revision 1.7: the bench at 8.0 ns on the patched sources,
 # the fault bench, the layout with its early and floorplan checks, the spare
 # stage with its checks, and the equivalence of both netlists
 power-layout-ci: power-early power-floorplan-check power-final-floorplan-check power-layout-check \
                  power-spare-check power-equivalence
 
-power-ci: power-bench-ci power-faults power-layout-ci
+power-ci: power-bench-ci power-faults power-faults-compare power-gates power-lockstep power-layout-ci
 
 # ----------------------------------------------------------------------------
 # Sign-off and views
 # ----------------------------------------------------------------------------
 
-# The whole sign-off reads release 1.5's final DEF for the ports and pins,
-# so 1.5 is built too
-power-signoff: power blank $(POWER_DESIGN)
+# The whole sign-off reads release 1.6's final DEF for the ports, pins and
+# outline, so 1.6 is built too
+power-signoff: power mbist $(POWER_DESIGN)
 	signoff run $(POWER_CONFIG) --out $(POWER_SIGNOFF)/full
 	$(MAKE) power-own-checks
 
-power-signoff-record: power blank $(POWER_DESIGN)
+power-signoff-record: power mbist $(POWER_DESIGN)
 	signoff run $(POWER_CONFIG) --record --out $(POWER_SIGNOFF)/full
 	$(MAKE) power-own-checks
 
