@@ -312,8 +312,16 @@ release are not repeated here.
        read-data flop's scan input, reads 0.649 ps below sign-off's. Its
        budget counts from the clock's mean arrival, which the hand-off SDC
        takes from one reference pin for both corners, as in release 1.5
-       (0.617 ps there); this path was not traced further. Every other
-       figure is within 0.001 ps (run r21)
+       (0.617 ps there). Every other figure is within 0.001 ps (run
+       r21). Traced after the release: the view script loads both corners
+       in one session, so one reference register is chosen for both
+       (``u_search.u_window.g_row[4].pixels[126]``, 0.77 ps from the fast
+       corner's mean arrival), where sign-off picks one for each corner
+       (``u_green_band.g_sram[0].captured_q[58]`` at fast, 1.089312 against
+       1.089961 ns). Release 1.6's views stay as released; the views of
+       revision 1.7 write each mode's SDC once a corner
+       (``VIEW_SDC_BY_CORNER``), which on 1.6's final layout reads +0.113 ps
+       at func fast
 
 Release 1.5
 ===========

@@ -40,6 +40,8 @@ r18   46f713f 24    3,072 x 2,048   metal-only -         -      -         -     
 r19   d004276 24    3,072 x 2,048   metal-only -         -      -         -         0     +0.302 ns    +0.050 ns
 r20   3ad2de0 24    3,072 x 2,048   spares     +0.25 ns  0      +0.08 ns  81 tracks 0     +0.278 ns    +0.040 ns
 r21   9c42089 24    3,072 x 2,048   spares     +0.28 ns  0      +0.04 ns  81 tracks 0     +0.278 ns    +0.040 ns
+r23   9386a22 24    3,072 x 2,048   spares     +0.26 ns  0      +0.10 ns  282       0     +0.271 ns    +0.032 ns
+                                                                          tracks
 ===== ======= ===== =============== ========== ========= ====== ========= ========= ===== ============ ============
 
 The sign-off figures come from the whole sign-off runs of r03, r04, r08,
@@ -48,6 +50,10 @@ and timing checks on trial t1 of r16 and on trial b4 of r18, from ``signoff run 
 build of r09 and on trial c02 of r11 (the work tree on commit fd5b87f with
 the compact scripts that landed after it), from ``signoff run --only
 timing`` on trial g03 of r14,
+from ``signoff run --only slack,electrical,power`` on trial t13 of r23
+(the work tree on commit 9386a22 with the layout settings that commit
+c5d42f7 committed, less the ECO's repair on sign-off's parasitics and the
+sizing stage, which came after it),
 and from the failed slack item of r02's sign-off run, whose setup figure
 was not kept. No sign-off run finished on r01. Runs r09 and r10 start from
 the 1.0 database of r08 and route only the nets of the change, by
@@ -148,3 +154,10 @@ trials of r11 are in its own table. Run r12 is the release run of 1.2 from
 a clean checkout, whose final DEF is identical to trial c07 of r11, and it
 rebuilt 1.0 and 1.1 with their final DEFs identical to those of r08 and
 r10.
+
+Run r22 is no layout run: it reads r21's workload power by kind and unit
+from sign-off's per-instance report. Run r23 is the set of trials of
+revision 1.7's new layout; its row gives trial t13, whose flow figures are
+those of the routing stage's repair, and whose overflow is that of the
+incremental global route after the first (220 edges, 282 tracks over the
+adjusted capacity, each with free tracks).

@@ -10,6 +10,9 @@ came in. It is hardened as one flat IHP SG13G2 macro, `darling_oxi`, at
 111 MHz (releases 1.0 to 1.2) or 125 MHz (releases 1.3 to 1.6), with 24 SAD
 lanes, about 100,000 standard cells and twelve SRAMs. From release 1.6 the
 host can test the twelve SRAMs at speed with a memory built-in self-test.
+Revision 1.7, in progress and not yet released, lowers the workload power
+of release 1.6 by clock gating in a new layout, with 1.6's function cycle
+for cycle.
 
 ![Routed layout of release 1.6, run r21](runs/darling_oxi_mbist.png)
 
@@ -87,6 +90,47 @@ The following table compares release 1.6 with release 1.5.
 | Cells placed | 119,377 | 123,795 |
 | Memory test time | - | 40,974 cycles, 327.792 us |
 
+## Revision 1.7, in progress
+
+Revision 1.7 puts 2,512 flops that release 1.6 clocks in every cycle
+behind 64 new clock gates (the memory test's 1,166 flops while no test
+runs, and functional pipeline flops on their valid bits), keeps 1.6's
+function cycle for cycle at every port and register, and lays the grade
+out afresh in 1.2's outline with 1.6's ports and pins, adding a sizing
+stage on the routed database
+([Darling-OXI revision 1.7 power plan](doc/power.rst)). It is not signed
+off: no whole sign-off run, with DRC and LVS, and no run with `--record`
+or `--release` from a clean checkout has been made. The figures below are
+sign-off's checks run with `--only` in the work tree on trial layouts of
+record r23, and the benches' runs; they are not release figures.
+
+| Figure | Release 1.6 (r21) | Revision 1.7, trial t13 of r23 | Source |
+|---|---|---|---|
+| Workload power, typical corner (goal at most 67.0 mW) | 78.79 mW | 64.48 mW: flops 24.25, clock 11.10, logic 17.74, SRAMs 11.39 | sign-off power, `--only slack,electrical,power` |
+| Setup WNS, func, slow | +0.278 ns | +0.271 ns | sign-off slack, same run |
+| Hold WNS, fast | +0.040 ns | +0.032 ns | sign-off slack, same run |
+| Electrical, parasitics | pass | pass | sign-off, same run |
+| Spare reach | 200.0 um | 199.9 um, every spare output open | spare stage |
+| Memory test power, video running / stopped | 231.06 / 170.71 mW | 226.52 / 161.32 mW on a layout before its spare stage, both over the grid's 150 mW plan (listed) | sign-off power and ir with `signoff/darling_oxi_power_test.toml` and `_quiet.toml` |
+| Function against 1.6 | - | every port equal in every cycle over 16 locked runs, 16 reset seeds and the 40 fault cases (lock-step); the locked bench passes unchanged; the fault bench's 40 cases give 1.6's outcome | `make power-lockstep`, sign-off bench, `make power-faults-compare` |
+| Coverage, mutants | 98.6% / 97.7%; 26 of 30, 19 of 20 | 98.57% / 96.24%; 27 of 30, 19 of 20 | sign-off coverage and mutants on the patched RTL |
+
+Open items of revision 1.7: the whole sign-off of `darling_oxi_power`
+with `--record` and `--release` from a clean checkout; the clock check by
+group, which trial t13 misses at the slow corner in its register group
+(2.203 to 2.629 ns, spread 0.426 ns, against 2.10 to 2.55 ns and 0.30 ns),
+port group (spread 0.325 against 0.25 ns) and read group (2.504 against
+2.500 ns), and at the fast corner in the register spread (0.201 against
+0.200 ns), while lanes 20 and 21's first stage, release 1.6's miss, now
+passes (design review, Revision 1.7 review, P3); the placed centre and
+north-east regions at 83.5% and 82.1% against the 82% bar (south-west
+80.0%, where 1.6 missed all three); the memory test's power over the grid's
+plan, with the schedules that would bring it within (power plan, Memory
+test power and drop); and the hand-off views, whose SDC is now written a
+corner at a time (the cause of 1.6's 0.649 ps, traced to one reference
+register chosen for both corners, is in the release notes' limitations of
+1.6 and the plan's Layout section).
+
 ## Releases
 
 The following table lists the releases. Each was signed off by the run
@@ -118,13 +162,15 @@ The test command is `make -j4 test`, which `.ci/run` calls. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks of
 releases 1.0 and 1.1, the full-field testbench runs of both (`make
 bench-long` and `make eco-motion-bench-long`), the unit testbench of the
-search and the bench of release 1.2. It builds the layouts of the 125 MHz
-grade (1.3), its spare stage (1.4), its metal-only change (1.5) and
-revision 1.6's new layout with its fault bench, and runs the checks that
-the release notes list for each. The layouts of releases 1.0, 1.1 and 1.2
-no longer fit CI's 30 minutes beside these, so only their own targets
-(`make signoff`, `make eco-motion-signoff`, `make compact-signoff`)
-rebuild them. The release notes give how long CI took.
+search and the bench of release 1.2, the benches at the grade's period,
+the benches of 1.5 and 1.6 with 1.6's fault bench, and revision 1.7's
+bench, fault bench and its comparison with 1.6, gate checks and lock-step
+comparison with 1.6. It builds one layout, revision 1.7's, with its early,
+floorplan, region, layout, spare and equivalence checks. The layouts of
+releases 1.0 to 1.6 are rebuilt by their own sign-off targets only (`make
+signoff`, `eco-motion-signoff`, `compact-signoff`, `grade-signoff`,
+`spare-signoff`, `blank-signoff`, `mbist-signoff`). The release notes give
+how long CI took.
 
 A full run writes about 15 GB into `build/`. `.ci/run` prints the free
 space before it starts and warns below 16 GB, because a run that fills the
@@ -152,12 +198,13 @@ the simulator.
 | `model/` | bit-exact reference model |
 | `eco/motion/` | the patch, scripts and make targets of the revision 1.1 ECO |
 | `mbist/` | revision 1.6's new RTL modules, its RTL patch and make targets; `mbist/bench/` its testbench patch, the fault bench with the SRAM models with an optional fault, the independent March model and the hand-planted mutants |
+| `power/` | revision 1.7's RTL patch and make targets; `power/bench/` the lock-step comparison with 1.6, the gate checks and unit bench, the fault bench's comparison with 1.6 and the memory test's case set with video stopped |
 | `eco/blank/` | revision 1.5's RTL and testbench patches, the gate-level patch, the metal-only stage (spare access, mapping, connection, routing with every other wire held, splice), slack and congestion comparisons and make targets |
 | `constraints/` | SDC by mode (`func`, `shift`); `constraints/grade_125/` the 125 MHz grade's functional constraints |
-| `flow/` | layout stages from floorplan to GDS, the clock plan, capture placement and unit gathering steps of derivatives and the clock check; `flow/compact/` holds the settings, SRAM and pin placement and make targets of revision 1.2, `flow/grade_125/` the settings and clock targets of revision 1.3, `flow/spare/` the spare mix, units of focus, stage and make targets of revision 1.4 |
-| `scripts/` | floorplan, scan, target, clock group, TopMetal2 and spare checks, the spare planner, the mask change list and the spare and change pictures |
+| `flow/` | layout stages from floorplan to GDS, the clock plan, capture placement and unit gathering steps of derivatives and the clock check; `flow/compact/` holds the settings, SRAM and pin placement and make targets of revision 1.2, `flow/grade_125/` the settings and clock targets of revision 1.3, `flow/spare/` the spare mix, units of focus, stage and make targets of revision 1.4, `flow/power/` the settings and sizing stage of revision 1.7 |
+| `scripts/` | floorplan, scan, target, clock group, TopMetal2 and spare checks, the spare planner, the mask change list, the spare and change pictures and the power breakdown |
 | `grade/` | make targets of the 125 MHz grade's bench, layout, sign-off, checks and views, its stage reports, and the timing study by path class |
-| `signoff/` | sign-off configurations of the seven revisions, the memory test's power configuration and the locked limits |
-| `doc/` | specification, interface, design review, ECO plan, compact outline plan, 125 MHz grade plan, spare-cell plan, revision 1.5 change plan, revision 1.6 memory test plan, integration notes, release notes |
+| `signoff/` | sign-off configurations of the eight revisions, the memory test's power configurations and the locked limits |
+| `doc/` | specification, interface, design review, ECO plan, compact outline plan, 125 MHz grade plan, spare-cell plan, revision 1.5 change plan, revision 1.6 memory test plan, revision 1.7 power plan, integration notes, release notes |
 | `runs/` | run table, run records and the layout pictures of the releases |
 | `tools/` | tool-specific scripts and command lines |
