@@ -115,6 +115,11 @@ record r23, and the benches' runs; they are not release figures.
 | Function against 1.6 | - | every port equal in every cycle over 16 locked runs, 16 reset seeds and the 40 fault cases (lock-step); the locked bench passes unchanged; the fault bench's 40 cases give 1.6's outcome | `make power-lockstep`, sign-off bench, `make power-faults-compare` |
 | Coverage, mutants | 98.6% / 97.7%; 26 of 30, 19 of 20 | 98.57% / 96.24%; 27 of 30, 19 of 20 | sign-off coverage and mutants on the patched RTL |
 
+CI (`.ci/run` in a clean clone of commit b7fd265, with an empty HOME)
+passed in 27 min 31 s beside a layout trial of eight threads on the same
+machine; it built revision 1.7's layout, with the sizing stage, to a final
+DEF of sha256 cb8d9b31... No idle-machine time has been taken yet.
+
 Open items of revision 1.7: the whole sign-off of `darling_oxi_power`
 with `--record` and `--release` from a clean checkout; the clock check by
 group, which trial t13 misses at the slow corner in its register group
