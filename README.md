@@ -118,7 +118,17 @@ record r23, and the benches' runs; they are not release figures.
 CI (`.ci/run` in a clean clone of commit b7fd265, with an empty HOME)
 passed in 27 min 31 s beside a layout trial of eight threads on the same
 machine; it built revision 1.7's layout, with the sizing stage, to a final
-DEF of sha256 cb8d9b31... No idle-machine time has been taken yet.
+DEF of sha256 cb8d9b31... No idle-machine time has been taken yet. On that
+layout, sign-off's checks but the decks, coverage, mutants and the frozen
+check (1.6's layout was not built in that clone) read 64.36 mW of workload
+power and pass but one: the electrical check finds `rebuffer24443/X` at
+302.1 fF against 300 fF at the slow corner. Trial t14, the same layout
+without the sizing stage, passes it (64.47 mW, setup +0.271 ns, hold
++0.032 ns): the sizing stage reroutes 3,044 nets and judges their limits
+on the routed layout's parasitics, which sign-off's reading of the new
+wires exceeds. The next layout keeps the stage's limits on every driver of
+a rerouted net or runs the stage before the ECO's repair on sign-off's
+parasitics.
 
 Open items of revision 1.7: the whole sign-off of `darling_oxi_power`
 with `--record` and `--release` from a clean checkout; the clock check by
