@@ -55,7 +55,21 @@ t13   v2    edge pockets 60 um from the SRAMs                   spare stage PASS
                                                                 setup +0.271 ns, hold +0.032 ns, electrical
                                                                 and parasitics pass; final floorplan PASS;
                                                                 clock check FAIL (below)
+t14   v2    slew and capacitance repaired in the ECO on         spare stage PASS (199.9 um); 64.473 mW;
+            sign-off's parasitics of the routed layout, 10% in  setup +0.271 ns, hold +0.032 ns, electrical
+            hand (commit c5d42f7's settings)                    pass (19 of 19)
+t15   v2    the committed flow: the sizing stage between the    1,921 cells sized down, 3,044 nets routed
+            ECO and the spare stage (commit c5d42f7)            again, setup at slow 0.246 to 0.200 ns in
+                                                                the stage; spare stage PASS (200.0 um)
 ===== ===== =================================================== =============================================
+
+CI's clean clone of commit b7fd265 built t15's flow to a final DEF of
+sha256 cb8d9b31... Sign-off's checks on it, but the decks, coverage,
+mutants and the frozen check, read 64.363 mW and passed but the electrical
+check: ``rebuffer24443/X`` carries 302.1 fF against 300 fF at the slow
+corner in both modes. The sizing stage judges the limits of the nets that
+it routes again on the routed layout's parasitics, and sign-off's reading
+of the new wires is heavier.
 
 Findings
 ========
