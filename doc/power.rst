@@ -250,7 +250,16 @@ the power it recovered and the slack it spent.
   the rerouted wires read up to 20% heavier at sign-off than in the stage,
   so the stage keeps 0.20 ns of setup at every cell it touches and 30%
   under the slew and capacitance limits. Hold stayed +0.040 ns.
-* Taken, as the plan's scripted stage; its figure is kept in the budget.
+* On revision 1.7 (trial t15 of record r23) the stage sized 1,921 cells
+  down and routed 3,044 nets again; sign-off read 64.363 mW against
+  64.473 mW without it, setup at func slow +0.050 ns against +0.271 ns,
+  and one pin over its capacitance limit (``rebuffer24443/X``, 302.1 fF
+  against 300 fF), because it reads the nets that it routes again heavier
+  than the stage does. Checking the capacitance of the nets into each
+  resized cell as well refused one more cell and did not change that.
+* Not taken: the stage stays a scripted stage of the flow with its report
+  (``make power-downsize``), and the final layout is finished from the
+  ECO's database, since 0.11 mW does not pay for 0.22 ns of setup.
 
 Budget
 ======
@@ -261,7 +270,7 @@ Measure                                 Estimate
 Memory test clocks gated                 -8.3 mW
 Functional flops gated                   -7.6 mW
 Repair margin at its cause (dropped)      0 mW
-Sizing down after routing                -0.08 mW
+Sizing down after routing (not taken)     0 mW
 Estimate for revision 1.7               about 63 mW
 Target                                   67.0 mW
 ======================================= ==========

@@ -27,11 +27,14 @@ POWER_VARS      = BUILD_DIR=$(POWER_LAYOUT) FLOW_VARIANT=power RTL_FILES="$(POWE
                   CONFIG=$(POWER_CONFIG) PARASITICS_CONFIG=$(POWER_CONFIG) PARASITICS_BUILD_VAR=build \
                   SIGNOFF_OUT=$(POWER_SIGNOFF) CLOCK_BALANCE=$(POWER_LAYOUT)/clock_balance.tcl \
                   VIEW_SOURCE_func="constraints/grade_125/$(DESIGN)_func.sdc constraints/grade_125/$(DESIGN)_common.sdc" \
-                  SIGNOFF_REPORT=$(POWER_SIGNOFF)/full/report.json FINAL_STAGE=downsize
+                  SIGNOFF_REPORT=$(POWER_SIGNOFF)/full/report.json
 
 # Cells sized down on paths with slack after the ECO, on the routed
 # layout's own parasitics, with the power recovered and the slack spent in
-# reports/downsize.rpt. The final layout is finished from it.
+# reports/downsize.rpt (make power-downsize). The final layout is not
+# finished from it: on trial t15 it bought 0.11 mW for 0.22 ns of setup at
+# sign-off and left one pin over its capacitance limit, since sign-off reads
+# the 3,044 nets that it routes again heavier than the stage does.
 $(BUILD_DIR)/downsize.odb: $(BUILD_DIR)/eco.odb $(ROUTED_RC)/parasitics/slow_1p08V_125C.spef flow/power/downsize.tcl \
                            $(FLOW_COMMON)
 	$(call logged,downsize,DOWNSIZE_START_DB=$(BUILD_DIR)/eco.odb DOWNSIZE_SPEF_DIR=$(ROUTED_RC)/parasitics \
@@ -116,9 +119,13 @@ power-groute: power-place
 
 # The layout's routed database and final DEF, which power-layout remakes
 # only when its own stages change them
-$(POWER_LAYOUT)/downsize.odb $(POWER_LAYOUT)/final/$(DESIGN).def: power-layout ;
+$(POWER_LAYOUT)/eco.odb $(POWER_LAYOUT)/final/$(DESIGN).def: power-layout ;
 
-$(eval $(call spare_open_stage,power-spare,$(POWER_DIR),$(POWER_LAYOUT)/downsize.odb,$(POWER_LAYOUT)/final/$(DESIGN).def,$(POWER_DIR)/plan))
+$(eval $(call spare_open_stage,power-spare,$(POWER_DIR),$(POWER_LAYOUT)/eco.odb,$(POWER_LAYOUT)/final/$(DESIGN).def,$(POWER_DIR)/plan))
+
+.PHONY: power-downsize
+power-downsize: power-layout
+	$(MAKE) $(POWER_LAYOUT)/downsize.odb $(POWER_VARS)
 
 # The outline and the scan chains are the layout's
 power: power-spare

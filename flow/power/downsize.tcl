@@ -341,6 +341,20 @@ proc within_limits {inst master outputs} {
         set slew [get_property $pin slew_max]
         if {$slew > $slew_share * $limit || $slew > $::downsize_max_slew} { return 0 }
     }
+    # The nets into the cell are routed again too, so their drivers keep
+    # the same share of their own capacitance limits
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        if {[get_property $pin direction] ne "input"} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net] {
+            if {[get_property $driver direction] ne "output"} continue
+            set driver_master [get_property [get_property $driver instance] ref_name]
+            if {![dict exists $::limits $driver_master]} continue
+            set driver_cap [lindex [dict get $::limits $driver_master] 0]
+            if {[get_property $net capacitance] > $cap_share * $driver_cap} { return 0 }
+        }
+    }
     return 1
 }
 

@@ -96,8 +96,7 @@ Revision 1.7 puts 2,512 flops that release 1.6 clocks in every cycle
 behind 64 new clock gates (the memory test's 1,166 flops while no test
 runs, and functional pipeline flops on their valid bits), keeps 1.6's
 function cycle for cycle at every port and register, and lays the grade
-out afresh in 1.2's outline with 1.6's ports and pins, adding a sizing
-stage on the routed database
+out afresh in 1.2's outline with 1.6's ports and pins
 ([Darling-OXI revision 1.7 power plan](doc/power.rst)). It is not signed
 off: no whole sign-off run, with DRC and LVS, and no run with `--record`
 or `--release` from a clean checkout has been made. The figures below are
@@ -126,9 +125,11 @@ power and pass but one: the electrical check finds `rebuffer24443/X` at
 without the sizing stage, passes it (64.47 mW, setup +0.271 ns, hold
 +0.032 ns): the sizing stage reroutes 3,044 nets and judges their limits
 on the routed layout's parasitics, which sign-off's reading of the new
-wires exceeds. The next layout keeps the stage's limits on every driver of
-a rerouted net or runs the stage before the ECO's repair on sign-off's
-parasitics.
+wires exceeds. A check of the nets into each resized cell refused one
+more cell and did not change that, so the final layout is now finished
+from the ECO's database and the sizing stage runs as `make
+power-downsize` with its report only (power plan, Sizing down after
+routing).
 
 Open items of revision 1.7: the whole sign-off of `darling_oxi_power`
 with `--record` and `--release` from a clean checkout; the clock check by
