@@ -1614,8 +1614,13 @@ The following table lists the findings.
        insertion delay and register spread against 1.6's, and the integration
        notes give 1.7's.
      - clock check by group on sign-off's parasitics of the final layout
-     - open: the layout of record is judged by the clock check on
-       sign-off's parasitics; see the release notes
+     - open: trial t13 of record r23 passes lanes 20 and 21's first stage
+       and misses the register group at the slow corner (2.203 to 2.629 ns,
+       spread 0.426 ns), the port group's spread (0.325 ns) and the read
+       group's top (2.504 ns), and the fast register spread by 0.5 ps; the
+       latest registers are the ingress input registers behind the new
+       white-light gates (2.59 to 2.63 ns), the earliest the lanes' sums
+       (2.20 ns)
    * - P4
      - The plan says each memory test enable is a few gates from local flops
        and has about 7 ns at the slow corner. In L1 the sequencer's enable
@@ -1658,4 +1663,8 @@ The following table lists the findings.
        1.7's final layout once the stage has run on it.
      - document change, and sign-off's power check of a 1.7 layout with the
        sizing stage
-     - open: see the plan's section Repair margin at its cause
+     - fixed: the plan gives the margin at the pin edges as tried in
+       trial t2 and dropped, with its sign-off failure, and the sizing
+       stage's figure from 1.7's trial t15 (0.11 mW for 0.22 ns of setup
+       and one capacitance item), for which the final layout does not take
+       it
