@@ -131,6 +131,15 @@ from the ECO's database and the sizing stage runs as `make
 power-downsize` with its report only (power plan, Sizing down after
 routing).
 
+CI of commit 39d448c, whose final layout is finished from the ECO's
+database, passed in 26 min 22 s in a clean clone started on an idle
+machine, over the 25 minutes that CI should take there; its final DEF
+(sha256 40ea2880...) is byte for byte trial t14's, the figures of which
+stand in the table above but for t13's power, setup and hold (t14: 64.47
+mW, +0.271 ns, +0.032 ns). The lock-step comparison, about 14 minutes on
+four jobs beside the layout, is the largest share that CI could move to
+the release run.
+
 Open items of revision 1.7: the whole sign-off of `darling_oxi_power`
 with `--record` and `--release` from a clean checkout; the clock check by
 group, which trial t13 misses at the slow corner in its register group
