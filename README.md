@@ -140,6 +140,15 @@ mW, +0.271 ns, +0.032 ns). The lock-step comparison, about 14 minutes on
 four jobs beside the layout, is the largest share that CI could move to
 the release run.
 
+A whole sign-off run of `darling_oxi_power` (without `--record`) on that
+layout, in the same clone with release 1.6's final DEF of r21 for the
+frozen check, passed every check that had finished when this was written,
+LVS, coverage (3 of 3), mutants (2 of 2), equivalence, rtl, gatesim,
+frozen, slack, electrical, clocks and power among them: 64.473 mW of
+workload power, of which 37.5 uW leakage, and a static drop of 0.05% (0.62
+mV) on VSS. Its DRC with the kit's extra rules had not finished, so that
+run is no sign-off.
+
 Open items of revision 1.7: the whole sign-off of `darling_oxi_power`
 with `--record` and `--release` from a clean checkout; the clock check by
 group, which trial t13 misses at the slow corner in its register group
