@@ -142,12 +142,14 @@ the release run.
 
 A whole sign-off run of `darling_oxi_power` (without `--record`) on that
 layout, in the same clone with release 1.6's final DEF of r21 for the
-frozen check, passed every check that had finished when this was written,
-LVS, coverage (3 of 3), mutants (2 of 2), equivalence, rtl, gatesim,
-frozen, slack, electrical, clocks and power among them: 64.473 mW of
-workload power, of which 37.5 uW leakage, and a static drop of 0.05% (0.62
-mV) on VSS. Its DRC with the kit's extra rules had not finished, so that
-run is no sign-off.
+frozen check, passed 30 checks, DRC with the kit's extra rules (67 min)
+and LVS, coverage, mutants, equivalence, rtl, gatesim, frozen, slack
+(setup +0.271 ns, hold +0.032 ns), electrical, clocks, power and the goals
+among them: 64.473 mW of workload power, of which 37.5 uW leakage, and a
+static drop of 0.05% (0.62 mV) on VSS. It ended SIGNOFF FAIL on its record
+check alone, since `runs/signoff.csv` has no row of `darling_oxi_power`
+until a run with `--record`: it is no sign-off, and the release runs with
+`--record` and `--release` from a clean checkout are still to be made.
 
 Open items of revision 1.7: the whole sign-off of `darling_oxi_power`
 with `--record` and `--release` from a clean checkout; the clock check by
