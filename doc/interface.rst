@@ -83,9 +83,11 @@ Bit  Name              Set by
 ==== ================= =================================================================
 
 A write of 1 to an error bit in the cycle in which the core sets it leaves
-the bit set. ``CAL`` is indexed by i = a >> 4 and j = b >> 4 of the
-specification. ``THRESHOLD``, ``CAL``, ``MAP``, ``MOTION``, ``CTRL`` and the
-memory test registers are cleared by the core reset and by nothing else.
+the bit set. A bit is set at most three ``core_clk`` rising edges after the
+cycle in which its error is detected. ``CAL`` is indexed by i = a >> 4 and
+j = b >> 4 of the specification. ``THRESHOLD``, ``CAL``, ``MAP``,
+``MOTION``, ``CTRL`` and the memory test registers are cleared by the core
+reset and by nothing else.
 
 ``MOTION`` was added in revision 1.1. In revision 1.0, address 0x008 is
 outside the map. From revision 1.1 on it is inside the map, so a read or a
@@ -121,9 +123,10 @@ The specification gives the edge T at which the flag of each block is
 written, and a ``THRESHOLD`` write acts on the block if the register takes
 the new value at field cycle T - 2 or earlier. The count of a field is
 loaded into ``MOTION`` at one rising edge of ``core_clk``, at field cycle
-916,965 of the input timer, after the search of the last block row has
-ended. ``MOTION`` then holds it until the same point of the next field, so
-it gives the count of the last field that reached its update point.
+916,965 of the input timer (916,885 at LANES = 16), after the search of the
+last block row has ended. ``MOTION`` then holds it until the same point of
+the next field, so it gives the count of the last field that reached its
+update point.
 
 ``LINE_LENGTH``, ``LINE_GRID``, ``NB_MISSING`` and ``WL_WINDOW`` can leave
 band contents that depend on data the interface ignores (a beat missing
@@ -361,11 +364,16 @@ register, at the edge after that. Request and acknowledge then fall in
 turn, and the ``pclk`` half takes no new core access until both are low.
 
 A table write that meets a pixel read of the same entry gives that pixel the
-old or the new value. Two accesses never overlap, so their order is the
-order on the bus.
+old or the new value. A ``MAP`` write that lands at edge L colours the beats
+taken from edge L + 3 on. ``CAL`` is read for the ratio pixels in raster
+order, those of ratio row r during lines r + 21 and r + 22 of the input
+timer. Two accesses never overlap, so their order is the order on the bus.
 
 Resets
 ======
+
+An access in the first ``pclk`` cycle after a reset ends is one whose setup
+phase starts at the first rising edge of ``pclk`` after the reset pin rises.
 
 The following table gives each reset, its minimum length and what it does
 alone.
@@ -410,7 +418,10 @@ A write that is in flight when ``presetn`` is asserted either lands once,
 with its own address and data, or does not land at all, because the held
 registers have no reset. The video path and the tables are untouched. An
 access in the first ``pclk`` cycle after ``presetn`` rises is taken and
-completes normally.
+completes normally. Where ``presetn`` rises while ``core_rst_n`` is low, or
+in the same ``pclk`` cycle as it, an access that starts in the first four
+``pclk`` cycles after ``presetn`` rises either completes normally and lands,
+or ends with ``apb_pslverr`` and never lands.
 
 Video after a core reset
 ------------------------

@@ -80,8 +80,9 @@ after the window loader would have read it.
 Latency and derived bounds
 --------------------------
 
-Overlay pixel (x, y) leaves exactly 39,504 cycles after narrowband pixel
-(x, y) was sampled, that is at cycle 39,504 + 1,646 y + x of its field.
+Overlay pixel (x, y) is taken at the rising edge of ``core_clk`` 39,504
+cycles after the edge that sampled narrowband pixel (x, y), in field cycle
+39,504 + 1,646 y + x.
 Output row y is smoothed from ratio rows y-2 to y+2, so ratio row y+2 is
 computed a fixed number of cycles ahead of output row y. That number covers
 the ratio pipeline, the smoother's two-pixel look-ahead, the colour map and
@@ -183,13 +184,14 @@ whose best SAD exceeds the threshold, and presents the count in the
 ``MOTION`` register of the interface specification. A block is counted when
 its alpha flag is written, from the same comparison that sets the flag. The
 flag of block (bx, b) is written at the rising edge T of field cycle
-1,646 (8b + 16) + 281 + 68 bx, that is 281 cycles after its block row's
-search starts for block 0 and every 68 cycles after. The comparison is made
-at edge T - 1 with the ``THRESHOLD`` value held since edge T - 2. The last block, (119,
-67), is written at field cycle 916,965, and the count of the field is loaded
-into ``MOTION`` at that same edge, together with that block. This is 7,635
-cycles before the shortest legal field ends, so every field that runs to its
-end is counted whole.
+1,646 (8b + 16) + 281 + 68 bx (+ 201 in place of + 281 at LANES = 16), that
+is 281 cycles (201 at LANES = 16) after its block row's search starts for
+block 0 and every 68 cycles after. The comparison is made at edge T - 1 with the ``THRESHOLD``
+value held since edge T - 2. The last block, (119, 67), is written at field
+cycle 916,965 (916,885 at LANES = 16), and the count of the field is loaded
+into ``MOTION`` at that same edge, together with that block. This is at
+least 7,635 cycles before the shortest legal field ends, so every field that
+runs to its end is counted whole.
 
 Memories and access frames
 ==========================
@@ -267,11 +269,12 @@ Input errors
 ============
 
 A line start is a valid beat that carries ``tuser``, or follows a beat with
-``tlast`` or a cycle without a beat on the same stream. A line ends at
-``tlast``, at its 960th beat or at a gap, and a beat with ``tuser`` always
-starts a new line. White-light rows advance only at ``tlast``. The input checks set sticky status
-bits while the engine runs, and none while it is idle. The following table
-lists the checks.
+``tlast``, a line's 960th beat or a cycle without a beat on the same stream.
+A line ends at ``tlast``, at its 960th beat or at a gap, and a beat with
+``tuser`` always starts a new line. White-light rows advance only at
+``tlast``. The input checks set sticky status bits while the engine runs,
+and none while it is idle, but for those of a start that proves clean. The
+following table lists the checks.
 
 ================= ====================================================================
 Status bit        Condition
@@ -280,7 +283,7 @@ Status bit        Condition
                   inside a line, on either stream
 ``LINE_GRID``     a narrowband line start that is not at cycle 0 of a grid line
                   0 to 539
-``NB_MISSING``    no narrowband beat at cycle 0 of a grid line 0 to 539
+``NB_MISSING``    no narrowband line start at cycle 0 of a grid line 0 to 539
 ``WL_WINDOW``     no white-light line start for row y (1 to 539) from cycle -64 to
                   +64 of grid line y, or a white-light line start outside that window
 ``SHORT_FIELD``   a ``s_nb_tuser`` before field cycle 924,600
@@ -295,7 +298,8 @@ table gives the line of detection.
 ================= ====================================================================
 Status bit        Detected in
 ================= ====================================================================
-``LINE_LENGTH``   the line of the early ``tlast``, the missing beat, or the 961st beat
+``LINE_LENGTH``   the line of the early ``tlast``, the missing beat, the 960th beat
+                  without ``tlast``, or the beat with ``tuser`` that cuts the line
 ``LINE_GRID``     the line in which the stray line start is sampled
 ``NB_MISSING``    grid line y, at its cycle 0
 ``WL_WINDOW``     grid line y at its cycle 65 for a missing start, else the line in
@@ -333,6 +337,10 @@ next core reset. A running engine starts both timers at every legal field
 start. A legal start that is not clean sets ``WL_WINDOW`` in line 0, so
 every row of that field has alpha zero, and the next clean start restores
 it. While idle, a start that is not clean starts nothing and sets no bit.
+The input checks also cover a white-light row 0 that begins up to 64 cycles
+before a clean field start, and the cycles between a narrowband start and a
+later white-light start. An error found there is charged to line 0 of that
+field.
 
 The video inputs are ignored while ``core_rst_n`` is low and at the first
 four rising edges of ``core_clk`` after it rises. A beat sampled at the fifth
@@ -600,9 +608,10 @@ any even number from 16 to 32. For a block whose first column is x0, lane j
 holds the column offset j-LANES/2 and reads columns x0+j-LANES/2 to
 x0+j-LANES/2+7. The window spans whole band words, x0-16 to x0+23 (40
 columns) for LANES from 18 to 32 and x0-8 to x0+15 (24 columns) at 16. One
-block takes 68 cycles at any lane count,
-so the schedule does not depend on LANES. Each lane is estimated at about
-1,300 cells and 0.015 mm2.
+block takes 68 cycles at any lane count, so the schedule does not depend on
+LANES, except that at LANES = 16 the narrower first fill starts every block
+row's search 80 cycles earlier. Each lane is estimated at about 1,300 cells
+and 0.015 mm2.
 
 The first synthesis uses LANES = 32. LANES is then set to the even value
 whose synthesized cell count comes nearest 100,000, provided that the outline
