@@ -24,6 +24,7 @@ include tests/masks/masks.mk
 include eco/blank/blank.mk
 include mbist/mbist.mk
 include power/power.mk
+include repair/repair.mk
 
 # ----------------------------------------------------------------------------
 # Testbench and sign-off groups
@@ -39,24 +40,25 @@ help:
 	@echo "spare cells (revision 1.4): spare-plan spare spare-check spare-check-selftest spare-signoff spare-signoff-record spare-own-checks spare-clock-check spare-views spare-picture spare-ci"
 	@echo "overlay blanking (revision 1.5): blank-src blank-synth blank-bench blank-bench-long blank blank-timing blank-signoff blank-signoff-record blank-own-checks blank-clock-check blank-mask-diff mask-diff-selftest blank-views blank-picture blank-ci"
 	@echo "memory test (revision 1.6): mbist-src mbist-synth mbist-bench mbist-bench-long mbist-faults mbist-faults-gate mbist-faults-coverage mbist-sram-compare mbist-hand-mutants mbist-place mbist mbist-floorplan-check mbist-own-checks mbist-test-power mbist-signoff mbist-signoff-record mbist-views mbist-picture mbist-ci"
-	@echo "power recovery (revision 1.7): power power-bench power-bench-ci power-bench-long power-ci power-clock-check power-early power-equivalence power-faults power-faults-compare power-faults-compare-selftest power-faults-gate power-final-floorplan-check power-floorplan-check power-gates power-gates-unit power-groute power-layout power-layout-check power-layout-ci power-lockstep power-lockstep-faults power-lockstep-selftest power-own-checks power-picture power-place power-quiet-bench power-quiet-cases power-quiet-power power-signoff power-signoff-record power-spare-check power-src power-synth power-test-power power-topmetal2-check power-views"
+	@echo "reset and input-check repairs (release 1.6.1): repair-src repair-synth repair-bench repair-bench-ci repair-place repair-layout repair repair-early repair-floorplan-check repair-final-floorplan-check repair-layout-check repair-spare-check repair-equivalence repair-topmetal2-check repair-clock-check repair-own-checks repair-layout-ci repair-ci repair-signoff repair-signoff-record repair-test-power repair-views repair-picture"
+	@echo "power recovery (revision 1.7, on hold): power power-bench power-bench-ci power-bench-long power-ci power-clock-check power-early power-equivalence power-faults power-faults-compare power-faults-compare-selftest power-faults-gate power-final-floorplan-check power-floorplan-check power-gates power-gates-unit power-groute power-layout power-layout-check power-layout-ci power-lockstep power-lockstep-faults power-lockstep-selftest power-own-checks power-picture power-place power-quiet-bench power-quiet-cases power-quiet-power power-signoff power-signoff-record power-spare-check power-src power-synth power-test-power power-topmetal2-check power-views"
 
-# What CI runs; see .ci/run. CI builds the newest layout alone, revision
-# 1.7's, and runs the benches of every release. The layouts of releases 1.0
-# to 1.6 are rebuilt by their own sign-off targets only (make signoff,
+# What CI runs; see .ci/run. CI builds the newest layout alone, release
+# 1.6.1's, and runs the benches of every release. The layouts of releases
+# 1.0 to 1.6 are rebuilt by their own sign-off targets only (make signoff,
 # eco-motion-signoff, compact-signoff, grade-signoff, spare-signoff,
 # blank-signoff, mbist-signoff), while their benches still run here: the
 # sign-off checks of the RTL and the full-field runs of 1.0 and 1.1, the
 # unit testbench, 1.2's bench, the bench at the grade's period on both
 # releases' sources, the committed case sets and the grade's constraints
 # against the released ones, 1.5's bench at 8.0 ns, and 1.6's bench with
-# the memory test runs and its fault bench. Revision 1.7 adds its bench,
-# the fault bench with its comparison against 1.6, the gate checks, the
-# lock-step comparison with 1.6, and its new layout with the early,
-# floorplan and final region checks, the spare stage with open outputs and
-# its checks, and the equivalence of both netlists.
+# the memory test runs and its fault bench. Release 1.6.1 adds its bench
+# and its new layout with the early, floorplan and final region checks,
+# the spare stage with open outputs and its checks, and the equivalence of
+# both netlists. Revision 1.7, on hold, keeps its bench here; the rest of
+# its checks and its layout run by make power-ci.
 test: bench bench-long unit eco-motion-bench eco-motion-bench-long compact-bench \
-      grade-ci cases-check grade-sdc blank-bench-ci mbist-bench-ci mbist-faults power-ci
+      grade-ci cases-check grade-sdc blank-bench-ci mbist-bench-ci mbist-faults power-bench-ci repair-ci
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
