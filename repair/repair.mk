@@ -15,9 +15,11 @@ REPAIR_LOGS     := $(REPAIR_DIR)/logs
 REPAIR_RTL       = $(addprefix $(REPAIR_SRC)/,$(RTL_FILES) $(addprefix rtl/,$(notdir $(MBIST_MODULES))))
 REPAIR_PATCHES  := $(MBIST_PATCHES) repair/rtl.patch $(wildcard repair/bench/bench.patch)
 
-# Release 1.6's settings, placement and clock rules, unchanged
-REPAIR_VARS      = BUILD_DIR=$(REPAIR_LAYOUT) FLOW_VARIANT=mbist RTL_FILES="$(REPAIR_RTL)" \
-                   SDC_FILES="$(GRADE_SDC_FILES)" SYNTH_SDC=$(GRADE_SDC) VARIANT_FILES="$(MBIST_VARIANT_FILES)" \
+# Release 1.6's settings, placement and clock rules, with named spare
+# pockets where the grid reaches no free runs
+REPAIR_VARIANT_FILES = $(wildcard flow/repair/*.tcl) $(MBIST_VARIANT_FILES)
+REPAIR_VARS      = BUILD_DIR=$(REPAIR_LAYOUT) FLOW_VARIANT=repair RTL_FILES="$(REPAIR_RTL)" \
+                   SDC_FILES="$(GRADE_SDC_FILES)" SYNTH_SDC=$(GRADE_SDC) VARIANT_FILES="$(REPAIR_VARIANT_FILES)" \
                    CONFIG=$(REPAIR_CONFIG) PARASITICS_CONFIG=$(REPAIR_CONFIG) PARASITICS_BUILD_VAR=build \
                    SIGNOFF_OUT=$(REPAIR_SIGNOFF) CLOCK_BALANCE=$(REPAIR_LAYOUT)/clock_balance.tcl \
                    VIEW_SOURCE_func="constraints/grade_125/$(DESIGN)_func.sdc constraints/grade_125/$(DESIGN)_common.sdc" \
@@ -92,7 +94,7 @@ repair: repair-spare
 	cp $(REPAIR_LAYOUT)/reports/outline.rpt $(REPAIR_LAYOUT)/reports/scan_chains.rpt $(REPAIR_DIR)/reports/
 
 repair-picture: repair flow/picture.tcl
-	$(call repair_logged,picture,QT_QPA_PLATFORM=offscreen FLOW_VARIANT=mbist BUILD_DIR=$(REPAIR_DIR) \
+	$(call repair_logged,picture,QT_QPA_PLATFORM=offscreen FLOW_VARIANT=repair BUILD_DIR=$(REPAIR_DIR) \
 	    PICTURE_DEF=$(REPAIR_FINAL).def PICTURE_PNG=$(REPAIR_DIR)/reports/final.png openroad -exit flow/picture.tcl)
 	convert $(REPAIR_DIR)/reports/final.png -resize 600x -colors 64 runs/darling_oxi_repair.png
 
@@ -100,8 +102,8 @@ repair-picture: repair flow/picture.tcl
 # Checks of the final layout
 # ----------------------------------------------------------------------------
 
-REPAIR_FINAL_VARS = BUILD_DIR=$(REPAIR_DIR) FLOW_VARIANT=mbist RTL_FILES="$(REPAIR_RTL)" \
-                    SDC_FILES="$(GRADE_SDC_FILES)" VARIANT_FILES="$(MBIST_VARIANT_FILES)" \
+REPAIR_FINAL_VARS = BUILD_DIR=$(REPAIR_DIR) FLOW_VARIANT=repair RTL_FILES="$(REPAIR_RTL)" \
+                    SDC_FILES="$(GRADE_SDC_FILES)" VARIANT_FILES="$(REPAIR_VARIANT_FILES)" \
                     CONFIG=$(REPAIR_CONFIG) PARASITICS_CONFIG=$(REPAIR_CONFIG) PARASITICS_BUILD_VAR=build \
                     FINAL_STAGE=spare LAYOUT_MARKERS=spare_drc.rpt SIGNOFF_OUT=$(REPAIR_SIGNOFF) \
                     RESET_SYNTH=$(REPAIR_LAYOUT)/synth/$(DESIGN).v SCAN_ARGS="--spare-prefix spare_" \
@@ -147,7 +149,7 @@ repair-topmetal2-check: repair
 # Clock check by group on sign-off's parasitics of the final layout, the
 # SRAMs' test clock pins among the SRAM sinks
 REPAIR_RC    := $(REPAIR_DIR)/signoff_final/parasitics
-REPAIR_CLOCK  = mkdir -p $(REPAIR_LOGS) && BUILD_DIR=$(REPAIR_DIR) FLOW_VARIANT=mbist \
+REPAIR_CLOCK  = mkdir -p $(REPAIR_LOGS) && BUILD_DIR=$(REPAIR_DIR) FLOW_VARIANT=repair \
                 CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF_DIR=$(REPAIR_RC) CLOCK_SPARE_PREFIX=spare_ \
                 $(LAYOUT) flow/clock_groups.tcl > $(REPAIR_LOGS)/clock_groups_$(1)_$(2).log 2>&1 \
                 || { tail -20 $(REPAIR_LOGS)/clock_groups_$(1)_$(2).log; exit 1; }
