@@ -1,7 +1,7 @@
 # ============================================================================
 # repair.mk
-# Release 1.6.1: release 1.6 with the two reset and input-check repairs, in
-# a new layout of the 125 MHz grade by release 1.6's flow
+# Release 1.6.1: release 1.6 with the reset and input-check repairs, in a
+# new layout of the 125 MHz grade
 # ============================================================================
 
 REPAIR_DIR      := build/repair
@@ -15,8 +15,8 @@ REPAIR_LOGS     := $(REPAIR_DIR)/logs
 REPAIR_RTL       = $(addprefix $(REPAIR_SRC)/,$(RTL_FILES) $(addprefix rtl/,$(notdir $(MBIST_MODULES))))
 REPAIR_PATCHES  := $(MBIST_PATCHES) repair/rtl.patch $(wildcard repair/bench/bench.patch)
 
-# Release 1.6's settings, placement and clock rules, with named spare
-# pockets where the grid reaches no free runs
+# Release 1.6's settings, placement and clock rules, with the spare
+# pockets and routed repairs of flow/repair/settings.tcl
 REPAIR_VARIANT_FILES = $(wildcard flow/repair/*.tcl) $(MBIST_VARIANT_FILES)
 REPAIR_VARS      = BUILD_DIR=$(REPAIR_LAYOUT) FLOW_VARIANT=repair RTL_FILES="$(REPAIR_RTL)" \
                    SDC_FILES="$(GRADE_SDC_FILES)" SYNTH_SDC=$(GRADE_SDC) VARIANT_FILES="$(REPAIR_VARIANT_FILES)" \

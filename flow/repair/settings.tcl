@@ -36,3 +36,25 @@ set spare_pocket_points {
     {720 40 12} {720 215 12} {720 415 12} {60 428 11.9}
     {2420 1985} {2580 1985} {2740 1985} {2900 1985}
 }
+
+# The pockets stay free through the ECO's repairs, which would otherwise
+# fill some of them with buffers and resized cells
+set eco_keep_pockets   1
+
+# ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+
+# The fill goes in before the repair on the routed wires, so that the
+# repair's moves are not undone by fill from the pockets' cells, as
+# revision 1.7's trials found in 1.6's flow
+set routed_fill_first  1
+
+# The ECO also repairs slew and capacitance on sign-off's parasitics of the
+# routed layout, keeping 10% in hand for the wires that it routes again.
+# The third layout of the repaired RTL met timing and failed sign-off's
+# electrical check on seven pins at the slow corner, the worst the 405 um
+# net from u_nb_band.g_sram[0].u_collar._275_ to its collar register
+# (3.104 ns against 2.507 ns), and on G3's A_DIN[36] at the typical and
+# fast corners (0.536 ns against 0.476 ns).
+set eco_design_args    {-slew_margin 10 -cap_margin 10}
