@@ -88,15 +88,18 @@ def read_settings(path):
 # names, is read over the release settings, as the flow sources it
 def read_plan_settings(path, variant):
     settings = read_settings(path)
-    if variant:
+    # A variant may build on another's settings, which it sources first, and
+    # that one on a third
+    overlays = []
+    while variant:
         overlay = os.path.join(os.path.dirname(path), variant, "settings.tcl")
         if not os.path.isfile(overlay):
             raise SystemExit(f"no settings for the variant {variant}: {overlay}")
-        # A variant may build on another's settings, which it sources first
+        overlays.append(overlay)
         base = re.search(r"^source \[file join \[file dirname \[info script\]\] \.\. (\w+) settings\.tcl\]",
                          open(overlay).read(), re.M)
-        if base:
-            settings.update(read_settings(os.path.join(os.path.dirname(path), base.group(1), "settings.tcl")))
+        variant = base.group(1) if base else ""
+    for overlay in reversed(overlays):
         settings.update(read_settings(overlay))
     if settings.get("floorplan_plan") not in SRAM_PLANS:
         raise SystemExit(f"floorplan_plan is {settings.get('floorplan_plan')}, not one of {', '.join(SRAM_PLANS)}")

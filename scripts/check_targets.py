@@ -36,6 +36,9 @@ OUTLINE_BARS = {
     # cells, so its utilization is reported and not held to the compact
     # plan's bar
     "mbist": {"utilization": None, "aspect": ASPECT_BAR, "die area": COMPACT_DIE_AREA_BAR},
+    # Revision 1.7 and release 1.6.1 are new layouts of 1.6's outline
+    "power": {"utilization": None, "aspect": ASPECT_BAR, "die area": COMPACT_DIE_AREA_BAR},
+    "repair": {"utilization": None, "aspect": ASPECT_BAR, "die area": COMPACT_DIE_AREA_BAR},
 }
 
 
