@@ -29,7 +29,8 @@ ifeq ($(BUILD_DIR),$(START_DIR))
 
 repair_logged = mkdir -p $(REPAIR_LOGS) && ( $(2) ) > $(REPAIR_LOGS)/$(1).log 2>&1 || { tail -40 $(REPAIR_LOGS)/$(1).log; exit 1; }
 
-.PHONY: repair-src repair-synth repair-bench repair-bench-ci repair-bench-long repair-place repair-layout
+.PHONY: repair-src repair-synth repair-bench repair-bench-ci repair-bench-long repair-hand-mutants repair-place \
+        repair-layout
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -65,6 +66,27 @@ repair-bench: $(REPAIR_DESIGN)
 
 repair-bench-ci: $(REPAIR_DESIGN)
 	signoff run $(REPAIR_CONFIG) --only lock,design,bench -j 4 --out $(REPAIR_SIGNOFF)/bench
+
+# The full-field runs at 8.0 ns, among them the cut row 0 right after a
+# complete field
+REPAIR_BENCH := $(REPAIR_DIR)/bench/obj/Vdarling_oxi_tb
+
+$(REPAIR_BENCH): $(REPAIR_SRC)/design.json $(KIT_MODELS)
+	mkdir -p $(REPAIR_DIR)/bench
+	$(VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module darling_oxi_tb --timescale 1ns/1ps --build-jobs $(BENCH_JOBS) \
+	  --Mdir $(REPAIR_DIR)/bench/obj $(REPAIR_RTL) $(addprefix $(REPAIR_SRC)/,$(TB_SOURCES)) $(KIT_MODELS) \
+	  > $(REPAIR_DIR)/bench/build.log 2>&1 || (tail -40 $(REPAIR_DIR)/bench/build.log; exit 1)
+
+repair-bench-long: $(REPAIR_BENCH)
+	python3 $(REPAIR_SRC)/tests/run_bench.py --binary $(REPAIR_BENCH) --logs $(CURDIR)/$(REPAIR_DIR)/bench/logs \
+	  --period $(GRADE_PERIOD_NS) --cases $(GRADE_CASES) --long --jobs $(LONG_JOBS)
+
+# The hand-planted mutants of the repaired logic, and release 1.6's RTL,
+# against the repair's runs
+repair-hand-mutants: $(REPAIR_SRC)/design.json mbist-src
+	python3 repair/bench/hand_mutants.py --source $(REPAIR_SRC) --before $(MBIST_SRC) \
+	    --work $(REPAIR_DIR)/hand_mutants --jobs 6
 
 # ----------------------------------------------------------------------------
 # Synthesis and layout
@@ -172,12 +194,13 @@ repair-own-checks: repair repair-floorplan-check repair-final-floorplan-check
 	$(MAKE) repair-spare-check repair-clock-check repair-topmetal2-check repair-equivalence
 
 # What CI runs of release 1.6.1: the bench at 8.0 ns on the patched
-# sources, the layout with its early and floorplan checks, the spare stage
-# with its checks, and the equivalence of both netlists
+# sources with its full-field runs, the layout with its early and
+# floorplan checks, the spare stage with its checks, and the equivalence
+# of both netlists
 repair-layout-ci: repair-early repair-floorplan-check repair-final-floorplan-check repair-layout-check \
                   repair-spare-check repair-equivalence
 
-repair-ci: repair-bench-ci repair-layout-ci
+repair-ci: repair-bench-ci repair-bench-long repair-layout-ci
 
 # ----------------------------------------------------------------------------
 # Sign-off and views
