@@ -91,6 +91,23 @@ darling_oxi_mbist,setup_slack_ns,0.277771
 darling_oxi_mbist,synth_cells,102639
 darling_oxi_mbist,timed_endpoints,93590
 darling_oxi_mbist,wire_length_um,7.66092e+06
+darling_oxi_repair,bench_latency_cycles,39504
+darling_oxi_repair,bench_mbist_end_ns,675612
+darling_oxi_repair,bench_mbist_start_ns,347820
+darling_oxi_repair,bench_overlay_beats_per_line,960
+darling_oxi_repair,cell_area_um2,2.27544e+06
+darling_oxi_repair,core_area_um2,6.07271e+06
+darling_oxi_repair,die_area_um2,6.29146e+06
+darling_oxi_repair,excepted_endpoints,8544
+darling_oxi_repair,exceptions,16
+darling_oxi_repair,hold_slack_ns,0.04339
+darling_oxi_repair,max_delays_ns,17
+darling_oxi_repair,period_ns,8
+darling_oxi_repair,power_mw,79.7006
+darling_oxi_repair,setup_slack_ns,0.264419
+darling_oxi_repair,synth_cells,102824
+darling_oxi_repair,timed_endpoints,93642
+darling_oxi_repair,wire_length_um,7.64331e+06
 darling_oxi_spare,bench_latency_cycles,39504
 darling_oxi_spare,bench_overlay_beats_per_line,960
 darling_oxi_spare,cell_area_um2,2.16232e+06
