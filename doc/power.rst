@@ -17,6 +17,10 @@ line and 24 lanes. The ports, pins, pin order and outline are 1.6's, the
 SRAMs stand where release 1.3 put them, and nothing is drawn on
 TopMetal2.
 
+Revision 1.7 is on hold and not signed off. Release 1.6.1 has since
+repaired two defects of release 1.6's RTL, and revision 1.7 takes that
+repair when it resumes, so its function is then 1.6.1's.
+
 The target is a workload power of at most 67.0 mW at the typical corner
 from sign-off's power check on the same workload as run r21, whose figure
 was 78.79 mW: 11.8 mW, or 15%, lower. Setup at 8.0 ns at the slow corner
