@@ -685,10 +685,85 @@ at the fast corner, where the worst setup, an input path from
 in 1.5 (0.617 ps). The chip's own timing of the scan input ports should
 allow that much.
 
+Revision 1.6.1
+==============
+
+Revision 1.6.1 is release 1.6 with two repairs, laid out afresh. At the
+boundary it is release 1.6's macro: the ports, the pins with their edges,
+layers and order, the outline and the register map are 1.6's, which
+sign-off's frozen check compared against 1.6's final DEF. The cells, their
+wiring, the timing views and the spare map are new. The chip takes it in
+1.6's slot with 1.6's clock.
+
+Two outcomes at the APB and video ports change, both within the interface
+specification's rules.
+
+- After ``presetn`` rises, the ``pclk`` half holds a core access, with
+  ``apb_pready`` low, until its copies of the core reset and of the
+  acknowledge have sampled the core half at two ``pclk`` edges. An access
+  in the first ``pclk`` cycle after ``presetn`` rises, with the core out of
+  reset, completes normally and lands, two ``pclk`` cycles later than in
+  1.6 and within 16 ``pclk`` cycles of its setup phase. Where ``presetn``
+  rises while ``core_rst_n`` is low, or in the same ``pclk`` cycle, an
+  access in the first four ``pclk`` cycles either completes and lands or
+  ends with ``apb_pslverr`` and never lands. In 1.6 such a write could end
+  with ``apb_pslverr`` and land (interface specification, Resets).
+- A length error on a white-light row 0 that begins up to 64 cycles before
+  a clean field start is charged to line 0 of that field, so
+  ``LINE_LENGTH`` is set and every row of the field has alpha zero. In 1.6
+  it set no bit when the engine was idle and was charged to the old field
+  when it ran (specification, Field starts and engine state).
+
+The nine new flops are scanned. The following table gives the chains of
+revision 1.6.1.
+
+========== ========== ================
+Chains     Clock      Flops per chain
+========== ========== ================
+0 to 13    core_clk   1,340
+14         core_clk   1,332
+15         pclk       80
+========== ========== ================
+
+Boundary
+--------
+
+The following table gives what differs from release 1.6 at the boundary,
+from run r24.
+
+=================================== ============================ ============================
+Item                                Release 1.6 (r21)            Release 1.6.1 (r24)
+=================================== ============================ ============================
+``core_clk`` period, port budgets   8.0 ns, as specified         the same
+Register map                        0x000 to 0x01C, ``CAL``,     the same
+                                    ``MAP``
+Ports, pins, pin order, outline     as listed under Revision     the same (frozen against
+                                    1.2                          1.6's final DEF)
+Cells in the netlist                123,795 placed               124,323 placed, a new layout
+Setup, func, slow corner            +0.278 ns                    +0.264 ns
+Hold, fast corner                   +0.040 ns                    +0.043 ns
+Power, typical corner, workload     78.8 mW at 125 MHz           79.7 mW at 125 MHz
+Power, typical corner, memory test  231.1 mW for 327.792 us      232.2 mW for 327.792 us
+Static IR drop                      0.13% (1.51 mV)              0.07% (0.83 mV), test 0.10%
+Spare map                           2,850 spares in 114 groups   2,725 spares in 109 groups,
+                                                                 none used
+=================================== ============================ ============================
+
+The views are built by ``make repair-views`` into ``build/repair/views``
+and read back, with the spare map beside them (run r24). Each mode's SDC
+is written once a corner (``darling_oxi_func_slow.sdc``,
+``darling_oxi_func_fast.sdc``, ``darling_oxi_shift_slow.sdc`` and
+``darling_oxi_shift_fast.sdc``), and each agrees with sign-off within
+0.159 ps at every mode and corner, so 1.6's 0.649 ps at func fast is gone.
+The LEF has 1.6's size, pins and pin order, and the Liberty models are new
+with the new layout. The spare map's 2,725 spares match the hand-off
+netlist.
+
 Status
 ======
 
-Release 1.6 is signed off on the layout of run r21, release 1.5 on
+Release 1.6.1 is signed off on the layout of run r24, release 1.6 on
+the layout of run r21, release 1.5 on
 the layout of run r19, release 1.4 on the
 layout of run r17, release 1.3 on the
 layout of run r15, release 1.2 on the
@@ -700,6 +775,10 @@ the fast corner and 71.0 mW, with 1.3's function, latency and throughput.
 Release 1.5 gave SIGNOFF PASS under ``darling_oxi_blank`` with
 ``--record`` and with ``--release``, with 1.4's setup, hold and power and
 the function of revision 1.5.
+Release 1.6.1 gave SIGNOFF PASS under ``darling_oxi_repair`` with
+``--record`` and with ``--release``, with +0.264 ns setup at the slow corner,
++0.043 ns hold at the fast corner and 79.7 mW, and the function of revision
+1.6 with the two repairs of revision 1.6.1.
 Release 1.6 gave SIGNOFF PASS under ``darling_oxi_mbist`` with
 ``--record`` and with ``--release``, with +0.278 ns setup at the slow corner, +0.040 ns
 hold at the fast corner and 78.8 mW, and the function of revision 1.6.

@@ -8,7 +8,7 @@ Releases
 ========
 
 Darling-OXI is hardened as one flat IHP SG13G2 macro, ``darling_oxi``, at
-111 MHz (releases 1.0 to 1.2) or 125 MHz (releases 1.3 to 1.6). Release 1.0
+111 MHz (releases 1.0 to 1.2) or 125 MHz (releases 1.3 to 1.6.1). Release 1.0
 is the first layout. Revision 1.1 adds the ``MOTION`` register, which
 counts the blocks of each field that the motion threshold suppressed, and
 revision 1.2 lays the same RTL out in a 9% smaller die. Revision 1.3 is a
@@ -17,7 +17,9 @@ grade with spare cells, so that its next change can be made in the metal
 layers alone. Revision 1.5 is that change: a ``CTRL`` register whose
 ``BLANK`` bit hides the overlay, made on 1.4's spares in the metal layers
 alone. Revision 1.6 adds a memory built-in self-test of the twelve SRAMs
-and lays the grade out afresh with it, with 1.5's ports and pins.
+and lays the grade out afresh with it, with 1.5's ports and pins. Release
+1.6.1 repairs two defects of 1.6 in a new layout with 1.6's ports and
+pins.
 
 Each release below is given with its figures, how it was built, how it
 is rebuilt and checked, and its limits. Every figure names the run that
@@ -25,6 +27,276 @@ made it, and the run records give the reports behind it. The releases
 are given newest first, and each later release leaves the earlier ones as
 they were built. Limits that bear on every release are given once, in
 section Limitations of every release.
+
+Release 1.6.1
+=============
+
+Release 1.6.1 is signed off. Run r24 built it from a clean checkout of
+commit e00dff7 with an empty build folder. It built release 1.6 (its
+final DEF byte for byte that of run r21), laid out the repaired RTL, added
+its spares, and gave SIGNOFF PASS on the configuration
+``darling_oxi_repair`` with ``--record`` and again with ``--release``. The
+project's own checks passed on the final layout but the clock check by
+group and two placed region densities, which stay listed (Limitations).
+The hand-off views and the spare map were built and read back, each mode's
+SDC written once a corner and within 0.159 ps of sign-off.
+
+.. figure:: ../runs/darling_oxi_repair.png
+
+   Routed layout of release 1.6.1, run r24
+
+Change
+------
+
+Release 1.6.1 is built from commit e00dff7. The commits after it add the
+testbench's description, records, documents and run r24's figures in
+``runs/signoff.csv``; they leave the RTL, the testbench and the layout
+scripts as they are.
+
+Release 1.6.1 repairs two defects that every release since 1.0 carries.
+The ``pclk`` half's copy of the core reset is reset to "ready" by the APB
+reset and samples ``core_rst_n`` only at the two ``pclk`` edges after it,
+so a core access taken in those cycles could be failed with
+``apb_pslverr`` once the copy fell and still be performed when the core
+reset ended with the request pending. The ``pclk`` half now holds a core
+access, neither taking nor failing it, until the copies of the core reset
+and of the acknowledge have sampled the core half at two ``pclk`` edges
+after the APB reset. The core half's copy of the APB reset passes a
+synchronizer of the same length under the same reset as the request, so
+its reset value never meets a request, and it is left as it is. The input
+checks were masked while the engine was idle, and a new field's error flag
+started clear, so a length error on a white-light row 0 that began before
+the field start reached no field from idle and the old field while the
+engine ran. Such an error is now held with the age of its row and charged
+to line 0 of a field that starts within 64 cycles of the row's start, in
+the field's first cycle, both from idle and while the engine runs; the old
+field keeps what it gets (specification, Field starts and engine state).
+
+Make builds release 1.6.1 from a copy of release 1.6's patched sources
+with ``repair/rtl.patch`` and the testbench patch
+``repair/bench/bench.patch``, written from the specifications. The runs
+``reset_order`` and ``row0_cut`` of the sign-off bench and the full-field
+run ``row0_field`` fail on release 1.6's RTL and pass on 1.6.1's
+(``repair/bench/README.rst``). The layout is 1.6's flow with revision
+1.7's spare pockets along the SRAM edges and at nine named points, and
+1.7's repairs of the routed layout (``flow/repair/settings.tcl``); trials
+t1 to t4 of record r24 show why each was taken.
+
+Status
+------
+
+The following table gives each target of the specification against the
+measured result of release 1.6.1, from run r24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 38 20
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Main clock
+     - 125 MHz (8.0 ns), setup at the slow corner, 5% OCV, 270 ps
+     - setup WNS +0.264 ns (func), the line store's read into its output
+       flop; in shift +2.495 ns on the core reset pin's recovery check
+     - sign-off, run r24
+   * - Hold
+     - slow and fast corners, 50 ps
+     - +0.043 ns at the fast corner, +0.255 ns at the slow corner
+     - sign-off, run r24
+   * - Overlay latency and throughput
+     - exactly 39,504 cycles, 960 beats in every line
+     - 39,504 and 960 in the workload run and in the video run after a
+       memory test and the core reset
+     - sign-off bench, run r24
+   * - Resets
+     - interface specification, Resets
+     - no failed write lands with ``core_rst_n`` released 0 to 120 ns
+       after ``presetn`` in 2 ns steps, over 366 writes from the first
+       three ``pclk`` cycles
+     - sign-off bench run ``reset_order``, run r24
+   * - Input checks
+     - specification, Field starts and engine state
+     - a length error on white-light row 0 before a clean start sets
+       ``LINE_LENGTH`` and forces every row of the new field, from idle and
+       right after a complete field
+     - sign-off bench run ``row0_cut``, run r24; ``make repair-bench-long``
+   * - Memory test
+     - interface specification, revision 1.6
+     - every memory test run passes, as in 1.6
+     - sign-off bench, run r24
+   * - Function
+     - release 1.6's with the two repairs
+     - final netlist proved equal to the synthesized and the patched RTL
+     - sign-off equiv and rtl, equivalence check, run r24
+   * - Boundary
+     - release 1.6's ports, pins, pin order and outline
+     - the same, against 1.6's final DEF
+     - sign-off frozen, run r24
+   * - Spare cells
+     - outputs open, every register within 200 um of a complete group
+     - 109 groups, 2,725 spares, 0 shut in, farthest register 200.0 um
+       (95th percentile 172.0 um)
+     - spare check, run r24
+   * - Size
+     - about 100,000 cells
+     - 102,824 synthesized, 124,323 placed
+     - sign-off, run r24
+   * - Clock plan
+     - the grade plan's windows by sink group, SRAM lead, lane offset
+     - SRAM group with the 13 test clock pins in its window at every
+       corner; misses listed under Limitations
+     - clock check, run r24
+   * - Clock-tree slew
+     - at most 150 ps at the typical corner
+     - 141 ps
+     - sign-off clocks, run r24
+   * - Power and drop
+     - planned for 150 mW, 3% drop per rail
+     - workload 79.70 mW and 0.069% (0.83 mV); memory test 232.2 mW and
+       0.101% (1.21 mV)
+     - sign-off power and ir, run r24; the test's in the work tree on the
+       same final DEF
+   * - DRC, LVS
+     - clean, no waiver
+     - 0 DRC markers with the kit's extra rules (density not checked), LVS
+       clean
+     - sign-off, run r24
+   * - Coverage, mutants
+     - 90% lines and branches; 26 of 30 and 14 of 20
+     - 98.6% lines, 97.7% branches; 26 of 30 and 19 of 20 caught
+     - sign-off, run r24
+   * - Scan
+     - 16 chains, no clock mixed
+     - 1,340 flops on 14 ``core_clk`` chains, 1,332 on the fifteenth, 80
+       on the ``pclk`` chain, every chain shifts; 109 spare flops on no
+       chain
+     - scan check, run r24
+
+Against release 1.6
+-------------------
+
+The following table compares release 1.6.1 with release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.6 (r21)
+     - Release 1.6.1 (r24)
+   * - Setup WNS, func, slow
+     - +0.278 ns
+     - +0.264 ns
+   * - Hold WNS, fast
+     - +0.040 ns
+     - +0.043 ns
+   * - Power, typical corner, workload
+     - 78.79 mW
+     - 79.70 mW
+   * - Power, typical corner, memory test
+     - 231.1 mW
+     - 232.2 mW
+   * - Static IR drop, workload
+     - 0.126% (1.51 mV)
+     - 0.069% (0.83 mV)
+   * - Static IR drop, memory test
+     - 0.116% (1.39 mV)
+     - 0.101% (1.21 mV)
+   * - Cells synthesized, placed
+     - 102,639, 123,795
+     - 102,824, 124,323
+   * - Flops on the scan chains
+     - 20,163
+     - 20,172
+   * - Spare groups, spares
+     - 114, 2,850
+     - 109, 2,725
+   * - Placed regions centre, south-west, north-east
+     - 83.0%, 82.4%, 82.6%
+     - 83.1%, 78.9%, 82.6%
+   * - Final regions centre, south-west, north-east
+     - 86.6%, 88.6%, 85.9%
+     - 87.1%, 85.7%, 86.3%
+
+The test's power is read on the testbench's ``+test=mbist`` run from the
+landing edge of the start to ``DONE`` (``make repair-test-power``), in the
+work tree at commit e00dff7 on the final DEF of run r24 (the same sha256,
+147dc6e8...), with video going on through the test as for 1.6.
+
+Build and checks
+----------------
+
+The hand-off is rebuilt with ``make repair-signoff`` and then ``make
+repair-views``. ``make repair-signoff`` builds release 1.6 and the new
+layout, runs the whole sign-off of ``darling_oxi_repair`` and then the own
+checks (``make repair-own-checks``), as for 1.6. ``make repair-bench-long``
+runs the full-field runs on the repaired sources, ``make
+repair-hand-mutants`` the mutants planted by hand in the repaired logic,
+``make repair-test-power`` the memory test's power and drop, and ``make
+repair-picture`` the picture of this section.
+
+For release 1.6.1, CI adds the bench at 8.0 ns on the patched sources with
+its full-field runs, the new layout with its early and floorplan checks,
+the spare stage with its layout and spare checks, and the equivalence of
+both netlists (``make repair-ci``), in place of revision 1.7's checks and
+layout, which ``make power-ci`` runs. A clean clone with an empty HOME
+ran CI at commit e00dff7 beside the record run of r24 and the work tree's
+runs, and passed in 42 minutes 49 seconds, over CI's 30 minutes, with
+1.6.1's final DEF that of run r24 (147dc6e8...). No time on an idle
+machine was taken.
+
+Limitations
+-----------
+
+The following limits of release 1.6.1 are known. The first two stand in
+``signoff/pending`` as misses of the project's own checks. The limits of
+every release are not repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Limit
+   * - Clock check by group
+     - at the slow corner lanes' first stage arrives from 2.213 ns against
+       the window's 2.300 ns, the launch registers from 2.078 ns against
+       2.100 ns, and the registers from 1.998 to 2.351 ns against 2.100 ns
+       with a spread of 0.352 ns against 0.300 ns; at the fast corner the
+       lanes' first stage arrives from 0.996 ns against 1.000 ns. Release
+       1.6 missed by 23 and 3 ps. The early leaves are sg13g2_buf_2, the
+       smallest size that the clock balance takes, so it resized three
+       leaves; sign-off's clocks check passes. No attempt was made on this
+       layout
+   * - Placed region density
+     - the centre and north-east regions are placed 83.1% and 82.6% full
+       against the plan's 82% bar, listed by the floorplan check as misses,
+       because the test logic fills release 1.2's fixed outline. Routing
+       ends with no marker
+   * - Row 0 rule against the model
+     - the RTL charges a length error on a white-light row 0 that began up
+       to 64 cycles before a clean start, as the specification states. The
+       reference model also charges one on a narrowband line or a later
+       white-light row that begins in those cycles, and one cut before a
+       core reset, which the RTL does not; no run covers these cases
+       (``repair/bench/README.rst``, Not covered)
+   * - Mutants
+     - the draw's four survivors of 30 are release 1.6's (the line store
+       collar's first-address hold, the line command stage's lost reset,
+       NB0's ``A_BIST_REN`` stuck at 1, the narrowband band's
+       ``read_b_q`` lost reset). Of 20 in control logic one survives: the
+       egress's ``start_q`` inverted as the condition of ``own_parity_q``,
+       which shows only at a field boundary. Planted in a copy, it fails
+       the full-field runs ``unclean_start`` (2,264 errors) and ``motion``
+       (1,536 errors) of ``make repair-bench-long``, which sign-off's
+       mutant check does not run. Of 11 mutants planted by hand in the
+       repaired logic, 10 are caught and the eleventh cannot act
+   * - Release 1.6's limits
+     - the compare registers' placement, ``BIST_EN``'s missing timing arc,
+       the memory test's coverage and the test power read with video
+       running stand as for release 1.6
 
 Release 1.6
 ===========

@@ -42,6 +42,8 @@ r20   3ad2de0 24    3,072 x 2,048   spares     +0.25 ns  0      +0.08 ns  81 tra
 r21   9c42089 24    3,072 x 2,048   spares     +0.28 ns  0      +0.04 ns  81 tracks 0     +0.278 ns    +0.040 ns
 r23   9386a22 24    3,072 x 2,048   spares     +0.26 ns  0      +0.10 ns  282       0     +0.271 ns    +0.032 ns
                                                                           tracks
+r24   e00dff7 24    3,072 x 2,048   spares     +0.24 ns  0      +0.09 ns  158       0     +0.264 ns    +0.043 ns
+                                                                          tracks
 ===== ======= ===== =============== ========== ========= ====== ========= ========= ===== ============ ============
 
 The sign-off figures come from the whole sign-off runs of r03, r04, r08,
@@ -161,3 +163,10 @@ revision 1.7's new layout; its row gives trial t13, whose flow figures are
 those of the routing stage's repair, and whose overflow is that of the
 incremental global route after the first (220 edges, 282 tracks over the
 adjusted capacity, each with free tracks).
+
+Run r24 lays out release 1.6.1, release 1.6 with two repairs, and is its
+release run from a clean checkout. Its trials t1 to t4 are in its own
+record, and its row gives the release run's layout, which is trial t4's
+(the same final DEF). Its flow figures are those of the final layout's own
+report, and its overflow is that which the routing stage's repair found in
+the global routes before it rerouted the changed nets.
