@@ -84,10 +84,12 @@ Bit  Name              Set by
 
 A write of 1 to an error bit in the cycle in which the core sets it leaves
 the bit set. A bit is set at most three ``core_clk`` rising edges after the
-cycle in which its error is detected. ``CAL`` is indexed by i = a >> 4 and
-j = b >> 4 of the specification. ``THRESHOLD``, ``CAL``, ``MAP``,
-``MOTION``, ``CTRL`` and the memory test registers are cleared by the core
-reset and by nothing else.
+cycle in which its error is detected. A field started while the engine is
+idle is judged at its field cycle 64, so ``RUNNING`` and the bits of errors
+detected before that cycle are set at most three ``core_clk`` rising edges
+after it. ``CAL`` is indexed by i = a >> 4 and j = b >> 4 of the
+specification. ``THRESHOLD``, ``CAL``, ``MAP``, ``MOTION``, ``CTRL`` and the
+memory test registers are cleared by the core reset and by nothing else.
 
 ``MOTION`` was added in revision 1.1. In revision 1.0, address 0x008 is
 outside the map. From revision 1.1 on it is inside the map, so a read or a
@@ -159,9 +161,8 @@ APB reset                          leaves ``MOTION`` and the count untouched
 Write to ``MOTION``                completes normally, changes nothing
 ================================== ==================================================================
 
-An access to 0x008 in the first ``pclk`` cycle after the core reset ends
-fails with ``apb_pslverr`` like any core access, and one in the first
-``pclk`` cycle after ``presetn`` rises completes normally (see Resets).
+An access to 0x008 in the first ``pclk`` cycle after a reset ends behaves
+as any core access (see Resets).
 
 Overlay blanking
 ================
@@ -199,9 +200,8 @@ Read of ``CTRL``                      returns ``BLANK`` in bit 0, as the core ha
                                       bits 31 to 1
 ===================================== ===============================================================
 
-An access to 0x00C in the first ``pclk`` cycle after the core reset ends
-fails with ``apb_pslverr`` like any core access, and one in the first
-``pclk`` cycle after ``presetn`` rises completes normally (see Resets).
+An access to 0x00C in the first ``pclk`` cycle after a reset ends behaves
+as any core access (see Resets).
 
 Memory test
 ===========
@@ -342,10 +342,8 @@ APB reset during a test               the test runs on and ends at L + 40,974 wi
                                       ``START`` write in flight lands once or not at all
 ===================================== ===============================================================
 
-An access to 0x010 to 0x01C in the first ``pclk`` cycle after the core
-reset ends fails with ``apb_pslverr`` like any core access, and one in the
-first ``pclk`` cycle after ``presetn`` rises completes normally (see
-Resets).
+An access to 0x010 to 0x01C in the first ``pclk`` cycle after a reset ends
+behaves as any core access (see Resets).
 
 APB crossing
 ============

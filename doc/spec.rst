@@ -609,9 +609,9 @@ holds the column offset j-LANES/2 and reads columns x0+j-LANES/2 to
 x0+j-LANES/2+7. The window spans whole band words, x0-16 to x0+23 (40
 columns) for LANES from 18 to 32 and x0-8 to x0+15 (24 columns) at 16. One
 block takes 68 cycles at any lane count, so the schedule does not depend on
-LANES, except that at LANES = 16 the narrower first fill starts every block
-row's search 80 cycles earlier. Each lane is estimated at about 1,300 cells
-and 0.015 mm2.
+LANES, except that at LANES = 16 the narrower first fill brings every flag
+write and the ``MOTION`` update 80 cycles earlier (see `Motion count`_).
+Each lane is estimated at about 1,300 cells and 0.015 mm2.
 
 The first synthesis uses LANES = 32. LANES is then set to the even value
 whose synthesized cell count comes nearest 100,000, provided that the outline
